@@ -1,0 +1,46 @@
+{
+  "top": "unukalhai",
+  "files": [
+    "rtl/sync_bit.sv",
+    "rtl/reset_sync.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sram_1p_ram.sv",
+    "rtl/ring_ram.sv",
+    "rtl/front_end.sv",
+    "rtl/back_end.sv",
+    "rtl/control.sv",
+    "rtl/unukalhai.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 8.5106, "target_ns": 8.5106},
+    {"port": "clk_ctrl", "period_ns": 17.0212, "target_ns": 17.0212},
+    {"port": "clk_adc", "period_ns": 28.3061, "target_ns": 28.3061}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "rst_ctrl_n", "active": "low", "sync": false},
+    {"port": "rst_adc_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "unukalhai_tb",
+    "files": ["tb/unukalhai_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/teq_model.py",
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_1P_64x64_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_512x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,97 @@
+Design review
+=============
+
+The plan was reviewed against the customer's requirements before design work started, by reviewers who had no part in it.
+Each finding below is a case that failed on the plan as first written, with the fix now in the specification and the test or run that covers it.
+Bench runs are named by their plusargs (``test=NAME``).
+A second reading of the plan later added the cases S1 to S5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The macro widths add to 10,854 um. Two rows along the north and south edges of a 2,340 um core hold at most 8,590 um, because the south rows lie within the keep-out's height, and only two 784 um macros fit side by side.
+     - high
+     - Rows mixed with rotated columns, following the data flow, tabulated for both outlines before the floorplan script was written.
+     - floorplan table in the specification; first floorplan and placement runs of both outlines (runs/)
+   * - R2
+     - A 784 um macro carries about 140 signals to its wrapper. A 40 um channel holds about 128 usable tracks, and channels shared by two rows must carry 500 or more. Rows without gaps leave no path on Metal1 to Metal4 for outer buses and edge pins.
+     - high
+     - Channels of at least 80 um sized from track counts, gaps in every line of macros, east-west buses over the macros on Metal5.
+     - global route without overflow and its congestion map (runs/)
+   * - R3
+     - With an ideal channel and 4-QAM training on every tone, the average of the training blocks is the training symbol itself, so gradient steps on it move the taps away from the right answer.
+     - high
+     - Circular correlation of the average with the known training symbol, loaded by software, before the gradient steps.
+     - ``test=training``
+   * - R4
+     - ``rx_ready`` held low for about 15,000 cycles makes lines 12 to 21 overrun. The echo canceller then wants line 22 while the transmit path offers line 12, and the datapath deadlocks. A core reset in mid-line does the same.
+     - high
+     - The block pulls transmit tones by line and symbol, and discards and counts mismatched beats.
+     - ``test=backpressure``, ``test=reset_alone``
+   * - R5
+     - A converter reset released while line 21 is offered restarts the intake's count at 0, so line 21's samples land in line 0's slot for good.
+     - high
+     - The ring is chosen from ``smp_line``, and after a reset or a mismatch the intake discards samples until line 0.
+     - ``test=framing``, ``test=reset_alone``
+   * - R6
+     - A converter reset drops the Gray round count to zero in one step, and a control reset can clear a window request in mid-flight, so the core writes partly cleared data to the wrong line.
+     - medium
+     - Each domain's reset state crosses on its own synchronizer, crossing requests are held until acknowledged, and a receiver drops a request when it sees the sender's reset.
+     - ``test=reset_min``
+   * - R7
+     - Two samples share a ring word and the macro has no conflict handling. At six lanes the last group of line 34 reads the word that port A writes about 425 cycles after the window's last sample.
+     - medium
+     - A window is complete only when its last word is full, spare lanes read nothing, and ring reads are held off from the word being written.
+     - ``test=workload``, ``test=windows``
+   * - R8
+     - With a four-entry tone FIFO and a transmit path giving one tone every five cycles, tone 31 leaves the east port about 13 cycles after the transform output.
+     - medium
+     - The FFT presents a tone only once its transmit tone is in the FIFO, so waits happen before the transform's output register.
+     - ``FIGURE tone_latency`` in ``test=workload`` (transmit source at one beat every five cycles)
+   * - R9
+     - On a single-port buffer the FFT and its output take about 450 cycles, longer than the equalizer's slot at five or six lanes, and the plan's three-slot pipeline had only two slots.
+     - medium
+     - Two slots, FFT plus echo canceller at most 540 cycles at every lane count, with the count in the specification.
+     - ``FIGURE lane_cycles``, ``FIGURE overruns`` in ``test=workload``
+   * - R10
+     - With default offsets except line 10 set to 64, cyclic service waits about 21,300 cycles for line 10, and lines 11 to 23 overrun every symbol.
+     - medium
+     - The equalizer serves the window that completed first.
+     - ``test=offsets``
+   * - R11
+     - TopMetal1 supply pins that run the full height become about 55 um shorter in revision B, so a comparison that fails on any change outside the north edge fails.
+     - medium
+     - Supply pins are compared by layer, width and x position.
+     - revision B pin comparison, seen to fail once on a moved west pin
+   * - S1
+     - One lost transmit beat (tone 10 of line 7 missing, tone 11 arriving) either shifts every later tone by one or waits for tone 10 forever, and the pipeline stops for all 48 lines.
+     - high
+     - A later tone of the requested line and symbol is accepted as its own tone and the skipped tones count as zero. Other wrong beats are discarded without advancing. A timeout zeroes the rest of the line.
+     - ``test=tx_faults``
+   * - S2
+     - With a channel longer than 5 taps, training symbols that carry the cyclic prefix are not circular, and symbols that repeat without a prefix are rotated by 4 samples in each 68-sample frame, so averaging cancels most tones.
+     - high
+     - Training symbols repeat without a prefix, and the trainer averages 64-sample blocks at a 64-sample stride, independent of the frame, skipping the first block.
+     - ``test=training`` with a 20-tap channel
+   * - S3
+     - After an overrun, the next request for a line does not say which symbol it wants, so the transmit path can answer with the wrong one and the wrong echo is subtracted without any error.
+     - medium
+     - Requests and beats carry the symbol number (modulo 16). Mismatched beats are discarded and counted, and a stored previous tone is used only when it belongs to the preceding symbol.
+     - ``test=tx_faults``, ``test=backpressure``
+   * - S4
+     - A skew between the ``clk_core`` and ``clk_ctrl`` ports at chip level can break hold on internal paths between the two clocks that closed with aligned edges.
+     - medium
+     - A chip-level limit of 100 ps on that skew (integration notes), added to the setup and hold uncertainty of every path between the two clocks in both directions.
+     - sign-off timing in the functional mode
+   * - S5
+     - A control reset asserted just before the core edge that grants a window write lets the core capture a partly cleared address and overwrite another line's taps.
+     - medium
+     - Payload registers of crossing requests and macro address registers have no reset, and request flags and macro enables are cleared by a reset whose assertion is synchronous.
+     - ``test=reset_min`` (control and core resets in each cycle of a window write)

@@ -55,7 +55,7 @@ Only these signals cross from ``clk_adc`` to the other domains:
    * - signal
      - to
      - scheme
-   * - completed-round count, 7-bit Gray code
+   * - completed-round count, 16-bit Gray code
      - ``clk_core``
      - two-flop synchronizer, one bit changes per round
    * - ring words

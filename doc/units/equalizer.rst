@@ -1,0 +1,207 @@
+Line scheduler and equalizer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The line scheduler keeps the next window of every line and hands the equalizer one window at a time.
+The equalizer computes the 64 outputs of a line-symbol with ``LANES`` multiply-accumulate lanes (4 to 6) and hands them to the FFT.
+Both run on ``clk_core``, together with the arbiters of the two tap memories.
+
+Scheduler
+^^^^^^^^^
+
+For each line the scheduler keeps the symbol number ``k`` of its pending window as ``68k`` modulo 2\ :sup:`16`, together with a flag that marks the line's first window after a restart.
+``eq_symbol`` is ``k`` modulo 16.
+After a core reset, and while ``adc_reset_seen`` is high, every line is set back to ``k = 0`` with the flag set.
+
+The scheduler scans the lines in the background, one line a cycle in line order, so a pass takes 48 cycles.
+For the pending window of each line it forms ``first`` and ``last`` from the line's offset as read from ``cfg_offsets`` in that pass, and compares them with the value that ``round_count`` had when the pass began.
+One count for the whole pass keeps windows that complete in the same round in line order.
+All sums and comparisons are made modulo 2\ :sup:`16`, and ``a >= b`` means that ``a - b`` taken modulo 2\ :sup:`16` is below 2\ :sup:`15`.
+
+.. list-table::
+   :header-rows: 1
+
+   * - condition
+     - definition
+   * - complete
+     - ``round_count >= (last | 1) + 1``
+   * - overrun
+     - ``round_count >= (first & ~1) + 128``
+   * - before the data
+     - the line's first window after a restart with an offset below 27, so ``first < 0``
+
+The pass takes at most one action for each line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pending window
+     - action
+   * - before the data
+     - skipped, the line moves on to ``k = 1`` without any report
+   * - complete while ``cfg_run`` is low
+     - skipped without any report
+   * - overrun while ``cfg_run`` is high
+     - dropped, ``overrun_pulse`` with ``overrun_line``, and the line moves on to ``k + 1``
+   * - complete while ``cfg_run`` is high
+     - candidate, kept if its completion count ``(last | 1) + 1`` is below that of the candidate found so far in the pass
+
+Because a candidate is replaced only by a strictly earlier one, windows that completed in the same round are taken in line order.
+At the end of a pass its best window becomes the scheduler's choice.
+The choice is withdrawn when the pass drops or skips that line, and when a window is started.
+
+The equalizer starts the chosen window when all of these hold in one cycle: it is idle, ``eq_buffer_free`` is high, ``cfg_run`` is high, ``adc_reset_seen`` is low, ``trn_commit_req`` is low and ``trn_commit_grant`` is low.
+The equalizer is idle from the cycle after ``eq_done``, or from the cycle after a drop.
+At the start the line moves on to ``k + 1`` and a new pass begins, which finds the next choice within 53 cycles, long before the equalizer is idle again.
+A window that completes while the equalizer is idle is started within two passes, 106 cycles.
+
+A changed offset applies to the line's pending window from the next pass, and a window that has been started keeps the bounds that it had.
+While ``cfg_run`` is low, windows are skipped as they complete, and a line-symbol in service is finished.
+A window that completes less than one pass before ``cfg_run`` rises can still be served.
+
+Equalizer
+^^^^^^^^^
+
+Each line has 32 taps ``w[t]`` in two's complement with 13 fraction bits, so 8192 stands for 1.0.
+For the window ``x[0]`` to ``x[94]`` (samples ``first`` to ``last``) the equalizer computes
+
+    ``y[n] = sat((sum over t of w[t] * x[n + 31 - t] + 4096) >> 13)`` for ``n = 0 .. 63``
+
+where the sum is exact (a 37-bit accumulator cannot overflow), ``>>`` is an arithmetic shift and ``sat`` limits the result to -32768 .. 32767.
+
+The outputs are computed in ``G = ceil(64/LANES)`` groups of 32 cycles.
+Lane ``l`` of group ``g`` computes ``y[LANES*g + l]``.
+In cycle ``j`` of a group every lane multiplies tap ``31 - j`` by its own sample, and lane ``l`` then holds ``x[LANES*g + l + j]``.
+Each cycle one new sample enters the top lane and the others move down by one lane.
+The taps come from the tap memory one 64-bit word every four cycles, words 7 down to 0 of the line.
+The 16 x 16 product is formed as two 16 x 8 products, by the low and the high byte of the sample, which are registered and then added to the lane's accumulator together, because a full product would not fit the cycle at the slow corner.
+The accumulator starts each group at 4096, which is the rounding constant, and the saturated bits 28 to 13 go to an output register at the end of the group.
+
+In cycle ``LANES`` of a group the lanes hold the samples that the next group starts with, and these are copied into a preload register.
+The next group takes them from there, so groups follow each other without a gap and only the 31 samples that enter the top lane are read from the ring for each group.
+Before group 0 the first ``LANES`` samples are shifted into the lanes in ``LANES`` setup cycles.
+
+Samples come from the ring of the line, two to a read.
+The path is the wrapper's output register, the ring stage, a 6-to-1 select by ring, a word register and a select of the half by the sample's parity.
+The first read of a group fetches the word of its first sample whatever the parity of that sample, so a window may start at an odd sample.
+Further reads follow at every even sample, which is at most every other cycle.
+In the last group of ``LANES`` = 5 or 6 the samples beyond ``x[94]`` enter as zeros and are not read, and the outputs beyond ``y[63]`` are not handed out.
+
+Timing
+^^^^^^
+
+Nothing stalls the equalizer once a line-symbol has started, so its timing is fixed.
+Cycle 0 is the cycle in which the window is started.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - groups
+     - ``eq_valid`` for ``y[n]``
+     - ``eq_done``, ``eq_symbol_cycles``
+   * - 4
+     - 16
+     - cycle ``44 + 32*(n/4) + n mod 4``
+     - 528
+   * - 5
+     - 13
+     - cycle ``45 + 32*(n/5) + n mod 5``
+     - 433
+   * - 6
+     - 11
+     - cycle ``46 + 32*(n/6) + n mod 6``
+     - 370
+
+In general ``y[n]`` comes in cycle ``LANES + 40 + 32*(n/LANES) + n mod LANES`` and ``eq_done`` in cycle ``32*G + LANES + 12``.
+The next line-symbol can start in the cycle after ``eq_done``, so at ``LANES`` = 4 line-symbols follow each other every 529 cycles.
+
+``eq_valid``, ``eq_index`` and ``eq_data`` carry one output a cycle, in index order.
+``eq_done`` is high for the cycle after ``y[63]``, with ``eq_line`` and ``eq_symbol``.
+``eq_symbol_pulse`` is high in the same cycle, with ``eq_symbol_cycles`` holding the number of cycles from the start to ``eq_done``.
+Between outputs ``eq_index`` and ``eq_data`` keep their last values.
+
+The lane registers are clocked through a ``clock_gate`` that is enabled from the start of a line-symbol until the cycle after its ``eq_done`` or drop.
+
+Overrun
+^^^^^^^
+
+The equalizer checks its window in the cycle after the start, against sample ``first``.
+The window is overrun when ``round_count >= (first & ~1) + 128``.
+The check is made in the cycle that issues the read of the word of ``first``, so no extra margin is needed (see Intake and rings).
+
+A later group needs no check of its own.
+Nothing stalls the equalizer, so a line-symbol ends within two rounds of its start, and the oldest sample that group ``g`` reads from the ring, ``first + LANES*(g+1)``, is at least 8 samples (4 rounds) newer than ``first``.
+The intake can therefore not reach it.
+
+An overrun drops the line-symbol.
+No further ``eq_valid`` and no ``eq_done`` is given for it, and ``overrun_pulse`` is high for one cycle with ``overrun_line``.
+When the equalizer and the scan find an overrun in the same cycle, the equalizer's is reported and the scan finds its own again in a later pass.
+
+The back end is not told of a drop.
+The buffer that was reserved for the line-symbol stays reserved, and the next line-symbol is written into it, all 64 outputs, before its ``eq_done``.
+The back end must therefore hold a buffer for the equalizer from its first ``eq_valid`` until ``eq_done`` and take the outputs by ``eq_index``.
+It must also update ``eq_buffer_free`` in the cycle after ``eq_done``, because the equalizer may start again one cycle after it.
+
+Tap memories
+^^^^^^^^^^^^
+
+Tap ``t`` of line ``L`` is held in tap memory ``L/24``, word ``8*(L mod 24) + t/4``, bits ``16*(t mod 4) + 15`` to ``16*(t mod 4)``.
+Each memory has its own arbiter, which gives the equalizer priority, then the memory window, then the trainer.
+The equalizer reads one word every four cycles while a line-symbol is in service, so every other client waits at most one cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - client
+     - request
+     - word
+     - answer
+   * - equalizer
+     - one read every four cycles
+     - words of its line
+     - data in the wrapper's output register 3 cycles after the request
+   * - trainer
+     - ``trn_tap_req`` held, with ``trn_tap_write``, ``trn_tap_addr`` and ``trn_tap_wdata``
+     - memory ``trn_tap_addr[8]``, word ``trn_tap_addr[7:0]``, all 64 bits
+     - ``trn_tap_ack`` for one cycle, 4 cycles after the request is issued, with ``trn_tap_rdata`` for a read
+   * - memory window
+     - ``win_req`` held, ``win_addr`` from 0x1000 to 0x1FFF
+     - memory ``win_addr[11]``, word ``win_addr[10:3]``, bits 63 to 32 when ``win_addr[2]`` is set and 31 to 0 otherwise
+     - ``win_ack`` for one cycle, 4 cycles after the request is issued, at most 5 cycles after ``win_req`` rises
+
+A window write sets only the bytes of the selected half that ``win_strb`` enables, through the macro's bit mask.
+
+The trainer may use words 192 to 255 at any time.
+It uses words 0 to 191 only during a commit.
+``trn_commit_grant`` rises when ``trn_commit_req`` is high and the equalizer is idle, and it falls in the cycle after ``trn_commit_req`` falls.
+No line-symbol starts while either is high.
+
+A window write to the taps of a line is executed like any other access, also during a commit.
+The trainer writes whole words and the window writes bytes, so where both write the same byte the one that reaches the memory last is kept.
+Software must therefore not write the taps of a line while the trainer commits.
+A window write to the taps of the line in service takes effect from the next read of that word, which may be within the line-symbol.
+
+Resets
+^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - scheduler, equalizer and tap memories
+     - ports
+   * - ``rst_core_n`` alone
+     - Every line returns to ``k = 0``, the choice is cleared and the equalizer and the arbiters become idle.
+       The memory contents are kept.
+     - ``eq_valid``, ``eq_done``, ``eq_symbol_pulse``, ``overrun_pulse``, ``trn_tap_ack``, ``trn_commit_grant`` and ``win_ack`` are low.
+   * - ``rst_adc_n`` alone
+     - While ``adc_reset_seen`` is high, a line-symbol in service is dropped without ``overrun_pulse`` and without ``eq_done``, every line returns to ``k = 0`` and no line-symbol starts.
+       Tap accesses of the trainer and the window go on.
+       Scheduling resumes with round 0 of the intake.
+     - ``eq_valid`` and ``eq_done`` are low.
+   * - both
+     - Both sets of actions.
+     - As for ``rst_core_n``.
+
+The scheduler, the equalizer's control and the arbiters use the core reset whose assertion is synchronous, because they drive the request inputs of the memory wrappers.
+The datapath registers have no reset.

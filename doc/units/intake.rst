@@ -1,0 +1,154 @@
+Intake and rings
+~~~~~~~~~~~~~~~~
+
+The intake runs on ``clk_adc``.
+It writes every sample it accepts into its line's ring through port A, with the bit mask selecting the half of the word.
+It never stalls, so ``smp_ready`` is high whenever the converter domain is out of reset.
+The rings are read on ``clk_core`` through port B by the equalizer, the trainer and the memory window.
+
+Framing
+^^^^^^^
+
+The intake expects the lines of a round in order 0 to 47.
+A sample is taken when ``smp_valid`` and ``smp_ready`` are both high.
+Its line is compared with the expected line, and the outcome follows this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - sample
+     - action
+   * - in a round, or between rounds
+     - expected line
+     - The sample is written as sample ``n`` of its line, where ``n`` is the current round.
+       The expected line advances.
+       A sample of line 47 completes the round and the count of completed rounds increments.
+   * - in a round, or between rounds
+     - any other line
+     - Framing error.
+       The sample is discarded, the framing count increments and the intake starts to hunt.
+       If a round was open (its line-0 sample had been taken), that round counts as completed at once.
+   * - hunting
+     - line 0
+     - The hunt ends and the sample is written as the first sample of the next round.
+   * - hunting
+     - any other line
+     - The sample is discarded and nothing is counted.
+
+Lines 48 to 63 are never expected, so they are framing errors.
+The intake hunts after its reset in the same way but without counting a framing error, so the first line-0 sample after the release starts round 0.
+
+A framing error in the middle of a round therefore costs the rest of that round, and the rounds stay one per sample period.
+The ring words of the lines that were skipped keep their old contents, so the windows that contain those samples are served with stale data.
+A framing error at the expected line 0 closes no round, so the count falls one round behind the converter.
+The symbol boundaries of every line then move by one sample, and software must correct the offsets.
+
+The framing count is an 8-bit binary counter that wraps.
+Its Gray code is registered in ``clk_adc`` and leaves the unit as ``framing_count_gray``.
+
+Ring writes
+^^^^^^^^^^^
+
+Sample ``n`` of line ``L`` goes to ring ``L/8``, word ``64*(L mod 8) + (n mod 128)/2``.
+The sample is placed in both halves of the write data, and the bit mask enables bits 15 to 0 for an even ``n`` and bits 31 to 16 for an odd one.
+The write request is registered in the ring wrapper at the ``clk_adc`` edge that takes the sample, and the macro writes at the next edge.
+
+Round count
+^^^^^^^^^^^
+
+The count of completed rounds is kept in binary in ``clk_adc``, 16 bits wide.
+It is registered as a Gray code at the same edge at which the write of the sample that completes the round is registered.
+Each bit crosses to ``clk_core`` through its own ``sync_bit``.
+
+The core converts the code back to binary into ``round_count[15:0]``.
+It takes a new value only when it is the previous value plus one.
+The first value after a core reset is loaded as it is, so a core reset alone leaves ``round_count`` equal to the intake's count.
+While ``adc_reset_seen`` is high the count is held at zero.
+``round_count_valid`` is a register that follows ``~adc_reset_seen``.
+
+The new value appears on ``round_count`` at the third ``clk_core`` edge after the ``clk_adc`` edge that registered the Gray code, or at the fourth when the first synchronizer stage resolves late.
+A ring read reaches the macro two edges after the cycle in which it is decided.
+
+.. list-table::
+   :header-rows: 1
+
+   * - read decided
+     - compared with
+     - margin at the macro
+   * - while ``round_count`` still shows ``C-1``
+     - first write of round ``C``
+     - at least 14 ns before it
+   * - once ``round_count`` shows ``C``
+     - last write of round ``C-1``
+     - at least 5 ns after it
+
+The margins hold for any phase of the two clocks, also when samples arrive in consecutive ``clk_adc`` cycles.
+The round count is therefore an exact guard for every ring read, with no extra round of margin.
+
+Ring read port
+^^^^^^^^^^^^^^
+
+Each ring has its own port B arbiter in ``clk_core``.
+The equalizer has priority, then the memory window, then the trainer.
+The equalizer issues at most two reads in a row on its ring and leaves at least one free cycle in every three.
+Each ring's read data passes from the wrapper's output register into a second register (the ring stage) before it is selected for a client.
+
+.. list-table::
+   :header-rows: 1
+
+   * - client
+     - request
+     - ring and word
+     - answer
+   * - equalizer
+     - one read a cycle, never held off
+     - ring of its line
+     - data in the ring stage 4 cycles after the request
+   * - trainer
+     - ``trn_ring_req`` held, with ``trn_ring_line`` and ``trn_ring_word``
+     - ring ``line/8``, word ``64*(line mod 8) + trn_ring_word``
+     - ``trn_ring_ack`` for one cycle, 5 cycles after the request is issued, with ``trn_ring_data``
+   * - memory window
+     - ``win_req`` held, ``win_addr`` from 0xA000 to 0xCFFF
+     - ring ``(win_addr - 0xA000)/0x800``, word ``win_addr[10:2]``
+     - ``win_ack`` for one cycle, 5 cycles after the request is issued, with ``win_rdata`` for a read
+
+A trainer or window access to a ring word is held off while ``round_count_valid`` is high and the word's index within its line (word mod 64) equals ``round_count[6:1]``.
+That is the word which the intake may be writing for every line of the ring.
+The hold-off lasts until ``round_count`` has moved on by at most two rounds (852 cycles), after which the access is issued like any other.
+A trainer that reads only samples below ``round_count & ~1`` is never held off.
+While the converter domain is in reset there is no hold-off.
+
+Window writes to a ring go through port B, with the same hold-off, so they never meet an intake write in the same cycle.
+The ring wrapper has no byte mask on port B, so ``win_strb`` is ignored and all 32 bits are written.
+A sample written by software in this way is overwritten by the intake when its round comes again.
+Software that loads test data into the rings therefore holds the converter domain in reset.
+
+A window access that is not held off waits at most 2 cycles for the equalizer, so ``win_ack`` comes at most 7 cycles after ``win_req`` rises.
+
+Resets
+^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - intake and rings
+     - ports
+   * - ``rst_adc_n`` alone
+     - The framing state, the framing count and the round count are cleared, and the intake hunts for line 0 after the release.
+       The core holds ``round_count`` at zero while ``adc_reset_seen`` is high, and ring accesses are not held off.
+     - ``smp_ready`` falls with the reset whose assertion is synchronous, two ``clk_adc`` edges after the pin, and rises one cycle after its release.
+       ``framing_count_gray`` is zero, ``round_count_valid`` is low.
+   * - ``rst_core_n`` alone
+     - The intake keeps writing the rings.
+       The ring arbiters, the ring stage and the round count extension are cleared.
+       After the release ``round_count`` is loaded from the synchronized 16-bit count, so it equals the intake's count again and the symbol boundaries are unchanged.
+     - ``trn_ring_ack`` and ``win_ack`` are low, ``round_count`` is zero and ``round_count_valid`` is low.
+   * - both
+     - Both sets of actions, and the count restarts at zero with the intake.
+     - As above.
+
+The intake's state is cleared by the converter reset whose assertion is synchronous, because it drives the write enable of port A.
+For the same reason the core-side arbiters use the core reset whose assertion is synchronous.

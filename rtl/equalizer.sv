@@ -1,0 +1,347 @@
+module equalizer #(
+    parameter int LANES = 4
+) (
+    input  logic          clk,
+    input  logic          rst_n,
+    input  logic          scan_en,
+    input  logic          adc_reset_seen,
+    input  logic          cfg_run,
+    input  logic [15:0]   round_count,
+
+    // window from the scheduler
+    input  logic          choice_valid,
+    input  logic [5:0]    choice_line,
+    input  logic [15:0]   choice_first,
+    input  logic [3:0]    choice_symbol,
+    output logic          start,
+    output logic          overrun,
+    output logic [5:0]    overrun_line,
+
+    // ring reads
+    output logic          ring_req,
+    output logic [2:0]    ring_index,
+    output logic [8:0]    ring_addr,
+    input  logic [6*32-1:0] ring_stage,
+
+    // tap reads
+    output logic          tap_req,
+    output logic          tap_memory,
+    output logic [7:0]    tap_word,
+    input  logic [63:0]   tap_data_0,
+    input  logic [63:0]   tap_data_1,
+
+    // trainer commit
+    input  logic          trn_commit_req,
+    output logic          trn_commit_grant,
+
+    // to the transform
+    output logic          eq_valid,
+    output logic [5:0]    eq_index,
+    output logic [15:0]   eq_data,
+    output logic          eq_done,
+    output logic [5:0]    eq_line,
+    output logic [3:0]    eq_symbol,
+    input  logic          eq_buffer_free,
+    output logic          eq_symbol_pulse,
+    output logic [9:0]    eq_symbol_cycles
+);
+
+    localparam int GROUPS = (64 + LANES - 1) / LANES;
+
+    // line-symbol in service
+    logic        busy_q;
+    logic [4:0]  tap_line_q;
+    logic        drop;
+
+    assign start = ~busy_q & choice_valid & eq_buffer_free & cfg_run & ~adc_reset_seen & ~trn_commit_req & ~trn_commit_grant;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            busy_q <= 1'b0;
+        end else if (start) begin
+            busy_q <= 1'b1;
+        end else if (drop || eq_done) begin
+            busy_q <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (start) begin
+            eq_line    <= choice_line;
+            eq_symbol  <= choice_symbol;
+            tap_memory <= choice_line >= 6'd24;
+            tap_line_q <= (choice_line >= 6'd24) ? 5'(choice_line - 6'd24) : choice_line[4:0];
+        end
+    end
+
+    assign ring_index   = eq_line[5:3];
+    assign overrun_line = eq_line;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            trn_commit_grant <= 1'b0;
+        end else begin
+            trn_commit_grant <= trn_commit_req & (trn_commit_grant | ~busy_q);
+        end
+    end
+
+    // sequencer, one token a cycle, running five cycles ahead of the lanes
+    logic        running_q;
+    logic        setup_q;
+    logic        tail_q;
+    logic [2:0]  setup_count_q;
+    logic [4:0]  step_q;
+    logic [3:0]  group_q;
+    logic [15:0] sample_q;
+    logic [6:0]  index_q;
+
+    logic setup_token;
+    logic group_token;
+    logic tail_token;
+    logic stream_token;
+    logic restart_token;
+    logic beyond;
+    logic overrun_found;
+
+    assign setup_token   = running_q & setup_q;
+    assign group_token   = running_q & ~setup_q & ~tail_q;
+    assign tail_token    = running_q & tail_q;
+    assign stream_token  = setup_token | (group_token & (step_q != 5'd31));
+    assign restart_token = (setup_token & (setup_count_q == 3'd0)) | (group_token & (step_q == 5'd0) & (group_q != 4'd0));
+    assign beyond        = index_q > 7'd94;
+
+    // one check, in the cycle that reads the window's first word
+    logic [15:0] to_overrun;
+
+    assign to_overrun    = round_count - {sample_q[15:1], 1'b0} - 16'd128;
+    assign overrun_found = setup_token & (setup_count_q == 3'd0) & ~to_overrun[15];
+    assign drop          = busy_q & (overrun_found | adc_reset_seen);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            overrun <= 1'b0;
+        end else begin
+            overrun <= overrun_found & ~adc_reset_seen;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            running_q     <= 1'b0;
+            setup_q       <= 1'b0;
+            tail_q        <= 1'b0;
+            setup_count_q <= 3'd0;
+            step_q        <= 5'd0;
+            group_q       <= 4'd0;
+        end else if (start) begin
+            running_q     <= 1'b1;
+            setup_q       <= 1'b1;
+            tail_q        <= 1'b0;
+            setup_count_q <= 3'd0;
+            step_q        <= 5'd0;
+            group_q       <= 4'd0;
+        end else if (drop || tail_token) begin
+            running_q <= 1'b0;
+            tail_q    <= 1'b0;
+        end else if (setup_token) begin
+            setup_count_q <= setup_count_q + 3'd1;
+            if (setup_count_q == 3'(LANES - 1)) begin
+                setup_q <= 1'b0;
+            end
+        end else if (group_token) begin
+            step_q <= step_q + 5'd1;
+            if (step_q == 5'd31) begin
+                if (group_q == 4'(GROUPS - 1)) begin
+                    tail_q <= 1'b1;
+                end else begin
+                    group_q <= group_q + 4'd1;
+                end
+            end
+        end
+    end
+
+    // sample number and window index of the token, back to the next group's start after step 31
+    always_ff @(posedge clk) begin
+        if (start) begin
+            sample_q <= choice_first;
+            index_q  <= 7'd0;
+        end else if (stream_token) begin
+            sample_q <= sample_q + 16'd1;
+            index_q  <= index_q + 7'd1;
+        end else if (group_token) begin
+            sample_q <= sample_q - 16'd31 + 16'(LANES);
+            index_q  <= index_q - 7'd31 + 7'(LANES);
+        end
+    end
+
+    assign ring_req  = stream_token & ~beyond & (restart_token | ~sample_q[0]);
+    assign ring_addr = {eq_line[2:0], sample_q[6:1]};
+
+    assign tap_req  = group_token & (step_q[1:0] == 2'd0);
+    assign tap_word = {tap_line_q, ~step_q[4:2]};
+
+    // token fields delayed to their users
+    logic [4:1] ring_tag_q;
+    logic [3:1] tap_tag_q;
+    logic [1:0] slice_q  [1:4];
+    logic [5:1] half_q;
+    logic [5:1] zero_q;
+    logic [5:1] load_q;
+    logic [5:1] preload_q;
+    logic [6:1] first_q;
+    logic [6:1] capture_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ring_tag_q <= '0;
+            tap_tag_q  <= '0;
+            load_q     <= '0;
+            preload_q  <= '0;
+            first_q    <= '0;
+            capture_q  <= '0;
+        end else if (drop) begin
+            ring_tag_q <= '0;
+            tap_tag_q  <= '0;
+            load_q     <= '0;
+            preload_q  <= '0;
+            first_q    <= '0;
+            capture_q  <= '0;
+        end else begin
+            ring_tag_q <= {ring_tag_q[3:1], ring_req};
+            tap_tag_q  <= {tap_tag_q[2:1], tap_req};
+            load_q     <= {load_q[4:1], group_token & (step_q == 5'd31)};
+            preload_q  <= {preload_q[4:1], group_token & (step_q == 5'(LANES))};
+            first_q    <= {first_q[5:1], group_token & (step_q == 5'd0)};
+            capture_q  <= {capture_q[5:1], (restart_token & group_token) | tail_token};
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        half_q   <= {half_q[4:1], sample_q[0]};
+        zero_q   <= {zero_q[4:1], beyond};
+        slice_q[1] <= ~step_q[1:0];
+        for (int stage = 2; stage <= 4; stage++) begin
+            slice_q[stage] <= slice_q[stage - 1];
+        end
+    end
+
+    // stream word from the line's ring
+    logic [31:0] ring_word;
+    logic [31:0] stream_q;
+
+    assign ring_word = ring_stage[32*ring_index +: 32];
+
+    always_ff @(posedge clk) begin
+        if (ring_tag_q[4]) begin
+            stream_q <= ring_word;
+        end
+    end
+
+    logic [15:0] lane_in;
+
+    assign lane_in = zero_q[5] ? 16'd0 : (half_q[5] ? stream_q[31:16] : stream_q[15:0]);
+
+    // tap word, then one tap a cycle
+    logic [63:0] tap_word_q;
+    logic [15:0] tap_q;
+
+    always_ff @(posedge clk) begin
+        if (tap_tag_q[3]) begin
+            tap_word_q <= tap_memory ? tap_data_1 : tap_data_0;
+        end
+        tap_q <= tap_word_q[16*slice_q[4] +: 16];
+    end
+
+    // lanes, clocked only while a line-symbol is in service
+    logic lane_clk;
+
+    clock_gate u_lane_gate (
+        .clk         (clk),
+        .enable      (busy_q),
+        .test_enable (scan_en),
+        .gated_clk   (lane_clk)
+    );
+
+    logic [15:0] lane_sample [LANES];
+    logic [15:0] lane_result [LANES];
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+        mac_lane u_lane (
+            .clk      (lane_clk),
+            .load     (load_q[5]),
+            .capture  (preload_q[5]),
+            .first    (first_q[6]),
+            .shift_in ((lane == LANES - 1) ? lane_in : lane_sample[(lane + 1) % LANES]),
+            .tap      (tap_q),
+            .sample   (lane_sample[lane]),
+            .result   (lane_result[lane])
+        );
+    end
+
+    // outputs of a group, one a cycle
+    logic [15:0] out_q [LANES];
+    logic [2:0]  left_q;
+    logic [5:0]  out_index_q;
+    logic        last_out;
+
+    assign eq_data  = out_q[0];
+    assign eq_index = out_index_q;
+    assign last_out = eq_valid & (out_index_q == 6'd63);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            eq_valid <= 1'b0;
+            eq_done  <= 1'b0;
+        end else if (drop) begin
+            eq_valid <= 1'b0;
+            eq_done  <= 1'b0;
+        end else begin
+            eq_done <= last_out;
+            if (capture_q[6]) begin
+                eq_valid <= 1'b1;
+            end else if (left_q == 3'd0 || last_out) begin
+                eq_valid <= 1'b0;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (start) begin
+            out_index_q <= 6'd0;
+        end else if (eq_valid) begin
+            out_index_q <= out_index_q + 6'd1;
+        end
+        if (capture_q[6]) begin
+            left_q <= 3'(LANES - 1);
+        end else if (eq_valid) begin
+            left_q <= left_q - 3'd1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+            if (capture_q[6]) begin
+                out_q[lane] <= lane_result[lane];
+            end else if (eq_valid) begin
+                out_q[lane] <= (lane == LANES - 1) ? out_q[lane] : out_q[(lane + 1) % LANES];
+            end
+        end
+    end
+
+    // cycles from the start to eq_done
+    logic [9:0] cycles_q;
+
+    always_ff @(posedge clk) begin
+        if (start) begin
+            cycles_q <= 10'd2;
+        end else begin
+            cycles_q <= cycles_q + 10'd1;
+        end
+        if (last_out) begin
+            eq_symbol_cycles <= cycles_q;
+        end
+    end
+
+    assign eq_symbol_pulse = eq_done;
+
+endmodule

@@ -1,0 +1,128 @@
+module ring_port (
+    input  logic            clk,
+    input  logic            rst_n,
+    input  logic [15:0]     round_count,
+    input  logic            round_count_valid,
+
+    // equalizer, never held off
+    input  logic            eq_req,
+    input  logic [2:0]      eq_ring,
+    input  logic [8:0]      eq_addr,
+
+    // trainer
+    input  logic            trn_req,
+    input  logic [5:0]      trn_line,
+    input  logic [5:0]      trn_word,
+    output logic            trn_ack,
+    output logic [31:0]     trn_data,
+
+    // memory window, rings at 0xA000 to 0xCFFF
+    input  logic            win_req,
+    input  logic            win_write,
+    input  logic [15:0]     win_addr,
+    input  logic [31:0]     win_wdata,
+    output logic            win_ack,
+    output logic [31:0]     win_rdata,
+
+    // port B of the six rings
+    output logic [5:0]      ring_req,
+    output logic [5:0]      ring_write,
+    output logic [6*9-1:0]  ring_addr,
+    output logic [31:0]     ring_wdata,
+    input  logic [6*32-1:0] ring_rd_data,
+    output logic [6*32-1:0] ring_stage
+);
+
+    // ring stage
+    always_ff @(posedge clk) begin
+        ring_stage <= ring_rd_data;
+    end
+
+    // word that the intake may be writing in every line
+    logic [2:0] win_ring;
+    logic [8:0] win_word;
+    logic [8:0] trn_addr;
+    logic       win_held;
+    logic       trn_held;
+
+    assign win_ring = 3'(win_addr[15:11] - 5'd20);
+    assign win_word = win_addr[10:2];
+    assign trn_addr = {trn_line[2:0], trn_word};
+    assign win_held = round_count_valid & (win_word[5:0] == round_count[6:1]);
+    assign trn_held = round_count_valid & (trn_word == round_count[6:1]);
+
+    // one access of each client at a time
+    logic win_busy_q;
+    logic trn_busy_q;
+    logic win_pending;
+    logic trn_pending;
+
+    assign win_pending = win_req & ~win_busy_q & ~win_held;
+    assign trn_pending = trn_req & ~trn_busy_q & ~trn_held;
+
+    // equalizer first, then the window, then the trainer
+    logic [5:0] eq_go;
+    logic [5:0] win_go;
+    logic [5:0] trn_go;
+
+    always_comb begin
+        for (int ring = 0; ring < 6; ring++) begin
+            eq_go[ring]  = eq_req & (eq_ring == 3'(ring));
+            win_go[ring] = win_pending & (win_ring == 3'(ring)) & ~eq_go[ring];
+            trn_go[ring] = trn_pending & (trn_line[5:3] == 3'(ring)) & ~eq_go[ring] & ~win_go[ring];
+            ring_req[ring]   = eq_go[ring] | win_go[ring] | trn_go[ring];
+            ring_write[ring] = win_go[ring] & win_write;
+            ring_addr[9*ring +: 9] = eq_go[ring] ? eq_addr : (win_go[ring] ? win_word : trn_addr);
+        end
+    end
+
+    assign ring_wdata = win_wdata;
+
+    // answers come from the ring stage five cycles after the request
+    logic [4:1] win_tag_q;
+    logic [4:1] trn_tag_q;
+    logic [2:0] win_ring_q;
+    logic [2:0] trn_ring_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            win_busy_q <= 1'b0;
+            trn_busy_q <= 1'b0;
+            win_tag_q  <= '0;
+            trn_tag_q  <= '0;
+            win_ack    <= 1'b0;
+            trn_ack    <= 1'b0;
+        end else begin
+            win_tag_q <= {win_tag_q[3:1], |win_go};
+            trn_tag_q <= {trn_tag_q[3:1], |trn_go};
+            win_ack   <= win_tag_q[4];
+            trn_ack   <= trn_tag_q[4];
+            if (|win_go) begin
+                win_busy_q <= 1'b1;
+            end else if (win_ack) begin
+                win_busy_q <= 1'b0;
+            end
+            if (|trn_go) begin
+                trn_busy_q <= 1'b1;
+            end else if (trn_ack) begin
+                trn_busy_q <= 1'b0;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (|win_go) begin
+            win_ring_q <= win_ring;
+        end
+        if (|trn_go) begin
+            trn_ring_q <= trn_line[5:3];
+        end
+        if (win_tag_q[4]) begin
+            win_rdata <= ring_stage[32*win_ring_q +: 32];
+        end
+        if (trn_tag_q[4]) begin
+            trn_data <= ring_stage[32*trn_ring_q +: 32];
+        end
+    end
+
+endmodule

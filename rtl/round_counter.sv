@@ -1,0 +1,51 @@
+module round_counter (
+    input  logic        clk_core,
+    input  logic        core_rst_n,
+    input  logic        core_rst_sync_n,
+    input  logic        adc_reset_seen,
+    input  logic [15:0] round_gray,
+    output logic [15:0] round_count,
+    output logic        round_count_valid
+);
+
+    logic [15:0] gray_seen;
+
+    for (genvar bit_index = 0; bit_index < 16; bit_index++) begin : g_sync
+        sync_bit u_sync (
+            .clk   (clk_core),
+            .rst_n (core_rst_n),
+            .d     (round_gray[bit_index]),
+            .q     (gray_seen[bit_index])
+        );
+    end
+
+    logic [15:0] seen;
+
+    always_comb begin
+        for (int bit_index = 0; bit_index < 16; bit_index++) begin
+            seen[bit_index] = ^(gray_seen >> bit_index);
+        end
+    end
+
+    // steps of one only, so a code caught during a converter reset moves the count by one at most
+    logic fresh_q;
+
+    always_ff @(posedge clk_core or negedge core_rst_sync_n) begin
+        if (!core_rst_sync_n) begin
+            fresh_q           <= 1'b1;
+            round_count       <= 16'd0;
+            round_count_valid <= 1'b0;
+        end else begin
+            fresh_q           <= 1'b0;
+            round_count_valid <= ~adc_reset_seen;
+            if (adc_reset_seen) begin
+                round_count <= 16'd0;
+            end else if (fresh_q) begin
+                round_count <= seen;
+            end else if (seen == round_count + 16'd1) begin
+                round_count <= round_count + 16'd1;
+            end
+        end
+    end
+
+endmodule

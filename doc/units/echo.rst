@@ -1,0 +1,185 @@
+Echo canceller
+~~~~~~~~~~~~~~
+
+The echo canceller removes the echo of the line's own downstream signal from tones 6 to 31.
+For each of these tones it subtracts an estimate made from the transmit tone of the same symbol and the stored transmit tone of the previous symbol, and then adapts the two weights by LMS.
+Tones 0 to 5 pass unchanged.
+The transmit tones are pulled from the transmit path through a tone FIFO of four entries.
+
+Transmit tones
+^^^^^^^^^^^^^^
+
+The intake requests the line-symbols in the order of their ``eq_done``, starting with the one in transform.
+Only line-symbols that reached ``eq_done`` are requested, so a dropped line-symbol is never requested.
+While ``tx_ready`` is high, ``tx_req_line`` and ``tx_req_symbol`` name the line-symbol whose tones are taken next, tones 6 to 31 in order.
+``tx_ready`` is high while a request is open and the tone FIFO has a free entry.
+
+A beat is taken at an edge with ``tx_valid`` and ``tx_ready`` high.
+The expected tone starts at 6 with each request.
+
+.. list-table::
+   :header-rows: 1
+
+   * - beat
+     - outcome
+   * - requested line and symbol, ``tx_tone`` equal to the expected tone
+     - accepted and written into the FIFO, expected tone = ``tx_tone`` + 1
+   * - requested line and symbol, ``tx_tone`` above the expected tone
+     - the tones in between are missing, the beat is accepted as its own tone, expected tone = ``tx_tone`` + 1
+   * - any other beat (other line, other symbol, earlier tone)
+     - discarded, ``tx_error_pulse`` is high in the next cycle, the expected tone stays
+
+The request closes when tone 31 is accepted, and the intake requests the next line-symbol that is full or in transform.
+A registered transmit path that still presents a beat of the old line in the first cycle of a new request has that beat discarded and counted.
+
+The timeout is counted in cycles with ``tx_ready`` high and no accepted beat.
+The count restarts when a request opens and at each accepted beat.
+When it reaches ``16*cfg_tx_timeout`` cycles, the remaining tones of the line-symbol are given up at that edge and the request closes.
+``cfg_tx_timeout`` = 0 disables the timeout.
+A given-up line-symbol leaves an end mark in the FIFO, and every tone after the last accepted one is treated as missing.
+An accepted beat at the edge that would give up takes precedence.
+
+Cancellation
+^^^^^^^^^^^^
+
+A tone ``k`` of line ``L`` and symbol ``s`` enters the echo canceller when its transmit tone is at the head of the FIFO, is known to be missing (the head holds a later tone or the end mark), or ``k`` < 6.
+A missing tone is a zero tone that is neither cancelled nor learnt from.
+
+Each line has a 4-bit tag, the symbol number of its stored previous tones, and a valid flag.
+The previous tones are used (``use_prev``) when the tag is valid and equals ``(s-1) mod 16``, and are otherwise taken as zero.
+When the transform of a line-symbol starts, ``use_prev`` is fixed for it, the tag becomes ``s`` and the flag is set.
+
+For a tone 6 to 31 with transmit tone ``T``, stored previous tone ``Tp``, and weights ``Wc``, ``Wp`` read from the memories:
+
+.. code-block:: text
+
+   Tp' = Tp if use_prev, else 0
+   c   = Wc*T + Wp*Tp'                        (complex, exact)
+   est = (c + 2^11) >>> 12                    (each part)
+   e   = sat18(tone - est)                    (each part)
+   Wc  = sat16(Wc + rnd(e*conj(T),  cfg_mu_shift))
+   Wp  = sat16(Wp + rnd(e*conj(Tp), cfg_mu_shift))   only if use_prev
+   Tp  = T
+
+``rnd(v, n) = (v + 2^(n-1)) >>> n`` for ``n`` > 0 and ``v`` for ``n`` = 0, applied to each part.
+The step size is ``mu = 2^-cfg_mu_shift`` in units of the weight LSB per product LSB.
+The output tone is ``e``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+   * - ``T``, ``Tp``
+     - 16-bit integer parts
+   * - ``Wc``, ``Wp``
+     - 16-bit parts with 12 fraction bits, range -8 to 8
+   * - ``c``
+     - 34-bit integer parts
+   * - ``est``
+     - 22-bit integer parts
+   * - ``e``, output tone
+     - 18-bit integer parts
+   * - ``e*conj(T)``, ``e*conj(Tp)``
+     - 35-bit integer parts
+
+The special cases are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - output
+     - weights
+     - previous tone
+   * - tone 0 to 5
+     - the tone
+     - not read or written
+     - not read or written
+   * - missing transmit tone
+     - the tone
+     - unchanged
+     - zero
+   * - ``cfg_cancel`` low
+     - the tone
+     - unchanged
+     - ``T``
+   * - ``cfg_adapt`` low
+     - ``e``
+     - unchanged
+     - ``T``
+   * - ``use_prev`` false
+     - ``e`` with ``Tp'`` = 0
+     - ``Wp`` unchanged
+     - ``T``
+
+``cfg_cancel`` and ``cfg_adapt`` are sampled per tone as it enters the echo canceller.
+The transmit tones are pulled and stored as previous tones whether or not cancellation is on, so the tags stay valid while ``cfg_cancel`` is low.
+
+Output
+^^^^^^
+
+The output register drives ``rx_valid``, ``rx_line``, ``rx_tone``, ``rx_re`` and ``rx_im``, 32 tones per line-symbol in tone order.
+It holds its tone while ``rx_valid`` is high and ``rx_ready`` is low, and the tones behind it wait.
+Long backpressure therefore stalls the transform, keeps its buffer from being freed and holds back the equalizer through ``eq_buffer_free``.
+``tone_symbol_pulse`` is high for one cycle after the edge at which tone 31 of a line-symbol is taken.
+
+A tone spends 3 cycles from the transform's output register to ``rx_valid`` when ``rx_ready`` is high.
+The echo canceller takes a new tone at most every 3 cycles.
+When the transmit beat of tone ``k`` is the last thing the tone waited for, the tone enters the output register at the next edge.
+The tone latency, from the edge that accepts the beat to the edge at which tone ``k`` is taken with ``rx_ready`` high, is therefore 5 cycles.
+
+Weight and previous-tone memories
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Line ``L`` and tone ``k`` use memory ``L/16`` and word ``32*(L mod 16) + k`` of both kinds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - bits
+     - content
+   * - ``u_weight_0`` to ``u_weight_2``
+     - 15:0, 31:16
+     - ``Wc`` real, imaginary
+   * -
+     - 47:32, 63:48
+     - ``Wp`` real, imaginary
+   * - ``u_prev_0`` to ``u_prev_2``
+     - 15:0, 31:16
+     - ``Tp`` real, imaginary
+
+The words of a tone are read up to two tones ahead of its entry into the echo canceller.
+The previous tone is written in the first cycle after the entry, and the weights in the tenth.
+The weights are written as a whole word, computed from the word that was read, so a window write to that word between the read and the write is lost.
+The memories keep their contents through every reset and are loaded by software.
+
+.. list-table::
+   :header-rows: 1
+
+   * - window
+     - memory
+     - word
+     - half
+   * - 0x4000 to 0x6FFF
+     - weights ``(addr - 0x4000) / 0x1000``
+     - ``addr[11:3]``
+     - ``addr[2]`` (1 for bits 63:32)
+   * - 0x8000 to 0x97FF
+     - previous tones ``(addr - 0x8000) / 0x800``
+     - ``addr[10:2]``
+     -
+
+A window access is executed in a cycle in which the datapath neither reads nor writes the memory.
+The datapath writes a memory at most once every 3 cycles, and the reads ahead hold back while a window access to their memory waits, so the access is granted within 2 cycles and ``win_ack`` follows 4 cycles after the grant.
+``win_strb`` selects the bytes of a write.
+A window read returns the memory word half in ``win_rdata`` with ``win_ack``.
+
+Resets
+^^^^^^
+
+A core reset alone (the synchronously asserted one, as for the FFT) empties the tone FIFO, closes the request, clears every tag's valid flag and stops the echo canceller and the output register.
+``tx_ready``, ``rx_valid``, ``tx_error_pulse`` and ``tone_symbol_pulse`` are low during the reset.
+A window access that has not been acknowledged is dropped.
+The weights and previous tones are kept, and the first symbol of each line after the reset is cancelled without previous tones.

@@ -1,0 +1,173 @@
+FFT
+~~~
+
+The second pipeline slot transforms the 64 equalizer outputs ``y[0..63]`` of a line-symbol into 32 tones.
+The 64-point real FFT is computed as a 32-point complex FFT of ``z[m] = y[2m] + j*y[2m+1]`` followed by a split step.
+The complex FFT is a radix-2 decimation-in-time transform on one butterfly, in place in the line-symbol's FFT buffer.
+The split step reads the transformed buffer once per tone and delivers the tones in order 0 to 31 to the echo canceller.
+
+Buffers
+^^^^^^^
+
+The two FFT buffers (``u_fftbuf_0``, ``u_fftbuf_1``) are used in turn.
+Each is free, full or in transform.
+A fill pointer names the buffer that the equalizer writes next, and ``eq_buffer_free`` is high while that buffer is free.
+The equalizer fills it while it is still marked free.
+``eq_done`` marks the buffer full, stores ``eq_line`` and ``eq_symbol`` with it and moves the fill pointer to the other buffer.
+The transform takes the full buffers in the same order, one at a time.
+A buffer becomes free again at the edge at which tone 31 of its line-symbol enters the transform's output register.
+
+The equalizer output ``y[n]`` is written as it arrives, with the macro's bit mask, so that one write of a 16-bit value does not disturb its neighbour.
+Words 0 to 31 hold the complex values in bit-reversed order, and words 32 to 63 are not used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - location
+   * - ``y[n]``, ``n`` even
+     - word ``bitrev5(n/2)``, bits 31:0, sign-extended from 16 bits
+   * - ``y[n]``, ``n`` odd
+     - word ``bitrev5((n-1)/2)``, bits 63:32, sign-extended from 16 bits
+   * - value after each stage
+     - bits 31:0 real, bits 63:32 imaginary, 32-bit two's complement
+   * - ``Z[k]`` after the last stage
+     - word ``k``
+
+``bitrev5`` reverses the five bits of the index.
+
+Complex FFT
+^^^^^^^^^^^
+
+Stage ``s`` (0 to 4) has span ``h = 2^s`` and 16 butterflies, executed in order of their index ``i`` (0 to 15).
+Butterfly ``i`` works on the words
+
+.. code-block:: text
+
+   top    = ((i >> s) << (s+1)) | (i & (h-1))
+   bottom = top + h
+   twiddle index r = (i & (h-1)) << (5-s)
+
+and replaces ``a = x[top]`` and ``b = x[bottom]`` by
+
+.. code-block:: text
+
+   t.re = (b.re*w.re - b.im*w.im + 2^13) >>> 14
+   t.im = (b.re*w.im + b.im*w.re + 2^13) >>> 14
+   x[top]    = a + t
+   x[bottom] = a - t
+
+where ``w = W(r)`` and ``>>>`` is an arithmetic shift, so the rotation is rounded half up.
+There is no scaling between stages.
+Every value stays within 22 bits, because ``|Z[k]| <= 32 * 2^15 * sqrt(2) < 2^21`` and the twiddle rounding adds less than one part in 2^13.
+
+The twiddle table holds ``W(k) = exp(-2*pi*j*k/64)`` for ``k`` = 0 to 31 as 16-bit two's complement with 14 fraction bits, each part rounded to the nearest integer of ``2^14*cos`` and ``-2^14*sin`` (``W(0) = 16384``).
+The butterflies use the even entries, ``W(r)`` being the 32-point twiddle ``exp(-2*pi*j*r/64)``.
+
+Split step
+^^^^^^^^^^
+
+For tone ``k`` the split step reads ``U = Z[k]`` and ``V = Z[(32-k) mod 32]`` and forms twice the 64-point transform ``X``:
+
+.. code-block:: text
+
+   S = (U.re + V.re,  U.im - V.im)
+   B = (U.im + V.im,  V.re - U.re)
+   P = rotation of B by W(k), rounded as in the butterfly
+   X2.re = S.re + P.re
+   X2.im = S.im + P.im        for k = 1..31
+   X2.im = S.re - P.re        for k = 0
+
+Tone 0 carries the DC value ``X[0]`` in its real part and the Nyquist value ``X[32]`` in its imaginary part.
+Both are real, so no information is lost.
+
+The tone is ``X2`` divided by 16 (``X/8``), rounded half up and saturated to 18 bits:
+
+.. code-block:: text
+
+   tone.re = sat18((X2.re + 8) >>> 4)
+   tone.im = sat18((X2.im + 8) >>> 4)
+
+``sat18`` clips to -131072 and 131071.
+The scaling by 1/8 makes the transform unitary, so a tone has the RMS value of the time-domain samples.
+A full-scale sinusoid on one tone reaches the limit.
+The result stays within 2 LSB of the exact transform of the same input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+   * - ``y[n]``
+     - 16-bit integer
+   * - stage values, ``Z[k]``
+     - 22-bit integer, stored in 32 bits
+   * - ``S``, ``B``
+     - 23-bit integer
+   * - rotation products
+     - 24-bit by 16-bit, summed in 40 bits before the rounding shift
+   * - ``X2``
+     - 24-bit integer
+   * - tone
+     - 18-bit integer (``X/8``)
+   * - twiddle
+     - 16-bit, 14 fraction bits
+
+Schedule
+^^^^^^^^
+
+The buffer is a single-port macro, so a butterfly costs four accesses: two reads and two writes.
+The transform issues one butterfly every 5 cycles, with a fixed pattern in each period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle of the period
+     - access
+   * - 0
+     - read ``x[bottom]`` of this butterfly
+   * - 1
+     - read ``x[top]`` of this butterfly
+   * - 2
+     - free for a memory window
+   * - 3
+     - write ``x[top]`` of the previous butterfly
+   * - 4
+     - write ``x[bottom]`` of the previous butterfly
+
+A butterfly's results are written 8 and 9 cycles after its first read.
+In the execution order above the first butterfly of a stage never touches a word of the last butterfly of the stage before, so the stages follow each other without a gap.
+The 80 butterflies and the closing period take 405 cycles.
+
+The split step then issues one tone every 3 cycles, reading ``U`` in the first cycle and ``V`` in the second.
+The third cycle is free for a window.
+A computed tone is placed in a queue of four entries 9 cycles after its first read, and the split step issues a tone only while the queue can take it.
+The tone at the head of the queue enters the transform's output register at the next edge, at most one tone every 3 cycles.
+For tones 6 to 31 it waits until its transmit tone is in the tone FIFO or has been given up, and until its weights and previous tone have been read.
+Every wait for the transmit path is therefore spent in the queue.
+
+With the transmit tones ahead in the tone FIFO, ``rx_ready`` high and no window access, the transform of a line-symbol takes 508 cycles from its first buffer read to the release of the buffer.
+The next transform starts with the cycle after the release, so a full buffer is served every 509 cycles.
+The count does not depend on ``LANES``.
+The last tone reaches ``rx_valid`` 3 cycles after the release.
+A window access during the split step can delay the transform by one cycle, and one to the weights or previous tones can delay a tone's entry by one cycle.
+
+Buffer windows
+^^^^^^^^^^^^^^
+
+The buffers are visible at 0x2000 to 0x23FF.
+``addr[9]`` selects the buffer, ``addr[8:3]`` the word and ``addr[2]`` the half (1 for bits 63:32).
+A window access is executed in a cycle in which the datapath does not use the buffer.
+During the complex FFT that is cycle 2 of each period, and during the split step the transform holds back its next tone while a window access to its buffer waits.
+The access therefore waits at most 4 cycles, and ``win_ack`` follows 4 cycles after it is executed.
+A buffer that is being filled serves the window in a cycle without an equalizer write.
+The equalizer must leave such a cycle at least every 8 cycles, so that the wait stays within the 8 cycles of the memory plan.
+A window write into a buffer that is being filled or transformed corrupts that line-symbol.
+
+Resets
+^^^^^^
+
+The back end takes the core reset whose assertion is synchronous, so no macro request changes near a clock edge.
+A core reset alone frees both buffers, points the fill pointer at buffer 0, and stops the transform and the split step.
+The line-symbols in the back end are lost, and their tones are never delivered.
+The buffer contents are kept.

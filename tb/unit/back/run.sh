@@ -1,0 +1,32 @@
+#!/bin/sh
+# builds the back-end unit bench in build/back and runs every case; exit status 1 on any miss
+set -u
+ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
+BUILD=${BUILD:-$ROOT/build/back/unit}
+RTL=${RTL:-rtl}
+LIB=$PDK_ROOT/ihp-sg13g2/libs.ref
+TESTS=${*:-"workload faults stall bypass frozen reset ties"}
+
+cd "$ROOT" || exit 1
+python3 tb/unit/back/make_cases.py || exit 1
+mkdir -p "$BUILD"
+verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL \
+    --top-module back_end_tb --Mdir "$BUILD" -o back_end_tb \
+    "$RTL/clock_gate.sv" "$RTL/sram_1p_ram.sv" "$RTL/tone_fifo.sv" "$RTL/twiddle_rom.sv" "$RTL/fft_engine.sv" \
+    "$RTL/tx_intake.sv" "$RTL/echo_canceller.sv" "$RTL/window_port.sv" "$RTL/back_end.sv" \
+    "$LIB/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v" \
+    "$LIB/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
+    "$LIB/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v" \
+    "$LIB/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+    "$LIB/sg13g2_stdcell/verilog/sg13g2_stdcell.v" "$LIB/sg13g2_stdcell/verilog/sg13g2_udp.v" \
+    tb/unit/back/back_end_tb.sv > "$BUILD/build.log" 2>&1 || { tail -20 "$BUILD/build.log"; exit 1; }
+
+status=0
+for test in $TESTS; do
+    "$BUILD/back_end_tb" +verilator+quiet +test="$test" > "$BUILD/$test.log" 2>&1
+    last=$(grep -E "^BENCH (PASS|FAIL)" "$BUILD/$test.log" | tail -n 1)
+    grep -E "FIGURE|BENCH MISS" "$BUILD/$test.log" | head -8 | sed "s/^/$test: /"
+    echo "$test: $last"
+    [ "$last" = "BENCH PASS" ] || status=1
+done
+exit $status

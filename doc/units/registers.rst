@@ -1,0 +1,113 @@
+Registers
+~~~~~~~~~
+
+The registers unit is part of ``control``.
+It contains the AXI4-Lite slave and the configuration registers in ``clk_ctrl``, and the window bridge and the status counters in ``clk_core``.
+Registers, fields and responses are listed in the interface description.
+
+Slave
+^^^^^
+
+The slave captures the write address, the write data and the read address in their own registers.
+Each ready output is a flip-flop that is high while its channel has nothing captured and no response of its kind is pending.
+An access engine executes one captured access at a time.
+When it is idle and a complete write is waiting, it takes the write, and otherwise a waiting read.
+The address is decoded into four targets: a register in ``clk_ctrl``, a register in ``clk_core``, the front end's windows and the back end's windows.
+Unmapped addresses are answered with DECERR at once.
+A register in ``clk_ctrl`` is read or written in the engine's first cycle, and its response is registered at the same edge.
+
+Crossing to the core
+^^^^^^^^^^^^^^^^^^^^
+
+Every other access crosses to ``clk_core`` as a four-phase handshake on synchronous paths.
+The engine sets a request flag in ``clk_ctrl``.
+Its payload (target, direction, address, write data and strobes) is held in the slave's capture registers, which have no reset and do not change until the response is given.
+The request flag is cleared by the control reset whose assertion is synchronous, two ``clk_ctrl`` cycles after ``rst_ctrl_n`` falls, so it never falls near a ``clk_core`` edge.
+
+On the core side the window bridge takes the request when it is idle, sees the request flag high and does not see the control reset (``ctrl_reset_seen``).
+It then drives ``front_win_req`` or ``back_win_req`` from a flip-flop, with the payload straight from the capture registers, until the unit's ``win_ack``.
+A register in ``clk_core`` acknowledges in the cycle of the request.
+The bridge stores the read data and sets its done flag, which the engine reads at its next edge.
+The engine then registers the response and clears the request flag, and the bridge clears the done flag at the next ``clk_core`` edge.
+A new request starts only when the bridge is neither busy nor done.
+
+The engine answers a core access with SLVERR without a request while it sees the core in reset (``core_reset_seen``).
+If it sees the core reset while a request is pending, it answers SLVERR and clears the request flag.
+The bridge's flags are cleared by the core reset whose assertion is synchronous, so no unit sees a request rise or fall near an edge.
+
+Configuration outputs
+^^^^^^^^^^^^^^^^^^^^^
+
+The ``cfg_*`` outputs come straight from the register flip-flops in ``clk_ctrl`` and are read on ``clk_core`` edges as synchronous paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - register
+   * - ``cfg_run``
+     - ``CONTROL.RUN``
+   * - ``cfg_cancel``
+     - ``CONTROL.CANCEL``
+   * - ``cfg_adapt``
+     - ``CONTROL.ADAPT``
+   * - ``cfg_mu_shift``
+     - ``MU_SHIFT``
+   * - ``cfg_tx_timeout``
+     - ``TX_TIMEOUT``
+   * - ``cfg_offsets[7L+6:7L]``
+     - ``OFFSETL``
+
+Status counters
+^^^^^^^^^^^^^^^
+
+The status pulses of the units are single ``clk_core`` cycles, so they are counted in ``clk_core``.
+Each pulse increments its 16-bit counter and sets its ``STATUS`` bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - counter
+     - ``STATUS`` bit
+   * - ``overrun_pulse``
+     - ``OVERRUN_COUNT``, with ``overrun_line`` stored in ``OVERRUN_LINE``
+     - ``OVERRUN``
+   * - ``tx_error_pulse``
+     - ``TX_ERROR_COUNT``
+     - ``TX_ERROR``
+   * - ``eq_symbol_pulse``
+     - ``EQ_SYMBOL_COUNT``, and ``LINE_CYCLES_MAX`` takes ``eq_symbol_cycles`` when it is larger
+     -
+   * - ``tone_symbol_pulse``
+     - ``TONE_SYMBOL_COUNT``
+     -
+   * - trainer stop
+     -
+     - ``TRAINER_DONE``
+
+The framing error count arrives as an 8-bit Gray code from ``clk_adc``.
+Each bit passes through its own ``sync_bit`` into ``clk_ctrl``, and because one bit changes per step the synchronized code is always a value that the count held.
+The synchronizer has no reset, so a control reset does not disturb it.
+``FRAMING_COUNT`` is its binary value.
+The core keeps a copy of that value from the previous cycle and sets ``FRAMING`` when the new value is the copy plus one.
+A converter reset that returns the count from 255 to 0 sets ``FRAMING`` as well, and every other return to 0 does not.
+
+``irq`` is registered in ``clk_ctrl`` from ``STATUS`` and ``INT_ENABLE``.
+
+Resets
+^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - what it does to the unit
+   * - ``rst_ctrl_n``
+     - The slave, the configuration registers and ``irq`` return to their reset values, and the request flag of a pending core access is cleared.
+       In ``clk_core`` the counters, ``OVERRUN_LINE``, ``LINE_CYCLES_MAX`` and ``STATUS`` are held at zero while ``ctrl_reset_seen`` is high, so no event is counted until the release.
+       The window bridge finishes an access that it has already taken and drops it.
+       The trainer and its registers keep running.
+   * - ``rst_core_n``
+     - The window bridge, the counters, ``OVERRUN_LINE``, ``LINE_CYCLES_MAX``, ``STATUS`` and the trainer return to their reset values.
+       The slave answers core accesses with SLVERR, and the ``clk_ctrl`` registers keep their values.

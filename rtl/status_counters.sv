@@ -1,0 +1,118 @@
+module status_counters (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        ctrl_reset_seen,
+
+    input  logic        overrun_pulse,
+    input  logic [5:0]  overrun_line,
+    input  logic        eq_symbol_pulse,
+    input  logic [9:0]  eq_symbol_cycles,
+    input  logic        tx_error_pulse,
+    input  logic        tone_symbol_pulse,
+    input  logic        trainer_stop,
+    input  logic [7:0]  framing_count,
+
+    input  logic        reg_access,
+    input  logic        reg_write,
+    input  logic [7:0]  reg_addr,
+    input  logic [31:0] reg_wdata,
+    input  logic [3:0]  reg_strb,
+    output logic [31:0] reg_rdata,
+
+    output logic [3:0]  status
+);
+
+    // framing count of the previous cycle, without reset because it only tracks
+    logic [7:0] framing_previous_q;
+    logic       framing_step;
+
+    always_ff @(posedge clk) begin
+        framing_previous_q <= framing_count;
+    end
+
+    assign framing_step = framing_count == framing_previous_q + 8'd1;
+
+    // register writes
+    logic write;
+    logic any_strobe;
+    logic clear_status;
+    logic clear_overrun;
+    logic clear_tx_error;
+    logic clear_eq_symbol;
+    logic clear_tone_symbol;
+    logic clear_cycles;
+
+    assign write      = reg_access & reg_write;
+    assign any_strobe = |reg_strb;
+
+    assign clear_status      = write && reg_addr[7:2] == 6'd0 && reg_strb[0];
+    assign clear_overrun     = write && reg_addr[7:2] == 6'd1 && any_strobe;
+    assign clear_tx_error    = write && reg_addr[7:2] == 6'd3 && any_strobe;
+    assign clear_eq_symbol   = write && reg_addr[7:2] == 6'd4 && any_strobe;
+    assign clear_tone_symbol = write && reg_addr[7:2] == 6'd5 && any_strobe;
+    assign clear_cycles      = write && reg_addr[7:2] == 6'd6 && any_strobe;
+
+    logic [3:0] events;
+
+    assign events = {trainer_stop, tx_error_pulse, framing_step, overrun_pulse};
+
+    logic [15:0] overrun_count_q;
+    logic [5:0]  overrun_line_q;
+    logic [15:0] tx_error_count_q;
+    logic [15:0] eq_symbol_count_q;
+    logic [15:0] tone_symbol_count_q;
+    logic [9:0]  cycles_max_q;
+    logic [9:0]  cycles_base;
+
+    // an event in the clearing cycle is kept
+    assign cycles_base = clear_cycles ? 10'd0 : cycles_max_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            status              <= '0;
+            overrun_count_q     <= '0;
+            overrun_line_q      <= '0;
+            tx_error_count_q    <= '0;
+            eq_symbol_count_q   <= '0;
+            tone_symbol_count_q <= '0;
+            cycles_max_q        <= '0;
+        end else if (ctrl_reset_seen) begin
+            status              <= '0;
+            overrun_count_q     <= '0;
+            overrun_line_q      <= '0;
+            tx_error_count_q    <= '0;
+            eq_symbol_count_q   <= '0;
+            tone_symbol_count_q <= '0;
+            cycles_max_q        <= '0;
+        end else begin
+            status              <= (status & ~(clear_status ? reg_wdata[3:0] : 4'd0)) | events;
+            overrun_count_q     <= (clear_overrun ? 16'd0 : overrun_count_q) + 16'(overrun_pulse);
+            tx_error_count_q    <= (clear_tx_error ? 16'd0 : tx_error_count_q) + 16'(tx_error_pulse);
+            eq_symbol_count_q   <= (clear_eq_symbol ? 16'd0 : eq_symbol_count_q) + 16'(eq_symbol_pulse);
+            tone_symbol_count_q <= (clear_tone_symbol ? 16'd0 : tone_symbol_count_q) + 16'(tone_symbol_pulse);
+            if (overrun_pulse) begin
+                overrun_line_q <= overrun_line;
+            end
+            if (eq_symbol_pulse && eq_symbol_cycles > cycles_base) begin
+                cycles_max_q <= eq_symbol_cycles;
+            end else begin
+                cycles_max_q <= cycles_base;
+            end
+        end
+    end
+
+    always_comb begin
+        reg_rdata = '0;
+        case (reg_addr[7:2])
+            6'd0: reg_rdata[3:0]  = status;
+            6'd1: reg_rdata[15:0] = overrun_count_q;
+            6'd2: reg_rdata[5:0]  = overrun_line_q;
+            6'd3: reg_rdata[15:0] = tx_error_count_q;
+            6'd4: reg_rdata[15:0] = eq_symbol_count_q;
+            6'd5: reg_rdata[15:0] = tone_symbol_count_q;
+            6'd6: reg_rdata[9:0]  = cycles_max_q;
+            default: ;
+        endcase
+    end
+
+endmodule

@@ -1,0 +1,104 @@
+module window_bridge (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        ctrl_reset_seen,
+
+    // request held in clk_ctrl
+    input  logic        bridge_req,
+    input  logic        bridge_write,
+    input  logic [1:0]  bridge_target,
+    input  logic [15:0] bridge_addr,
+    input  logic [31:0] bridge_wdata,
+    input  logic [3:0]  bridge_strb,
+    output logic        bridge_busy,
+    output logic        bridge_done,
+    output logic [31:0] bridge_rdata,
+
+    // registers kept in clk_core
+    output logic        reg_access,
+    output logic        reg_write,
+    output logic [8:0]  reg_addr,
+    output logic [31:0] reg_wdata,
+    output logic [3:0]  reg_strb,
+    input  logic [31:0] reg_rdata,
+
+    output logic        front_win_req,
+    output logic        front_win_write,
+    output logic [15:0] front_win_addr,
+    output logic [31:0] front_win_wdata,
+    output logic [3:0]  front_win_strb,
+    input  logic        front_win_ack,
+    input  logic [31:0] front_win_rdata,
+
+    output logic        back_win_req,
+    output logic        back_win_write,
+    output logic [15:0] back_win_addr,
+    output logic [31:0] back_win_wdata,
+    output logic [3:0]  back_win_strb,
+    input  logic        back_win_ack,
+    input  logic [31:0] back_win_rdata
+);
+
+    localparam logic [1:0] TARGET_REG   = 2'd0;
+    localparam logic [1:0] TARGET_FRONT = 2'd1;
+    localparam logic [1:0] TARGET_BACK  = 2'd2;
+
+    logic active_q;
+    logic done_q;
+    logic start;
+    logic ack;
+
+    // a request is taken only while the control domain is out of reset
+    assign start = bridge_req & ~active_q & ~done_q & ~ctrl_reset_seen;
+
+    always_comb begin
+        case (bridge_target)
+            TARGET_FRONT: ack = front_win_ack;
+            TARGET_BACK:  ack = back_win_ack;
+            default:      ack = 1'b1;
+        endcase
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            active_q <= 1'b0;
+            done_q   <= 1'b0;
+        end else begin
+            active_q <= start | (active_q & ~ack);
+            done_q   <= (active_q & ack) | (done_q & bridge_req);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (active_q & ack) begin
+            case (bridge_target)
+                TARGET_FRONT: bridge_rdata <= front_win_rdata;
+                TARGET_BACK:  bridge_rdata <= back_win_rdata;
+                default:      bridge_rdata <= reg_rdata;
+            endcase
+        end
+    end
+
+    assign bridge_busy = active_q | done_q;
+    assign bridge_done = done_q;
+
+    // payload straight from the control domain's capture registers
+    assign reg_access = active_q & (bridge_target == TARGET_REG);
+    assign reg_write  = bridge_write;
+    assign reg_addr   = bridge_addr[8:0];
+    assign reg_wdata  = bridge_wdata;
+    assign reg_strb   = bridge_strb;
+
+    assign front_win_req   = active_q & (bridge_target == TARGET_FRONT);
+    assign front_win_write = bridge_write;
+    assign front_win_addr  = bridge_addr;
+    assign front_win_wdata = bridge_wdata;
+    assign front_win_strb  = bridge_strb;
+
+    assign back_win_req   = active_q & (bridge_target == TARGET_BACK);
+    assign back_win_write = bridge_write;
+    assign back_win_addr  = bridge_addr;
+    assign back_win_wdata = bridge_wdata;
+    assign back_win_strb  = bridge_strb;
+
+endmodule

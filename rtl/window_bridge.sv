@@ -52,7 +52,7 @@ module window_bridge (
     assign start = bridge_req & ~active_q & ~done_q & ~ctrl_reset_seen;
 
     always_comb begin
-        case (bridge_target)
+        case (target_q)
             TARGET_FRONT: ack = front_win_ack;
             TARGET_BACK:  ack = back_win_ack;
             default:      ack = 1'b1;
@@ -69,9 +69,26 @@ module window_bridge (
         end
     end
 
+    // payload copied into clk_core once, so the units see short paths from core registers
+    logic        write_q;
+    logic [1:0]  target_q;
+    logic [15:0] addr_q;
+    logic [31:0] wdata_q;
+    logic [3:0]  strb_q;
+
+    always_ff @(posedge clk) begin
+        if (start) begin
+            write_q  <= bridge_write;
+            target_q <= bridge_target;
+            addr_q   <= bridge_addr;
+            wdata_q  <= bridge_wdata;
+            strb_q   <= bridge_strb;
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (active_q & ack) begin
-            case (bridge_target)
+            case (target_q)
                 TARGET_FRONT: bridge_rdata <= front_win_rdata;
                 TARGET_BACK:  bridge_rdata <= back_win_rdata;
                 default:      bridge_rdata <= reg_rdata;
@@ -82,23 +99,22 @@ module window_bridge (
     assign bridge_busy = active_q | done_q;
     assign bridge_done = done_q;
 
-    // payload straight from the control domain's capture registers
-    assign reg_access = active_q & (bridge_target == TARGET_REG);
-    assign reg_write  = bridge_write;
-    assign reg_addr   = bridge_addr[8:0];
-    assign reg_wdata  = bridge_wdata;
-    assign reg_strb   = bridge_strb;
+    assign reg_access = active_q & (target_q == TARGET_REG);
+    assign reg_write  = write_q;
+    assign reg_addr   = addr_q[8:0];
+    assign reg_wdata  = wdata_q;
+    assign reg_strb   = strb_q;
 
-    assign front_win_req   = active_q & (bridge_target == TARGET_FRONT);
-    assign front_win_write = bridge_write;
-    assign front_win_addr  = bridge_addr;
-    assign front_win_wdata = bridge_wdata;
-    assign front_win_strb  = bridge_strb;
+    assign front_win_req   = active_q & (target_q == TARGET_FRONT);
+    assign front_win_write = write_q;
+    assign front_win_addr  = addr_q;
+    assign front_win_wdata = wdata_q;
+    assign front_win_strb  = strb_q;
 
-    assign back_win_req   = active_q & (bridge_target == TARGET_BACK);
-    assign back_win_write = bridge_write;
-    assign back_win_addr  = bridge_addr;
-    assign back_win_wdata = bridge_wdata;
-    assign back_win_strb  = bridge_strb;
+    assign back_win_req   = active_q & (target_q == TARGET_BACK);
+    assign back_win_write = write_q;
+    assign back_win_addr  = addr_q;
+    assign back_win_wdata = wdata_q;
+    assign back_win_strb  = strb_q;
 
 endmodule

@@ -142,8 +142,9 @@ The offsets must therefore be chosen so that no more than 25 windows complete in
 The line card's default, ``offset[L] = floor(68*L/48)``, completes about 23 windows in every 32 rounds.
 If all lines were aligned, 48 windows would complete in one round and about 23 of them would overrun every symbol.
 
-A window is checked before its service starts and before each group of the equalizer.
-If the intake has reached the word that holds the oldest sample still needed, the window has been overrun.
+A window is checked while it waits, and again in the cycle that issues the read of its first word.
+If the intake has reached the word that holds sample ``first`` by then, the window has been overrun.
+Every later read of the line-symbol is of a newer word, at least 4 rounds from being overwritten, and a line-symbol lasts less than 2 rounds, so no later check is needed.
 The line-symbol is then dropped, the overrun counter and the ``OVERRUN`` status bit record it, and the interrupt can be raised.
 A dropped line-symbol is never requested from the transmit path.
 

@@ -71,6 +71,7 @@ module line_scheduler (
     logic [15:0] s2_first;
     logic [15:0] s2_due;
     logic        s2_before;
+    logic        s2_initial;
 
     logic [15:0] s1_symbol_start;
 
@@ -89,7 +90,8 @@ module line_scheduler (
         s2_base   <= s1_base;
         s2_first  <= s1_symbol_start + 16'(s1_offset) - 16'd27;
         s2_due    <= s1_symbol_start + 16'(s1_offset) + 16'd68 + 16'(s1_offset[0]);
-        s2_before <= s1_initial & (s1_offset < 7'd27);
+        s2_before  <= s1_initial & (s1_base == 14'd0) & (s1_offset < 7'd27);
+        s2_initial <= s1_initial;
     end
 
     // stage 3: against the round count
@@ -99,6 +101,7 @@ module line_scheduler (
     logic [15:0] s3_first;
     logic [15:0] s3_due;
     logic        s3_before;
+    logic        s3_initial;
     logic        s3_complete;
     logic        s3_overrun;
 
@@ -131,6 +134,7 @@ module line_scheduler (
         s3_first    <= s2_first;
         s3_due      <= s2_due;
         s3_before   <= s2_before;
+        s3_initial  <= s2_initial;
         s3_complete <= ~s2_to_due[15];
         s3_overrun  <= ~s2_to_overrun[15];
     end
@@ -141,8 +145,12 @@ module line_scheduler (
     logic candidate;
     logic advance;
 
-    assign skip      = s3_valid & ~restart & (s3_before | (s3_complete & ~cfg_run));
-    assign drop      = s3_valid & ~restart & ~s3_before & s3_overrun & cfg_run & ~eq_overrun;
+    // windows lost while the core was in reset are passed over without a report
+    logic stale;
+
+    assign stale     = s3_initial & s3_overrun;
+    assign skip      = s3_valid & ~restart & (s3_before | stale | (s3_complete & ~cfg_run));
+    assign drop      = s3_valid & ~restart & ~s3_before & ~s3_initial & s3_overrun & cfg_run & ~eq_overrun;
     assign candidate = s3_valid & ~s3_before & s3_complete & ~s3_overrun & cfg_run;
     assign advance   = skip | drop;
 
@@ -208,9 +216,22 @@ module line_scheduler (
     logic [5:0]  write_line;
     logic [13:0] write_base;
 
-    assign write      = start | advance;
+    // a line leaves its first-window state at its first pass without an overrun
+    logic settle;
+
+    assign settle     = s3_valid & ~restart & s3_initial & ~s3_overrun & ~s3_before & ~advance;
+    assign write      = start | advance | settle;
     assign write_line = start ? choice_line : s3_line;
-    assign write_base = (start ? choice_base : s3_base) + 14'd17;
+
+    always_comb begin
+        if (start) begin
+            write_base = choice_base + 14'd17;
+        end else if (advance) begin
+            write_base = s3_base + 14'd17;
+        end else begin
+            write_base = s3_base;
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -225,7 +246,7 @@ module line_scheduler (
             end
         end else if (write) begin
             base_q[write_line]    <= write_base;
-            initial_q[write_line] <= 1'b0;
+            initial_q[write_line] <= ~start & advance & s3_initial & (s3_before | s3_overrun);
         end
     end
 

@@ -28,6 +28,7 @@ module round_counter (
     end
 
     // steps of one only, so a code caught during a converter reset moves the count by one at most
+    // the first value is loaded once adc_reset_seen has fallen, because both synchronizers restart together
     logic fresh_q;
 
     always_ff @(posedge clk_core or negedge core_rst_sync_n) begin
@@ -36,11 +37,12 @@ module round_counter (
             round_count       <= 16'd0;
             round_count_valid <= 1'b0;
         end else begin
-            fresh_q           <= 1'b0;
             round_count_valid <= ~adc_reset_seen;
             if (adc_reset_seen) begin
+                fresh_q     <= 1'b1;
                 round_count <= 16'd0;
             end else if (fresh_q) begin
+                fresh_q     <= 1'b0;
                 round_count <= seen;
             end else if (seen == round_count + 16'd1) begin
                 round_count <= round_count + 16'd1;

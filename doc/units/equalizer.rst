@@ -27,8 +27,9 @@ All sums and comparisons are made modulo 2\ :sup:`16`, and ``a >= b`` means that
    * - overrun
      - ``round_count >= (first & ~1) + 128``
    * - before the data
-     - the line's first window after a restart with an offset below 27, so ``first < 0``
+     - ``k = 0`` in the line's first-window state with an offset below 27, so ``first < 0``
 
+A line enters its first-window state at a restart and leaves it at the first pass that finds its pending window not overrun, or when its window is started.
 The pass takes at most one action for each line.
 
 .. list-table::
@@ -38,6 +39,8 @@ The pass takes at most one action for each line.
      - action
    * - before the data
      - skipped, the line moves on to ``k = 1`` without any report
+   * - overrun, and the line's first window after a restart
+     - skipped without any report, because the window was lost while the core or the converter domain was in reset
    * - complete while ``cfg_run`` is low
      - skipped without any report
    * - overrun while ``cfg_run`` is high
@@ -191,7 +194,10 @@ Resets
      - scheduler, equalizer and tap memories
      - ports
    * - ``rst_core_n`` alone
-     - Every line returns to ``k = 0``, the choice is cleared and the equalizer and the arbiters become idle.
+     - Every line returns to ``k = 0`` in its first-window state, the choice is cleared and the equalizer and the arbiters become idle.
+       The scan then passes over the windows that were lost, one a pass for each line, without reporting them, until it reaches the first window that is not overrun.
+       The comparisons are made modulo 2\ :sup:`16`, so this holds while the round count is below 32,768, that is within 119 ms of the converter domain's release.
+       After a core reset alone later than that, and after the round count has wrapped, the symbol boundaries no longer follow ``68k`` from the converter's restart, and software must reset the converter domain to restore them.
        The memory contents are kept.
      - ``eq_valid``, ``eq_done``, ``eq_symbol_pulse``, ``overrun_pulse``, ``trn_tap_ack``, ``trn_commit_grant`` and ``win_ack`` are low.
    * - ``rst_adc_n`` alone

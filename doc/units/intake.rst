@@ -63,7 +63,8 @@ Each bit crosses to ``clk_core`` through its own ``sync_bit``.
 
 The core converts the code back to binary into ``round_count[15:0]``.
 It takes a new value only when it is the previous value plus one.
-The first value after a core reset is loaded as it is, so a core reset alone leaves ``round_count`` equal to the intake's count.
+The first value after a core reset or a converter reset is loaded as it is, in the cycle after ``adc_reset_seen`` is first seen low, when the synchronizers of both have settled.
+A core reset alone therefore leaves ``round_count`` equal to the intake's count.
 While ``adc_reset_seen`` is high the count is held at zero.
 ``round_count_valid`` is a register that follows ``~adc_reset_seen``.
 

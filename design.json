@@ -92,7 +92,9 @@
       "+test=windows",
       "+test=training",
       "+test=offsets",
-      "+test=framing"
+      "+test=framing",
+      "+test=reset_min +seed=2",
+      "+test=backpressure +seed=3"
     ]
   },
   "spec": "doc/specification.rst",

@@ -43,6 +43,13 @@ module window_bridge (
     localparam logic [1:0] TARGET_FRONT = 2'd1;
     localparam logic [1:0] TARGET_BACK  = 2'd2;
 
+    // payload copied into clk_core once, so the units see short paths from core registers
+    logic        write_q;
+    logic [1:0]  target_q;
+    logic [15:0] addr_q;
+    logic [31:0] wdata_q;
+    logic [3:0]  strb_q;
+
     logic active_q;
     logic done_q;
     logic start;
@@ -68,13 +75,6 @@ module window_bridge (
             done_q   <= (active_q & ack) | (done_q & bridge_req);
         end
     end
-
-    // payload copied into clk_core once, so the units see short paths from core registers
-    logic        write_q;
-    logic [1:0]  target_q;
-    logic [15:0] addr_q;
-    logic [31:0] wdata_q;
-    logic [3:0]  strb_q;
 
     always_ff @(posedge clk) begin
         if (start) begin

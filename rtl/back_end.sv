@@ -258,6 +258,13 @@ module back_end (
 
     assign request_pending = buffer_state[request_buffer] != FREE && !buffer_requested[request_buffer];
 
+    // the handshakes drop with the reset's asynchronous assertion, two edges before the back end is cleared
+    logic intake_ready;
+    logic output_valid;
+
+    assign tx_ready = intake_ready & core_rst_n;
+    assign rx_valid = output_valid & core_rst_n;
+
     tx_intake u_intake (
         .clk            (clk_core),
         .rst_n          (rst_n),
@@ -267,7 +274,7 @@ module back_end (
         .pending_symbol (buffer_symbol[request_buffer]),
         .request_done   (request_done),
         .tx_valid       (tx_valid),
-        .tx_ready       (tx_ready),
+        .tx_ready       (intake_ready),
         .tx_req_line    (tx_req_line),
         .tx_req_symbol  (tx_req_symbol),
         .tx_line        (tx_line),
@@ -340,7 +347,7 @@ module back_end (
         .prev_addr         (prev_addr),
         .prev_wdata        (prev_wdata),
         .prev_rdata        (prev_rdata),
-        .rx_valid          (rx_valid),
+        .rx_valid          (output_valid),
         .rx_ready          (rx_ready),
         .rx_line           (rx_line),
         .rx_tone           (rx_tone),

@@ -48,6 +48,8 @@ module echo_canceller (
     output logic         tone_symbol_pulse
 );
 
+    localparam int OUTPUT_PLACES = 3;
+
     function automatic logic signed [17:0] clip18(input logic signed [35:0] value);
         if (value > 36'sd131071) begin
             return 18'sd131071;
@@ -69,11 +71,24 @@ module echo_canceller (
     endfunction
 
     // weight step in two cycles: shift to one bit below the result, then round half up
-    function automatic logic signed [35:0] half_step(input logic signed [34:0] value, input logic [4:0] shift);
-        if (shift == 5'd0) begin
+    function automatic logic signed [35:0] half_step(input logic signed [34:0] value, input logic [4:0] shift_less);
+        if (shift_less == 5'd31) begin
             return {value, 1'b0};
         end
-        return 36'(value >>> (shift - 5'd1));
+        return 36'(value >>> shift_less);
+    endfunction
+
+    // (half + 1) >>> 1 clipped to 18 bits; the clip is decided before the increment
+    function automatic logic signed [17:0] round_step(input logic signed [35:0] half);
+        logic signed [34:0] whole;
+        whole = half[35:1];
+        if (whole > 35'sd131070) begin
+            return 18'sd131071;
+        end
+        if (whole < -35'sd131072) begin
+            return -18'sd131072;
+        end
+        return whole[17:0] + 18'(half[0]);
     endfunction
 
     // per-line tags of the stored previous tones
@@ -122,7 +137,7 @@ module echo_canceller (
         end
     end
 
-    // reads two tones ahead into the operand queue
+    // reads three tones ahead into the operand queue, so that Wp*Tp of the next tone is ready
     logic        fetch_active;
     logic [4:0]  fetch_tone;
     logic [1:0]  fetch_credit;
@@ -135,7 +150,7 @@ module echo_canceller (
     logic [95:0] operand;
     logic        operand_pop;
 
-    assign fetch_issue = fetch_active && fetch_credit != 2'd2 && !weight_update && !prev_pending && !hold_reads;
+    assign fetch_issue = fetch_active && fetch_credit != 2'd3 && !weight_update && !prev_pending && !hold_reads;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -166,7 +181,7 @@ module echo_canceller (
 
     tone_fifo #(
         .WIDTH (96),
-        .DEPTH (2)
+        .DEPTH (3)
     ) u_operands (
         .clk        (clk),
         .rst_n      (rst_n),
@@ -178,19 +193,18 @@ module echo_canceller (
         .count      ()
     );
 
-    // entry into the output register when the transmit tone is known
-    logic       advance;
-    logic       stage_1;
-    logic       stage_2;
-    logic       stage_3;
-    logic       needs_tx;
-    logic       tx_mark;
-    logic [4:0] tx_tone;
-    logic       tx_known;
-    logic       tx_present;
-    logic       cancel;
+    // entry: a tone is taken when its transmit tone is known, at most one every 3 cycles,
+    // and only while the output register and its queue have a place for it
+    logic        prepared;
+    logic [11:1] entry_valid;
+    logic [1:0]  placed;
+    logic        needs_tx;
+    logic        tx_mark;
+    logic [4:0]  tx_tone;
+    logic        tx_known;
+    logic        tx_present;
+    logic        cancel;
 
-    assign advance    = !rx_valid || rx_ready;
     assign needs_tx   = tone_index > 5'd5;
     assign tx_mark    = tx_head[37];
     assign tx_tone    = tx_head[36:32];
@@ -198,37 +212,54 @@ module echo_canceller (
     assign tx_present = tx_head_valid && !tx_mark && tx_tone == tone_index;
     assign cancel     = needs_tx && tx_present && cfg_cancel;
 
-    assign tone_take   = tone_valid && advance && !stage_1 && !stage_2 && (!needs_tx || (operand_valid && tx_known));
+    assign tone_take   = tone_valid && !entry_valid[1] && !entry_valid[2] && placed != 2'(OUTPUT_PLACES)
+                         && (!needs_tx || (operand_valid && prepared && tx_known));
     assign operand_pop = tone_take && needs_tx;
     assign tx_pop      = tone_take && needs_tx && (tx_present || (tx_mark && tone_index == 5'd31));
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            stage_1 <= 1'b0;
-            stage_2 <= 1'b0;
-            stage_3 <= 1'b0;
-        end else if (advance) begin
-            stage_1 <= tone_take;
-            stage_2 <= stage_1;
-            stage_3 <= stage_2;
+            entry_valid <= '0;
+        end else begin
+            entry_valid <= {entry_valid[10:1], tone_take};
         end
     end
 
-    // operands of the tone, held until the next entry
+    // tone, transmit tones and weights, copied forward every 3 cycles until the weights are written
     logic               entry_clk;
+    logic               second_clk;
+    logic               third_clk;
+    logic               fourth_clk;
+    logic signed [17:0] entry_x_re;
+    logic signed [17:0] entry_x_im;
+    logic signed [15:0] entry_t_re;
+    logic signed [15:0] entry_t_im;
+    logic signed [15:0] entry_tp_re;
+    logic signed [15:0] entry_tp_im;
+    logic [63:0]        entry_weights;
+    logic [5:0]         entry_line;
+    logic [4:0]         entry_tone;
+    logic               entry_cancel;
+    logic               entry_update;
     logic signed [17:0] x_re;
     logic signed [17:0] x_im;
     logic signed [15:0] t_re;
     logic signed [15:0] t_im;
     logic signed [15:0] tp_re;
     logic signed [15:0] tp_im;
-    logic signed [15:0] wc_re;
-    logic signed [15:0] wc_im;
-    logic signed [15:0] wp_re;
-    logic signed [15:0] wp_im;
-    logic [5:0]         entry_line;
-    logic [4:0]         entry_tone;
-    logic               entry_update;
+    logic [63:0]        held_weights;
+    logic [5:0]         held_line;
+    logic [4:0]         held_tone;
+    logic               held_cancel;
+    logic               held_update;
+    logic [63:0]        late_weights;
+    logic [5:0]         late_line;
+    logic [4:0]         late_tone;
+    logic               late_update;
+    logic [31:0]        late_wp;
+    logic [8:0]         write_addr;
+    logic [1:0]         write_memory;
+    logic               write_update;
 
     clock_gate u_entry_gate (
         .clk         (clk),
@@ -237,20 +268,67 @@ module echo_canceller (
         .gated_clk   (entry_clk)
     );
 
+    clock_gate u_second_gate (
+        .clk         (clk),
+        .enable      (entry_valid[3]),
+        .test_enable (scan_en),
+        .gated_clk   (second_clk)
+    );
+
+    clock_gate u_third_gate (
+        .clk         (clk),
+        .enable      (entry_valid[6]),
+        .test_enable (scan_en),
+        .gated_clk   (third_clk)
+    );
+
+    clock_gate u_fourth_gate (
+        .clk         (clk),
+        .enable      (entry_valid[9]),
+        .test_enable (scan_en),
+        .gated_clk   (fourth_clk)
+    );
+
     always_ff @(posedge entry_clk) begin
-        x_re         <= tone_re;
-        x_im         <= tone_im;
-        t_re         <= cancel ? tx_head[15:0] : '0;
-        t_im         <= cancel ? tx_head[31:16] : '0;
-        tp_re        <= cancel && use_prev ? operand[15:0] : '0;
-        tp_im        <= cancel && use_prev ? operand[31:16] : '0;
-        wc_re        <= operand[47:32];
-        wc_im        <= operand[63:48];
-        wp_re        <= operand[79:64];
-        wp_im        <= operand[95:80];
-        entry_line   <= line;
-        entry_tone   <= tone_index;
-        entry_update <= cancel && cfg_adapt;
+        entry_x_re    <= tone_re;
+        entry_x_im    <= tone_im;
+        entry_t_re    <= cancel ? tx_head[15:0] : '0;
+        entry_t_im    <= cancel ? tx_head[31:16] : '0;
+        entry_tp_re   <= cancel && use_prev ? operand[15:0] : '0;
+        entry_tp_im   <= cancel && use_prev ? operand[31:16] : '0;
+        entry_weights <= operand[95:32];
+        entry_line    <= line;
+        entry_tone    <= tone_index;
+        entry_cancel  <= cancel;
+        entry_update  <= cancel && cfg_adapt;
+    end
+
+    always_ff @(posedge second_clk) begin
+        x_re         <= entry_x_re;
+        x_im         <= entry_x_im;
+        t_re         <= entry_t_re;
+        t_im         <= entry_t_im;
+        tp_re        <= entry_tp_re;
+        tp_im        <= entry_tp_im;
+        held_weights <= entry_weights;
+        held_line    <= entry_line;
+        held_tone    <= entry_tone;
+        held_cancel  <= entry_cancel;
+        held_update  <= entry_update;
+    end
+
+    always_ff @(posedge third_clk) begin
+        late_weights <= held_weights;
+        late_line    <= held_line;
+        late_tone    <= held_tone;
+        late_update  <= held_update;
+    end
+
+    always_ff @(posedge fourth_clk) begin
+        late_wp      <= late_weights[63:32];
+        write_memory <= late_line[5:4];
+        write_addr   <= {late_line[3:0], late_tone};
+        write_update <= late_update;
     end
 
     // the transmit tone becomes the previous tone, zero when missing
@@ -274,11 +352,25 @@ module echo_canceller (
         end
     end
 
-    // estimate: Wc*T in the first cycle, Wp*Tp in the second, factors straight from registers
+    // estimate multipliers: Wc*T of a tone taken, Wp*Tp of the next operand in any other cycle
+    logic               prepare;
+    logic [3:1]         prepare_valid;
     logic signed [15:0] multiply_w_re;
     logic signed [15:0] multiply_w_im;
     logic signed [15:0] multiply_t_re;
     logic signed [15:0] multiply_t_im;
+
+    assign prepare = operand_valid && !prepared && !tone_take;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            prepared      <= 1'b0;
+            prepare_valid <= '0;
+        end else begin
+            prepared      <= (prepared || prepare) && !operand_pop;
+            prepare_valid <= {prepare_valid[2:1], prepare};
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (tone_take) begin
@@ -286,135 +378,154 @@ module echo_canceller (
             multiply_w_im <= operand[63:48];
             multiply_t_re <= cancel ? tx_head[15:0] : '0;
             multiply_t_im <= cancel ? tx_head[31:16] : '0;
-        end else if (stage_1 && advance) begin
-            multiply_w_re <= wp_re;
-            multiply_w_im <= wp_im;
-            multiply_t_re <= tp_re;
-            multiply_t_im <= tp_im;
+        end else if (prepare) begin
+            multiply_w_re <= operand[79:64];
+            multiply_w_im <= operand[95:80];
+            multiply_t_re <= use_prev ? operand[15:0] : '0;
+            multiply_t_im <= use_prev ? operand[31:16] : '0;
         end
     end
 
-    logic               current_clk;
-    logic               previous_clk;
-    logic signed [31:0] current_product [4];
-    logic signed [31:0] previous_product [4];
-    logic signed [33:0] current_sum_re;
-    logic signed [33:0] current_sum_im;
+    // 16 x 8 partial products, low byte unsigned
+    logic signed [23:0] estimate_low [4];
+    logic signed [23:0] estimate_high [4];
+    logic signed [31:0] estimate_product [4];
 
-    clock_gate u_current_gate (
-        .clk         (clk),
-        .enable      (stage_1 && advance),
-        .test_enable (scan_en),
-        .gated_clk   (current_clk)
-    );
-
-    clock_gate u_previous_gate (
-        .clk         (clk),
-        .enable      (stage_2 && advance),
-        .test_enable (scan_en),
-        .gated_clk   (previous_clk)
-    );
-
-    always_ff @(posedge current_clk) begin
-        current_product[0] <= multiply_w_re * multiply_t_re;
-        current_product[1] <= multiply_w_im * multiply_t_im;
-        current_product[2] <= multiply_w_re * multiply_t_im;
-        current_product[3] <= multiply_w_im * multiply_t_re;
+    always_ff @(posedge clk) begin
+        estimate_low[0]  <= multiply_w_re * $signed({1'b0, multiply_t_re[7:0]});
+        estimate_high[0] <= multiply_w_re * $signed(multiply_t_re[15:8]);
+        estimate_low[1]  <= multiply_w_im * $signed({1'b0, multiply_t_im[7:0]});
+        estimate_high[1] <= multiply_w_im * $signed(multiply_t_im[15:8]);
+        estimate_low[2]  <= multiply_w_re * $signed({1'b0, multiply_t_im[7:0]});
+        estimate_high[2] <= multiply_w_re * $signed(multiply_t_im[15:8]);
+        estimate_low[3]  <= multiply_w_im * $signed({1'b0, multiply_t_re[7:0]});
+        estimate_high[3] <= multiply_w_im * $signed(multiply_t_re[15:8]);
     end
 
-    always_ff @(posedge previous_clk) begin
-        previous_product[0] <= multiply_w_re * multiply_t_re;
-        previous_product[1] <= multiply_w_im * multiply_t_im;
-        previous_product[2] <= multiply_w_re * multiply_t_im;
-        previous_product[3] <= multiply_w_im * multiply_t_re;
-        current_sum_re      <= 34'(current_product[0]) - 34'(current_product[1]) + 34'sd2048;
-        current_sum_im      <= 34'(current_product[2]) + 34'(current_product[3]) + 34'sd2048;
+    always_ff @(posedge clk) begin
+        for (int n = 0; n < 4; n++) begin
+            estimate_product[n] <= (32'(estimate_high[n]) <<< 8) + 32'(estimate_low[n]);
+        end
     end
 
+    // Wp*Tp with the rounding constant waits for its tone; the tone adds Wc*T
+    logic signed [33:0] prepared_re;
+    logic signed [33:0] prepared_im;
     logic signed [33:0] echo_re;
     logic signed [33:0] echo_im;
+
+    always_ff @(posedge clk) begin
+        if (prepare_valid[3]) begin
+            prepared_re <= 34'(estimate_product[0]) - 34'(estimate_product[1]) + 34'sd2048;
+            prepared_im <= 34'(estimate_product[2]) + 34'(estimate_product[3]) + 34'sd2048;
+        end
+        if (entry_valid[3]) begin
+            echo_re <= 34'(estimate_product[0]) - 34'(estimate_product[1]) + prepared_re;
+            echo_im <= 34'(estimate_product[2]) + 34'(estimate_product[3]) + prepared_im;
+        end
+    end
+
     logic signed [17:0] error_re;
     logic signed [17:0] error_im;
 
-    assign echo_re  = current_sum_re + 34'(previous_product[0]) - 34'(previous_product[1]);
-    assign echo_im  = current_sum_im + 34'(previous_product[2]) + 34'(previous_product[3]);
-    assign error_re = clip18(36'(x_re) - 36'(echo_re >>> 12));
-    assign error_im = clip18(36'(x_im) - 36'(echo_im >>> 12));
+    assign error_re = held_cancel ? clip18(36'(x_re) - 36'(echo_re >>> 12)) : x_re;
+    assign error_im = held_cancel ? clip18(36'(x_im) - 36'(echo_im >>> 12)) : x_im;
 
-    // output register
-    logic output_load;
+    // output register, with a queue behind it for tones that arrive while it is held;
+    // every error is written into the queue's free entry and kept only if the register is busy
+    logic [46:0] queue [OUTPUT_PLACES-1];
+    logic        queue_write_pointer;
+    logic        queue_read_pointer;
+    logic [1:0]  queue_count;
+    logic        queue_valid;
+    logic        queue_push;
+    logic        queue_pop;
+    logic        output_free;
+    logic        output_load;
 
-    assign output_load = stage_3 && advance;
+    assign output_free = !rx_valid || rx_ready;
+    assign queue_valid = queue_count != '0;
+    assign queue_pop   = output_free && queue_valid;
+    assign queue_push  = entry_valid[4] && (queue_valid || !output_free);
+    assign output_load = output_free && (queue_valid || entry_valid[4]);
+
+    always_ff @(posedge clk) begin
+        if (entry_valid[4]) begin
+            queue[queue_write_pointer] <= {held_line, held_tone, error_re, error_im};
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            queue_write_pointer <= 1'b0;
+            queue_read_pointer  <= 1'b0;
+            queue_count         <= '0;
+        end else begin
+            if (queue_push) begin
+                queue_write_pointer <= !queue_write_pointer;
+            end
+            if (queue_pop) begin
+                queue_read_pointer <= !queue_read_pointer;
+            end
+            queue_count <= queue_count + 2'(queue_push) - 2'(queue_pop);
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             rx_valid          <= 1'b0;
             tone_symbol_pulse <= 1'b0;
+            placed            <= '0;
         end else begin
-            if (output_load) begin
-                rx_valid <= 1'b1;
-            end else if (rx_ready) begin
-                rx_valid <= 1'b0;
+            if (output_free) begin
+                rx_valid <= queue_valid || entry_valid[4];
             end
             tone_symbol_pulse <= rx_valid && rx_ready && rx_tone == 5'd31;
+            placed            <= placed + 2'(tone_take) - 2'(rx_valid && rx_ready);
         end
     end
 
     always_ff @(posedge clk) begin
         if (output_load) begin
-            rx_line <= entry_line;
-            rx_tone <= entry_tone;
-            rx_re   <= error_re;
-            rx_im   <= error_im;
+            {rx_line, rx_tone, rx_re, rx_im} <= queue_valid ? queue[queue_read_pointer]
+                                                            : {held_line, held_tone, error_re, error_im};
         end
     end
 
-    // LMS update, one step per cycle after the output register
-    logic [6:0]         update_valid;
-    logic               update_clk;
+    // LMS update: e*conj(T) from the cycle after the error, e*conj(Tp) one cycle later
     logic signed [17:0] e_re;
     logic signed [17:0] e_im;
-    logic signed [15:0] utp_re;
-    logic signed [15:0] utp_im;
-    logic signed [15:0] uwc_re;
-    logic signed [15:0] uwc_im;
-    logic signed [15:0] uwp_re;
-    logic signed [15:0] uwp_im;
-    logic [1:0]         update_memory;
-    logic [8:0]         update_addr;
+    logic signed [15:0] gradient_t_re;
+    logic signed [15:0] gradient_t_im;
 
-    clock_gate u_update_gate (
-        .clk         (clk),
-        .enable      (output_load && entry_update),
-        .test_enable (scan_en),
-        .gated_clk   (update_clk)
-    );
-
-    always_ff @(posedge update_clk) begin
-        e_re          <= error_re;
-        e_im          <= error_im;
-        utp_re        <= tp_re;
-        utp_im        <= tp_im;
-        uwc_re        <= wc_re;
-        uwc_im        <= wc_im;
-        uwp_re        <= wp_re;
-        uwp_im        <= wp_im;
-        update_memory <= entry_line[5:4];
-        update_addr   <= {entry_line[3:0], entry_tone};
-    end
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            update_valid <= '0;
-        end else begin
-            update_valid <= {update_valid[5:0], output_load && entry_update};
+    always_ff @(posedge clk) begin
+        if (entry_valid[4]) begin
+            e_re          <= error_re;
+            e_im          <= error_im;
+            gradient_t_re <= t_re;
+            gradient_t_im <= t_im;
+        end else if (entry_valid[5]) begin
+            gradient_t_re <= tp_re;
+            gradient_t_im <= tp_im;
         end
     end
 
-    // e*conj(T) first, e*conj(Tp) one cycle later, each through sum, shift, step and weight
-    logic signed [15:0] gradient_t_re;
-    logic signed [15:0] gradient_t_im;
-    logic signed [33:0] gradient [4];
+    // 18 x 8 partial products, low byte unsigned
+    logic signed [25:0] gradient_low [4];
+    logic signed [25:0] gradient_high [4];
+
+    always_ff @(posedge clk) begin
+        gradient_low[0]  <= e_re * $signed({1'b0, gradient_t_re[7:0]});
+        gradient_high[0] <= e_re * $signed(gradient_t_re[15:8]);
+        gradient_low[1]  <= e_im * $signed({1'b0, gradient_t_im[7:0]});
+        gradient_high[1] <= e_im * $signed(gradient_t_im[15:8]);
+        gradient_low[2]  <= e_im * $signed({1'b0, gradient_t_re[7:0]});
+        gradient_high[2] <= e_im * $signed(gradient_t_re[15:8]);
+        gradient_low[3]  <= e_re * $signed({1'b0, gradient_t_im[7:0]});
+        gradient_high[3] <= e_re * $signed(gradient_t_im[15:8]);
+    end
+
+    // sum, shift, step, weight, for T and then for Tp
     logic signed [34:0] sum_re;
     logic signed [34:0] sum_im;
     logic signed [35:0] half_re;
@@ -425,65 +536,34 @@ module echo_canceller (
     logic signed [15:0] new_wc_im;
     logic signed [15:0] new_wp_re;
     logic signed [15:0] new_wp_im;
-    logic signed [15:0] late_wc_re;
-    logic signed [15:0] late_wc_im;
-    logic signed [15:0] late_wp_re;
-    logic signed [15:0] late_wp_im;
-    logic [1:0]         late_memory;
-    logic [8:0]         late_addr;
-    logic [1:0]         write_memory;
-    logic [8:0]         write_addr;
+
+    logic [4:0] shift_less;
 
     always_ff @(posedge clk) begin
-        if (output_load && entry_update) begin
-            gradient_t_re <= t_re;
-            gradient_t_im <= t_im;
-        end else if (update_valid[0]) begin
-            gradient_t_re <= utp_re;
-            gradient_t_im <= utp_im;
-        end
+        shift_less <= cfg_mu_shift - 5'd1;
     end
 
     always_ff @(posedge clk) begin
-        if (update_valid[0] || update_valid[1]) begin
-            gradient[0] <= e_re * gradient_t_re;
-            gradient[1] <= e_im * gradient_t_im;
-            gradient[2] <= e_im * gradient_t_re;
-            gradient[3] <= e_re * gradient_t_im;
+        sum_re  <= (35'(gradient_high[0]) <<< 8) + 35'(gradient_low[0]) + (35'(gradient_high[1]) <<< 8) + 35'(gradient_low[1]);
+        sum_im  <= (35'(gradient_high[2]) <<< 8) + 35'(gradient_low[2]) - (35'(gradient_high[3]) <<< 8) - 35'(gradient_low[3]);
+        half_re <= half_step(sum_re, shift_less);
+        half_im <= half_step(sum_im, shift_less);
+        step_re <= round_step(half_re);
+        step_im <= round_step(half_im);
+    end
+
+    always_ff @(posedge clk) begin
+        if (entry_valid[9]) begin
+            new_wc_re <= clip16(19'($signed(late_weights[15:0])) + 19'(step_re));
+            new_wc_im <= clip16(19'($signed(late_weights[31:16])) + 19'(step_im));
         end
-        if (update_valid[1] || update_valid[2]) begin
-            sum_re <= 35'(gradient[0]) + 35'(gradient[1]);
-            sum_im <= 35'(gradient[2]) - 35'(gradient[3]);
-        end
-        if (update_valid[2] || update_valid[3]) begin
-            half_re <= half_step(sum_re, cfg_mu_shift);
-            half_im <= half_step(sum_im, cfg_mu_shift);
-        end
-        if (update_valid[3] || update_valid[4]) begin
-            step_re <= clip18((half_re + 36'sd1) >>> 1);
-            step_im <= clip18((half_im + 36'sd1) >>> 1);
-        end
-        if (update_valid[2]) begin
-            late_wc_re  <= uwc_re;
-            late_wc_im  <= uwc_im;
-            late_wp_re  <= uwp_re;
-            late_wp_im  <= uwp_im;
-            late_memory <= update_memory;
-            late_addr   <= update_addr;
-        end
-        if (update_valid[4]) begin
-            new_wc_re <= clip16(19'(late_wc_re) + 19'(step_re));
-            new_wc_im <= clip16(19'(late_wc_im) + 19'(step_im));
-        end
-        if (update_valid[5]) begin
-            new_wp_re    <= clip16(19'(late_wp_re) + 19'(step_re));
-            new_wp_im    <= clip16(19'(late_wp_im) + 19'(step_im));
-            write_memory <= late_memory;
-            write_addr   <= late_addr;
+        if (entry_valid[10]) begin
+            new_wp_re <= clip16(19'($signed(late_wp[15:0])) + 19'(step_re));
+            new_wp_im <= clip16(19'($signed(late_wp[31:16])) + 19'(step_im));
         end
     end
 
-    assign weight_update = update_valid[6];
+    assign weight_update = entry_valid[11] && write_update;
 
     // memory ports, writes first
     always_comb begin

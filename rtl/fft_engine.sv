@@ -21,7 +21,8 @@ module fft_engine (
 );
 
     localparam int BUTTERFLIES = 80;
-    localparam int QUEUE_DEPTH = 4;
+    localparam int PERIODS = BUTTERFLIES + 2;
+    localparam int QUEUE_DEPTH = 5;
 
     typedef enum logic [1:0] {
         IDLE,
@@ -56,7 +57,7 @@ module fft_engine (
         return rounded[17:0];
     endfunction
 
-    // butterfly sequence: bf counts butterflies, phase counts the 5 cycles of each
+    // butterfly rotation_step: one read pair per period, results written two periods later
     logic [6:0] bf;
     logic [2:0] phase;
     logic [2:0] stage;
@@ -70,10 +71,10 @@ module fft_engine (
     assign index     = bf[3:0];
     assign top       = top_word(stage, index);
     assign bottom    = top | (5'd1 << stage);
-    assign bf_issue  = state == BUTTERFLY && bf != 7'(BUTTERFLIES);
-    assign bf_retire = state == BUTTERFLY && bf != 7'd0;
+    assign bf_issue  = state == BUTTERFLY && bf < 7'(BUTTERFLIES);
+    assign bf_retire = state == BUTTERFLY && bf >= 7'd2;
 
-    // split sequence: one tone every 3 cycles while the queue has room
+    // split rotation_step: one tone every 3 cycles while the queue has room
     logic [4:0] k;
     logic [1:0] slot;
     logic [2:0] outstanding;
@@ -101,7 +102,7 @@ module fft_engine (
                     if (phase == 3'd4) begin
                         phase <= '0;
                         bf    <= bf + 1'b1;
-                        if (bf == 7'(BUTTERFLIES)) begin
+                        if (bf == 7'(PERIODS - 1)) begin
                             state <= SPLIT;
                             k     <= '0;
                             slot  <= '0;
@@ -141,27 +142,35 @@ module fft_engine (
     end
 
     // split pipeline: valid and tone index per cycle after the first read
-    logic [8:1] split_valid;
-    logic [4:0] split_tone [8:1];
+    logic [12:1] split_valid;
+    logic [4:0]  split_tone [11:1];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             split_valid <= '0;
         end else begin
-            split_valid <= {split_valid[7:1], split_issue};
+            split_valid <= {split_valid[11:1], split_issue};
         end
     end
 
     always_ff @(posedge clk) begin
         split_tone[1] <= k;
-        for (int n = 2; n <= 8; n++) begin
+        for (int n = 2; n <= 11; n++) begin
             split_tone[n] <= split_tone[n-1];
         end
     end
 
+    // write addresses two periods behind the reads
+    logic [9:0] write_words [2];
+
+    always_ff @(posedge clk) begin
+        if (phase == 3'd4) begin
+            write_words[0] <= {top, bottom};
+            write_words[1] <= write_words[0];
+        end
+    end
+
     // results waiting to be written back
-    logic [4:0]         write_top;
-    logic [4:0]         write_bottom;
     logic signed [23:0] top_re;
     logic signed [23:0] top_im;
     logic signed [23:0] bottom_re;
@@ -184,12 +193,12 @@ module fft_engine (
         if (bf_retire && phase == 3'd3) begin
             mem_valid = 1'b1;
             mem_write = 1'b1;
-            mem_addr  = {1'b0, write_top};
+            mem_addr  = {1'b0, write_words[1][9:5]};
         end
         if (bf_retire && phase == 3'd4) begin
             mem_valid = 1'b1;
             mem_write = 1'b1;
-            mem_addr  = {1'b0, write_bottom};
+            mem_addr  = {1'b0, write_words[1][4:0]};
             mem_wdata = {{8{bottom_im[23]}}, bottom_im, {8{bottom_re[23]}}, bottom_re};
         end
         if (split_issue) begin
@@ -202,147 +211,194 @@ module fft_engine (
         end
     end
 
-    // operands
+    // operands: a is the top word or U, b the bottom word, V or B
     logic signed [23:0] read_re;
     logic signed [23:0] read_im;
     logic signed [23:0] a_re;
     logic signed [23:0] a_im;
     logic signed [23:0] b_re;
     logic signed [23:0] b_im;
-    logic signed [23:0] s_re;
-    logic signed [23:0] s_im;
-    logic               tone_zero;
-    logic signed [15:0] w_re;
-    logic signed [15:0] w_im;
-    logic signed [15:0] factor_0;
-    logic signed [15:0] factor_1;
-    logic signed [15:0] rom_re;
-    logic signed [15:0] rom_im;
-    logic [4:0]         rom_index;
+    logic signed [23:0] v_minus_u;
 
-    assign read_re = mem_rdata[23:0];
-    assign read_im = mem_rdata[55:32];
+    assign read_re   = mem_rdata[23:0];
+    assign read_im   = mem_rdata[55:32];
+    assign v_minus_u = b_re - a_re;
 
-    assign rom_index = state == BUTTERFLY ? twiddle_index(stage, index) : split_tone[4];
+    // three products per rotation, first cycle of each: bottom word in, or B formed from U and V
+    logic       first;
+    logic [6:1] rotation_step;
 
-    twiddle_rom u_twiddle (
-        .index (rom_index),
-        .w_re  (rom_re),
-        .w_im  (rom_im)
-    );
+    assign first = (bf_issue && phase == 3'd3) || split_valid[5];
 
-    logic capture_b;
-    logic capture_a;
-    logic capture_split;
-    logic multiply_first;
-    logic multiply_second;
-
-    assign capture_b     = bf_issue && phase == 3'd3;
-    assign capture_a     = bf_issue && phase == 3'd4;
-    assign capture_split = split_valid[4];
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rotation_step <= '0;
+        end else begin
+            rotation_step <= {rotation_step[5:1], first};
+        end
+    end
 
     always_ff @(posedge clk) begin
-        if (capture_b) begin
+        if (bf_issue && phase == 3'd3) begin
             b_re <= read_re;
             b_im <= read_im;
         end
-        if (capture_a || split_valid[3]) begin
+        if (bf_issue && phase == 3'd4) begin
             a_re <= read_re;
             a_im <= read_im;
         end
-        if (capture_split) begin
-            s_re      <= a_re + read_re;
-            s_im      <= a_im - read_im;
-            b_re      <= a_im + read_im;
-            b_im      <= read_re - a_re;
-            tone_zero <= split_tone[4] == 5'd0;
+        if (split_valid[3]) begin
+            a_re <= read_re;
+            a_im <= read_im;
         end
-        if (capture_b || capture_split) begin
-            w_re     <= rom_re;
-            w_im     <= rom_im;
-            factor_0 <= rom_re;
-            factor_1 <= rom_im;
-        end else if (multiply_first) begin
-            factor_0 <= w_im;
-            factor_1 <= w_re;
+        if (split_valid[4]) begin
+            b_re <= read_re;
+            b_im <= read_im;
         end
-        if (bf_issue && phase == 3'd4) begin
-            write_top    <= top;
-            write_bottom <= bottom;
+        if (split_valid[5]) begin
+            b_re <= a_im + b_im;
+            b_im <= v_minus_u;
         end
     end
 
-    // two multipliers: real-part products, then imaginary-part products, factors swapped in between
-    logic               product_subtract;
-    logic signed [39:0] product_0;
+    // S of each split tone, kept by tone parity until the rotation is done
+    logic signed [23:0] sum_re [2];
+    logic signed [23:0] sum_im [2];
+    logic               split_zero;
+
+    assign split_zero = split_tone[5] == 5'd0;
+
+    always_ff @(posedge clk) begin
+        if (split_valid[5]) begin
+            sum_re[split_tone[5][0]] <= a_re + b_re;
+            sum_im[split_tone[5][0]] <= split_zero ? a_re + b_re - a_im - b_im : a_im - b_im;
+        end
+    end
+
+    // twiddle W(r) for the butterflies, W(k) for the split step
+    logic [4:0]         rom_index;
+    logic signed [15:0] rom_re;
+    logic signed [15:0] rom_sum;
+    logic signed [15:0] rom_difference;
+    logic signed [15:0] w_re;
+    logic signed [15:0] w_difference;
+
+    assign rom_index = state == BUTTERFLY ? twiddle_index(stage, index) : split_tone[5];
+
+    twiddle_rom u_twiddle (
+        .index        (rom_index),
+        .w_re         (rom_re),
+        .w_sum        (rom_sum),
+        .w_difference (rom_difference)
+    );
+
+    always_ff @(posedge clk) begin
+        if (first) begin
+            w_re         <= rom_re;
+            w_difference <= rom_difference;
+        end
+    end
+
+    // one multiplier: x.im*(w.re+w.im), then x.re*(w.im-w.re), then w.re*(x.re+x.im)
+    logic signed [23:0] multiplicand;
+    logic signed [15:0] coefficient;
+
+    always_ff @(posedge clk) begin
+        if (first) begin
+            multiplicand <= state == BUTTERFLY ? read_im : v_minus_u;
+            coefficient  <= rom_sum;
+        end else if (rotation_step[1]) begin
+            multiplicand <= b_re;
+            coefficient  <= w_difference;
+        end else begin
+            multiplicand <= b_re + b_im;
+            coefficient  <= w_re;
+        end
+    end
+
+    // 12 x 8 partial products, then their sum, one product per cycle
+    logic signed [19:0] partial_hh;
+    logic signed [20:0] partial_hl;
+    logic signed [20:0] partial_lh;
+    logic [19:0]        partial_ll;
+    logic signed [39:0] product;
     logic signed [39:0] product_1;
-    logic signed [40:0] product_sum;
-    logic signed [23:0] rotated;
-
-    assign multiply_first  = (bf_issue && phase == 3'd4) || split_valid[5];
-    assign multiply_second = (bf_retire && phase == 3'd0) || split_valid[6];
+    logic signed [39:0] product_2;
 
     always_ff @(posedge clk) begin
-        if (multiply_first || multiply_second) begin
-            product_0        <= b_re * factor_0;
-            product_1        <= b_im * factor_1;
-            product_subtract <= multiply_first;
-        end
+        partial_hh <= $signed(multiplicand[23:12]) * $signed(coefficient[15:8]);
+        partial_hl <= $signed(multiplicand[23:12]) * $signed({1'b0, coefficient[7:0]});
+        partial_lh <= $signed({1'b0, multiplicand[11:0]}) * $signed(coefficient[15:8]);
+        partial_ll <= multiplicand[11:0] * coefficient[7:0];
     end
 
-    assign product_sum = product_subtract ? 41'(product_0) - 41'(product_1) : 41'(product_0) + 41'(product_1);
+    always_ff @(posedge clk) begin
+        product   <= (40'(partial_hh) <<< 20) + (40'(partial_hl) <<< 12) + (40'(partial_lh) <<< 8) + 40'(partial_ll);
+        product_1 <= product;
+        product_2 <= product_1;
+    end
+
+    // rotation: re = k1 - k3, im = k1 + k2, each rounded half up from 14 fraction bits
+    logic signed [23:0] rotated_re;
+    logic signed [23:0] rotated_im;
 
     always_ff @(posedge clk) begin
-        rotated <= 24'((product_sum + 41'sd8192) >>> 14);
+        rotated_re <= 24'((41'(product) - 41'(product_2) + 41'sd8192) >>> 14);
+        rotated_im <= 24'((41'(product) + 41'(product_1) + 41'sd8192) >>> 14);
     end
 
     // butterfly sums
     always_ff @(posedge clk) begin
-        if (bf_retire && phase == 3'd1) begin
-            top_re    <= a_re + rotated;
-            bottom_re <= a_re - rotated;
-        end
-        if (bf_retire && phase == 3'd2) begin
-            top_im    <= a_im + rotated;
-            bottom_im <= a_im - rotated;
+        if (rotation_step[6] && state == BUTTERFLY) begin
+            top_re    <= a_re + rotated_re;
+            top_im    <= a_im + rotated_im;
+            bottom_re <= a_re - rotated_re;
+            bottom_im <= a_im - rotated_im;
         end
     end
 
-    // split sums, scaled to tones; tone 0 takes the Nyquist value, which needs no product
+    // split sums scaled to tones; tone 0 takes the Nyquist value, which needs no product
+    logic               late_zero;
+    logic signed [24:0] late_re;
+    logic signed [24:0] late_im;
     logic signed [17:0] split_re;
     logic signed [17:0] split_im;
-    logic signed [24:0] late_base;
-    logic               late_zero;
+
+    assign late_zero = split_tone[11] == 5'd0;
+    assign late_re   = 25'(sum_re[split_tone[11][0]]) + 25'(rotated_re);
+    assign late_im   = late_zero ? 25'(sum_im[0]) : 25'(sum_im[split_tone[11][0]]) + 25'(rotated_im);
 
     always_ff @(posedge clk) begin
-        if (split_valid[7]) begin
-            split_re  <= scale_tone(25'(s_re) + 25'(rotated));
-            late_base <= tone_zero ? 25'(s_re) - 25'(b_re) : 25'(s_im);
-            late_zero <= tone_zero;
-        end
+        split_re <= scale_tone(late_re);
+        split_im <= scale_tone(late_im);
     end
 
-    assign split_im = scale_tone(late_zero ? late_base : late_base + 25'(rotated));
-
-    // tone queue
-    logic [40:0] queue_head;
+    // tone queue; tones leave in order, so the head's index is a count of the tones taken
+    logic [35:0] queue_head;
 
     tone_fifo #(
-        .WIDTH (41),
+        .WIDTH (36),
         .DEPTH (QUEUE_DEPTH)
     ) u_queue (
         .clk        (clk),
         .rst_n      (rst_n),
-        .push       (split_valid[8]),
-        .push_data  ({split_tone[8], split_re, split_im}),
+        .push       (split_valid[12]),
+        .push_data  ({split_re, split_im}),
         .pop        (tone_take),
         .head_valid (tone_valid),
         .head_data  (queue_head),
         .count      ()
     );
 
-    assign tone_index = queue_head[40:36];
-    assign tone_re    = queue_head[35:18];
-    assign tone_im    = queue_head[17:0];
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            tone_index <= '0;
+        end else if (tone_take) begin
+            tone_index <= tone_index + 1'b1;
+        end
+    end
+
+    assign tone_re = queue_head[35:18];
+    assign tone_im = queue_head[17:0];
 
 endmodule

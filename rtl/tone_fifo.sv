@@ -13,6 +13,8 @@ module tone_fifo #(
     output logic [PBITS:0]   count
 );
 
+    localparam logic [PBITS-1:0] LAST = PBITS'(DEPTH - 1);
+
     logic [WIDTH-1:0] entries [DEPTH];
     logic [PBITS-1:0] write_pointer;
     logic [PBITS-1:0] read_pointer;
@@ -31,10 +33,10 @@ module tone_fifo #(
             count         <= '0;
         end else begin
             if (push) begin
-                write_pointer <= write_pointer + 1'b1;
+                write_pointer <= write_pointer == LAST ? '0 : write_pointer + 1'b1;
             end
             if (pop) begin
-                read_pointer <= read_pointer + 1'b1;
+                read_pointer <= read_pointer == LAST ? '0 : read_pointer + 1'b1;
             end
             count <= count + (PBITS+1)'(push) - (PBITS+1)'(pop);
         end

@@ -2,46 +2,48 @@
 module twiddle_rom (
     input  logic [4:0]  index,
     output logic [15:0] w_re,
-    output logic [15:0] w_im
+    output logic [15:0] w_sum,
+    output logic [15:0] w_difference
 );
 
-    // W64^k, imaginary part in bits 31:16
-    localparam logic [31:0] TABLE [32] = '{
-        32'h00004000,
-        32'hf9ba3fb1,
-        32'hf3843ec5,
-        32'hed6c3d3f,
-        32'he7823b21,
-        32'he1d53871,
-        32'hdc723537,
-        32'hd7663179,
-        32'hd2bf2d41,
-        32'hce87289a,
-        32'hcac9238e,
-        32'hc78f1e2b,
-        32'hc4df187e,
-        32'hc2c11294,
-        32'hc13b0c7c,
-        32'hc04f0646,
-        32'hc0000000,
-        32'hc04ff9ba,
-        32'hc13bf384,
-        32'hc2c1ed6c,
-        32'hc4dfe782,
-        32'hc78fe1d5,
-        32'hcac9dc72,
-        32'hce87d766,
-        32'hd2bfd2bf,
-        32'hd766ce87,
-        32'hdc72cac9,
-        32'he1d5c78f,
-        32'he782c4df,
-        32'hed6cc2c1,
-        32'hf384c13b,
-        32'hf9bac04f
+    // W64^k real part, re + im, im - re
+    localparam logic [47:0] TABLE [32] = '{
+        48'hc00040004000,
+        48'hba09396b3fb1,
+        48'hb4bf32493ec5,
+        48'hb02d2aab3d3f,
+        48'hac6122a33b21,
+        48'ha9641a463871,
+        48'ha73b11a93537,
+        48'ha5ed08df3179,
+        48'ha57e00002d41,
+        48'ha5edf721289a,
+        48'ha73bee57238e,
+        48'ha964e5ba1e2b,
+        48'hac61dd5d187e,
+        48'hb02dd5551294,
+        48'hb4bfcdb70c7c,
+        48'hba09c6950646,
+        48'hc000c0000000,
+        48'hc695ba09f9ba,
+        48'hcdb7b4bff384,
+        48'hd555b02ded6c,
+        48'hdd5dac61e782,
+        48'he5baa964e1d5,
+        48'hee57a73bdc72,
+        48'hf721a5edd766,
+        48'h0000a57ed2bf,
+        48'h08dfa5edce87,
+        48'h11a9a73bcac9,
+        48'h1a46a964c78f,
+        48'h22a3ac61c4df,
+        48'h2aabb02dc2c1,
+        48'h3249b4bfc13b,
+        48'h396bba09c04f
     };
 
-    assign w_re = TABLE[index][15:0];
-    assign w_im = TABLE[index][31:16];
+    assign w_re         = TABLE[index][15:0];
+    assign w_sum        = TABLE[index][31:16];
+    assign w_difference = TABLE[index][47:32];
 
 endmodule

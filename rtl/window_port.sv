@@ -22,37 +22,59 @@ module window_port (
     input  logic [511:0] mem_rdata
 );
 
-    // address decode
-    logic       hit;
-    logic [2:0] target;
-    logic       upper;
+    // address held from the first cycle of the request, decoded in the second
+    logic        captured;
+    logic        decoded;
+    logic [15:0] address;
+    logic        hit_next;
+    logic [2:0]  target_next;
+    logic        upper_next;
+    logic [8:0]  addr_next;
+    logic        hit;
+    logic [2:0]  target;
+    logic        upper;
 
-    always_comb begin
-        hit      = 1'b1;
-        target   = '0;
-        upper    = win_addr[2];
-        mem_addr = {3'b000, win_addr[8:3]};
-        if (win_addr[15:10] == 6'b001000) begin
-            target = {2'b00, win_addr[9]};
-        end else if (win_addr[15:12] >= 4'h4 && win_addr[15:12] <= 4'h6) begin
-            target   = 3'(win_addr[15:12] - 4'h2);
-            mem_addr = win_addr[11:3];
-        end else if (win_addr[15:11] >= 5'h10 && win_addr[15:11] <= 5'h12) begin
-            target   = 3'(win_addr[15:11] - 5'h0b);
-            upper    = 1'b0;
-            mem_addr = win_addr[10:2];
-        end else begin
-            hit = 1'b0;
+    always_ff @(posedge clk) begin
+        if (win_req && !captured) begin
+            address <= win_addr;
         end
     end
 
-    // one access at a time, acknowledged 4 cycles after its grant
+    always_comb begin
+        hit_next    = 1'b1;
+        target_next = '0;
+        upper_next  = address[2];
+        addr_next   = {3'b000, address[8:3]};
+        if (address[15:10] == 6'b001000) begin
+            target_next = {2'b00, address[9]};
+        end else if (address[15:12] >= 4'h4 && address[15:12] <= 4'h6) begin
+            target_next = 3'(address[15:12] - 4'h2);
+            addr_next   = address[11:3];
+        end else if (address[15:11] >= 5'h10 && address[15:11] <= 5'h12) begin
+            target_next = 3'(address[15:11] - 5'h0b);
+            upper_next  = 1'b0;
+            addr_next   = address[10:2];
+        end else begin
+            hit_next = 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (captured && !decoded) begin
+            hit      <= hit_next;
+            target   <= target_next;
+            upper    <= upper_next;
+            mem_addr <= addr_next;
+        end
+    end
+
+    // one access at a time, acknowledged 3 cycles after its grant
     logic       pending;
-    logic [3:1] flight;
+    logic [2:1] flight;
     logic       start;
     logic [3:0] byte_mask;
 
-    assign pending = win_req && flight == '0 && !win_ack;
+    assign pending = decoded && flight == '0 && !win_ack;
     assign start   = pending && (!hit || !busy[target]);
 
     always_comb begin
@@ -72,23 +94,22 @@ module window_port (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            flight  <= '0;
-            win_ack <= 1'b0;
+            captured <= 1'b0;
+            decoded  <= 1'b0;
+            flight   <= '0;
+            win_ack  <= 1'b0;
         end else begin
-            flight  <= {flight[2:1], start};
-            win_ack <= flight[3];
+            captured <= win_req && !win_ack;
+            decoded  <= captured && !win_ack;
+            flight   <= {flight[1], start};
+            win_ack  <= flight[2];
         end
     end
 
-    // the request is held, so its address still selects the read data
+    // read data straight from the macro's output register, selected by the held decode
     logic [63:0] word;
 
-    assign word = mem_rdata[64*target +: 64];
-
-    always_ff @(posedge clk) begin
-        if (flight[3]) begin
-            win_rdata <= !hit ? 32'h0 : upper ? word[63:32] : word[31:0];
-        end
-    end
+    assign word      = mem_rdata[64*target +: 64];
+    assign win_rdata = !hit ? 32'h0 : upper ? word[63:32] : word[31:0];
 
 endmodule

@@ -116,6 +116,12 @@ The special cases are:
 ``cfg_cancel`` and ``cfg_adapt`` are sampled per tone as it enters the echo canceller.
 The transmit tones are pulled and stored as previous tones whether or not cancellation is on, so the tags stay valid while ``cfg_cancel`` is low.
 
+Each 16-by-16-bit product is the sum of two registered 16-by-8-bit partial products, and each 18-by-16-bit product of the update the sum of two 18-by-8-bit ones.
+Four multipliers form the estimate.
+They form ``Wp*Tp'`` with the rounding constant as soon as the words of the next tone are at the head of the operand queue, and ``Wc*T`` in the cycle after the tone enters.
+A tone 6 to 31 enters only after its ``Wp*Tp'`` has been started, which the reads ahead normally allow well before its transmit tone arrives.
+Four more multipliers form ``e*conj(T)`` and then ``e*conj(Tp')`` in the two cycles after the error, and the weight steps follow in a fixed pipeline.
+
 Output
 ^^^^^^
 
@@ -124,10 +130,11 @@ It holds its tone while ``rx_valid`` is high and ``rx_ready`` is low, and the to
 Long backpressure therefore stalls the transform, keeps its buffer from being freed and holds back the equalizer through ``eq_buffer_free``.
 ``tone_symbol_pulse`` is high for one cycle after the edge at which tone 31 of a line-symbol is taken.
 
-A tone spends 3 cycles from the transform's output register to ``rx_valid`` when ``rx_ready`` is high.
-The echo canceller takes a new tone at most every 3 cycles.
-When the transmit beat of tone ``k`` is the last thing the tone waited for, the tone enters the output register at the next edge.
-The tone latency, from the edge that accepts the beat to the edge at which tone ``k`` is taken with ``rx_ready`` high, is therefore 5 cycles.
+A tone spends 4 cycles from the transform's output register to ``rx_valid`` when ``rx_ready`` is high.
+The echo canceller takes a new tone at most every 3 cycles, and only while the output register and a queue of two entries behind it have a place for every tone in the canceller.
+``rx_ready`` therefore only moves tones from the queue to the output register, and the datapath never stalls on it.
+When the transmit beat of tone ``k`` is the last thing the tone waited for, the tone enters the transform's output register at the next edge.
+The tone latency, from the edge that accepts the beat to the edge at which tone ``k`` is taken with ``rx_ready`` high, is therefore 6 cycles.
 
 Weight and previous-tone memories
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -150,8 +157,8 @@ Line ``L`` and tone ``k`` use memory ``L/16`` and word ``32*(L mod 16) + k`` of 
      - 15:0, 31:16
      - ``Tp`` real, imaginary
 
-The words of a tone are read up to two tones ahead of its entry into the echo canceller.
-The previous tone is written in the first cycle after the entry, and the weights in the tenth.
+The words of a tone are read up to three tones ahead of its entry into the echo canceller, so that ``Wp*Tp'`` of the next tone can start in the cycle after an entry.
+The previous tone is written in the first cycle after the entry, and the weights in the eleventh.
 The weights are written as a whole word, computed from the word that was read, so a window write to that word between the read and the write is lost.
 The memories keep their contents through every reset and are loaded by software.
 
@@ -171,8 +178,8 @@ The memories keep their contents through every reset and are loaded by software.
      - ``addr[10:2]``
      -
 
-A window access is executed in a cycle in which the datapath neither reads nor writes the memory.
-The datapath writes a memory at most once every 3 cycles, and the reads ahead hold back while a window access to their memory waits, so the access is granted within 2 cycles and ``win_ack`` follows 4 cycles after the grant.
+A window access is decoded in two cycles, as for the FFT buffers, and then executed in a cycle in which the datapath neither reads nor writes the memory.
+The datapath writes a memory at most once every 3 cycles, and the reads ahead hold back while a window access to their memory waits, so the access is granted within 2 cycles of the decode and ``win_ack`` follows 3 cycles after the grant.
 ``win_strb`` selects the bytes of a write.
 A window read returns the memory word half in ``win_rdata`` with ``win_ack``.
 

@@ -64,6 +64,19 @@ Every value stays within 22 bits, because ``|Z[k]| <= 32 * 2^15 * sqrt(2) < 2^21
 The twiddle table holds ``W(k) = exp(-2*pi*j*k/64)`` for ``k`` = 0 to 31 as 16-bit two's complement with 14 fraction bits, each part rounded to the nearest integer of ``2^14*cos`` and ``-2^14*sin`` (``W(0) = 16384``).
 The butterflies use the even entries, ``W(r)`` being the 32-point twiddle ``exp(-2*pi*j*r/64)``.
 
+The rotation ``b*w`` is formed from three integer products on one multiplier:
+
+.. code-block:: text
+
+   k1 = w.re * (b.re + b.im)
+   k2 = b.re * (w.im - w.re)
+   k3 = b.im * (w.re + w.im)
+   b.re*w.re - b.im*w.im = k1 - k3
+   b.re*w.im + b.im*w.re = k1 + k2
+
+The identities are exact, so the rounded results are those of the four-product form above.
+The table therefore holds ``w.re``, ``w.re + w.im`` and ``w.im - w.re`` for each entry, all of which fit 16 bits because ``|w.re| + |w.im| <= 2^14 * sqrt(2) + 1``.
+
 Split step
 ^^^^^^^^^^
 
@@ -105,7 +118,7 @@ The result stays within 2 LSB of the exact transform of the same input.
    * - ``S``, ``B``
      - 23-bit integer
    * - rotation products
-     - 24-bit by 16-bit, summed in 40 bits before the rounding shift
+     - 24-bit by 16-bit, each the sum of four 12-by-8-bit partial products, combined in 41 bits before the rounding shift
    * - ``X2``
      - 24-bit integer
    * - tone
@@ -131,25 +144,27 @@ The transform issues one butterfly every 5 cycles, with a fixed pattern in each 
    * - 2
      - free for a memory window
    * - 3
-     - write ``x[top]`` of the previous butterfly
+     - write ``x[top]`` of the butterfly two periods earlier
    * - 4
-     - write ``x[bottom]`` of the previous butterfly
+     - write ``x[bottom]`` of the butterfly two periods earlier
 
-A butterfly's results are written 8 and 9 cycles after its first read.
-In the execution order above the first butterfly of a stage never touches a word of the last butterfly of the stage before, so the stages follow each other without a gap.
-The 80 butterflies and the closing period take 405 cycles.
+The multiplier takes the three products of a butterfly in cycles 4, 5 and 6 after its first read, and the butterfly's results are written 13 and 14 cycles after that read.
+Two butterflies that share a word are at least 8 butterflies apart in the execution order, so every read finds the word already written and the stages follow each other without a gap.
+The 80 butterflies and two closing periods take 410 cycles.
 
 The split step then issues one tone every 3 cycles, reading ``U`` in the first cycle and ``V`` in the second.
 The third cycle is free for a window.
-A computed tone is placed in a queue of four entries 9 cycles after its first read, and the split step issues a tone only while the queue can take it.
+The three products of a tone take the multiplier in cycles 6, 7 and 8 after its first read, so the multiplier is fully used at one tone every 3 cycles.
+``S`` is kept in one of two registers, chosen by the parity of ``k``, until the rotation is done.
+A computed tone is placed in a queue of five entries 13 cycles after its first read, and the split step issues a tone only while the queue can take it.
 The tone at the head of the queue enters the transform's output register at the next edge, at most one tone every 3 cycles.
 For tones 6 to 31 it waits until its transmit tone is in the tone FIFO or has been given up, and until its weights and previous tone have been read.
 Every wait for the transmit path is therefore spent in the queue.
 
-With the transmit tones ahead in the tone FIFO, ``rx_ready`` high and no window access, the transform of a line-symbol takes 508 cycles from its first buffer read to the release of the buffer.
-The next transform starts with the cycle after the release, so a full buffer is served every 509 cycles.
+With the transmit tones ahead in the tone FIFO, ``rx_ready`` high and no window access, the transform of a line-symbol takes 517 cycles from its first buffer read to the release of the buffer.
+The next transform starts with the cycle after the release, so a full buffer is served every 518 cycles.
 The count does not depend on ``LANES``.
-The last tone reaches ``rx_valid`` 3 cycles after the release.
+The last tone reaches ``rx_valid`` 4 cycles after the release.
 A window access during the split step can delay the transform by one cycle, and one to the weights or previous tones can delay a tone's entry by one cycle.
 
 Buffer windows
@@ -157,9 +172,10 @@ Buffer windows
 
 The buffers are visible at 0x2000 to 0x23FF.
 ``addr[9]`` selects the buffer, ``addr[8:3]`` the word and ``addr[2]`` the half (1 for bits 63:32).
-A window access is executed in a cycle in which the datapath does not use the buffer.
+The window port registers the request's address in its first cycle and the decoded memory, word and half in its second.
+The access is then executed in a cycle in which the datapath does not use the buffer.
 During the complex FFT that is cycle 2 of each period, and during the split step the transform holds back its next tone while a window access to its buffer waits.
-The access therefore waits at most 4 cycles, and ``win_ack`` follows 4 cycles after it is executed.
+The access therefore waits at most 4 cycles after the decode, and ``win_ack`` follows 3 cycles after it is executed, with the read data taken straight from the macro's output register.
 A buffer that is being filled serves the window in a cycle without an equalizer write.
 The equalizer must leave such a cycle at least every 8 cycles, so that the wait stays within the 8 cycles of the memory plan.
 A window write into a buffer that is being filled or transformed corrupts that line-symbol.

@@ -59,12 +59,12 @@ def groups(lanes):
 
 def symbol_cycles(lanes):
     """Cycles from the start of a line-symbol to its eq_done."""
-    return 32 * groups(lanes) + lanes + 12
+    return 32 * groups(lanes) + lanes + 13
 
 
 def output_cycle(n, lanes):
     """Cycle of eq_valid for y[n], counted from the start of the line-symbol."""
-    return lanes + 32 * (n // lanes + 1) + 8 + n % lanes
+    return lanes + 32 * (n // lanes + 1) + 9 + n % lanes
 
 
 def tap_location(line, tap):

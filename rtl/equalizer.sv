@@ -48,12 +48,23 @@ module equalizer #(
 
     localparam int GROUPS = (64 + LANES - 1) / LANES;
 
+    // converter reset state, one cycle later than at the top level
+    logic adc_reset_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            adc_reset_q <= 1'b1;
+        end else begin
+            adc_reset_q <= adc_reset_seen;
+        end
+    end
+
     // line-symbol in service
     logic        busy_q;
     logic [4:0]  tap_line_q;
     logic        drop;
 
-    assign start = ~busy_q & choice_valid & eq_buffer_free & cfg_run & ~adc_reset_seen & ~trn_commit_req & ~trn_commit_grant;
+    assign start = ~busy_q & choice_valid & eq_buffer_free & cfg_run & ~adc_reset_q & ~trn_commit_req & ~trn_commit_grant;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -85,14 +96,14 @@ module equalizer #(
         end
     end
 
-    // sequencer, one token a cycle, running five cycles ahead of the lanes
+    // sequencer, one token a cycle, running six cycles ahead of the lanes
     logic        running_q;
     logic        setup_q;
     logic        tail_q;
     logic [2:0]  setup_count_q;
     logic [4:0]  step_q;
     logic [3:0]  group_q;
-    logic [15:0] sample_q;
+    logic [6:0]  sample_q;
     logic [6:0]  index_q;
 
     logic setup_token;
@@ -110,18 +121,44 @@ module equalizer #(
     assign restart_token = (setup_token & (setup_count_q == 3'd0)) | (group_token & (step_q == 5'd0) & (group_q != 4'd0));
     assign beyond        = index_q > 7'd94;
 
-    // one check, in the cycle that reads the window's first word
+    // One check, against the count in the cycle that issues the read of the window's first word. The
+    // comparison is registered, so the drop follows a cycle later.
+    logic [15:0] limit_q;
     logic [15:0] to_overrun;
+    logic        late_q;
+    logic        first_read_q;
+    logic        checked_q;
 
-    assign to_overrun    = round_count - {sample_q[15:1], 1'b0} - 16'd128;
-    assign overrun_found = setup_token & (setup_count_q == 3'd0) & ~to_overrun[15];
-    assign drop          = busy_q & (overrun_found | adc_reset_seen);
+    assign to_overrun = round_count - limit_q;
+
+    always_ff @(posedge clk) begin
+        if (start) begin
+            limit_q <= {choice_first[15:1], 1'b0} + 16'd128;
+        end
+        late_q <= ~to_overrun[15];
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            first_read_q <= 1'b0;
+            checked_q    <= 1'b0;
+        end else if (drop) begin
+            first_read_q <= 1'b0;
+            checked_q    <= 1'b0;
+        end else begin
+            first_read_q <= setup_token & (setup_count_q == 3'd0);
+            checked_q    <= first_read_q;
+        end
+    end
+
+    assign overrun_found = checked_q & late_q;
+    assign drop          = busy_q & (overrun_found | adc_reset_q);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             overrun <= 1'b0;
         end else begin
-            overrun <= overrun_found & ~adc_reset_seen;
+            overrun <= overrun_found & ~adc_reset_q;
         end
     end
 
@@ -160,36 +197,49 @@ module equalizer #(
         end
     end
 
-    // sample number and window index of the token, back to the next group's start after step 31
+    // sample number modulo 128 and window index of the token, back to the next group's start after step 31
     always_ff @(posedge clk) begin
         if (start) begin
-            sample_q <= choice_first;
+            sample_q <= choice_first[6:0];
             index_q  <= 7'd0;
         end else if (stream_token) begin
-            sample_q <= sample_q + 16'd1;
+            sample_q <= sample_q + 7'd1;
             index_q  <= index_q + 7'd1;
         end else if (group_token) begin
-            sample_q <= sample_q - 16'd31 + 16'(LANES);
+            sample_q <= sample_q - 7'd31 + 7'(LANES);
             index_q  <= index_q - 7'd31 + 7'(LANES);
         end
     end
 
-    assign ring_req  = stream_token & ~beyond & (restart_token | ~sample_q[0]);
-    assign ring_addr = {eq_line[2:0], sample_q[6:1]};
+    // memory requests leave from registers, a cycle after their token
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ring_req <= 1'b0;
+            tap_req  <= 1'b0;
+        end else if (drop) begin
+            ring_req <= 1'b0;
+            tap_req  <= 1'b0;
+        end else begin
+            ring_req <= stream_token & ~beyond & (restart_token | ~sample_q[0]);
+            tap_req  <= group_token & (step_q[1:0] == 2'd0);
+        end
+    end
 
-    assign tap_req  = group_token & (step_q[1:0] == 2'd0);
-    assign tap_word = {tap_line_q, ~step_q[4:2]};
+    always_ff @(posedge clk) begin
+        ring_addr <= {eq_line[2:0], sample_q[6:1]};
+        tap_word  <= {tap_line_q, ~step_q[4:2]};
+    end
 
     // token fields delayed to their users
     logic [4:1] ring_tag_q;
     logic [3:1] tap_tag_q;
-    logic [1:0] slice_q  [1:4];
-    logic [5:1] half_q;
-    logic [5:1] zero_q;
+    logic [1:0] slice_q  [1:5];
+    logic [6:1] half_q;
+    logic [6:1] zero_q;
     logic [5:1] load_q;
     logic [5:1] preload_q;
-    logic [6:1] first_q;
-    logic [6:1] capture_q;
+    logic [5:1] first_q;
+    logic [7:1] capture_q;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -211,16 +261,16 @@ module equalizer #(
             tap_tag_q  <= {tap_tag_q[2:1], tap_req};
             load_q     <= {load_q[4:1], group_token & (step_q == 5'd31)};
             preload_q  <= {preload_q[4:1], group_token & (step_q == 5'(LANES))};
-            first_q    <= {first_q[5:1], group_token & (step_q == 5'd0)};
-            capture_q  <= {capture_q[5:1], (restart_token & group_token) | tail_token};
+            first_q    <= {first_q[4:1], group_token & (step_q == 5'd0)};
+            capture_q  <= {capture_q[6:1], (restart_token & group_token) | tail_token};
         end
     end
 
     always_ff @(posedge clk) begin
-        half_q   <= {half_q[4:1], sample_q[0]};
-        zero_q   <= {zero_q[4:1], beyond};
+        half_q   <= {half_q[5:1], sample_q[0]};
+        zero_q   <= {zero_q[5:1], beyond};
         slice_q[1] <= ~step_q[1:0];
-        for (int stage = 2; stage <= 4; stage++) begin
+        for (int stage = 2; stage <= 5; stage++) begin
             slice_q[stage] <= slice_q[stage - 1];
         end
     end
@@ -239,17 +289,31 @@ module equalizer #(
 
     logic [15:0] lane_in;
 
-    assign lane_in = zero_q[5] ? 16'd0 : (half_q[5] ? stream_q[31:16] : stream_q[15:0]);
+    assign lane_in = zero_q[6] ? 16'd0 : (half_q[6] ? stream_q[31:16] : stream_q[15:0]);
 
-    // tap word, then one tap a cycle
+    // tap word, then one tap a cycle in radix-4 digits
     logic [63:0] tap_word_q;
-    logic [15:0] tap_q;
+    logic [15:0] tap;
+    logic [7:0]  tap_one;
+    logic [7:0]  tap_two;
+    logic [7:0]  tap_negative;
+
+    assign tap = tap_word_q[16*slice_q[5] +: 16];
+
+    always_comb begin
+        for (int digit = 0; digit < 8; digit++) begin
+            logic below;
+            below               = (digit == 0) ? 1'b0 : tap[2*digit-1];
+            tap_one[digit]      = tap[2*digit] ^ below;
+            tap_two[digit]      = tap[2*digit+1] ? (~tap[2*digit] & ~below) : (tap[2*digit] & below);
+            tap_negative[digit] = tap[2*digit+1] & ~(tap[2*digit] & below);
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (tap_tag_q[3]) begin
             tap_word_q <= tap_memory ? tap_data_1 : tap_data_0;
         end
-        tap_q <= tap_word_q[16*slice_q[4] +: 16];
     end
 
     // lanes, clocked only while a line-symbol is in service
@@ -266,15 +330,50 @@ module equalizer #(
     logic [15:0] lane_result [LANES];
 
     for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+        // Each lane has its own copy of the tap and of its controls, placed with the lane. The copies
+        // are kept, so synthesis does not merge them back into one register for all lanes.
+        logic       lane_load_q;
+        logic       lane_capture_q;
+        logic       lane_first_q;
+        logic [7:0] lane_one_q;
+        logic [7:0] lane_two_q;
+        logic [7:0] lane_negative_q;
+
+        (* keep *)
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                lane_load_q    <= 1'b0;
+                lane_capture_q <= 1'b0;
+                lane_first_q   <= 1'b0;
+            end else if (drop) begin
+                lane_load_q    <= 1'b0;
+                lane_capture_q <= 1'b0;
+                lane_first_q   <= 1'b0;
+            end else begin
+                lane_load_q    <= load_q[5];
+                lane_capture_q <= preload_q[5];
+                lane_first_q   <= first_q[5];
+            end
+        end
+
+        (* keep *)
+        always_ff @(posedge clk) begin
+            lane_one_q      <= tap_one;
+            lane_two_q      <= tap_two;
+            lane_negative_q <= tap_negative;
+        end
+
         mac_lane u_lane (
-            .clk      (lane_clk),
-            .load     (load_q[5]),
-            .capture  (preload_q[5]),
-            .first    (first_q[6]),
-            .shift_in ((lane == LANES - 1) ? lane_in : lane_sample[(lane + 1) % LANES]),
-            .tap      (tap_q),
-            .sample   (lane_sample[lane]),
-            .result   (lane_result[lane])
+            .clk          (lane_clk),
+            .load         (lane_load_q),
+            .capture      (lane_capture_q),
+            .first        (lane_first_q),
+            .shift_in     ((lane == LANES - 1) ? lane_in : lane_sample[(lane + 1) % LANES]),
+            .tap_one      (lane_one_q),
+            .tap_two      (lane_two_q),
+            .tap_negative (lane_negative_q),
+            .sample       (lane_sample[lane]),
+            .result       (lane_result[lane])
         );
     end
 
@@ -297,7 +396,7 @@ module equalizer #(
             eq_done  <= 1'b0;
         end else begin
             eq_done <= last_out;
-            if (capture_q[6]) begin
+            if (capture_q[7]) begin
                 eq_valid <= 1'b1;
             end else if (left_q == 3'd0 || last_out) begin
                 eq_valid <= 1'b0;
@@ -311,7 +410,7 @@ module equalizer #(
         end else if (eq_valid) begin
             out_index_q <= out_index_q + 6'd1;
         end
-        if (capture_q[6]) begin
+        if (capture_q[7]) begin
             left_q <= 3'(LANES - 1);
         end else if (eq_valid) begin
             left_q <= left_q - 3'd1;
@@ -320,7 +419,7 @@ module equalizer #(
 
     always_ff @(posedge clk) begin
         for (int lane = 0; lane < LANES; lane++) begin
-            if (capture_q[6]) begin
+            if (capture_q[7]) begin
                 out_q[lane] <= lane_result[lane];
             end else if (eq_valid) begin
                 out_q[lane] <= (lane == LANES - 1) ? out_q[lane] : out_q[(lane + 1) % LANES];

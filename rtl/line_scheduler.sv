@@ -18,7 +18,9 @@ module line_scheduler (
     output logic [5:0]      overrun_line
 );
 
-    localparam int LINES = 48;
+    localparam int LINES  = 48;
+    localparam int GROUP  = 8;
+    localparam int GROUPS = LINES / GROUP;
 
     // per line: 68k modulo 2^16 without its two zero bits, and the first-window flag
     logic [13:0] base_q    [LINES];
@@ -26,11 +28,36 @@ module line_scheduler (
 
     logic [13:0] choice_base;
 
-    // scan index
-    logic       restart;
-    logic [5:0] scan_line_q;
+    // A start reaches the line state a cycle later, from registers, and the scan restarts with it, so
+    // the start logic does not drive the registers of all 48 lines. The scan's action in the start
+    // cycle itself stands, which is why a drop of the started window is not reported below.
+    logic        start_q;
+    logic [5:0]  started_line_q;
+    logic [13:0] started_next_q;
+    logic        adc_reset_q;
+    logic        restart;
 
-    assign restart = start | adc_reset_seen;
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            start_q     <= 1'b0;
+            adc_reset_q <= 1'b1;
+        end else begin
+            start_q     <= start;
+            adc_reset_q <= adc_reset_seen;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (start) begin
+            started_line_q <= choice_line;
+            started_next_q <= choice_base + 14'd17;
+        end
+    end
+
+    assign restart = start_q | adc_reset_q;
+
+    // scan index
+    logic [5:0] scan_line_q;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -64,18 +91,19 @@ module line_scheduler (
         s1_offset  <= cfg_offsets[7*scan_line_q +: 7];
     end
 
-    // stage 2: window bounds
+    // stage 2: window bounds relative to 68k
     logic        s2_valid;
     logic [5:0]  s2_line;
     logic [13:0] s2_base;
-    logic [15:0] s2_first;
-    logic [15:0] s2_due;
-    logic        s2_before;
     logic        s2_initial;
+    logic        s2_before;
+    logic [7:0]  s2_first_offset;
+    logic [7:0]  s2_due_offset;
+    logic [7:0]  s2_limit_offset;
 
-    logic [15:0] s1_symbol_start;
+    logic [7:0] s1_first_offset;
 
-    assign s1_symbol_start = {s1_base, 2'b00};
+    assign s1_first_offset = 8'(s1_offset) - 8'd27;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -86,39 +114,29 @@ module line_scheduler (
     end
 
     always_ff @(posedge clk) begin
-        s2_line   <= s1_line;
-        s2_base   <= s1_base;
-        s2_first  <= s1_symbol_start + 16'(s1_offset) - 16'd27;
-        s2_due    <= s1_symbol_start + 16'(s1_offset) + 16'd68 + 16'(s1_offset[0]);
-        s2_before  <= s1_initial & (s1_base == 14'd0) & (s1_offset < 7'd27);
-        s2_initial <= s1_initial;
+        s2_line         <= s1_line;
+        s2_base         <= s1_base;
+        s2_initial      <= s1_initial;
+        s2_before       <= s1_initial & (s1_base == 14'd0) & (s1_offset < 7'd27);
+        s2_first_offset <= s1_first_offset;
+        s2_due_offset   <= 8'(s1_offset) + 8'd68 + 8'(s1_offset[0]);
+        s2_limit_offset <= {s1_first_offset[7:1], 1'b0} + 8'd128;
     end
 
-    // stage 3: against the round count
+    // stage 3: window bounds
     logic        s3_valid;
     logic [5:0]  s3_line;
     logic [13:0] s3_base;
+    logic [13:0] s3_next;
+    logic        s3_initial;
+    logic        s3_before;
     logic [15:0] s3_first;
     logic [15:0] s3_due;
-    logic        s3_before;
-    logic        s3_initial;
-    logic        s3_complete;
-    logic        s3_overrun;
+    logic [15:0] s3_limit;
 
-    // one count for the whole pass keeps windows of the same round in line order
-    logic [15:0] pass_count_q;
+    logic [15:0] s2_symbol_start;
 
-    always_ff @(posedge clk) begin
-        if (s1_line == 6'd0) begin
-            pass_count_q <= round_count;
-        end
-    end
-
-    logic [15:0] s2_to_due;
-    logic [15:0] s2_to_overrun;
-
-    assign s2_to_due     = pass_count_q - s2_due;
-    assign s2_to_overrun = pass_count_q - {s2_first[15:1], 1'b0} - 16'd128;
+    assign s2_symbol_start = {s2_base, 2'b00};
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -129,17 +147,65 @@ module line_scheduler (
     end
 
     always_ff @(posedge clk) begin
-        s3_line     <= s2_line;
-        s3_base     <= s2_base;
-        s3_first    <= s2_first;
-        s3_due      <= s2_due;
-        s3_before   <= s2_before;
-        s3_initial  <= s2_initial;
-        s3_complete <= ~s2_to_due[15];
-        s3_overrun  <= ~s2_to_overrun[15];
+        s3_line    <= s2_line;
+        s3_base    <= s2_base;
+        s3_next    <= s2_base + 14'd17;
+        s3_initial <= s2_initial;
+        s3_before  <= s2_before;
+        s3_first   <= s2_symbol_start + 16'($signed(s2_first_offset));
+        s3_due     <= s2_symbol_start + 16'(s2_due_offset);
+        s3_limit   <= s2_symbol_start + 16'(s2_limit_offset);
     end
 
-    // stage 4: action
+    // stage 4: against the round count
+    logic        s4_valid;
+    logic [5:0]  s4_line;
+    logic [13:0] s4_base;
+    logic [13:0] s4_next;
+    logic        s4_initial;
+    logic        s4_before;
+    logic [15:0] s4_first;
+    logic        s4_complete;
+    logic        s4_overrun;
+    logic [4:0]  s4_age;
+
+    // one count for the whole pass keeps windows of the same round in line order
+    logic [15:0] pass_count_q;
+
+    always_ff @(posedge clk) begin
+        if (s2_line == 6'd0) begin
+            pass_count_q <= round_count;
+        end
+    end
+
+    logic [15:0] s3_to_due;
+    logic [15:0] s3_to_limit;
+
+    assign s3_to_due   = pass_count_q - s3_due;
+    assign s3_to_limit = pass_count_q - s3_limit;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            s4_valid <= 1'b0;
+        end else begin
+            s4_valid <= s3_valid & ~restart;
+        end
+    end
+
+    // a complete window that is not overrun is 0 to 31 rounds past its completion
+    always_ff @(posedge clk) begin
+        s4_line     <= s3_line;
+        s4_base     <= s3_base;
+        s4_next     <= s3_next;
+        s4_initial  <= s3_initial;
+        s4_before   <= s3_before;
+        s4_first    <= s3_first;
+        s4_complete <= ~s3_to_due[15];
+        s4_overrun  <= ~s3_to_limit[15];
+        s4_age      <= s3_to_due[4:0];
+    end
+
+    // action
     logic skip;
     logic drop;
     logic candidate;
@@ -148,26 +214,24 @@ module line_scheduler (
     // windows lost while the core was in reset are passed over without a report
     logic stale;
 
-    assign stale     = s3_initial & s3_overrun;
-    assign skip      = s3_valid & ~restart & (s3_before | stale | (s3_complete & ~cfg_run));
-    assign drop      = s3_valid & ~restart & ~s3_before & ~s3_initial & s3_overrun & cfg_run & ~eq_overrun;
-    assign candidate = s3_valid & ~s3_before & s3_complete & ~s3_overrun & cfg_run;
+    assign stale     = s4_initial & s4_overrun;
+    assign skip      = s4_valid & ~restart & (s4_before | stale | (s4_complete & ~cfg_run));
+    assign drop      = s4_valid & ~restart & ~s4_before & ~s4_initial & s4_overrun & cfg_run & ~eq_overrun;
+    assign candidate = s4_valid & ~s4_before & s4_complete & ~s4_overrun & cfg_run;
     assign advance   = skip | drop;
 
-    // best complete window of the pass
+    // best complete window of the pass, the one longest complete
     logic        best_valid_q;
     logic [5:0]  best_line_q;
     logic [13:0] best_base_q;
     logic [15:0] best_first_q;
-    logic [15:0] best_due_q;
+    logic [4:0]  best_age_q;
 
-    logic [15:0] due_difference;
-    logic        better;
-    logic        pass_end;
+    logic better;
+    logic pass_end;
 
-    assign due_difference = s3_due - best_due_q;
-    assign better         = candidate & (~best_valid_q | due_difference[15]);
-    assign pass_end       = s3_valid & (s3_line == 6'(LINES - 1));
+    assign better   = candidate & (~best_valid_q | (s4_age > best_age_q));
+    assign pass_end = s4_valid & (s4_line == 6'(LINES - 1));
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -181,10 +245,10 @@ module line_scheduler (
 
     always_ff @(posedge clk) begin
         if (better) begin
-            best_line_q  <= s3_line;
-            best_base_q  <= s3_base;
-            best_first_q <= s3_first;
-            best_due_q   <= s3_due;
+            best_line_q  <= s4_line;
+            best_base_q  <= s4_base;
+            best_first_q <= s4_first;
+            best_age_q   <= s4_age;
         end
     end
 
@@ -196,16 +260,16 @@ module line_scheduler (
             choice_valid <= 1'b0;
         end else if (pass_end) begin
             choice_valid <= better | best_valid_q;
-        end else if (advance && s3_line == choice_line) begin
+        end else if (advance && s4_line == choice_line) begin
             choice_valid <= 1'b0;
         end
     end
 
     always_ff @(posedge clk) begin
         if (pass_end) begin
-            choice_line  <= better ? s3_line : best_line_q;
-            choice_base  <= better ? s3_base : best_base_q;
-            choice_first <= better ? s3_first : best_first_q;
+            choice_line  <= better ? s4_line : best_line_q;
+            choice_base  <= better ? s4_base : best_base_q;
+            choice_first <= better ? s4_first : best_first_q;
         end
     end
 
@@ -215,53 +279,75 @@ module line_scheduler (
     logic        write;
     logic [5:0]  write_line;
     logic [13:0] write_base;
+    logic        write_initial;
 
     // a line leaves its first-window state at its first pass without an overrun
     logic settle;
 
-    assign settle     = s3_valid & ~restart & s3_initial & ~s3_overrun & ~s3_before & ~advance;
-    assign write      = start | advance | settle;
-    assign write_line = start ? choice_line : s3_line;
+    assign settle        = s4_valid & ~restart & s4_initial & ~s4_overrun & ~s4_before & ~advance;
+    assign write         = start_q | advance | settle;
+    assign write_line    = start_q ? started_line_q : s4_line;
+    assign write_initial = ~start_q & advance & s4_initial & (s4_before | s4_overrun);
 
     always_comb begin
-        if (start) begin
-            write_base = choice_base + 14'd17;
+        if (start_q) begin
+            write_base = started_next_q;
         end else if (advance) begin
-            write_base = s3_base + 14'd17;
+            write_base = s4_next;
         end else begin
-            write_base = s3_base;
+            write_base = s4_base;
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (int line = 0; line < LINES; line++) begin
-                base_q[line]    <= 14'd0;
-                initial_q[line] <= 1'b1;
+    // each group of lines is cleared from its own copy of the converter reset state
+    for (genvar group = 0; group < GROUPS; group++) begin : g_group
+        logic clear_q;
+
+        (* keep *)
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                clear_q <= 1'b1;
+            end else begin
+                clear_q <= adc_reset_seen;
             end
-        end else if (adc_reset_seen) begin
-            for (int line = 0; line < LINES; line++) begin
-                base_q[line]    <= 14'd0;
-                initial_q[line] <= 1'b1;
+        end
+
+        for (genvar member = 0; member < GROUP; member++) begin : g_line
+            localparam int LINE = GROUP * group + member;
+
+            always_ff @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    base_q[LINE]    <= 14'd0;
+                    initial_q[LINE] <= 1'b1;
+                end else if (clear_q) begin
+                    base_q[LINE]    <= 14'd0;
+                    initial_q[LINE] <= 1'b1;
+                end else if (write && write_line == 6'(LINE)) begin
+                    base_q[LINE]    <= write_base;
+                    initial_q[LINE] <= write_initial;
+                end
             end
-        end else if (write) begin
-            base_q[write_line]    <= write_base;
-            initial_q[write_line] <= ~start & advance & s3_initial & (s3_before | s3_overrun);
         end
     end
 
     // overrun report, the equalizer's first
+    // A drop of the window that the equalizer starts in the same cycle is not reported, because the
+    // equalizer's own check reports it.
+    logic reported_drop;
+
+    assign reported_drop = drop & ~(start & (s4_line == choice_line));
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             overrun_pulse <= 1'b0;
         end else begin
-            overrun_pulse <= eq_overrun | drop;
+            overrun_pulse <= eq_overrun | reported_drop;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (eq_overrun || drop) begin
-            overrun_line <= eq_overrun ? eq_overrun_line : s3_line;
+        if (eq_overrun || reported_drop) begin
+            overrun_line <= eq_overrun ? eq_overrun_line : s4_line;
         end
     end
 

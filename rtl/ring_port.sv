@@ -45,7 +45,8 @@ module ring_port (
     logic       win_held;
     logic       trn_held;
 
-    assign win_ring = 3'(win_addr[15:11] - 5'd20);
+    // (win_addr[15:11] - 20) modulo 8, without an adder
+    assign win_ring = {~win_addr[13], win_addr[12:11]};
     assign win_word = win_addr[10:2];
     assign trn_addr = {trn_line[2:0], trn_word};
     assign win_held = round_count_valid & (win_word[5:0] == round_count[6:1]);
@@ -62,17 +63,21 @@ module ring_port (
 
     // equalizer first, then the window, then the trainer
     logic [5:0] eq_go;
+    logic [5:0] win_here;
+    logic [5:0] trn_here;
     logic [5:0] win_go;
     logic [5:0] trn_go;
 
     always_comb begin
         for (int ring = 0; ring < 6; ring++) begin
-            eq_go[ring]  = eq_req & (eq_ring == 3'(ring));
-            win_go[ring] = win_pending & (win_ring == 3'(ring)) & ~eq_go[ring];
-            trn_go[ring] = trn_pending & (trn_line[5:3] == 3'(ring)) & ~eq_go[ring] & ~win_go[ring];
-            ring_req[ring]   = eq_go[ring] | win_go[ring] | trn_go[ring];
+            eq_go[ring]    = eq_req & (eq_ring == 3'(ring));
+            win_here[ring] = win_pending & (win_ring == 3'(ring));
+            trn_here[ring] = trn_pending & (trn_line[5:3] == 3'(ring));
+            win_go[ring]   = win_here[ring] & ~eq_go[ring];
+            trn_go[ring]   = trn_here[ring] & ~eq_go[ring] & ~win_here[ring];
+            ring_req[ring]   = eq_go[ring] | win_here[ring] | trn_here[ring];
             ring_write[ring] = win_go[ring] & win_write;
-            ring_addr[9*ring +: 9] = eq_go[ring] ? eq_addr : (win_go[ring] ? win_word : trn_addr);
+            ring_addr[9*ring +: 9] = eq_go[ring] ? eq_addr : (win_here[ring] ? win_word : trn_addr);
         end
     end
 

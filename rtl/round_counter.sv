@@ -19,33 +19,41 @@ module round_counter (
         );
     end
 
+    // binary by halving steps, four XOR levels deep
     logic [15:0] seen;
 
     always_comb begin
-        for (int bit_index = 0; bit_index < 16; bit_index++) begin
-            seen[bit_index] = ^(gray_seen >> bit_index);
+        seen = gray_seen;
+        for (int shift = 1; shift < 16; shift *= 2) begin
+            seen = seen ^ (seen >> shift);
         end
     end
 
     // steps of one only, so a code caught during a converter reset moves the count by one at most
     // the first value is loaded once adc_reset_seen has fallen, because both synchronizers restart together
-    logic fresh_q;
+    // the next value is kept in a register, so no increment lies between the count and its compare
+    logic        fresh_q;
+    logic [15:0] next_q;
 
     always_ff @(posedge clk_core or negedge core_rst_sync_n) begin
         if (!core_rst_sync_n) begin
             fresh_q           <= 1'b1;
             round_count       <= 16'd0;
+            next_q            <= 16'd1;
             round_count_valid <= 1'b0;
         end else begin
             round_count_valid <= ~adc_reset_seen;
             if (adc_reset_seen) begin
                 fresh_q     <= 1'b1;
                 round_count <= 16'd0;
+                next_q      <= 16'd1;
             end else if (fresh_q) begin
                 fresh_q     <= 1'b0;
                 round_count <= seen;
-            end else if (seen == round_count + 16'd1) begin
-                round_count <= round_count + 16'd1;
+                next_q      <= seen + 16'd1;
+            end else if (seen == next_q) begin
+                round_count <= next_q;
+                next_q      <= next_q + 16'd1;
             end
         end
     end

@@ -54,20 +54,26 @@ module tap_arbiter (
     assign win_mask = win_addr[2] ? {strb_bits, 32'd0} : {32'd0, strb_bits};
 
     // equalizer first, then the window, then the trainer
+    // Data and mask follow the pending window request alone, since an equalizer access is a read and
+    // ignores them. That keeps the equalizer's request off the 128 data and mask bits.
     logic [1:0] eq_go;
+    logic [1:0] win_here;
+    logic [1:0] trn_here;
     logic [1:0] win_go;
     logic [1:0] trn_go;
 
     always_comb begin
         for (int memory = 0; memory < 2; memory++) begin
-            eq_go[memory]  = eq_req & (eq_memory == 1'(memory));
-            win_go[memory] = win_pending & (win_addr[11] == 1'(memory)) & ~eq_go[memory];
-            trn_go[memory] = trn_pending & (trn_addr[8] == 1'(memory)) & ~eq_go[memory] & ~win_go[memory];
-            mem_req[memory]   = eq_go[memory] | win_go[memory] | trn_go[memory];
+            eq_go[memory]    = eq_req & (eq_memory == 1'(memory));
+            win_here[memory] = win_pending & (win_addr[11] == 1'(memory));
+            trn_here[memory] = trn_pending & (trn_addr[8] == 1'(memory));
+            win_go[memory]   = win_here[memory] & ~eq_go[memory];
+            trn_go[memory]   = trn_here[memory] & ~eq_go[memory] & ~win_here[memory];
+            mem_req[memory]   = eq_go[memory] | win_here[memory] | trn_here[memory];
             mem_write[memory] = (win_go[memory] & win_write) | (trn_go[memory] & trn_write);
-            mem_addr[8*memory +: 8]    = eq_go[memory] ? eq_word : (win_go[memory] ? win_addr[10:3] : trn_addr[7:0]);
-            mem_wdata[64*memory +: 64] = win_go[memory] ? {win_wdata, win_wdata} : trn_wdata;
-            mem_mask[64*memory +: 64]  = win_go[memory] ? win_mask : {64{1'b1}};
+            mem_addr[8*memory +: 8]    = eq_go[memory] ? eq_word : (win_here[memory] ? win_addr[10:3] : trn_addr[7:0]);
+            mem_wdata[64*memory +: 64] = win_here[memory] ? {win_wdata, win_wdata} : trn_wdata;
+            mem_mask[64*memory +: 64]  = win_here[memory] ? win_mask : {64{1'b1}};
         end
     end
 

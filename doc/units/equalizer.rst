@@ -11,6 +11,7 @@ Scheduler
 For each line the scheduler keeps the symbol number ``k`` of its pending window as ``68k`` modulo 2\ :sup:`16`, together with a flag that marks the line's first window after a restart.
 ``eq_symbol`` is ``k`` modulo 16.
 After a core reset, and while ``adc_reset_seen`` is high, every line is set back to ``k = 0`` with the flag set.
+The scheduler and the equalizer take ``adc_reset_seen`` through registers of their own, so they act on it one cycle after it changes, and each group of eight lines is cleared from its own register.
 
 The scheduler scans the lines in the background, one line a cycle in line order, so a pass takes 48 cycles.
 For the pending window of each line it forms ``first`` and ``last`` from the line's offset as read from ``cfg_offsets`` in that pass, and compares them with the value that ``round_count`` had when the pass began.
@@ -54,7 +55,7 @@ The choice is withdrawn when the pass drops or skips that line, and when a windo
 
 The equalizer starts the chosen window when all of these hold in one cycle: it is idle, ``eq_buffer_free`` is high, ``cfg_run`` is high, ``adc_reset_seen`` is low, ``trn_commit_req`` is low and ``trn_commit_grant`` is low.
 The equalizer is idle from the cycle after ``eq_done``, or from the cycle after a drop.
-At the start the line moves on to ``k + 1`` and a new pass begins, which finds the next choice within 53 cycles, long before the equalizer is idle again.
+The scheduler applies a start to the line state in the following cycle, from registers: the line moves on to ``k + 1`` and a new pass begins, which finds the next choice within 55 cycles, long before the equalizer is idle again.
 A window that completes while the equalizer is idle is started within two passes, 106 cycles.
 
 A changed offset applies to the line's pending window from the next pass, and a window that has been started keeps the bounds that it had.
@@ -76,8 +77,12 @@ Lane ``l`` of group ``g`` computes ``y[LANES*g + l]``.
 In cycle ``j`` of a group every lane multiplies tap ``31 - j`` by its own sample, and lane ``l`` then holds ``x[LANES*g + l + j]``.
 Each cycle one new sample enters the top lane and the others move down by one lane.
 The taps come from the tap memory one 64-bit word every four cycles, words 7 down to 0 of the line.
-The 16 x 16 product is formed as two 16 x 8 products, by the low and the high byte of the sample, which are registered and then added to the lane's accumulator together, because a full product would not fit the cycle at the slow corner.
-The accumulator starts each group at 4096, which is the rounding constant, and the saturated bits 28 to 13 go to an output register at the end of the group.
+Each lane has its own copy of the tap, recoded into eight radix-4 digits from -2 to 2, and its own copies of the group controls, so that no register drives all lanes.
+A digit selects the sample or twice the sample and inverts it when negative, and the one that completes the negation goes into a separate row.
+The eight rows, the row of these ones and the accumulator, which is kept as a sum and a carry word of 37 bits each, are reduced to a new sum and carry in five levels of full adders, so no carry propagates within the cycle.
+Each row is held 2\ :sup:`16` above its signed value with its top bit inverted, so it needs no sign extension.
+The accumulator starts each group at 4096, the rounding constant, less these offsets for the 32 products of the group.
+After the last product the sum and carry words are added in two cycles, bits 26 to 0 first, and the saturated bits 28 to 13 go to an output register.
 
 In cycle ``LANES`` of a group the lanes hold the samples that the next group starts with, and these are copied into a preload register.
 The next group takes them from there, so groups follow each other without a gap and only the 31 samples that enter the top lane are read from the ring for each group.
@@ -104,19 +109,20 @@ Cycle 0 is the cycle in which the window is started.
      - ``eq_done``, ``eq_symbol_cycles``
    * - 4
      - 16
-     - cycle ``44 + 32*(n/4) + n mod 4``
-     - 528
+     - cycle ``45 + 32*(n/4) + n mod 4``
+     - 529
    * - 5
      - 13
-     - cycle ``45 + 32*(n/5) + n mod 5``
-     - 433
+     - cycle ``46 + 32*(n/5) + n mod 5``
+     - 434
    * - 6
      - 11
-     - cycle ``46 + 32*(n/6) + n mod 6``
-     - 370
+     - cycle ``47 + 32*(n/6) + n mod 6``
+     - 371
 
-In general ``y[n]`` comes in cycle ``LANES + 40 + 32*(n/LANES) + n mod LANES`` and ``eq_done`` in cycle ``32*G + LANES + 12``.
-The next line-symbol can start in the cycle after ``eq_done``, so at ``LANES`` = 4 line-symbols follow each other every 529 cycles.
+In general ``y[n]`` comes in cycle ``LANES + 41 + 32*(n/LANES) + n mod LANES`` and ``eq_done`` in cycle ``32*G + LANES + 13``.
+The next line-symbol can start in the cycle after ``eq_done``, so at ``LANES`` = 4 line-symbols follow each other every 530 cycles.
+The ring and tap requests leave the equalizer from registers, a cycle after the sequencer decides them, and that cycle is included in these figures.
 
 ``eq_valid``, ``eq_index`` and ``eq_data`` carry one output a cycle, in index order.
 ``eq_done`` is high for the cycle after ``y[63]``, with ``eq_line`` and ``eq_symbol``.
@@ -128,9 +134,9 @@ The lane registers are clocked through a ``clock_gate`` that is enabled from the
 Overrun
 ^^^^^^^
 
-The equalizer checks its window in the cycle after the start, against sample ``first``.
+The equalizer checks its window against sample ``first`` two cycles after the start, in the cycle that issues the read of the word of ``first``, so no extra margin is needed (see Intake and rings).
 The window is overrun when ``round_count >= (first & ~1) + 128``.
-The check is made in the cycle that issues the read of the word of ``first``, so no extra margin is needed (see Intake and rings).
+The comparison is registered, and the drop follows in the next cycle.
 
 A later group needs no check of its own.
 Nothing stalls the equalizer, so a line-symbol ends within two rounds of its start, and the oldest sample that group ``g`` reads from the ring, ``first + LANES*(g+1)``, is at least 8 samples (4 rounds) newer than ``first``.
@@ -139,6 +145,7 @@ The intake can therefore not reach it.
 An overrun drops the line-symbol.
 No further ``eq_valid`` and no ``eq_done`` is given for it, and ``overrun_pulse`` is high for one cycle with ``overrun_line``.
 When the equalizer and the scan find an overrun in the same cycle, the equalizer's is reported and the scan finds its own again in a later pass.
+When the scan drops the window that the equalizer starts in the same cycle, only the equalizer reports it.
 
 The back end is not told of a drop.
 The buffer that was reserved for the line-symbol stays reserved, and the next line-symbol is written into it, all 64 outputs, before its ``eq_done``.

@@ -6,7 +6,7 @@ module front_tb;
     parameter int LANES = 4;
 
     localparam int GROUPS        = (64 + LANES - 1) / LANES;
-    localparam int SYMBOL_CYCLES = 32 * GROUPS + LANES + 12;
+    localparam int SYMBOL_CYCLES = 32 * GROUPS + LANES + 13;
     localparam int MAX_DRIVE     = 40000;
     localparam int MAX_WINDOWS   = 400;
     localparam int WINDOW_WORDS  = 66;
@@ -260,6 +260,7 @@ module front_tb;
     int core_cycle = 0;
     int count_history [256];
     int start_count;
+    int first_output;
     int oldest;
 
     always @(posedge clk_core) begin
@@ -279,6 +280,11 @@ module front_tb;
             end
             if (eq_index != 6'(next_index)) begin
                 fail($sformatf("line %0d index %0d, expected %0d", eq_line, eq_index, next_index));
+            end
+            if (next_index == 0) begin
+                first_output = core_cycle;
+            end else if (core_cycle != first_output + 32 * (next_index / LANES) + next_index % LANES) begin
+                fail($sformatf("line %0d y[%0d] %0d cycles after y[0]", eq_line, next_index, core_cycle - first_output));
             end
             if (current >= 0 && eq_data != window_words[WINDOW_WORDS * current + 2 + int'(eq_index)][15:0]) begin
                 fail($sformatf("line %0d symbol %0d y[%0d] = %0d, expected %0d", eq_line, eq_symbol, eq_index,

@@ -702,3 +702,6 @@ Requests that meet
      - executed, and the training result is undefined
    * - memory window access and the datapath on one word
      - given in the section of the unit that owns the memory
+
+In this table an event is taken in the ``clk_core`` cycle in which its pulse reaches the registers unit, one cycle after the unit that detects the event gives the pulse.
+A write is taken in the cycle in which the window bridge acknowledges it.

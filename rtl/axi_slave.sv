@@ -73,15 +73,17 @@ module axi_slave (
     assign w_take  = axi_wvalid & axi_wready;
     assign ar_take = axi_arvalid & axi_arready;
 
+    // a capture register follows its bus while its ready is high and holds from the
+    // handshake on, so the enables come from flip-flops and not from the valid pins
     always_ff @(posedge clk) begin
-        if (aw_take) begin
+        if (axi_awready) begin
             aw_addr_q <= axi_awaddr;
         end
-        if (w_take) begin
+        if (axi_wready) begin
             w_data_q <= axi_wdata;
             w_strb_q <= axi_wstrb;
         end
-        if (ar_take) begin
+        if (axi_arready) begin
             ar_addr_q <= axi_araddr;
         end
     end

@@ -22,15 +22,44 @@ module status_counters (
     output logic [3:0]  status
 );
 
-    // framing count of the previous cycle, without reset because it only tracks
+    // pulses from across the die are registered on entry
+    logic       overrun_q;
+    logic [5:0] overrun_line_in_q;
+    logic       eq_symbol_q;
+    logic [9:0] eq_symbol_cycles_q;
+    logic       tx_error_q;
+    logic       tone_symbol_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            overrun_q     <= 1'b0;
+            eq_symbol_q   <= 1'b0;
+            tx_error_q    <= 1'b0;
+            tone_symbol_q <= 1'b0;
+        end else begin
+            overrun_q     <= overrun_pulse;
+            eq_symbol_q   <= eq_symbol_pulse;
+            tx_error_q    <= tx_error_pulse;
+            tone_symbol_q <= tone_symbol_pulse;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        overrun_line_in_q  <= overrun_line;
+        eq_symbol_cycles_q <= eq_symbol_cycles;
+    end
+
+    // framing count from clk_ctrl and its copy one cycle older, without reset because they only track
+    logic [7:0] framing_q;
     logic [7:0] framing_previous_q;
     logic       framing_step;
 
     always_ff @(posedge clk) begin
-        framing_previous_q <= framing_count;
+        framing_q          <= framing_count;
+        framing_previous_q <= framing_q;
     end
 
-    assign framing_step = framing_count == framing_previous_q + 8'd1;
+    assign framing_step = framing_q == framing_previous_q + 8'd1;
 
     // register writes
     logic write;
@@ -54,7 +83,7 @@ module status_counters (
 
     logic [3:0] events;
 
-    assign events = {trainer_stop, tx_error_pulse, framing_step, overrun_pulse};
+    assign events = {trainer_stop, tx_error_q, framing_step, overrun_q};
 
     logic [15:0] overrun_count_q;
     logic [5:0]  overrun_line_q;
@@ -86,15 +115,15 @@ module status_counters (
             cycles_max_q        <= '0;
         end else begin
             status              <= (status & ~(clear_status ? reg_wdata[3:0] : 4'd0)) | events;
-            overrun_count_q     <= (clear_overrun ? 16'd0 : overrun_count_q) + 16'(overrun_pulse);
-            tx_error_count_q    <= (clear_tx_error ? 16'd0 : tx_error_count_q) + 16'(tx_error_pulse);
-            eq_symbol_count_q   <= (clear_eq_symbol ? 16'd0 : eq_symbol_count_q) + 16'(eq_symbol_pulse);
-            tone_symbol_count_q <= (clear_tone_symbol ? 16'd0 : tone_symbol_count_q) + 16'(tone_symbol_pulse);
-            if (overrun_pulse) begin
-                overrun_line_q <= overrun_line;
+            overrun_count_q     <= clear_overrun ? 16'(overrun_q) : overrun_count_q + 16'(overrun_q);
+            tx_error_count_q    <= clear_tx_error ? 16'(tx_error_q) : tx_error_count_q + 16'(tx_error_q);
+            eq_symbol_count_q   <= clear_eq_symbol ? 16'(eq_symbol_q) : eq_symbol_count_q + 16'(eq_symbol_q);
+            tone_symbol_count_q <= clear_tone_symbol ? 16'(tone_symbol_q) : tone_symbol_count_q + 16'(tone_symbol_q);
+            if (overrun_q) begin
+                overrun_line_q <= overrun_line_in_q;
             end
-            if (eq_symbol_pulse && eq_symbol_cycles > cycles_base) begin
-                cycles_max_q <= eq_symbol_cycles;
+            if (eq_symbol_q && eq_symbol_cycles_q > cycles_base) begin
+                cycles_max_q <= eq_symbol_cycles_q;
             end else begin
                 cycles_max_q <= cycles_base;
             end

@@ -55,7 +55,13 @@ module tap_trainer (
         COMMIT_COPY,
         NORM_START,
         COMMIT_END,
-        TAP_WAIT
+        TAP_WAIT,
+        AVERAGE_ADD,
+        NORM_SHIFT,
+        STEP_SHIFT,
+        STEP_CLAMP,
+        AVERAGE_UPPER,
+        UPDATE_UPPER
     } state_t;
 
     typedef enum logic [1:0] {
@@ -178,8 +184,7 @@ module tap_trainer (
 
     // normalization
     logic [30:0] magnitude_q;
-    logic [4:0]  norm_shift_q;
-    logic [4:0]  step_shift_q;
+    logic [4:0]  shift_q;
     logic signed [47:0] shifted_q;
 
     // multiplier
@@ -222,13 +227,15 @@ module tap_trainer (
                     && ({1'b0, response_index} <= {1'b0, position_q} + 8'd4);
 
     // operand addresses and lanes
+    state_t     address_state;
     logic [8:0] address_a;
     logic [8:0] address_b;
     logic [1:0] lane_a;
     logic [1:0] lane_b;
-    logic       hit_a;
-    logic       hit_b;
     logic       inner_last;
+
+    // tap_req_q is high exactly while the sequencer waits in TAP_WAIT
+    assign address_state = tap_req_q ? return_q : state_q;
 
     always_comb begin
         address_a  = Y_BASE | 9'(inner_q[5:2]);
@@ -236,14 +243,11 @@ module tap_trainer (
         address_b  = X_BASE | 9'(x_index[5:2]);
         lane_b     = x_index[1:0];
         inner_last = inner_q[5:0] == 6'd63;
-        case (state_q)
-            AVERAGE_LOAD: begin
-                address_b = Y_BASE | 9'(word_q);
-            end
+        case (address_state)
             NORM_FETCH: begin
                 address_a = R_BASE | 9'(outer_q[5:1]);
             end
-            UPDATE, UPDATE_DIFFERENCE, UPDATE_APPLY, UPDATE_LOWER: begin
+            UPDATE, UPDATE_DIFFERENCE, UPDATE_UPPER, UPDATE_APPLY, UPDATE_LOWER: begin
                 address_a = W_BASE | 9'(outer_q[4:2]);
                 address_b = V_BASE | 9'(outer_q[4:2]);
             end
@@ -268,34 +272,89 @@ module tap_trainer (
         endcase
     end
 
-    assign hit_a = valid_a_q && tag_a_q == address_a;
-    assign hit_b = valid_b_q && tag_b_q == address_b;
+    // the addresses are registered from the indices of the previous cycle, and an
+    // operand is used only once the indices have held for a cycle (settled)
+    logic [20:0] source;
+    logic [20:0] source_q;
+    logic [8:0]  address_a_q;
+    logic [8:0]  address_b_q;
+    logic [1:0]  lane_a_q;
+    logic [1:0]  lane_b_q;
+    logic        inner_last_q;
+    logic        in_window_q;
+    logic        settled;
+    logic        hit_a;
+    logic        hit_b;
+
+    assign source = {address_state, phase_q, outer_q, inner_q};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            source_q     <= '0;
+            address_a_q  <= '0;
+            address_b_q  <= '0;
+            lane_a_q     <= '0;
+            lane_b_q     <= '0;
+            inner_last_q <= 1'b0;
+            in_window_q  <= 1'b0;
+        end else begin
+            source_q     <= source;
+            address_a_q  <= address_a;
+            address_b_q  <= address_b;
+            lane_a_q     <= lane_a;
+            lane_b_q     <= lane_b;
+            inner_last_q <= inner_last;
+            in_window_q  <= in_window;
+        end
+    end
+
+    assign settled = source_q == source;
+    assign hit_a   = settled && valid_a_q && tag_a_q == address_a_q;
+    assign hit_b   = settled && valid_b_q && tag_b_q == address_b_q;
 
     logic signed [15:0] element_a;
     logic signed [15:0] element_b;
 
-    assign element_a = cache_a_q[16*lane_a +: 16];
-    assign element_b = cache_b_q[16*lane_b +: 16];
+    assign element_a = cache_a_q[16*lane_a_q +: 16];
+    assign element_b = cache_b_q[16*lane_b_q +: 16];
 
     // ring guard: rounds completed since the block's first sample, negative before it
-    logic signed [15:0] distance;
+    // a guard one cycle old is safe, because a block stays readable for two more rounds
+    logic signed [15:0] distance_q;
+    logic               round_valid_q;
     logic               block_ready;
     logic               block_lost;
 
-    assign distance    = round_count - block_start_q;
-    assign block_ready = distance >= 16'sd64 && distance <= 16'sd125;
-    assign block_lost  = !round_count_valid || distance >= 16'sd126;
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            distance_q    <= '0;
+            round_valid_q <= 1'b0;
+        end else begin
+            distance_q    <= round_count - block_start_q;
+            round_valid_q <= round_count_valid;
+        end
+    end
 
-    // average of the new samples into the old partial sums
+    assign block_ready = distance_q >= 16'sd64 && distance_q <= 16'sd125;
+    assign block_lost  = !round_valid_q || distance_q >= 16'sd126;
+
+    // additions split into a lower and an upper part, with the carries between them
+    logic [1:0] carry_q;
+
+    // average of the new samples into the old partial sums, lower bytes first
     logic signed [15:0] sample_even;
     logic signed [15:0] sample_odd;
-    logic signed [15:0] sum_even;
-    logic signed [15:0] sum_odd;
+    logic        [8:0]  lower_even;
+    logic        [8:0]  lower_odd;
+    logic        [7:0]  upper_even;
+    logic        [7:0]  upper_odd;
 
     assign sample_even = $signed(trn_ring_data[15:0]) >>> blocks_q;
     assign sample_odd  = $signed(trn_ring_data[31:16]) >>> blocks_q;
-    assign sum_even    = $signed(cache_b_q[32*half_q +: 16]) + sample_even;
-    assign sum_odd     = $signed(cache_b_q[32*half_q+16 +: 16]) + sample_odd;
+    assign lower_even  = {1'b0, cache_b_q[7:0]} + {1'b0, shifted_q[7:0]};
+    assign lower_odd   = {1'b0, cache_b_q[23:16]} + {1'b0, shifted_q[23:16]};
+    assign upper_even  = cache_b_q[15:8] + shifted_q[15:8] + 8'(carry_q[0]);
+    assign upper_odd   = cache_b_q[31:24] + shifted_q[31:24] + 8'(carry_q[1]);
 
     // correlation result and its magnitude
     logic signed [31:0] correlation;
@@ -312,22 +371,11 @@ module tap_trainer (
     assign response = (response_wide[26:15] == {12{response_wide[15]}}) ? response_wide[15:0]
                     : (response_wide[26] ? 16'sh8000 : 16'sh7fff);
 
-    // shifter shared by normalization and tap step
-    logic signed [47:0] shift_input;
-    logic        [4:0]  shift_amount;
+    // shifter shared by normalization and tap step, on the value loaded into shifted_q
+    // shift_q holds the normalization shift until the taps start, then the step shift
     logic signed [31:0] r_element;
 
     assign r_element = cache_a_q[32*outer_q[0] +: 32];
-
-    always_comb begin
-        if (phase_q == GRADIENT) begin
-            shift_input  = 48'(sum) <<< 3;
-            shift_amount = step_shift_q;
-        end else begin
-            shift_input  = 48'(r_element) <<< 13;
-            shift_amount = norm_shift_q;
-        end
-    end
 
     // leading ones
     logic [4:0] magnitude_lead;
@@ -351,19 +399,22 @@ module tap_trainer (
         end
     end
 
-    // the tap update takes three cycles to keep the subtraction short
+    // the step is shifted, clamped, subtracted and saturated in separate cycles
     // clamping the step to 34 bits saturates exactly the taps that the full width saturates
     logic signed [47:0] shift_result;
     logic signed [33:0] step_clamped;
     logic signed [31:0] tap_wide;
-    logic signed [34:0] tap_difference;
+    logic        [18:0] lower_difference;
+    logic        [16:0] upper_difference;
     logic signed [31:0] tap_next;
 
-    assign shift_result = shift_input >>> shift_amount;
-    assign step_clamped = (shift_result[47:33] == {15{shift_result[33]}}) ? shift_result[33:0]
-                        : (shift_result[47] ? 34'sh2_0000_0000 : 34'sh1_ffff_ffff);
+    assign shift_result = shifted_q >>> shift_q;
+    assign step_clamped = (shifted_q[47:33] == {15{shifted_q[33]}}) ? shifted_q[33:0]
+                        : (shifted_q[47] ? 34'sh2_0000_0000 : 34'sh1_ffff_ffff);
     assign tap_wide = {cache_a_q[16*outer_q[1:0] +: 16], cache_b_q[16*outer_q[1:0] +: 16]};
-    assign tap_difference = 35'($signed(out_word_q[31:0])) - 35'($signed(shifted_q[33:0]));
+    assign lower_difference = {1'b0, out_word_q[17:0]} + {1'b0, ~shifted_q[17:0]} + 19'd1;
+    assign upper_difference = {{3{out_word_q[31]}}, out_word_q[31:18]} + ~{shifted_q[33], shifted_q[33:18]}
+                            + 17'(carry_q[0]);
     assign tap_next = (shifted_q[34:31] == {4{shifted_q[31]}}) ? shifted_q[31:0]
                     : (shifted_q[34] ? 32'sh8000_0000 : 32'sh7fff_ffff);
 
@@ -395,6 +446,7 @@ module tap_trainer (
     logic       read_a;
     logic       read_b;
     logic       write_word;
+    logic [8:0] read_address;
     logic [8:0] write_address;
     source_t    write_source;
 
@@ -402,23 +454,20 @@ module tap_trainer (
         read_a        = 1'b0;
         read_b        = 1'b0;
         write_word    = 1'b0;
-        write_address = address_a;
+        read_address  = address_b_q;
+        write_address = Y_BASE | 9'(word_q);
         write_source  = FROM_WORD;
         case (state_q)
             AVERAGE_LOAD: begin
-                read_b    = block_q != 7'd0;
+                read_b       = block_q != 7'd0;
+                read_address = Y_BASE | 9'(word_q);
             end
             AVERAGE_STORE: begin
-                write_word    = 1'b1;
-                write_address = Y_BASE | 9'(word_q);
+                write_word = 1'b1;
             end
             MAC_LOOP, UPDATE: begin
-                read_a = !hit_a;
+                read_a = settled && !hit_a;
                 read_b = hit_a && !hit_b;
-            end
-            UPDATE_APPLY: begin
-                write_word   = 1'b1;
-                write_source = FROM_CACHE_A;
             end
             MAC_RESULT: begin
                 if (phase_q == CORRELATE && outer_q[0]) begin
@@ -431,7 +480,7 @@ module tap_trainer (
                 end
             end
             NORM_FETCH: begin
-                read_a = !hit_a;
+                read_a = settled && !hit_a;
             end
             NORM_STORE: begin
                 write_word    = outer_q[1:0] == 2'd3;
@@ -441,13 +490,18 @@ module tap_trainer (
                 write_word    = 1'b1;
                 write_address = W_BASE | 9'(outer_q[3:0]);
             end
+            UPDATE_APPLY: begin
+                write_word    = 1'b1;
+                write_address = address_a_q;
+                write_source  = FROM_CACHE_A;
+            end
             UPDATE_LOWER: begin
                 write_word    = 1'b1;
-                write_address = address_b;
+                write_address = address_b_q;
                 write_source  = FROM_CACHE_B;
             end
             COMMIT_COPY: begin
-                read_a        = !hit_a;
+                read_a        = settled && !hit_a;
                 write_word    = hit_a;
                 write_address = {commit_memory, commit_line, outer_q[2:0]};
                 write_source  = FROM_CACHE_A;
@@ -464,10 +518,10 @@ module tap_trainer (
         mac_b         = element_b;
         case (state_q)
             MAC_LOOP: begin
-                mac_issue = hit_a && hit_b && !(phase_q == GRADIENT && in_window);
+                mac_issue = hit_a && hit_b && !(phase_q == GRADIENT && in_window_q);
             end
             MAC_RESULT: begin
-                mac_issue     = phase_q == CONVOLVE && !in_window;
+                mac_issue     = phase_q == CONVOLVE && !in_window_q;
                 mac_to_energy = 1'b1;
                 mac_a         = response;
                 mac_b         = response;
@@ -488,9 +542,22 @@ module tap_trainer (
                        || (state_q == ENERGY_DRAIN && !mac_busy);
 
     // next tap of a gradient step, the reference tap is skipped
+    // outer_q holds through the tap update, so the registered value is current when it is used
     logic [6:0] next_tap;
+    logic [6:0] next_tap_q;
+    logic       taps_done_q;
 
     assign next_tap = outer_q + ((outer_q + 7'd1 == 7'(reference_q)) ? 7'd2 : 7'd1);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            next_tap_q  <= '0;
+            taps_done_q <= 1'b0;
+        end else begin
+            next_tap_q  <= next_tap;
+            taps_done_q <= next_tap > 7'd31;
+        end
+    end
 
     // first tap of the next convolution output
     logic [6:0] next_output;
@@ -534,8 +601,8 @@ module tap_trainer (
             valid_b_q       <= 1'b0;
             out_word_q      <= '0;
             magnitude_q     <= '0;
-            norm_shift_q    <= '0;
-            step_shift_q    <= '0;
+            shift_q         <= '0;
+            carry_q         <= '0;
             shifted_q       <= '0;
             stop_pulse      <= 1'b0;
         end else begin
@@ -588,12 +655,26 @@ module tap_trainer (
 
                 AVERAGE_RING_WAIT: begin
                     if (trn_ring_ack) begin
-                        ring_req_q <= 1'b0;
-                        out_word_q[32*half_q +: 16]    <= sum_even;
-                        out_word_q[32*half_q+16 +: 16] <= sum_odd;
-                        half_q  <= 1'b1;
-                        state_q <= half_q ? AVERAGE_STORE : AVERAGE_RING;
+                        ring_req_q       <= 1'b0;
+                        shifted_q[15:0]  <= sample_even;
+                        shifted_q[31:16] <= sample_odd;
+                        state_q          <= AVERAGE_ADD;
                     end
+                end
+
+                AVERAGE_ADD: begin
+                    shifted_q[7:0]   <= lower_even[7:0];
+                    shifted_q[23:16] <= lower_odd[7:0];
+                    carry_q          <= {lower_odd[8], lower_even[8]};
+                    state_q          <= AVERAGE_UPPER;
+                end
+
+                // both words move down by a half, so the sums always use the low halves
+                AVERAGE_UPPER: begin
+                    out_word_q <= {upper_odd, shifted_q[23:16], upper_even, shifted_q[7:0], out_word_q[63:32]};
+                    cache_b_q  <= cache_b_q >> 32;
+                    half_q     <= 1'b1;
+                    state_q    <= half_q ? AVERAGE_STORE : AVERAGE_RING;
                 end
 
                 AVERAGE_STORE: begin
@@ -618,7 +699,7 @@ module tap_trainer (
                     return_q <= MAC_LOOP;
                     if (hit_a && hit_b) begin
                         inner_q <= inner_q + 7'd1;
-                        if (inner_last) begin
+                        if (inner_last_q) begin
                             state_q <= MAC_DRAIN;
                         end
                     end
@@ -655,15 +736,15 @@ module tap_trainer (
                             end
                         end
                         default: begin
-                            shifted_q <= 48'(step_clamped);
+                            shifted_q <= 48'(sum) <<< 3;
                             outer_q   <= outer_q;
-                            state_q   <= UPDATE;
+                            state_q   <= STEP_SHIFT;
                         end
                     endcase
                 end
 
                 NORM_START: begin
-                    norm_shift_q <= magnitude_lead;
+                    shift_q      <= magnitude_lead;
                     outer_q      <= '0;
                     valid_a_q    <= 1'b0;
                     state_q      <= NORM_FETCH;
@@ -672,9 +753,14 @@ module tap_trainer (
                 NORM_FETCH: begin
                     return_q <= NORM_FETCH;
                     if (hit_a) begin
-                        shifted_q <= shift_result;
-                        state_q   <= NORM_STORE;
+                        shifted_q <= 48'(r_element) <<< 13;
+                        state_q   <= NORM_SHIFT;
                     end
+                end
+
+                NORM_SHIFT: begin
+                    shifted_q <= shift_result;
+                    state_q   <= NORM_STORE;
                 end
 
                 NORM_STORE: begin
@@ -686,7 +772,7 @@ module tap_trainer (
 
                 NORM_DRAIN: begin
                     if (!mac_busy) begin
-                        step_shift_q  <= 5'(power_lead) + 5'(step_q);
+                        shift_q       <= 5'(power_lead) + 5'(step_q);
                         outer_q       <= '0;
                         state_q       <= TAPS_INIT;
                     end
@@ -725,6 +811,16 @@ module tap_trainer (
                     end
                 end
 
+                STEP_SHIFT: begin
+                    shifted_q <= shift_result;
+                    state_q   <= STEP_CLAMP;
+                end
+
+                STEP_CLAMP: begin
+                    shifted_q <= 48'(step_clamped);
+                    state_q   <= UPDATE;
+                end
+
                 UPDATE: begin
                     return_q <= UPDATE;
                     if (hit_a && hit_b) begin
@@ -734,8 +830,14 @@ module tap_trainer (
                 end
 
                 UPDATE_DIFFERENCE: begin
-                    shifted_q <= 48'(tap_difference);
-                    state_q   <= UPDATE_APPLY;
+                    shifted_q[17:0] <= lower_difference[17:0];
+                    carry_q[0]      <= lower_difference[18];
+                    state_q         <= UPDATE_UPPER;
+                end
+
+                UPDATE_UPPER: begin
+                    shifted_q[34:18] <= upper_difference;
+                    state_q          <= UPDATE_APPLY;
                 end
 
                 UPDATE_APPLY: begin
@@ -751,8 +853,8 @@ module tap_trainer (
                 UPDATE_NEXT: begin
                     inner_q <= '0;
                     state_q <= MAC_LOOP;
-                    outer_q <= next_tap;
-                    if (next_tap > 7'd31) begin
+                    outer_q <= next_tap_q;
+                    if (taps_done_q) begin
                         iteration_q <= iteration_q + 8'd1;
                         phase_q     <= CONVOLVE;
                         outer_q     <= '0;
@@ -811,7 +913,7 @@ module tap_trainer (
             if (read_a || read_b || write_word) begin
                 tap_req_q    <= 1'b1;
                 tap_write_q  <= write_word;
-                tap_addr_q   <= write_word ? write_address : (read_a ? address_a : address_b);
+                tap_addr_q   <= write_word ? write_address : (read_a ? address_a_q : read_address);
                 tap_to_b_q   <= read_b;
                 tap_source_q <= write_source;
                 state_q      <= TAP_WAIT;

@@ -52,6 +52,8 @@ module window_bridge (
 
     logic active_q;
     logic done_q;
+    logic front_req_q;
+    logic back_req_q;
     logic start;
     logic ack;
 
@@ -66,13 +68,18 @@ module window_bridge (
         endcase
     end
 
+    // the requests to the units cross the die, so each comes straight from its own flip-flop
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            active_q <= 1'b0;
-            done_q   <= 1'b0;
+            active_q    <= 1'b0;
+            done_q      <= 1'b0;
+            front_req_q <= 1'b0;
+            back_req_q  <= 1'b0;
         end else begin
-            active_q <= start | (active_q & ~ack);
-            done_q   <= (active_q & ack) | (done_q & bridge_req);
+            active_q    <= start | (active_q & ~ack);
+            done_q      <= (active_q & ack) | (done_q & bridge_req);
+            front_req_q <= (start & (bridge_target == TARGET_FRONT)) | (front_req_q & ~front_win_ack);
+            back_req_q  <= (start & (bridge_target == TARGET_BACK)) | (back_req_q & ~back_win_ack);
         end
     end
 
@@ -105,13 +112,13 @@ module window_bridge (
     assign reg_wdata  = wdata_q;
     assign reg_strb   = strb_q;
 
-    assign front_win_req   = active_q & (target_q == TARGET_FRONT);
+    assign front_win_req   = front_req_q;
     assign front_win_write = write_q;
     assign front_win_addr  = addr_q;
     assign front_win_wdata = wdata_q;
     assign front_win_strb  = strb_q;
 
-    assign back_win_req   = active_q & (target_q == TARGET_BACK);
+    assign back_win_req   = back_req_q;
     assign back_win_write = write_q;
     assign back_win_addr  = addr_q;
     assign back_win_wdata = wdata_q;

@@ -25,7 +25,7 @@ Its payload (target, direction, address, write data and strobes) is held in the 
 The request flag is cleared by the control reset whose assertion is synchronous, two ``clk_ctrl`` cycles after ``rst_ctrl_n`` falls, so it never falls near a ``clk_core`` edge.
 
 On the core side the window bridge takes the request when it is idle, sees the request flag high and does not see the control reset (``ctrl_reset_seen``).
-It then drives ``front_win_req`` or ``back_win_req`` from a flip-flop, with the payload straight from the capture registers, until the unit's ``win_ack``.
+It copies the payload into its own ``clk_core`` registers and then drives ``front_win_req`` or ``back_win_req`` from a flip-flop until the unit's ``win_ack``, so the units see the payload only from registers in their own clock.
 A register in ``clk_core`` acknowledges in the cycle of the request.
 The bridge stores the read data and sets its done flag, which the engine reads at its next edge.
 The engine then registers the response and clears the request flag, and the bridge clears the done flag at the next ``clk_core`` edge.
@@ -62,7 +62,8 @@ Status counters
 ^^^^^^^^^^^^^^^
 
 The status pulses of the units are single ``clk_core`` cycles, so they are counted in ``clk_core``.
-Each pulse increments its 16-bit counter and sets its ``STATUS`` bit.
+Each pulse is registered where it enters the unit, together with ``overrun_line`` and ``eq_symbol_cycles``, because it comes from across the die.
+The registered pulse increments its 16-bit counter and sets its ``STATUS`` bit one cycle after the unit gives it.
 
 .. list-table::
    :header-rows: 1
@@ -90,7 +91,7 @@ The framing error count arrives as an 8-bit Gray code from ``clk_adc``.
 Each bit passes through its own ``sync_bit`` into ``clk_ctrl``, and because one bit changes per step the synchronized code is always a value that the count held.
 The synchronizer has no reset, so a control reset does not disturb it.
 ``FRAMING_COUNT`` is its binary value.
-The core keeps a copy of that value from the previous cycle and sets ``FRAMING`` when the new value is the copy plus one.
+The core registers that value on entry, keeps a copy one cycle older, and sets ``FRAMING`` when the registered value is the copy plus one.
 A converter reset that returns the count from 255 to 0 sets ``FRAMING`` as well, and every other return to 0 does not.
 
 ``irq`` is registered in ``clk_ctrl`` from ``STATUS`` and ``INT_ENABLE``.

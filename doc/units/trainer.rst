@@ -78,6 +78,7 @@ Block ``b`` (0 to ``2^K - 1``) holds the samples ``n0 + 64b`` to ``n0 + 64b + 63
 **Ring reads.**
 Sample ``n`` of ``LINE`` is read as ``trn_ring_word = (n mod 128)/2``, the even sample in bits 15 to 0 and the odd one in bits 31 to 16, two samples a read.
 Before each read of block ``b`` the trainer forms ``d = round_count - n0 - 64b`` as a 16-bit two's complement number.
+Both ``d`` and ``round_count_valid`` are registered, so the trainer acts on their values of the previous cycle.
 It waits while ``d`` is below 64, because the block's last word is full only once round ``n0 + 64b + 63`` has completed.
 It reads while ``d`` is 64 to 125.
 With ``d`` of 126 or more the block's first word may already be overwritten (in round ``n0 + 64b + 128``), so the trainer stops with ``ERROR`` and commits nothing.
@@ -122,14 +123,36 @@ Datapath
 
 The trainer accesses its working memory through ``trn_tap_*`` one word at a time.
 Two word registers with address tags hold the last word of each operand array, so a word is fetched only when an operand moves to the next one.
-One 16 by 16 multiplier is pipelined with registered operands and a registered product, followed by a 40-bit accumulator.
-The normalization and the tap update share one arithmetic shifter.
+The operand addresses are registered from the loop indices, and an operand is taken only after its indices have held for one cycle, so each multiply takes two cycles.
+Each ring word is registered when it arrives and added to the partial sums in the next two cycles, the lower bytes first.
 
-The tap update of step 4 takes three cycles for each tap: the step is clamped to 34 bits, which saturates exactly the taps that the full width saturates, then subtracted, then saturated to 32 bits.
+The multiplier and its two 40-bit accumulators work in carry-save form.
 
-With every word access answered in four cycles, a run takes about 300 cycles for the first block and 400 for each further block after the block is complete, about 17,000 cycles for the correlation and normalization, about 18,000 cycles for each iteration and about 9,000 for the final step 1, plus the commit of 16 accesses once the grant arrives.
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - contents
+   * - operands
+     - the two 16-bit operands and the target accumulator
+   * - product
+     - radix-4 Booth rows of the product, reduced to three rows
+   * - accumulate
+     - the three rows and the target accumulator's two rows, reduced to two
+   * - resolve
+     - the lower 20 bits of the accumulator's sum and their carry
+   * - resolve upper
+     - the upper 20 bits
+
+A result is read only when the multiplier is idle, 5 cycles after the last product is issued.
+
+The normalization and the tap update share one arithmetic shifter, which shifts the value held in its own register.
+Each element of ``h`` is loaded and then shifted.
+The tap update of step 4 takes six cycles for each tap: the gradient is loaded, shifted, and clamped to 34 bits, which saturates exactly the taps that the full width saturates, then subtracted from the tap in a lower part of 18 bits and an upper part, and saturated to 32 bits.
+
+With every word access answered in four cycles, a run takes about 360 cycles for the first block and 460 for each further block after the block is complete, about 22,000 cycles for the correlation and normalization, about 22,500 cycles for each iteration and about 11,500 for the final step 1, plus the commit of 16 accesses once the grant arrives.
 Each cycle in which the equalizer holds a tap memory delays the trainer by one cycle.
-With ``K`` = 2 and ``N`` = 4 the trainer finishes about 100,000 cycles after the fourth block is complete.
+With ``K`` = 2 and ``N`` = 4 the trainer finishes about 124,000 cycles after the fourth block is complete.
 
 Requests that meet
 ^^^^^^^^^^^^^^^^^^

@@ -1029,8 +1029,9 @@ module control_tb;
         fork
             write_ok(OVERRUN_ADDR, 32'd0);
             begin
-                // the clear happens on the core edge where the bridge acknowledges
-                while (!(dut.u_bridge.active_q && dut.bridge_target == 2'd0)) step_core();
+                // pulses are registered on entry, so a pulse in the cycle that starts the access
+                // reaches the counters together with the clear
+                while (!(dut.u_bridge.start && dut.bridge_target == 2'd0)) step_core();
                 overrun_pulse  = 1'b1;
                 tx_error_pulse = 1'b1;
                 step_core();
@@ -1043,7 +1044,7 @@ module control_tb;
         fork
             write_ok(STATUS_ADDR, 32'h1);
             begin
-                while (!(dut.u_bridge.active_q && dut.bridge_target == 2'd0)) step_core();
+                while (!(dut.u_bridge.start && dut.bridge_target == 2'd0)) step_core();
                 overrun_pulse = 1'b1;
                 step_core();
                 overrun_pulse = 1'b0;
@@ -1053,7 +1054,7 @@ module control_tb;
         fork
             write_ok(CYCLES_ADDR, 32'd0);
             begin
-                while (!(dut.u_bridge.active_q && dut.bridge_target == 2'd0)) step_core();
+                while (!(dut.u_bridge.start && dut.bridge_target == 2'd0)) step_core();
                 eq_symbol_cycles = 10'd17;
                 eq_symbol_pulse  = 1'b1;
                 step_core();

@@ -87,6 +87,20 @@ module tap_trainer (
 
     localparam logic [6:0] LAST_RESPONSE = 7'd94;
 
+    // lanes are written through constant selects only, because Yosys writes a part-select
+    // with a variable index on the left as a select with a negative start, which Verilator misplaces
+    function automatic logic [63:0] with_lane(input logic [63:0] word, input logic [1:0] lane,
+                                              input logic [15:0] value);
+        logic [63:0] result;
+        result = word;
+        for (int i = 0; i < 4; i++) begin
+            if (lane == 2'(i)) begin
+                result[16*i +: 16] = value;
+            end
+        end
+        return result;
+    endfunction
+
     // parameters
     logic [5:0] line_q;
     logic [2:0] blocks_q;
@@ -718,7 +732,11 @@ module tap_trainer (
                     return_q <= MAC_LOOP;
                     case (phase_q)
                         CORRELATE: begin
-                            out_word_q[32*outer_q[0] +: 32] <= correlation;
+                            if (outer_q[0]) begin
+                                out_word_q[63:32] <= correlation;
+                            end else begin
+                                out_word_q[31:0] <= correlation;
+                            end
                             magnitude_q <= magnitude_q | correlation_magnitude;
                             if (outer_q == 7'd63) begin
                                 return_q <= NORM_START;
@@ -728,7 +746,7 @@ module tap_trainer (
                             if (outer_q[1:0] == 2'd0) begin
                                 out_word_q <= 64'(unsigned'(response));
                             end else begin
-                                out_word_q[16*outer_q[1:0] +: 16] <= response;
+                                out_word_q <= with_lane(out_word_q, outer_q[1:0], response);
                             end
                             inner_q <= next_tap_low;
                             if (outer_q == LAST_RESPONSE) begin
@@ -764,7 +782,7 @@ module tap_trainer (
                 end
 
                 NORM_STORE: begin
-                    out_word_q[16*outer_q[1:0] +: 16] <= shifted_q[15:0];
+                    out_word_q <= with_lane(out_word_q, outer_q[1:0], shifted_q[15:0]);
                     outer_q  <= outer_q + 7'd1;
                     state_q  <= NORM_FETCH;
                     return_q <= (outer_q == 7'd63) ? NORM_DRAIN : NORM_FETCH;
@@ -781,7 +799,7 @@ module tap_trainer (
                 TAPS_INIT: begin
                     out_word_q <= '0;
                     if (outer_q[3:0] == {1'b0, reference_q[4:2]}) begin
-                        out_word_q[16*reference_q[1:0] +: 16] <= 16'd8192;
+                        out_word_q <= with_lane(64'd0, reference_q[1:0], 16'd8192);
                     end
                     outer_q  <= outer_q + 7'd1;
                     return_q <= TAPS_INIT;
@@ -841,8 +859,8 @@ module tap_trainer (
                 end
 
                 UPDATE_APPLY: begin
-                    cache_a_q[16*outer_q[1:0] +: 16] <= tap_next[31:16];
-                    cache_b_q[16*outer_q[1:0] +: 16] <= tap_next[15:0];
+                    cache_a_q <= with_lane(cache_a_q, outer_q[1:0], tap_next[31:16]);
+                    cache_b_q <= with_lane(cache_b_q, outer_q[1:0], tap_next[15:0]);
                     return_q <= UPDATE_LOWER;
                 end
 

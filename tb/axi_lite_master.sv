@@ -55,9 +55,11 @@ module axi_lite_master (
         read_answered = 0;
     end
 
-    // address and data together, the response taken at once
-    task automatic write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe, output logic [1:0] response);
+    // address and data together, the response taken lag cycles after it is offered
+    task automatic write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe, output logic [1:0] response,
+                         input int lag = 0);
         int waited = 0;
+        int offered = 0;
         bit address_done = 0;
         bit data_done = 0;
         bit address_taken;
@@ -70,7 +72,7 @@ module axi_lite_master (
         axi_wvalid = 1;
         axi_wdata = data;
         axi_wstrb = strobe;
-        axi_bready = 1;
+        axi_bready = lag == 0;
         response = 2'bxx;
         write_answered = 0;
         forever begin
@@ -80,13 +82,19 @@ module axi_lite_master (
             address_done |= address_taken;
             data_done |= data_taken;
             finished = axi_bvalid && axi_bready && address_done && data_done;
+            if (offered > 0 && (!axi_bvalid || axi_bresp !== response))
+                $error("AXI write to 0x%04h: response not held until taken", address);
             response = axi_bresp;
             write_answered = finished;
+            if (axi_bvalid && address_done && data_done)
+                offered++;
             #(SETTLE);
             if (address_taken)
                 axi_awvalid = 0;
             if (data_taken)
                 axi_wvalid = 0;
+            if (offered >= lag)
+                axi_bready = 1;
             if (finished)
                 break;
             waited++;
@@ -103,8 +111,10 @@ module axi_lite_master (
             $error("AXI write to 0x%04h got no response in %0d cycles", address, PATIENCE);
     endtask
 
-    task automatic read(input logic [15:0] address, output logic [31:0] data, output logic [1:0] response);
+    // data taken lag cycles after it is offered
+    task automatic read(input logic [15:0] address, output logic [31:0] data, output logic [1:0] response, input int lag = 0);
         int waited = 0;
+        int offered = 0;
         bit address_done = 0;
         bit address_taken;
         bit finished;
@@ -112,7 +122,7 @@ module axi_lite_master (
         axi_arvalid = 1;
         axi_araddr = address;
         axi_arprot = 3'(reads);
-        axi_rready = 1;
+        axi_rready = lag == 0;
         data = 'x;
         response = 2'bxx;
         read_answered = 0;
@@ -121,12 +131,18 @@ module axi_lite_master (
             address_taken = axi_arvalid && axi_arready;
             address_done |= address_taken;
             finished = axi_rvalid && axi_rready && address_done;
+            if (offered > 0 && (!axi_rvalid || axi_rdata !== data || axi_rresp !== response))
+                $error("AXI read of 0x%04h: data not held until taken", address);
             data = axi_rdata;
             response = axi_rresp;
             read_answered = finished;
+            if (axi_rvalid && address_done)
+                offered++;
             #(SETTLE);
             if (address_taken)
                 axi_arvalid = 0;
+            if (offered >= lag)
+                axi_rready = 1;
             if (finished)
                 break;
             waited++;

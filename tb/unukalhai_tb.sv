@@ -884,6 +884,12 @@ module unukalhai_tb;
             fail("INT_ENABLE write with its data first not answered OKAY");
         expect_register(INT_ENABLE, 32'hf, 32'h5);
 
+        // a response is held until it is taken
+        u_axi.write(INT_ENABLE, 32'h5, 4'hf, write_response, 3);
+        u_axi.read(INT_ENABLE, read_data, read_response, 3);
+        if (write_response !== OKAY || read_response !== OKAY || read_data[3:0] !== 4'h5)
+            fail($sformatf("INT_ENABLE taken late answered %0d and %0d with 0x%08h", write_response, read_response, read_data));
+
         // responses outside the map and a refused offset
         expect_response(0, 16'h3000, DECERR);
         expect_response(1, 16'h0f00, DECERR);
@@ -920,6 +926,17 @@ module unukalhai_tb;
             write_register(16'(16'h1600 + 8 * word), training[8 + word][31:0]);
             write_register(16'(16'h1604 + 8 * word), training[8 + word][63:32]);
         end
+
+        // the result must not depend on what the working arrays held before the start
+        for (int word = 208; word < 256; word++) begin
+            write_register(16'(16'h1000 + 8 * word), 32'h5a5a_0000 | 32'(word));
+            write_register(16'(16'h1004 + 8 * word), 32'ha5a5_0000 | 32'(word));
+        end
+        for (int word = 192; word < 256; word++) begin
+            write_register(16'(16'h1800 + 8 * word), 32'h3c3c_0000 | 32'(word));
+            write_register(16'(16'h1804 + 8 * word), 32'hc3c3_0000 | 32'(word));
+        end
+
         write_register(TRN_CONFIG, 32'(line) | 32'(training[1]) << 8 | 32'(training[2]) << 16 | 32'(training[3]) << 24);
         write_register(TRN_STEP, 32'(iterations) | 32'(training[4]) << 8);
         #(0.1);

@@ -3,20 +3,39 @@ set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${BUILD:-$root/build/control/unit}
 tests=${*:-"registers transfers windows counters trainer trainer_error mac"}
+units="rtl/axi_slave.sv rtl/register_file.sv rtl/window_bridge.sv rtl/status_counters.sv rtl/trainer_mac.sv rtl/tap_trainer.sv"
+mac=rtl/trainer_mac.sv
+options=""
+seed=""
 mkdir -p "$build"
 cd "$root" || exit 1
-verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --top-module control_tb -Mdir "$build" \
-    rtl/sync_bit.sv rtl/reset_sync.sv rtl/axi_slave.sv rtl/register_file.sv rtl/window_bridge.sv \
-    rtl/status_counters.sv rtl/trainer_mac.sv rtl/tap_trainer.sv rtl/control.sv \
+
+# NETLIST=1 runs the submodules as Yosys reads them, from random initial values
+if [ "${NETLIST:-0}" = 1 ]; then
+    build=$build/netlist
+    mkdir -p "$build"
+    yosys -q -l "$build/yosys.log" -p "read_slang --single-unit --ignore-assertions -Irtl \
+        --top axi_slave --top register_file --top window_bridge --top status_counters --top tap_trainer --top trainer_mac \
+        rtl/sync_bit.sv $units; proc; opt_expr -mux_undef -mux_bool; opt_clean; pmuxtree; bwmuxmap; write_verilog -noattr $build/units.v" \
+        > /dev/null 2>&1 || { tail -30 "$build/yosys.log"; echo "netlist failed"; exit 1; }
+    units=$build/units.v
+    mac=$units
+    options="--x-initial unique --x-assign unique"
+    seed="+verilator+rand+reset+2 +verilator+seed+1"
+fi
+
+verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style $options --top-module control_tb -Mdir "$build" \
+    rtl/sync_bit.sv rtl/reset_sync.sv $units rtl/control.sv \
     tb/unit/control/control_tb.sv > "$build/build.log" 2>&1 || { tail -30 "$build/build.log"; echo "build failed"; exit 1; }
-verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --top-module trainer_mac_tb -Mdir "$build/mac" \
-    rtl/trainer_mac.sv tb/unit/control/trainer_mac_tb.sv > "$build/mac_build.log" 2>&1 || { tail -30 "$build/mac_build.log"; echo "build failed"; exit 1; }
+verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style $options --top-module trainer_mac_tb -Mdir "$build/mac" \
+    $mac tb/unit/control/trainer_mac_tb.sv > "$build/mac_build.log" 2>&1 || { tail -30 "$build/mac_build.log"; echo "build failed"; exit 1; }
+
 failed=0
 for test in $tests; do
     if [ "$test" = mac ]; then
-        "$build/mac/Vtrainer_mac_tb" > "$build/$test.log" 2>&1
+        "$build/mac/Vtrainer_mac_tb" $seed > "$build/$test.log" 2>&1
     else
-        "$build/Vcontrol_tb" +test="$test" > "$build/$test.log" 2>&1
+        "$build/Vcontrol_tb" $seed +test="$test" > "$build/$test.log" 2>&1
     fi
     last=$(grep "^BENCH" "$build/$test.log" | tail -1)
     echo "$test: $last"

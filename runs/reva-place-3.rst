@@ -1,7 +1,7 @@
 Revision A, placement after the RTL timing rework
 =================================================
 
-The RTL after the timing rework of the three units (commits d7c83dc to 7c5f5c3: window payload copied into ``clk_core``, per-lane tap copies and carry-save lanes, a registered scheduler restart, pipelined back-end products, a carry-save trainer multiplier), through synthesis, floorplan, global placement, electrical and setup repair and detailed placement, on three threads.
+The RTL after the timing rework of the three units (the RTL of commit b378b69, with the trainer being edited for the next commit: window payload copied into ``clk_core``, per-lane tap copies and carry-save lanes, a registered scheduler restart, pipelined back-end products, a carry-save trainer multiplier), through synthesis, floorplan, global placement, electrical and setup repair and detailed placement, on three threads.
 
 .. code-block:: text
 

@@ -1,0 +1,55 @@
+VARIANT ?= reva
+NUM_CORES ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+
+export VARIANT
+WORK = $(CURDIR)/build/$(VARIANT)
+ORFS = $(MAKE) -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(WORK) \
+	RESULTS_DIR=$(WORK)/results \
+	LOG_DIR=$(WORK)/logs \
+	REPORTS_DIR=$(WORK)/reports \
+	OBJECTS_DIR=$(WORK)/objects \
+	NUM_CORES=$(NUM_CORES)
+
+.PHONY: synth floorplan place cts grt route final check-floorplan test-floorplan timing picture flow-clean
+
+synth:
+	$(ORFS) synth
+
+floorplan:
+	$(ORFS) floorplan
+
+place:
+	$(ORFS) place
+	openroad -python scripts/check_floorplan.py --variant $(VARIANT) $(WORK)
+
+cts:
+	$(ORFS) cts
+
+grt:
+	$(ORFS) grt
+
+route:
+	$(ORFS) route
+
+final:
+	$(ORFS) finish
+
+STAGE ?= 3_place
+
+timing:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl ODB_FILE=$(WORK)/results/$(STAGE).odb RUN_LOG_NAME_STEM=timing_$(STAGE)
+
+picture:
+	openroad -python scripts/floorplan_picture.py $(WORK)/results/3_place.odb $(WORK)/reports/placement.png 900
+
+check-floorplan:
+	openroad -python scripts/check_floorplan.py --variant $(VARIANT) $(WORK)
+
+test-floorplan:
+	openroad -python scripts/check_floorplan.py --self-test
+
+flow-clean:
+	rm -rf $(WORK)

@@ -1,0 +1,34 @@
+Cell area
+~~~~~~~~~
+
+The outline is sized from the standard-cell area that is placed, which differs from the synthesized netlist in four ways.
+The buffers that ABC inserts are removed before the floorplan.
+Every flip-flop becomes a scan flip-flop (``sg13g2_sdfrbp_1``, 68.95 um\ :sup:`2`).
+Tie fanout repair gives every tied pin its own tie cell (7.26 um\ :sup:`2`), and most of them are the reset pins of registers without a reset.
+The placer buffers every data port.
+The outline step of the flow applies these four changes to the synthesized netlist, sums the area and derives the outline from it (see Floorplan).
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - revision A
+   * - synthesized cells, with ABC buffers
+     - 145,453
+   * - ABC buffers removed
+     - 73,965
+   * - cells after removal, macros included
+     - 71,868
+   * - flip-flops, all scan
+     - 8,062
+   * - tied pins
+     - 8,292
+   * - buffered data ports
+     - 274
+   * - standard-cell area for the outline
+     - 1,222,956 um\ :sup:`2`
+   * - macro area
+     - 1,880,707 um\ :sup:`2`
+
+Flip-flops take 556,000 um\ :sup:`2`, that is 45% of the standard-cell area, so the utilization target is reached with a large share of sequential cells.
+The tree, timing repair and fill come on top of the figures above and are not part of the utilization.

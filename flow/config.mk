@@ -1,0 +1,74 @@
+PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export FLOW_DIR := $(PROJECT)/flow
+VARIANT ?= reva
+
+export DESIGN_NAME = unukalhai
+export DESIGN_NICKNAME = unukalhai
+export PLATFORM = ihp-sg13g2
+export FLOW_VARIANT = $(VARIANT)
+
+# sources
+export VERILOG_FILES ?= $(addprefix $(PROJECT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT)/design.json"))["files"]))'))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PROJECT)/constraints/func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 8510.6
+
+# memories
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_2P_512x32_c2_bm_bist \
+        RM_IHPSG13_1P_256x64_c2_bm_bist \
+        RM_IHPSG13_1P_64x64_c2_bm_bist \
+        RM_IHPSG13_1P_512x64_c2_bm_bist \
+        RM_IHPSG13_1P_512x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
+export CORNERS = slow fast
+
+# synthesis
+# flops map to sg13g2_dfrbp_1 only, so that every one becomes an sg13g2_sdfrbp_1
+export DONT_USE_CELLS = sg13g2_dfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfrbp_2
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+export SYNTH_HIERARCHICAL = 0
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
+export LOAD_ADDITIONAL_FILES = 0
+export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 10 10
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/grid_check.tcl
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
+
+# clock tree and repair
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export PROJECT_SDC = $(PROJECT)/constraints/func.sdc
+export CONSTRAINTS_DIR = $(PROJECT)/constraints
+export HOLD_SLACK_MARGIN = 0.03
+export SETUP_SLACK_MARGIN = 0.0
+export TNS_END_PERCENT = 100
+
+# routing and fill
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export SKIP_REPORT_METRICS ?= 1

@@ -1,0 +1,104 @@
+# macro plan, shared by the pin, macro and check steps
+# Positions follow the floorplan table of the specification. Rows and columns are
+# anchored to the core edges, so revision B only moves what hangs from the north edge.
+
+set ::plan_ring_channel 140.0
+set ::plan_ring_gap 100.0
+set ::plan_stack_gap 10.0
+set ::plan_row_gap 80.0
+set ::plan_column_channel 100.0
+set ::plan_min_channel 80.0
+
+proc plan_um {value} {
+    return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc plan_size {master_name} {
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+        utl::error FLW 10 "macro $master_name is not loaded"
+    }
+    return [list [plan_um [$master getWidth]] [plan_um [$master getHeight]]]
+}
+
+proc plan_keepout {} {
+    set property [odb::dbDoubleProperty_find [ord::get_db_block] keepout_um]
+    if {$property eq "NULL"} {
+        utl::error FLW 11 "the floorplan has no keep-out"
+    }
+    return [$property getValue]
+}
+
+# {instance pattern, master, orientation, lower left x, lower left y} in microns
+proc plan_macros {} {
+    set core [[ord::get_db_block] getCoreArea]
+    set x0 [plan_um [$core xMin]]
+    set y0 [plan_um [$core yMin]]
+    set x1 [plan_um [$core xMax]]
+    set y1 [plan_um [$core yMax]]
+    set keepout [plan_keepout]
+
+    lassign [plan_size RM_IHPSG13_2P_512x32_c2_bm_bist] ring_w ring_h
+    lassign [plan_size RM_IHPSG13_1P_256x64_c2_bm_bist] tap_w tap_h
+    lassign [plan_size RM_IHPSG13_1P_64x64_c2_bm_bist] fft_w fft_h
+    lassign [plan_size RM_IHPSG13_1P_512x64_c2_bm_bist] weight_w weight_h
+    lassign [plan_size RM_IHPSG13_1P_512x32_c2_bm_bist] prev_w prev_h
+
+    set plan {}
+
+    # ring rows in the northwest: a facing pair, then a row that faces the intake
+    set right [expr {$x0 + $ring_w + $::plan_ring_gap}]
+    set row1 [expr {$y1 - $ring_h}]
+    set row2 [expr {$row1 - $::plan_ring_channel - $ring_h}]
+    set row3 [expr {$row2 - $::plan_stack_gap - $ring_h}]
+    foreach {index x y orient} [list 0 $x0 $row1 R0 1 $right $row1 R0 \
+                                     2 $x0 $row2 MX 3 $right $row2 MX \
+                                     4 $x0 $row3 R0 5 $right $row3 R0] {
+        lappend plan [list "u_ring_$index\[./\]" RM_IHPSG13_2P_512x32_c2_bm_bist $orient $x $y]
+    }
+
+    # tap and buffer row on the keep-out, pins north towards the intake channel
+    set row4_top [expr {$keepout + $tap_h}]
+    lappend plan [list {u_tap_1[./]} RM_IHPSG13_1P_256x64_c2_bm_bist MX $x0 $keepout]
+    lappend plan [list {u_fftbuf_1[./]} RM_IHPSG13_1P_64x64_c2_bm_bist MX \
+        [expr {$x0 + $tap_w + $::plan_row_gap}] [expr {$row4_top - $fft_h}]]
+
+    # south row, pins north
+    lappend plan [list {u_tap_0[./]} RM_IHPSG13_1P_256x64_c2_bm_bist MX [expr {$keepout + $::plan_row_gap}] $y0]
+    lappend plan [list {u_fftbuf_0[./]} RM_IHPSG13_1P_64x64_c2_bm_bist MX [expr {$x1 - $fft_w}] $y0]
+
+    # echo columns in the east, weights hang from the north edge, previous tones below
+    # rotated: width and height swap, R270 faces the pins west and R90 east
+    set column1 [expr {$x1 - $weight_h}]
+    set column2 [expr {$column1 - $::plan_column_channel - $weight_h}]
+    set column3 [expr {$column2 - $::plan_stack_gap - $weight_h}]
+    set weight_y [expr {$y1 - $weight_w}]
+    set prev_y [expr {$weight_y - $::plan_stack_gap - $prev_w}]
+    foreach {index x orient} [list 0 $column1 R270 1 $column2 R90 2 $column3 R270] {
+        lappend plan [list "u_weight_$index\[./\]" RM_IHPSG13_1P_512x64_c2_bm_bist $orient $x $weight_y]
+        lappend plan [list "u_prev_$index\[./\]" RM_IHPSG13_1P_512x32_c2_bm_bist $orient $x $prev_y]
+    }
+    return $plan
+}
+
+# pin windows {side first last} along the edge, in microns, from the same anchors
+proc plan_pin_windows {} {
+    set core [[ord::get_db_block] getCoreArea]
+    set x0 [plan_um [$core xMin]]
+    set y0 [plan_um [$core yMin]]
+    set x1 [plan_um [$core xMax]]
+    set keepout [plan_keepout]
+    lassign [plan_size RM_IHPSG13_2P_512x32_c2_bm_bist] ring_w ring_h
+    lassign [plan_size RM_IHPSG13_1P_256x64_c2_bm_bist] tap_w tap_h
+    lassign [plan_size RM_IHPSG13_1P_64x64_c2_bm_bist] fft_w fft_h
+    lassign [plan_size RM_IHPSG13_1P_512x64_c2_bm_bist] weight_w weight_h
+    set margin 20.0
+
+    set west_first [expr {$keepout + $tap_h + $margin}]
+    set north_first [expr {$x0 + 2 * $ring_w + $::plan_ring_gap + $margin}]
+    set north_last [expr {$x1 - 3 * $weight_h - $::plan_column_channel - $::plan_stack_gap - $margin}]
+    set south_first [expr {$keepout + $::plan_row_gap + $tap_w + $margin}]
+    set south_last [expr {$x1 - $fft_w - $margin}]
+    set east_first [expr {$y0 + $fft_h + $margin}]
+    return [list west $west_first north [list $north_first $north_last] south [list $south_first $south_last] east $east_first]
+}

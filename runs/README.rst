@@ -1,0 +1,93 @@
+Runs
+====
+
+Each run that decided something has a page of its own.
+Timing is taken with placement parasitics against the flow constraints at the slow corner, with ideal clocks up to placement and the built tree after it.
+Utilization follows the specification's definition and is read at global placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - clk_core WNS, TNS
+     - clk_ctrl WNS
+     - clk_adc WNS
+     - hold WNS
+     - overflow (placement, or global-route cells)
+     - DRC
+     - area, utilization
+     - stage time
+   * - reva-place-1
+     - detailed placement
+     - -22.919 ns, -22458.6 ns
+     - -2.295 ns
+     - 8.473 ns
+     - -0.685 ns
+     - 0.10
+     - not routed
+     - 1,300,653 um\ :sup:`2`, 50.01%
+     - 21 min from RTL to placement
+   * - reva-place-2
+     - detailed placement
+     - -3.941 ns, -7145.1 ns
+     - -0.597 ns
+     - 8.446 ns
+     - -0.685 ns
+     - 0.10
+     - not routed
+     - 1,303,320 um\ :sup:`2`, 50.01%
+     - 8 min from synthesis to placement
+   * - revb-place-1
+     - detailed placement
+     - -2.756 ns, -3383.2 ns
+     - 1.591 ns
+     - 7.857 ns
+     - -0.683 ns
+     - 0.10
+     - not routed
+     - 1,304,771 um\ :sup:`2`, 55.05%
+     - 15 min from synthesis to placement
+   * - reva-cts-1
+     - clock tree, setup and hold repair
+     - -1.358 ns, -751.3 ns
+     - 0.889 ns
+     - 8.204 ns
+     - 0.033 ns
+     - 0.10
+     - not routed
+     - 1,465,681 um\ :sup:`2`, 50.01%
+     - 13 min for the tree stage
+   * - reva-grt-1
+     - global route, stopped
+     - as reva-cts-1
+     -
+     -
+     -
+     - 16,538 cells after 25 iterations
+     - not routed
+     - as reva-cts-1
+     - 26 min, stopped
+   * - place-pins-inside, revision A
+     - detailed placement
+     - -3.237 ns, -3771.3 ns
+     - 1.052 ns
+     - 7.820 ns
+     - -0.675 ns
+     - 0.10
+     - not routed
+     - 1,307,308 um\ :sup:`2`, 50.01%
+     - 13 min from synthesis to placement
+   * - place-pins-inside, revision B
+     - detailed placement
+     - -4.675 ns, -5496.2 ns
+     - 2.023 ns
+     - 8.177 ns
+     - -0.671 ns
+     - 0.10
+     - not routed
+     - 1,301,698 um\ :sup:`2`, 55.05%
+     - 7 min from synthesis to placement
+
+``reva_placed.png`` and ``revb_placed.png`` show the placed revisions (macros blue with their pin edge red, cells green by density, soft blockages light blue, keep-out pink, signal pins black).
+``scripts/floorplan_picture.py`` draws them from ``3_place.odb`` of place-pins-inside.

@@ -53,3 +53,36 @@ test-floorplan:
 
 flow-clean:
 	rm -rf $(WORK)
+
+# verification
+.PHONY: ci bench unit cases xcheck signoff signoff-reva signoff-revb
+
+ci:
+	bash scripts/ci.sh
+
+bench:
+	signoff run signoff/unukalhai.toml --only lock,design,bench --out build/signoff/bench
+
+unit:
+	sh tb/unit/front/run.sh
+	sh tb/unit/back/run.sh
+	sh tb/unit/control/run.sh
+
+cases:
+	python3 tests/cases/gen_cases.py
+	python3 tb/unit/front/make_cases.py
+	python3 tb/unit/back/make_cases.py
+	python3 tests/cases/control/gen_trainer.py
+	python3 model/fft.py --rom rtl/twiddle_rom.sv
+
+xcheck:
+	sh scripts/xcheck_reset.sh
+
+# both revisions to GDS, then the sign-off command and the project's own checks
+signoff: signoff-reva signoff-revb
+
+signoff-reva signoff-revb: signoff-%:
+	$(MAKE) VARIANT=$* final
+	openroad -python scripts/check_floorplan.py --variant $* build/$*
+	sh scripts/xcheck_reset.sh
+	signoff run signoff/unukalhai.toml -D variant=$* --out build/signoff/$*

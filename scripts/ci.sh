@@ -1,0 +1,64 @@
+#!/usr/bin/env bash
+# landing checks: sign-off front end, unit benches, generated files, placement and early sign-off
+set -u
+cd "$(dirname "$0")/.."
+
+variant=${VARIANT:-reva}
+jobs=${CI_JOBS:-8}
+out=build/ci
+mkdir -p "$out"
+
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name"
+    local start=$SECONDS
+    if "$@" > "$out/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS $name ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL $name ($((SECONDS - start)) s), last lines of $out/$name.log:"
+        tail -25 "$out/$name.log"
+    fi
+}
+
+# a verdict line is required, and FAIL or ERROR stops the landing
+verdict() {
+    local log=$1
+    shift
+    "$@" > "$log" 2>&1
+    local status=$?
+    cat "$log"
+    [ $status -eq 0 ] || return 1
+    grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL) ' "$log"
+}
+
+generated_files_unchanged() {
+    make cases && git diff --exit-code --stat -- tests/cases rtl/twiddle_rom.sv
+}
+
+step lock signoff lock
+step signoff_front verdict "$out/signoff_front.verdict" \
+    signoff run signoff/unukalhai.toml --only lock,design,bench,mutants --out "$out/signoff_front" -j "$jobs"
+step generated_files generated_files_unchanged
+step unit_front sh tb/unit/front/run.sh
+step unit_back sh tb/unit/back/run.sh
+step unit_control sh tb/unit/control/run.sh
+step xcheck_reset sh scripts/xcheck_reset.sh
+step floorplan_self_test make test-floorplan
+step place make VARIANT="$variant" NUM_CORES="$jobs" place
+step early verdict "$out/early.verdict" \
+    signoff run signoff/unukalhai.toml --early "build/$variant/results/3_place.odb" --out "$out/early" -j "$jobs"
+
+echo
+if [ $failed -gt 0 ]; then
+    echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]

@@ -91,6 +91,64 @@ module echo_canceller (
         return whole[17:0] + 18'(half[0]);
     endfunction
 
+    // products are summed as radix-4 booth rows in carry-save form, modulo 2^35
+    localparam int ROW_BITS = 35;
+
+    typedef logic [ROW_BITS-1:0] row_t;
+
+    function automatic row_t carry_of(input row_t x, input row_t y, input row_t z);
+        return ((x & y) | (x & z) | (y & z)) << 1;
+    endfunction
+
+    function automatic logic [2*ROW_BITS-1:0] compress(input row_t x, input row_t y, input row_t z);
+        return {carry_of(x, y, z), x ^ y ^ z};
+    endfunction
+
+    // one, two and negative flags of the eight digits
+    function automatic logic [23:0] booth_digits(input logic [15:0] b);
+        logic [23:0] digits;
+        logic [2:0]  bits;
+        for (int i = 0; i < 8; i++) begin
+            bits           = {b[2*i+1], b[2*i], (i == 0) ? 1'b0 : b[2*i-1]};
+            digits[i]      = bits[1] ^ bits[0];
+            digits[8 + i]  = bits == 3'b011 || bits == 3'b100;
+            digits[16 + i] = bits[2] & ~(bits[1] & bits[0]);
+        end
+        return digits;
+    endfunction
+
+    // the digits of -b
+    function automatic logic [23:0] booth_negated(input logic [23:0] digits);
+        return digits ^ {8'hff, 16'h0};
+    endfunction
+
+    // Digit i times a, without the +1 of a negative row. Each row is kept 2^18 above its signed value
+    // with its top bit inverted, so it needs no sign extension, and the offsets of the 16 rows of a
+    // sum are taken off in one constant.
+    function automatic row_t booth_row(input logic signed [17:0] a, input logic [23:0] digits, input int i);
+        logic [18:0] multiple;
+        multiple = '0;
+        if (digits[i]) begin
+            multiple = 19'(a);
+        end
+        if (digits[8 + i]) begin
+            multiple = {a, 1'b0};
+        end
+        if (digits[16 + i]) begin
+            multiple = ~multiple;
+        end
+        return row_t'({~multiple[18], multiple[17:0]}) << (2 * i);
+    endfunction
+
+    function automatic row_t row_offsets();
+        row_t value;
+        value = '0;
+        for (int i = 0; i < 8; i++) begin
+            value = value - (row_t'(2) << (18 + 2 * i));
+        end
+        return value;
+    endfunction
+
     // per-line tags of the stored previous tones
     logic       tag_clk;
     logic [3:0] tag [48];
@@ -196,7 +254,7 @@ module echo_canceller (
     // entry: a tone is taken when its transmit tone is known, at most one every 3 cycles,
     // and only while the output register and its queue have a place for it
     logic        prepared;
-    logic [11:1] entry_valid;
+    logic [12:1] entry_valid;
     logic [1:0]  placed;
     logic        needs_tx;
     logic        tx_mark;
@@ -221,7 +279,7 @@ module echo_canceller (
         if (!rst_n) begin
             entry_valid <= '0;
         end else begin
-            entry_valid <= {entry_valid[10:1], tone_take};
+            entry_valid <= {entry_valid[11:1], tone_take};
         end
     end
 
@@ -256,6 +314,7 @@ module echo_canceller (
     logic [5:0]         late_line;
     logic [4:0]         late_tone;
     logic               late_update;
+    logic [31:0]        late_wc;
     logic [31:0]        late_wp;
     logic [8:0]         write_addr;
     logic [1:0]         write_memory;
@@ -325,6 +384,7 @@ module echo_canceller (
     end
 
     always_ff @(posedge fourth_clk) begin
+        late_wc      <= late_weights[31:0];
         late_wp      <= late_weights[63:32];
         write_memory <= late_line[5:4];
         write_addr   <= {late_line[3:0], late_tone};
@@ -352,13 +412,17 @@ module echo_canceller (
         end
     end
 
-    // estimate multipliers: Wc*T of a tone taken, Wp*Tp of the next operand in any other cycle
+    // estimate operands: Wc and T of a tone taken, Wp and Tp' of the next operand in any other cycle
     logic               prepare;
-    logic [3:1]         prepare_valid;
+    logic [2:1]         prepare_valid;
+    logic [15:0]        estimate_t_re;
+    logic [15:0]        estimate_t_im;
     logic signed [15:0] multiply_w_re;
     logic signed [15:0] multiply_w_im;
-    logic signed [15:0] multiply_t_re;
-    logic signed [15:0] multiply_t_im;
+    logic [23:0]        estimate_re_digits_a;
+    logic [23:0]        estimate_re_digits_b;
+    logic [23:0]        estimate_im_digits_a;
+    logic [23:0]        estimate_im_digits_b;
 
     assign prepare = operand_valid && !prepared && !tone_take;
 
@@ -368,68 +432,218 @@ module echo_canceller (
             prepare_valid <= '0;
         end else begin
             prepared      <= (prepared || prepare) && !operand_pop;
-            prepare_valid <= {prepare_valid[2:1], prepare};
+            prepare_valid <= {prepare_valid[1], prepare};
+        end
+    end
+
+    // A needs_tx tone is taken only once prepared, and Wp*Tp' is started only before that, so prepared
+    // selects the operands. The gate keeps tone_take off the enables of the 128 operand flip-flops.
+    logic multiply_clk;
+
+    clock_gate u_multiply_gate (
+        .clk         (clk),
+        .enable      (tone_take || prepare),
+        .test_enable (scan_en),
+        .gated_clk   (multiply_clk)
+    );
+
+    always_comb begin
+        estimate_t_re = use_prev ? operand[15:0] : '0;
+        estimate_t_im = use_prev ? operand[31:16] : '0;
+        if (prepared) begin
+            estimate_t_re = cancel ? tx_head[15:0] : '0;
+            estimate_t_im = cancel ? tx_head[31:16] : '0;
+        end
+    end
+
+    // Each sum has its own copy of the booth digits, with the sign of a subtracted product folded in.
+    // The copies are kept, so synthesis does not merge the equal ones.
+    (* keep *)
+    always_ff @(posedge multiply_clk) begin
+        multiply_w_re        <= prepared ? operand[47:32] : operand[79:64];
+        multiply_w_im        <= prepared ? operand[63:48] : operand[95:80];
+        estimate_re_digits_a <= booth_digits(estimate_t_re);
+        estimate_re_digits_b <= booth_negated(booth_digits(estimate_t_im));
+        estimate_im_digits_a <= booth_digits(estimate_t_im);
+        estimate_im_digits_b <= booth_digits(estimate_t_re);
+    end
+
+    // update operands, loaded in the LMS update below
+    logic signed [17:0] e_re;
+    logic signed [17:0] e_im;
+    logic [23:0]        update_re_digits_a;
+    logic [23:0]        update_re_digits_b;
+    logic [23:0]        update_im_digits_a;
+    logic [23:0]        update_im_digits_b;
+
+    // four sums of two products: estimate re and im, then update re and im
+    logic signed [17:0] operand_a [4];
+    logic [23:0]        digits_a [4];
+    logic signed [17:0] operand_b [4];
+    logic [23:0]        digits_b [4];
+
+    always_comb begin
+        operand_a[0] = multiply_w_re;
+        operand_b[0] = multiply_w_im;
+        operand_a[1] = multiply_w_re;
+        operand_b[1] = multiply_w_im;
+        operand_a[2] = e_re;
+        operand_b[2] = e_im;
+        operand_a[3] = e_im;
+        operand_b[3] = e_re;
+        digits_a[0]  = estimate_re_digits_a;
+        digits_b[0]  = estimate_re_digits_b;
+        digits_a[1]  = estimate_im_digits_a;
+        digits_b[1]  = estimate_im_digits_b;
+        digits_a[2]  = update_re_digits_a;
+        digits_b[2]  = update_re_digits_b;
+        digits_a[3]  = update_im_digits_a;
+        digits_b[3]  = update_im_digits_b;
+    end
+
+    // 16 booth rows, the +1 of every negative row with the offsets, and the rounding constant with Wp*Tp'
+    row_t product_rows [4][18];
+
+    always_comb begin
+        for (int unit = 0; unit < 4; unit++) begin
+            row_t ones;
+            ones = '0;
+            for (int i = 0; i < 8; i++) begin
+                product_rows[unit][i]     = booth_row(operand_a[unit], digits_a[unit], i);
+                product_rows[unit][8 + i] = booth_row(operand_b[unit], digits_b[unit], i);
+                ones[2 * i]               = digits_a[unit][16 + i] ^ digits_b[unit][16 + i];
+                ones[2 * i + 1]           = digits_a[unit][16 + i] & digits_b[unit][16 + i];
+            end
+            product_rows[unit][16] = ones | row_offsets();
+            product_rows[unit][17] = unit < 2 && prepare_valid[1] ? row_t'(2048) : '0;
+        end
+    end
+
+    // 18 rows to 6 in three levels
+    row_t product_first [4][12];
+    row_t product_second [4][8];
+    row_t product_third [4][6];
+    row_t product_saved [4][6];
+
+    always_comb begin
+        for (int unit = 0; unit < 4; unit++) begin
+            for (int g = 0; g < 6; g++) begin
+                {product_first[unit][2 * g + 1], product_first[unit][2 * g]} =
+                    compress(product_rows[unit][3 * g], product_rows[unit][3 * g + 1], product_rows[unit][3 * g + 2]);
+            end
+            for (int g = 0; g < 4; g++) begin
+                {product_second[unit][2 * g + 1], product_second[unit][2 * g]} =
+                    compress(product_first[unit][3 * g], product_first[unit][3 * g + 1], product_first[unit][3 * g + 2]);
+            end
+            for (int g = 0; g < 2; g++) begin
+                {product_third[unit][2 * g + 1], product_third[unit][2 * g]} =
+                    compress(product_second[unit][3 * g], product_second[unit][3 * g + 1], product_second[unit][3 * g + 2]);
+            end
+            product_third[unit][4] = product_second[unit][6];
+            product_third[unit][5] = product_second[unit][7];
         end
     end
 
     always_ff @(posedge clk) begin
-        if (tone_take) begin
-            multiply_w_re <= operand[47:32];
-            multiply_w_im <= operand[63:48];
-            multiply_t_re <= cancel ? tx_head[15:0] : '0;
-            multiply_t_im <= cancel ? tx_head[31:16] : '0;
-        end else if (prepare) begin
-            multiply_w_re <= operand[79:64];
-            multiply_w_im <= operand[95:80];
-            multiply_t_re <= use_prev ? operand[15:0] : '0;
-            multiply_t_im <= use_prev ? operand[31:16] : '0;
+        product_saved <= product_third;
+    end
+
+    // 6 rows and the prepared pair of a tone taken to 2 in four levels. The pair is gated by a kept
+    // copy of entry_valid[2], so that its 140 gates do not load the entry control.
+    logic add_prepared;
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            add_prepared <= 1'b0;
+        end else begin
+            add_prepared <= entry_valid[1];
         end
     end
 
-    // 16 x 8 partial products, low byte unsigned
-    logic signed [23:0] estimate_low [4];
-    logic signed [23:0] estimate_high [4];
-    logic signed [31:0] estimate_product [4];
+    row_t product_fourth [4][8];
+    row_t product_fifth [4][6];
+    row_t product_sixth [4][4];
+    row_t product_seventh [4][3];
+    row_t product_pair [4][2];
+    row_t prepared_pair [2][2];
+    logic [12:0] product_low [4];
+    logic [34:12] product_sum [4];
+    logic [34:12] product_carry [4];
 
-    always_ff @(posedge clk) begin
-        estimate_low[0]  <= multiply_w_re * $signed({1'b0, multiply_t_re[7:0]});
-        estimate_high[0] <= multiply_w_re * $signed(multiply_t_re[15:8]);
-        estimate_low[1]  <= multiply_w_im * $signed({1'b0, multiply_t_im[7:0]});
-        estimate_high[1] <= multiply_w_im * $signed(multiply_t_im[15:8]);
-        estimate_low[2]  <= multiply_w_re * $signed({1'b0, multiply_t_im[7:0]});
-        estimate_high[2] <= multiply_w_re * $signed(multiply_t_im[15:8]);
-        estimate_low[3]  <= multiply_w_im * $signed({1'b0, multiply_t_re[7:0]});
-        estimate_high[3] <= multiply_w_im * $signed(multiply_t_re[15:8]);
-    end
-
-    always_ff @(posedge clk) begin
-        for (int n = 0; n < 4; n++) begin
-            estimate_product[n] <= (32'(estimate_high[n]) <<< 8) + 32'(estimate_low[n]);
+    always_comb begin
+        for (int unit = 0; unit < 4; unit++) begin
+            for (int n = 0; n < 6; n++) begin
+                product_fourth[unit][n] = product_saved[unit][n];
+            end
+            product_fourth[unit][6] = '0;
+            product_fourth[unit][7] = '0;
+            if (unit < 2 && add_prepared) begin
+                product_fourth[unit][6] = prepared_pair[unit % 2][0];
+                product_fourth[unit][7] = prepared_pair[unit % 2][1];
+            end
+            for (int g = 0; g < 2; g++) begin
+                {product_fifth[unit][2 * g + 1], product_fifth[unit][2 * g]} =
+                    compress(product_fourth[unit][3 * g], product_fourth[unit][3 * g + 1], product_fourth[unit][3 * g + 2]);
+            end
+            product_fifth[unit][4] = product_fourth[unit][6];
+            product_fifth[unit][5] = product_fourth[unit][7];
+            for (int g = 0; g < 2; g++) begin
+                {product_sixth[unit][2 * g + 1], product_sixth[unit][2 * g]} =
+                    compress(product_fifth[unit][3 * g], product_fifth[unit][3 * g + 1], product_fifth[unit][3 * g + 2]);
+            end
+            {product_seventh[unit][1], product_seventh[unit][0]} =
+                compress(product_sixth[unit][0], product_sixth[unit][1], product_sixth[unit][2]);
+            product_seventh[unit][2] = product_sixth[unit][3];
+            {product_pair[unit][1], product_pair[unit][0]} =
+                compress(product_seventh[unit][0], product_seventh[unit][1], product_seventh[unit][2]);
         end
     end
 
-    // Wp*Tp with the rounding constant waits for its tone; the tone adds Wc*T
-    logic signed [33:0] prepared_re;
-    logic signed [33:0] prepared_im;
-    logic signed [33:0] echo_re;
-    logic signed [33:0] echo_im;
+    always_ff @(posedge clk) begin
+        for (int unit = 0; unit < 4; unit++) begin
+            product_low[unit]   <= 13'(product_pair[unit][0][11:0]) + 13'(product_pair[unit][1][11:0]);
+            product_sum[unit]   <= product_pair[unit][0][34:12];
+            product_carry[unit] <= product_pair[unit][1][34:12];
+        end
+    end
+
+    // Wp*Tp' with the rounding constant waits for its tone in carry-save form; the tone adds Wc*T.
+    // Only bits 34:12 of the sum are resolved, and they are taken off the tone in the same addition:
+    // x + ~sum + ~carry + 2 - (carry out of bit 11), with x and the inverted rows in one 3:2 level.
+    function automatic logic [22:0] subtract_estimate(input logic signed [17:0] x, input logic [34:12] sum,
+                                                      input logic [34:12] carry, input logic low_carry);
+        row_t x_row;
+        row_t sum_row;
+        row_t carry_row;
+        row_t second;
+        x_row     = row_t'(x);
+        sum_row   = ~row_t'(sum);
+        carry_row = ~row_t'(carry);
+        second    = carry_of(x_row, sum_row, carry_row);
+        second[0] = !low_carry;
+        return 23'((x_row ^ sum_row ^ carry_row) + second + row_t'(1));
+    endfunction
+
+    logic signed [22:0] difference_re;
+    logic signed [22:0] difference_im;
 
     always_ff @(posedge clk) begin
-        if (prepare_valid[3]) begin
-            prepared_re <= 34'(estimate_product[0]) - 34'(estimate_product[1]) + 34'sd2048;
-            prepared_im <= 34'(estimate_product[2]) + 34'(estimate_product[3]) + 34'sd2048;
+        if (prepare_valid[2]) begin
+            prepared_pair[0] <= product_pair[0];
+            prepared_pair[1] <= product_pair[1];
         end
         if (entry_valid[3]) begin
-            echo_re <= 34'(estimate_product[0]) - 34'(estimate_product[1]) + prepared_re;
-            echo_im <= 34'(estimate_product[2]) + 34'(estimate_product[3]) + prepared_im;
+            difference_re <= subtract_estimate(entry_x_re, product_sum[0], product_carry[0], product_low[0][12]);
+            difference_im <= subtract_estimate(entry_x_im, product_sum[1], product_carry[1], product_low[1][12]);
         end
     end
 
     logic signed [17:0] error_re;
     logic signed [17:0] error_im;
 
-    assign error_re = held_cancel ? clip18(36'(x_re) - 36'(echo_re >>> 12)) : x_re;
-    assign error_im = held_cancel ? clip18(36'(x_im) - 36'(echo_im >>> 12)) : x_im;
+    assign error_re = held_cancel ? clip18(36'(difference_re)) : x_re;
+    assign error_im = held_cancel ? clip18(36'(difference_im)) : x_im;
 
     // output register, with a queue behind it for tones that arrive while it is held;
     // every error is written into the queue's free entry and kept only if the register is busy
@@ -492,37 +706,35 @@ module echo_canceller (
         end
     end
 
-    // LMS update: e*conj(T) from the cycle after the error, e*conj(Tp) one cycle later
-    logic signed [17:0] e_re;
-    logic signed [17:0] e_im;
-    logic signed [15:0] gradient_t_re;
-    logic signed [15:0] gradient_t_im;
+    // LMS update: e*conj(T) from the cycle after the error, e*conj(Tp') one cycle later
+    logic [15:0] update_t_re;
+    logic [15:0] update_t_im;
+
+    assign update_t_re = entry_valid[4] ? t_re : tp_re;
+    assign update_t_im = entry_valid[4] ? t_im : tp_im;
 
     always_ff @(posedge clk) begin
         if (entry_valid[4]) begin
-            e_re          <= error_re;
-            e_im          <= error_im;
-            gradient_t_re <= t_re;
-            gradient_t_im <= t_im;
-        end else if (entry_valid[5]) begin
-            gradient_t_re <= tp_re;
-            gradient_t_im <= tp_im;
+            e_re <= error_re;
+            e_im <= error_im;
         end
     end
 
-    // 18 x 8 partial products, low byte unsigned
-    logic signed [25:0] gradient_low [4];
-    logic signed [25:0] gradient_high [4];
+    logic update_clk;
 
-    always_ff @(posedge clk) begin
-        gradient_low[0]  <= e_re * $signed({1'b0, gradient_t_re[7:0]});
-        gradient_high[0] <= e_re * $signed(gradient_t_re[15:8]);
-        gradient_low[1]  <= e_im * $signed({1'b0, gradient_t_im[7:0]});
-        gradient_high[1] <= e_im * $signed(gradient_t_im[15:8]);
-        gradient_low[2]  <= e_im * $signed({1'b0, gradient_t_re[7:0]});
-        gradient_high[2] <= e_im * $signed(gradient_t_re[15:8]);
-        gradient_low[3]  <= e_re * $signed({1'b0, gradient_t_im[7:0]});
-        gradient_high[3] <= e_re * $signed(gradient_t_im[15:8]);
+    clock_gate u_update_gate (
+        .clk         (clk),
+        .enable      (entry_valid[4] || entry_valid[5]),
+        .test_enable (scan_en),
+        .gated_clk   (update_clk)
+    );
+
+    (* keep *)
+    always_ff @(posedge update_clk) begin
+        update_re_digits_a <= booth_digits(update_t_re);
+        update_re_digits_b <= booth_digits(update_t_im);
+        update_im_digits_a <= booth_digits(update_t_re);
+        update_im_digits_b <= booth_negated(booth_digits(update_t_im));
     end
 
     // sum, shift, step, weight, for T and then for Tp
@@ -544,8 +756,8 @@ module echo_canceller (
     end
 
     always_ff @(posedge clk) begin
-        sum_re  <= (35'(gradient_high[0]) <<< 8) + 35'(gradient_low[0]) + (35'(gradient_high[1]) <<< 8) + 35'(gradient_low[1]);
-        sum_im  <= (35'(gradient_high[2]) <<< 8) + 35'(gradient_low[2]) - (35'(gradient_high[3]) <<< 8) - 35'(gradient_low[3]);
+        sum_re  <= {product_sum[2] + product_carry[2] + 23'(product_low[2][12]), product_low[2][11:0]};
+        sum_im  <= {product_sum[3] + product_carry[3] + 23'(product_low[3][12]), product_low[3][11:0]};
         half_re <= half_step(sum_re, shift_less);
         half_im <= half_step(sum_im, shift_less);
         step_re <= round_step(half_re);
@@ -553,17 +765,17 @@ module echo_canceller (
     end
 
     always_ff @(posedge clk) begin
-        if (entry_valid[9]) begin
-            new_wc_re <= clip16(19'($signed(late_weights[15:0])) + 19'(step_re));
-            new_wc_im <= clip16(19'($signed(late_weights[31:16])) + 19'(step_im));
-        end
         if (entry_valid[10]) begin
+            new_wc_re <= clip16(19'($signed(late_wc[15:0])) + 19'(step_re));
+            new_wc_im <= clip16(19'($signed(late_wc[31:16])) + 19'(step_im));
+        end
+        if (entry_valid[11]) begin
             new_wp_re <= clip16(19'($signed(late_wp[15:0])) + 19'(step_re));
             new_wp_im <= clip16(19'($signed(late_wp[31:16])) + 19'(step_im));
         end
     end
 
-    assign weight_update = entry_valid[11] && write_update;
+    assign weight_update = entry_valid[12] && write_update;
 
     // memory ports, writes first
     always_comb begin

@@ -153,6 +153,34 @@ module fft_engine (
         end
     end
 
+    // Each operand group loads on its own strobe, decoded a cycle ahead. The copies of split_valid[5]
+    // are kept, so synthesis does not merge them back into one register for all groups.
+    logic load_a;
+    logic load_b;
+    logic form_b;
+    logic form_sum;
+    logic multiply_read;
+    logic multiply_split;
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            load_a         <= 1'b0;
+            load_b         <= 1'b0;
+            form_b         <= 1'b0;
+            form_sum       <= 1'b0;
+            multiply_read  <= 1'b0;
+            multiply_split <= 1'b0;
+        end else begin
+            load_a         <= (bf_issue && phase == 3'd3) || split_valid[2];
+            load_b         <= (bf_issue && phase == 3'd2) || split_valid[3];
+            form_b         <= split_valid[4];
+            form_sum       <= split_valid[4];
+            multiply_read  <= bf_issue && phase == 3'd2;
+            multiply_split <= split_valid[4];
+        end
+    end
+
     always_ff @(posedge clk) begin
         split_tone[1] <= k;
         for (int n = 2; n <= 11; n++) begin
@@ -228,7 +256,7 @@ module fft_engine (
     logic       first;
     logic [6:1] rotation_step;
 
-    assign first = (bf_issue && phase == 3'd3) || split_valid[5];
+    assign first = multiply_read || multiply_split;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -239,23 +267,15 @@ module fft_engine (
     end
 
     always_ff @(posedge clk) begin
-        if (bf_issue && phase == 3'd3) begin
-            b_re <= read_re;
-            b_im <= read_im;
-        end
-        if (bf_issue && phase == 3'd4) begin
+        if (load_a) begin
             a_re <= read_re;
             a_im <= read_im;
         end
-        if (split_valid[3]) begin
-            a_re <= read_re;
-            a_im <= read_im;
-        end
-        if (split_valid[4]) begin
+        if (load_b) begin
             b_re <= read_re;
             b_im <= read_im;
         end
-        if (split_valid[5]) begin
+        if (form_b) begin
             b_re <= a_im + b_im;
             b_im <= v_minus_u;
         end
@@ -269,7 +289,7 @@ module fft_engine (
     assign split_zero = split_tone[5] == 5'd0;
 
     always_ff @(posedge clk) begin
-        if (split_valid[5]) begin
+        if (form_sum) begin
             sum_re[split_tone[5][0]] <= a_re + b_re;
             sum_im[split_tone[5][0]] <= split_zero ? a_re + b_re - a_im - b_im : a_im - b_im;
         end
@@ -304,8 +324,11 @@ module fft_engine (
     logic signed [15:0] coefficient;
 
     always_ff @(posedge clk) begin
-        if (first) begin
-            multiplicand <= state == BUTTERFLY ? read_im : v_minus_u;
+        if (multiply_read) begin
+            multiplicand <= read_im;
+            coefficient  <= rom_sum;
+        end else if (multiply_split) begin
+            multiplicand <= v_minus_u;
             coefficient  <= rom_sum;
         end else if (rotation_step[1]) begin
             multiplicand <= b_re;

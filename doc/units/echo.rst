@@ -116,11 +116,37 @@ The special cases are:
 ``cfg_cancel`` and ``cfg_adapt`` are sampled per tone as it enters the echo canceller.
 The transmit tones are pulled and stored as previous tones whether or not cancellation is on, so the tags stay valid while ``cfg_cancel`` is low.
 
-Each 16-by-16-bit product is the sum of two registered 16-by-8-bit partial products, and each 18-by-16-bit product of the update the sum of two 18-by-8-bit ones.
-Four multipliers form the estimate.
-They form ``Wp*Tp'`` with the rounding constant as soon as the words of the next tone are at the head of the operand queue, and ``Wc*T`` in the cycle after the tone enters.
+Products
+^^^^^^^^
+
+Each real or imaginary part of a complex sum, such as ``Wc.re*T.re - Wc.im*T.im``, has its own multiplier.
+It adds the two products as radix-4 Booth rows of the weight or error, selected by the digits of the tone parts.
+The digits are decoded when the operands are loaded, and every multiplier keeps its own copy, with the sign of a subtracted product folded in.
+The 16 Booth rows, a row with the +1 of every negated row, and for ``Wp*Tp'`` the rounding constant are added modulo 2^35 in carry-save form.
+Each row is held 2^18 above its value with its top bit inverted, so it needs no sign extension, and the constant row takes the offsets off again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle after the operands are loaded
+     - estimate
+     - update
+   * - 1
+     - 18 rows reduced to 6
+     - 17 rows reduced to 6
+   * - 2
+     - reduced to 2 (with the 2 rows of ``Wp*Tp'`` for ``Wc*T``), bits 11:0 added
+     - reduced to 2, bits 11:0 added
+   * - 3
+     - the tone minus bits 34:12 and the carry from bit 11, giving ``tone - est`` before the clip
+     - bits 34:12 added with the carry from bit 11
+
+Two multipliers form the estimate.
+They form ``Wp*Tp'`` with the rounding constant as soon as the words of the next tone are at the head of the operand queue, and keep it as two rows.
+``Wc*T`` is formed from the cycle after the tone enters, and its second cycle adds those two rows.
 A tone 6 to 31 enters only after its ``Wp*Tp'`` has been started, which the reads ahead normally allow well before its transmit tone arrives.
-Four more multipliers form ``e*conj(T)`` and then ``e*conj(Tp')`` in the two cycles after the error, and the weight steps follow in a fixed pipeline.
+Two more multipliers form ``e*conj(T)`` and then ``e*conj(Tp')`` from the cycle after the error.
+Each sum is shifted in the next cycle, rounded and clipped in the one after, and added to its weight in the next.
 
 Output
 ^^^^^^
@@ -158,7 +184,7 @@ Line ``L`` and tone ``k`` use memory ``L/16`` and word ``32*(L mod 16) + k`` of 
      - ``Tp`` real, imaginary
 
 The words of a tone are read up to three tones ahead of its entry into the echo canceller, so that ``Wp*Tp'`` of the next tone can start in the cycle after an entry.
-The previous tone is written in the first cycle after the entry, and the weights in the eleventh.
+The previous tone is written in the first cycle after the entry, and the weights in the twelfth.
 The weights are written as a whole word, computed from the word that was read, so a window write to that word between the read and the write is lost.
 The memories keep their contents through every reset and are loaded by software.
 

@@ -48,11 +48,10 @@ module sram_1p_ram #(
         end
     end
 
-    // read data register at the macro
+    // read data register at the macro, loaded every cycle because the macro holds its output
+    // between reads and a load enable would sit in the 6.4 ns read path
     always_ff @(posedge clk) begin
-        if (read_q) begin
-            rd_data <= dout;
-        end
+        rd_data <= dout;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin

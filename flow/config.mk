@@ -31,7 +31,8 @@ export CORNERS = slow fast
 # synthesis
 # flops map to sg13g2_dfrbp_1 only, so that every one becomes an sg13g2_sdfrbp_1
 export DONT_USE_CELLS = sg13g2_dfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfrbp_2
-export ABC_AREA = 1
+# the speed script meets the period at placement where the area script ripples the adders (runs/reva-place-abc.rst)
+export ABC_AREA = 0
 export REMOVE_ABC_BUFFERS = 1
 export SYNTH_HIERARCHICAL = 0
 

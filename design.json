@@ -94,7 +94,8 @@
       "+test=offsets",
       "+test=framing",
       "+test=reset_min +seed=2",
-      "+test=backpressure +seed=3"
+      "+test=backpressure +seed=3",
+      "+test=long"
     ]
   },
   "spec": "doc/specification.rst",

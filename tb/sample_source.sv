@@ -1,5 +1,5 @@
 module sample_source #(
-    parameter int ROUNDS = 1024
+    parameter int ROUNDS = 512
 ) (
     input  logic        clk,
     output logic        smp_valid,
@@ -12,6 +12,7 @@ module sample_source #(
 
     // set by the test
     bit running;
+    bit paused;
     bit fast;
     bit renumber;
     int skip_round;
@@ -30,6 +31,7 @@ module sample_source #(
     initial begin
         $readmemh("tests/cases/samples.hex", samples);
         running = 0;
+        paused = 0;
         fast = 0;
         renumber = 0;
         skip_round = -1;
@@ -76,6 +78,7 @@ module sample_source #(
     endfunction
 
     // a round is 128 converter cycles at the line rate, one sample every cycle when fast
+    // A pause stops the samples and the round's timing, so the round count stands still.
     always @(posedge clk) begin
         if (smp_valid && smp_ready)
             accepted <= accepted + 1;
@@ -83,7 +86,7 @@ module sample_source #(
             refused <= refused + 1;
 
         smp_valid <= 0;
-        if (running && (fast || cycle == (line * 128) / 48)) begin
+        if (running && !paused && (fast || cycle == (line * 128) / 48)) begin
             if (renumber && line == 0) begin
                 renumber = 0;
                 round = 0;
@@ -103,7 +106,7 @@ module sample_source #(
                 round = round + 1;
             end
         end
-        if (running) begin
+        if (running && !paused) begin
             cycle = cycle + 1;
             if (cycle == 128 || fast)
                 cycle = 0;

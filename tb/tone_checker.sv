@@ -180,11 +180,15 @@ module tone_checker #(
     endfunction
 
     // the core restarts every line at k = 0 and clears the previous-tone tags
-    task automatic core_reset_seen();
+    // Given the round count at the first scan after the release, the windows lost in the reset
+    // (overrun from that count on, 32 rounds after they are due) are not served again.
+    task automatic core_reset_seen(input int round = -1);
         current = -1;
         held = 0;
         have_request = 0;
         position = stream_start(position);
+        while (round >= 0 && position < entries && entry_due(position) + 32 <= round)
+            position++;
         request_position = position;
         old_until = -1;
         beyond = 0;

@@ -372,6 +372,82 @@ module unukalhai_tb;
         return 16'(32'h2000 + 32'h200 * buffer + 8 * word + 4 * half);
     endfunction
 
+    // a read timed in control cycles, from the read address to the data
+    task automatic timed_read(input logic [15:0] address, output logic [31:0] data, output int cycles);
+        automatic longint issued = ctrl_cycle;
+        read_register(address, data);
+        cycles = int'(ctrl_cycle - issued);
+    endtask
+
+    // with the datapath idle, repeated reads of one window take one time
+    task automatic idle_latency(input logic [15:0] address, output int cycles);
+        logic [31:0] data;
+        int again;
+        timed_read(address, data, cycles);
+        for (int count = 0; count < 3; count++) begin
+            timed_read(address, data, again);
+            if (again != cycles)
+                fail($sformatf("idle read of 0x%04h took %0d control cycles, before %0d", address, again, cycles));
+        end
+    endtask
+
+    // ring words behind the intake, on rings that no line-symbol near the output uses
+    // The equalizer is then reading another ring or none, so each read waits for nothing.
+    task automatic quiet_ring_reads(input int reads, input int idle);
+        logic [31:0] data;
+        int cycles;
+        int ring;
+        ring = 0;
+        for (int access = 0; access < reads; access++) begin
+            automatic bit used [6] = '{default: 0};
+            automatic int line;
+            automatic int sample;
+            for (int entry = u_tones.position - 1; entry <= u_tones.request_position + 3; entry++)
+                if (entry >= 0 && entry < u_tones.entries)
+                    used[u_tones.entry_line(entry) / 8] = 1;
+            ring = (ring + 1) % 6;
+            for (int step = 0; step < 5 && used[ring]; step++)
+                ring = (ring + 1) % 6;
+            if (used[ring])
+                fail("every ring in use near the output");
+            line = 8 * ring + access % 8;
+            sample = (u_samples.round & ~1) - 40 + 2 * (access % 16);
+            timed_read(ring_address(line, sample), data, cycles);
+            if (data !== {samples[48 * ((sample + 1) % 512) + line], samples[48 * (sample % 512) + line]})
+                fail($sformatf("ring word of line %0d sample %0d reads 0x%08h", line, sample, data));
+            if (cycles != idle)
+                fail($sformatf("ring read of line %0d beside the equalizer took %0d control cycles, idle %0d", line, cycles, idle));
+        end
+    endtask
+
+    // weights and previous tones of the line-symbol next out, which the echo canceller is reading
+    // The reads ahead hold back while a window access waits, so an access waits at most 2 cycles.
+    task automatic echo_reads(input int reads, input int weight_idle, input int previous_idle);
+        logic [31:0] data;
+        int cycles;
+        int slowest;
+        slowest = 0;
+        for (int access = 0; access < reads; access++) begin
+            automatic int line = u_tones.entry_line(u_tones.position < u_tones.entries ? u_tones.position : u_tones.entries - 1);
+            automatic int tone = 6 + (7 * access) % 26;
+            automatic int half = access / 2 % 2;
+            if (access % 2) begin
+                timed_read(weight_address(line, tone, half), data, cycles);
+                if (data !== (half ? weights[32 * line + tone][63:32] : weights[32 * line + tone][31:0]))
+                    fail($sformatf("weight word of line %0d tone %0d reads 0x%08h", line, tone, data));
+                cycles -= weight_idle;
+            end else begin
+                timed_read(previous_address(line, tone), data, cycles);
+                cycles -= previous_idle;
+            end
+            if (cycles > slowest)
+                slowest = cycles;
+        end
+        $display("echo memory reads beside the transform took up to %0d control cycles more than idle", slowest);
+        if (slowest > 1)
+            fail($sformatf("echo memory read took %0d control cycles more than idle", slowest));
+    endtask
+
     task automatic load_line(input int line, input bit echo, input bit previous_tones, input bit line_taps);
         for (int word = 0; line_taps && word < 8; word++) begin
             write_register(tap_address(line, word, 0), taps[8 * line + word][31:0]);
@@ -442,7 +518,7 @@ module unukalhai_tb;
         u_tones.adapting = u_tones.expected[2][0];
     endtask
 
-    task automatic start_traffic(input string name, input bit quick);
+    task automatic start_traffic(input string name, input int fill);
         u_tones.load($sformatf("tests/cases/expected_%s.hex", name));
         rst_core_n = 0;
         rst_ctrl_n = 0;
@@ -457,10 +533,10 @@ module unukalhai_tb;
         #(0.1);
         rst_adc_n = 1;
         wait_sample_ready();
-        u_samples.start(quick);
+        u_samples.start(fill > 0);
         traffic_cycle = core_cycle;
-        if (quick)
-            line_rate_after_fill();
+        if (fill > 0)
+            line_rate_after_fill(fill);
     endtask
 
     // the converter starts with line 0 once the intake takes samples
@@ -476,10 +552,10 @@ module unukalhai_tb;
     endtask
 
     // the fill runs on while the memories are loaded
-    task automatic line_rate_after_fill();
+    task automatic line_rate_after_fill(input int fill);
         fork
             begin
-                wait_round(FILL_ROUNDS);
+                wait_round(fill);
                 u_samples.slow_down();
             end
         join_none
@@ -588,7 +664,7 @@ module unukalhai_tb;
         logic [31:0] data;
         logic [1:0] response;
         int seen;
-        start_traffic("reset_alone", 1);
+        start_traffic("reset_alone", FILL_ROUNDS);
         write_register(INT_ENABLE, 32'hf);
         load_stream_lines(0, -1);
 
@@ -622,7 +698,7 @@ module unukalhai_tb;
         u_tones.converter_reset_seen(0);
         expect_register(FRAMING_COUNT, 32'hff, 32'h0);
         wait (u_samples.renumber == 0);
-        line_rate_after_fill();
+        line_rate_after_fill(FILL_ROUNDS);
         seen = u_tones.checked_symbols;
         wait_checked(seen + 6, 60_000);
 
@@ -700,7 +776,7 @@ module unukalhai_tb;
     task automatic run_reset_min();
         logic [31:0] data;
         int accepted;
-        start_traffic("reset_min", 1);
+        start_traffic("reset_min", FILL_ROUNDS);
 
         // random state: traffic, configuration and a trainer run in progress
         write_register(INT_ENABLE, $urandom);
@@ -746,7 +822,7 @@ module unukalhai_tb;
 
         // recovery with traffic
         u_samples.stop();
-        start_traffic("reset_min", 1);
+        start_traffic("reset_min", FILL_ROUNDS);
         load_stream_lines(0, -1);
         wait_stream_done(60_000);
         final_counts(0);
@@ -754,8 +830,12 @@ module unukalhai_tb;
 
     task automatic run_backpressure();
         logic [31:0] data;
-        start_traffic("backpressure", 1);
+        int weight_idle;
+        int previous_idle;
+        start_traffic("backpressure", FILL_ROUNDS);
         write_register(INT_ENABLE, 32'h1);
+        idle_latency(weight_address(0, 9, 1), weight_idle);
+        idle_latency(previous_address(0, 9), previous_idle);
         load_stream_lines(0, -1);
         wait_checked(3, 60_000);
         u_tones.allow_skip = 1;
@@ -763,6 +843,9 @@ module unukalhai_tb;
         u_tones.ready_low_until = u_tones.cycle + 15000;
         wait (u_tones.cycle > u_tones.ready_low_until);
         u_tones.ready_percent = 75;
+
+        // the transform works through the backlog, each line-symbol right after the one before
+        echo_reads(300, weight_idle, previous_idle);
         wait_stream_done(120_000);
         $display("line-symbols dropped by overruns: %0d, last on line %0d", u_tones.skipped, u_tones.last_skipped_line);
         if (u_tones.skipped == 0)
@@ -780,7 +863,7 @@ module unukalhai_tb;
     endtask
 
     task automatic run_tx_faults();
-        start_traffic("tx_faults", 1);
+        start_traffic("tx_faults", FILL_ROUNDS);
         write_register(INT_ENABLE, 32'h4);
         u_transmit.add_fault(u_transmit.FAULT_SLOW, 20, 0, -1);
         u_transmit.add_fault(u_transmit.FAULT_LATE, 21, 0, 12);
@@ -809,8 +892,21 @@ module unukalhai_tb;
         logic [1:0] write_response;
         logic [1:0] read_response;
         int round;
+        int cycles;
+        int ring_idle;
+        int tap_idle;
+        int weight_idle;
+        int previous_idle;
+        int slowest;
         longint issued;
-        start_traffic("windows", 1);
+        start_traffic("windows", FILL_ROUNDS);
+
+        // read times with no window complete, against which the waits for the datapath are bounded
+        idle_latency(ring_address(44, 60), ring_idle);
+        idle_latency(tap_address(40, 3, 1), tap_idle);
+        idle_latency(weight_address(20, 9, 1), weight_idle);
+        idle_latency(previous_address(20, 9), previous_idle);
+        $display("idle window reads: ring %0d, taps %0d, weights %0d, previous tones %0d control cycles", ring_idle, tap_idle, weight_idle, previous_idle);
 
         // buffers while the transform is idle
         write_register(buffer_address(0, 5, 0), 32'h1234_5678);
@@ -828,16 +924,35 @@ module unukalhai_tb;
         wait_round(97);
 
         // taps of lines in service, read and written again with the same values
+        // The equalizer holds its tap memory one cycle in four, so a read waits at most one cycle for it.
         for (int line = 20; line < 24; line++)
-            for (int word = 0; word < 8; word++)
-                expect_register(tap_address(line, word, word % 2), 32'hffffffff, word % 2 ? taps[8 * line + word][63:32] : taps[8 * line + word][31:0]);
+            for (int word = 0; word < 8; word++) begin
+                timed_read(tap_address(line, word, word % 2), data, cycles);
+                if (data !== (word % 2 ? taps[8 * line + word][63:32] : taps[8 * line + word][31:0]))
+                    fail($sformatf("tap word %0d of line %0d reads 0x%08h", word, line, data));
+                if (cycles > tap_idle + 1)
+                    fail($sformatf("tap read of line %0d in service took %0d control cycles", line, cycles));
+            end
         for (int word = 0; word < 8; word++)
             write_register(tap_address(24, word, 1), taps[8 * 24 + word][63:32]);
 
-        // ring words behind the intake, and the word it is writing
-        round = u_samples.round;
-        for (int sample = (round & ~1) - 12; sample < (round & ~1) - 2; sample += 2)
-            expect_register(ring_address(3, sample), 32'hffffffff, {samples[48 * (sample + 1) + 3], samples[48 * sample + 3]});
+        // ring words behind the intake, beside the equalizer and on its ring
+        quiet_ring_reads(120, ring_idle);
+        slowest = 0;
+        round = u_samples.round & ~1;
+        for (int sample = round - 40; sample < round - 4; sample += 2) begin
+            timed_read(ring_address(28, sample), data, cycles);
+            if (data !== {samples[48 * (sample + 1) + 28], samples[48 * sample + 28]})
+                fail($sformatf("ring word of line 28 sample %0d reads 0x%08h", sample, data));
+            if (cycles > slowest)
+                slowest = cycles;
+        end
+        $display("ring reads on the equalizer's ring took up to %0d control cycles", slowest);
+        if (slowest > ring_idle + 1)
+            fail($sformatf("ring read on the equalizer's ring took %0d control cycles", slowest));
+        echo_reads(160, weight_idle, previous_idle);
+
+        // the word that the intake is writing
         wait (u_samples.line == 24);
         round = u_samples.round & ~1;
         issued = ctrl_cycle;
@@ -904,11 +1019,42 @@ module unukalhai_tb;
         final_counts(0);
     endtask
 
+    // clk_ctrl cycle in which irq last rose
+    longint irq_rose;
+    logic irq_before;
+
+    always @(posedge clk_ctrl) begin
+        if (irq && !irq_before)
+            irq_rose <= ctrl_cycle;
+        irq_before <= irq;
+    end
+
+    task automatic check_training(input logic [63:0] training [0:63 + 8]);
+        logic [31:0] data;
+        automatic int line = int'(training[0]);
+        automatic int iterations = int'(training[5]);
+        read_register(TRN_STATUS, data);
+        if (data[2:0] !== 3'b010 || int'(data[15:8]) != iterations)
+            fail($sformatf("TRN_STATUS 0x%08h after the run", data));
+        expect_register(TRN_ENERGY, 32'hffffffff, 32'(training[6]));
+        for (int word = 0; word < 8; word++) begin
+            expect_register(tap_address(line, word, 0), 32'hffffffff, training[64 + word][31:0]);
+            expect_register(tap_address(line, word, 1), 32'hffffffff, training[64 + word][63:32]);
+        end
+        expect_register(STATUS, 32'h8, 32'h8);
+        if (!irq)
+            fail("irq low with TRAINER_DONE set and enabled");
+    endtask
+
     task automatic run_training();
         logic [63:0] training [0:63 + 8];
         logic [31:0] data;
         int line;
         int iterations;
+        int reads;
+        longint complete;
+        longint alone;
+        longint beside;
         $readmemh("tests/cases/training.hex", training);
         line = int'(training[0]);
         iterations = int'(training[5]);
@@ -945,25 +1091,39 @@ module unukalhai_tb;
         u_samples.start(1);
         write_register(TRN_CONTROL, 32'h1);
         expect_register(TRN_STATUS, 32'h1, 32'h1);
+        wait_round(128 + 64 * (1 << training[1]));
+        complete = ctrl_cycle;
         do begin
             repeat (2000) @(posedge clk_ctrl);
             read_register(TRN_STATUS, data);
         end while (data[0] && ctrl_cycle < 200_000);
         $display("trainer finished at round %0d, status 0x%08h", u_samples.round, data);
-        if (data[2:0] !== 3'b010 || int'(data[15:8]) != iterations)
-            fail($sformatf("TRN_STATUS 0x%08h after the run", data));
-        expect_register(TRN_ENERGY, 32'hffffffff, 32'(training[6]));
-        for (int word = 0; word < 8; word++) begin
-            expect_register(tap_address(line, word, 0), 32'hffffffff, training[64 + word][31:0]);
-            expect_register(tap_address(line, word, 1), 32'hffffffff, training[64 + word][63:32]);
+        check_training(training);
+        alone = irq_rose - complete;
+
+        // the same run again, with tap window reads from the completion of its last block on
+        // A read holds its tap memory for one cycle, so it delays the trainer by one clk_core cycle at most.
+        write_register(STATUS, 32'h8);
+        wait (u_samples.round % 64 == 32);
+        write_register(TRN_CONTROL, 32'h1);
+        wait_round(64 * (u_samples.round / 64 + 2) + 64 * (1 << training[1]));
+        complete = ctrl_cycle;
+        reads = 0;
+        while (!irq && ctrl_cycle < complete + 2 * alone) begin
+            read_register(16'(16'h1600 + 8 * (reads % 16)), data);
+            if (data !== training[8 + reads % 16][31:0])
+                fail($sformatf("training symbol word %0d reads 0x%08h during the run", reads % 16, data));
+            reads++;
         end
-        expect_register(STATUS, 32'h8, 32'h8);
-        if (!irq)
-            fail("irq low with TRAINER_DONE set and enabled");
+        check_training(training);
+        beside = irq_rose - complete;
+        $display("trainer run took %0d control cycles alone and %0d beside %0d tap window reads", alone, beside, reads);
+        if (beside - alone > (reads + 1) / 2 + 4)
+            fail($sformatf("%0d tap window reads delayed the trainer by %0d control cycles", reads, beside - alone));
     endtask
 
     task automatic run_offsets();
-        start_traffic("offsets", 1);
+        start_traffic("offsets", FILL_ROUNDS);
         expect_register(OFFSET0 + 4 * 10, 32'h7f, 32'd64);
         load_stream_lines(0, -1);
         wait_stream_done(120_000);
@@ -977,7 +1137,7 @@ module unukalhai_tb;
         u_samples.wrong_round = 2;
         u_samples.wrong_position = 30;
         u_samples.wrong_line = 50;
-        start_traffic("framing", 1);
+        start_traffic("framing", FILL_ROUNDS);
         write_register(INT_ENABLE, 32'h2);
         load_stream_lines(0, -1);
         u_samples.skip_round = -1;
@@ -1001,10 +1161,62 @@ module unukalhai_tb;
         repeat (10) @(posedge clk_ctrl);
         expect_register(FRAMING_COUNT, 32'hff, 32'd0);
         wait (u_samples.renumber == 0);
-        line_rate_after_fill();
+        line_rate_after_fill(FILL_ROUNDS);
         wait_stream_done(60_000);
         expect_register(FRAMING_COUNT, 32'hff, 32'd0);
         expect_register(STATUS, 32'h2, 32'h0);
+        final_counts(0);
+    endtask
+
+    // a round count past 1024, then a core reset alone long after the converter's restart
+    task automatic run_long();
+        int seen;
+        int ring_idle;
+        int weight_idle;
+        int previous_idle;
+        int run_round;
+        int reset_round;
+        u_tones.load("tests/cases/expected_long.hex");
+        run_round = int'(u_tones.expected[6]);
+        reset_round = int'(u_tones.expected[7]);
+
+        // windows are passed over while RUN is low, through the fill and into the first round at the line rate
+        start_traffic("long", run_round);
+        write_register(CONTROL, 32'h0);
+        idle_latency(ring_address(44, 60), ring_idle);
+        idle_latency(weight_address(0, 9, 1), weight_idle);
+        idle_latency(previous_address(0, 9), previous_idle);
+        load_stream_lines(0, -1);
+
+        // weights for the window reads to compare with, although nothing is cancelled
+        for (int line = 0; line < 48; line++)
+            load_line(line, 1, 0, 0);
+        if (u_samples.round >= run_round)
+            fail($sformatf("memories loaded only at round %0d", u_samples.round));
+        wait (u_samples.round == run_round && u_samples.line == 16);
+        write_register(CONTROL, 32'h1);
+        wait_round(1030);
+        seen = u_tones.checked_symbols;
+        wait_checked(seen + 4, 60_000);
+        expect_register(OVERRUN_COUNT, 32'hffff, 32'h0);
+        quiet_ring_reads(120, ring_idle);
+        echo_reads(160, weight_idle, previous_idle);
+
+        // the samples pause through the reset and the scans after it, so the round count stands still
+        // while the lost windows are passed over, one a pass for each line
+        wait (u_samples.round == reset_round && u_samples.line == 2);
+        u_samples.paused = 1;
+        rst_core_n = 0;
+        core_reset_started();
+        u_tones.core_reset_seen(reset_round);
+        u_tones.predicted_tx_errors = 0;
+        wait_ns(RESET_NS + 100.0);
+        rst_core_n = 1;
+        repeat (2500) @(posedge clk_core);
+        u_samples.paused = 0;
+        echo_reads(300, weight_idle, previous_idle);
+        wait_stream_done(60_000);
+        expect_register(STATUS, 32'h1, 32'h0);
         final_counts(0);
     endtask
 
@@ -1032,6 +1244,7 @@ module unukalhai_tb;
             "training": run_training();
             "offsets": run_offsets();
             "framing": run_framing();
+            "long": run_long();
             default: fail({"unknown test ", test});
         endcase
         report();

@@ -28,6 +28,12 @@ CHANNEL_TAPS = 20
 LOUD_LINE = 30
 ECHO_LINE = 24
 
+# test=long: the fill runs with RUN low up to an odd round, in whose middle RUN rises, and a core
+# reset alone follows in a later round, past the round count of 1024
+LONG_RUN_ROUND = 1009
+LONG_RESET_ROUND = 1061
+LONG_ROUNDS = 1100
+
 
 def signed(value, bits):
     value &= (1 << bits) - 1
@@ -292,6 +298,12 @@ def main():
     offsets = shuffled_offsets()
     stream = Stream(offsets, True, True, 16)
     counts["offsets"] = build(data, stream, [(175, None)]).write("expected_offsets.hex")
+
+    # only the windows that complete after RUN rises are served, and without cancellation
+    stream = Stream(defaults, False, False, 12)
+    build(data, stream, [(LONG_ROUNDS, None)])
+    stream.entries = [entry for entry in stream.entries if equalizer.due_count(entry[1], defaults[entry[0]]) > LONG_RUN_ROUND]
+    counts["long"] = stream.write("expected_long.hex", [LONG_RUN_ROUND, LONG_RESET_ROUND])
 
     faults = {1: [(10, None)], 2: [(30, 50)]}
     stream = Stream(defaults, True, False, 12)

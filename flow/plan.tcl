@@ -3,11 +3,10 @@
 # anchored to the core edges, so revision B only moves what hangs from the north edge.
 
 set ::plan_ring_channel 140.0
-set ::plan_ring_gap 100.0
+set ::plan_ring_gap 160.0
 set ::plan_stack_gap 10.0
 set ::plan_row_gap 80.0
-set ::plan_column_channel 100.0
-set ::plan_min_channel 80.0
+set ::plan_column_channel 180.0
 
 proc plan_um {value} {
     return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]

@@ -4,6 +4,7 @@ Runs
 Each run that decided something has a page of its own.
 Timing is taken with placement parasitics against the flow constraints at the slow corner, with ideal clocks up to placement and the built tree after it.
 Utilization follows the specification's definition and is read at global placement.
+Runs up to place-pins-inside use the first netlist (8,062 flip-flops), reva-place-3 and later the netlist after the RTL timing rework (9,465).
 
 .. list-table::
    :header-rows: 1
@@ -88,6 +89,56 @@ Utilization follows the specification's definition and is read at global placeme
      - not routed
      - 1,301,698 um\ :sup:`2`, 55.05%
      - 7 min from synthesis to placement
+   * - reva-place-3
+     - detailed placement
+     - -1.219 ns, -22.7 ns
+     - 2.021 ns
+     - 7.529 ns
+     - -0.676 ns
+     - 0.10
+     - not routed
+     - 1,263,722 um\ :sup:`2` at global placement, 50.06%
+     -
+   * - revb-place-2
+     - detailed placement
+     - -0.074 ns, -0.6 ns
+     - 1.413 ns
+     - 8.479 ns
+     - -0.685 ns
+     - 0.10
+     - not routed
+     - 1,348,901 um\ :sup:`2`, 54.98%
+     - 6 min from synthesis to placement
+   * - reva-place-4
+     - detailed placement, global-route probe
+     - -0.327 ns, -1.8 ns
+     - 1.346 ns
+     - 7.018 ns
+     - -0.676 ns
+     - 11,210 cells in the fourth round, then GRT-0228
+     - not routed
+     - 1,350,723 um\ :sup:`2`, 50.06%
+     - 6 min from synthesis to placement
+   * - revb-place-3
+     - detailed placement
+     - -0.788 ns, -5.6 ns
+     - 0.175 ns
+     - 6.847 ns
+     - -0.683 ns
+     - 0.10
+     - not routed
+     - 1,349,997 um\ :sup:`2`, 54.98%
+     - 8 min from synthesis to placement
+   * - plan-slot
+     - detailed placement failed (DPL-0033)
+     - -0.952 ns in repair
+     -
+     -
+     -
+     - 0.10
+     - not routed
+     -
+     - 15 min from synthesis
 
 ``reva_placed.png`` and ``revb_placed.png`` show the placed revisions (macros blue with their pin edge red, cells green by density, soft blockages light blue, keep-out pink, signal pins black).
-``scripts/floorplan_picture.py`` draws them from ``3_place.odb`` of place-pins-inside.
+``scripts/floorplan_picture.py`` draws them from ``3_place.odb`` of reva-place-4 and revb-place-3.

@@ -1,7 +1,7 @@
 Both revisions, placement with the pins inside the die
 ======================================================
 
-Both revisions again from the floorplan, after the fixes of reva-grt-1: pins inside the die, Metal5 straps on every fourth pair of pins over rotated memories, and layer adjustments of 0.5, 0.35, 0.15 and 0.15.
+Both revisions again from the floorplan of the first netlist, after the fixes of reva-grt-1: pins inside the die, Metal5 straps on every fourth pair of pins over rotated memories, and layer adjustments of 0.5, 0.35, 0.15 and 0.15.
 
 The floorplan check passed all items on both (240 on revision A, 241 on revision B, among them pins inside the die and revision B's pins against revision A's).
 The grid check passed on both, so every memory still reaches the grid with half the straps.

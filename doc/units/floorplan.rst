@@ -22,14 +22,14 @@ The north pins keep their order and x positions.
      - revision A
      - revision B
    * - die
-     - 2710.56 x 1693.44 um
-     - 2710.56 x 1610.28 um
+     - 2736.00 x 1708.56 um
+     - 2736.00 x 1625.40 um
    * - core
-     - 2690.40 x 1670.76 um
-     - 2690.40 x 1587.60 um
+     - 2715.84 x 1685.88 um
+     - 2715.84 x 1602.72 um
    * - keep-out
-     - 423.36 um square
-     - 423.36 um square
+     - 427.20 um square
+     - 427.20 um square
    * - north strip removed
      -
      - 83.16 um (22 rows)
@@ -43,10 +43,10 @@ Macro plan
 Every memory has its signal pins on one long edge, on Metal2, and blocks Metal1 to Metal4.
 The sixteen macros are 10,854 um long in total, so rows along the north and south edges cannot hold them.
 The plan mixes rows with rotated columns and follows the data flow from west to east.
-Rings are nearest the sample pins in the northwest, the tap memories face the equalizer logic above and below the keep-out, the FFT buffers lie between the equalizer and the echo canceller, and the echo weights and previous tones stand in three columns in the east, below the transmit-tone pins.
+Rings are nearest the sample pins in the northwest, the tap memories face the equalizer logic from above and beside the keep-out, the FFT buffers lie between the equalizer and the echo canceller, and the echo weights and previous tones stand in three columns in the east, below the transmit-tone pins.
 Each pin edge faces a channel of at least 80 um, because stacked memories with 40 um channels failed global routing on this kit.
 Rows and columns are anchored to core edges, so revision B moves only what hangs from the north edge.
-In revision B the ring rows and the echo columns move down by the 83.16 um strip, which narrows the intake channel from 331 to 248 um and the space between the previous-tone memories and FFT buffer 0 from 395 to 312 um.
+In revision B the ring rows and the echo columns move down by the 83.16 um strip, which narrows the intake channel from 342 to 259 um and the space between the previous-tone memories and FFT buffer 0 from 410 to 327 um.
 
 North-south buses cross a line of macros only through its gaps, because Metal5 runs east-west and Metal1 to Metal4 are blocked.
 East-west buses can also run on Metal5 over the macros, between the supply straps.
@@ -66,7 +66,7 @@ Tracks are counted at 0.48 um on Metal2 and Metal4 and at 0.42 um on Metal3 and 
      - signals through
    * - ring row 1, north edge
      - ring 0, ring 1 (R0)
-     - 685.49 + 100 + 685.49 um
+     - 685.49 + 160 + 685.49 um
      - 219.77 um
      - south
      - 140 um, shared with row 2
@@ -85,16 +85,16 @@ Tracks are counted at 0.48 um on Metal2 and Metal4 and at 0.42 um on Metal3 and 
      - as row 1
      - 219.77 um
      - south
-     - intake channel, 331 um (A), 248 um (B)
-     - 1,180 east-west (B)
+     - intake channel, 342 um (A), 259 um (B)
+     - 1,230 east-west (B)
      - intake, rings 4 and 5, tap 1 and buffer 1 pins, sample pins
    * - gap between the ring stacks
      - none
-     - 100 um wide, through rows 1 to 3
+     - 160 um wide, through rows 1 to 3
      - 669.31 um
      -
      -
-     - 416 north-south
+     - 666 north-south
      - write bus to rings 0 to 3 (about 80), read requests and data (about 170)
    * - row on the keep-out
      - tap 1, FFT buffer 1 (MX)
@@ -114,19 +114,19 @@ Tracks are counted at 0.48 um on Metal2 and Metal4 and at 0.42 um on Metal3 and 
      - tap 1 and buffer 1 to the equalizer and FFT below (about 140)
    * - south row
      - tap 0 east of the keep-out, FFT buffer 0 at the east edge (MX)
-     - 784.48 um each, 628 um apart
+     - 784.48 um each, 650 um apart
      - 118.78 and 64.36 um
      - north
      - open logic area
      -
-     - bus, clock, reset and test pins through the 628 um gap
+     - bus, clock, reset and test pins through the 650 um gap
    * - echo column 1, east edge
      - weight 0 over previous 0 (R270)
      - 784.48 + 10 + 416.64 um
      - 191.34 um
      - west
-     - 100 um, shared with column 2
-     - 416 north-south, 2,860 east-west on Metal5 over columns 2 and 3
+     - 180 um, shared with column 2
+     - 750 north-south, 2,860 east-west on Metal5 over columns 2 and 3
      - 2 x (140 + 75) pins of columns 1 and 2
    * - echo column 2
      - weight 1 over previous 1 (R90)
@@ -141,16 +141,16 @@ Tracks are counted at 0.48 um on Metal2 and Metal4 and at 0.42 um on Metal3 and 
      - as column 1
      - 191.34 um
      - west
-     - 357 um to FFT buffer 1, open to the south
-     - 1,490 north-south
+     - 303 um to FFT buffer 1, open to the south
+     - 1,260 north-south
      - echo canceller to its memories (about 215)
    * - north pin gap
      - none
-     - 535 um between ring row 1 and column 3
+     - 421 um between ring row 1 and column 3
      -
      -
      -
-     - 2,230 north-south
+     - 1,750 north-south
      - transmit-tone pins (59)
 
 The instance of each position is found by master and instance name (``u_front.u_ring_N``, ``u_front.u_tap_N``, ``u_back.u_fftbuf_N``, ``u_back.u_weight_N``, ``u_back.u_prev_N``), so the plan holds for any outline that leaves every channel at 80 um or more.

@@ -14,21 +14,21 @@ The outline step of the flow applies these four changes to the synthesized netli
    * - quantity
      - revision A
    * - synthesized cells, with ABC buffers
-     - 145,453
+     - 137,361
    * - ABC buffers removed
-     - 73,965
+     - 69,538
    * - cells after removal, macros included
-     - 71,868
+     - 67,823
    * - flip-flops, all scan
-     - 8,062
+     - 9,465
    * - tied pins
-     - 8,292
+     - 9,388
    * - buffered data ports
      - 274
    * - standard-cell area for the outline
-     - 1,222,956 um\ :sup:`2`
+     - 1,264,321 um\ :sup:`2`
    * - macro area
      - 1,880,707 um\ :sup:`2`
 
-Flip-flops take 556,000 um\ :sup:`2`, that is 45% of the standard-cell area, so the utilization target is reached with a large share of sequential cells.
+Flip-flops take 652,600 um\ :sup:`2`, that is 52% of the standard-cell area, so the utilization target is reached with a large share of sequential cells.
 The tree, timing repair and fill come on top of the figures above and are not part of the utilization.

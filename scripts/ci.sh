@@ -6,6 +6,7 @@ cd "$(dirname "$0")/.."
 variant=${VARIANT:-reva}
 jobs=${CI_JOBS:-8}
 out=build/ci
+reports=build/signoff-ci
 mkdir -p "$out"
 
 passed=0
@@ -45,7 +46,7 @@ generated_files_unchanged() {
 
 step lock signoff lock
 step signoff_front verdict "$out/signoff_front.verdict" \
-    signoff run signoff/unukalhai.toml --only lock,design,bench,mutants --out "$out/signoff_front" -j "$jobs"
+    signoff run signoff/unukalhai.toml --only lock,design,bench,mutants --out "$reports/front" -j "$jobs"
 step generated_files generated_files_unchanged
 step unit_front sh tb/unit/front/run.sh
 step unit_back sh tb/unit/back/run.sh
@@ -54,7 +55,7 @@ step xcheck_reset sh scripts/xcheck_reset.sh
 step floorplan_self_test make test-floorplan
 step place make VARIANT="$variant" NUM_CORES="$jobs" place
 step early verdict "$out/early.verdict" \
-    signoff run signoff/unukalhai.toml --early "build/$variant/results/3_place.odb" --out "$out/early" -j "$jobs"
+    signoff run signoff/unukalhai.toml --early "build/$variant/results/3_place.odb" --out "$reports/early" -j "$jobs"
 
 echo
 if [ $failed -gt 0 ]; then

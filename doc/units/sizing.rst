@@ -1,6 +1,36 @@
 Cell area
 ~~~~~~~~~
 
+Lane count
+^^^^^^^^^^
+
+``LANES`` was set from the first synthesis of the whole design, which was run at every allowed value (runs/lanes-sizing.rst).
+Logic cells leave out the ABC buffers, the tie cells and the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - logic cells
+     - flip-flops
+   * - 4
+     - 67,971
+     - 9,465
+   * - 5
+     - 69,673
+     - 9,647
+   * - 6
+     - 71,899
+     - 9,829
+
+Every value lies above the estimate of 33,000 cells, so the planned four lanes, the value nearest the estimate, are kept.
+The estimate left out the registered partial products that every multiply needs at 117.5 MHz at the slow corner, the per-line scheduler state and the carry-save datapaths.
+The count stays within 1.5 times the planned 66,000 cells of the sign-off limits.
+With the speed script of ABC that synthesis now uses, four lanes give 58,375 logic cells (runs/reva-place-abc.rst).
+
+Outline area
+^^^^^^^^^^^^
+
 The outline is sized from the standard-cell area that is placed, which differs from the synthesized netlist in four ways.
 The buffers that ABC inserts are removed before the floorplan.
 Every flip-flop becomes a scan flip-flop (``sg13g2_sdfrbp_1``, 68.95 um\ :sup:`2`).

@@ -129,6 +129,26 @@ Runs up to place-pins-inside use the first netlist (8,062 flip-flops), reva-plac
      - not routed
      - 1,349,997 um\ :sup:`2`, 54.98%
      - 8 min from synthesis to placement
+   * - reva-place-abc, area script
+     - detailed placement
+     - -0.594 ns, -5.0 ns
+     - 1.619 ns
+     - 7.493 ns
+     - -0.662 ns
+     - 0.10
+     - not routed
+     - 1,252,869 um\ :sup:`2` for the outline, 50.04%
+     - 20 min from synthesis on three threads
+   * - reva-place-abc, speed script
+     - detailed placement
+     - -0.096 ns, -0.9 ns
+     - 1.379 ns
+     - 5.850 ns
+     - -0.673 ns
+     - 0.10
+     - not routed
+     - 1,292,426 um\ :sup:`2` for the outline, 50.05%
+     - 21 min from synthesis on three threads
    * - plan-slot
      - detailed placement failed (DPL-0033)
      - -0.952 ns in repair

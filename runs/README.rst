@@ -149,6 +149,16 @@ Runs up to place-pins-inside use the first netlist (8,062 flip-flops), reva-plac
      - not routed
      - 1,292,426 um\ :sup:`2` for the outline, 50.05%
      - 21 min from synthesis on three threads
+   * - reva-place-5 (CI, commit 4c34709)
+     - detailed placement
+     - -0.304 ns, -2.1 ns
+     - 0.669 ns
+     - 5.684 ns
+     - -0.682 ns
+     - 0.10
+     - not routed
+     - 1,291,827 um\ :sup:`2` at global placement, 50.03%
+     - 24 min for the whole CI run on four threads
    * - plan-slot
      - detailed placement failed (DPL-0033)
      - -0.952 ns in repair
@@ -161,4 +171,4 @@ Runs up to place-pins-inside use the first netlist (8,062 flip-flops), reva-plac
      - 15 min from synthesis
 
 ``reva_placed.png`` and ``revb_placed.png`` show the placed revisions (macros blue with their pin edge red, cells green by density, soft blockages light blue, keep-out pink, signal pins black).
-``scripts/floorplan_picture.py`` draws them from ``3_place.odb`` of reva-place-4 and revb-place-3.
+``scripts/floorplan_picture.py`` draws them from ``3_place.odb`` of reva-place-5 and revb-place-3.

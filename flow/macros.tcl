@@ -55,3 +55,14 @@ soft_blockage $west_edge $bottom $east_edge $top
 lassign [macro_box {u_tap_1[./]}] - bottom west_edge top
 lassign [macro_box {u_fftbuf_1[./]}] east_edge
 soft_blockage $west_edge $bottom $east_edge $top
+
+# echo channels: only a strip along each pin edge takes cells
+# logic placed behind a column can cross it on Metal5 only, which overflowed global routing
+set strip 40.0
+lassign [macro_box {u_weight_1[./]}] - - east_edge top
+lassign [macro_box {u_prev_1[./]}] - bottom
+set core_east [plan_um [[$block getCoreArea] xMax]]
+soft_blockage [expr {$east_edge + $strip}] $bottom $core_east $top
+lassign [macro_box {u_weight_2[./]}] - - west_edge
+lassign [macro_box {u_weight_0[./]}] east_edge
+soft_blockage $west_edge $bottom [expr {$east_edge - $strip}] $top

@@ -6,7 +6,7 @@ set ::plan_ring_channel 140.0
 set ::plan_ring_gap 160.0
 set ::plan_stack_gap 10.0
 set ::plan_row_gap 80.0
-set ::plan_column_channel 180.0
+set ::plan_column_channel 140.0
 
 proc plan_um {value} {
     return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
@@ -68,12 +68,13 @@ proc plan_macros {} {
 
     # echo columns in the east, weights hang from the north edge, previous tones below
     # rotated: width and height swap, R270 faces the pins west and R90 east
-    set column1 [expr {$x1 - $weight_h}]
-    set column2 [expr {$column1 - $::plan_column_channel - $weight_h}]
-    set column3 [expr {$column2 - $::plan_stack_gap - $weight_h}]
+    # every pin edge faces a channel of its own, the east one against the core edge
+    set column1 [expr {$x1 - $::plan_column_channel - $weight_h}]
+    set column2 [expr {$column1 - $::plan_stack_gap - $weight_h}]
+    set column3 [expr {$column2 - $::plan_column_channel - $weight_h}]
     set weight_y [expr {$y1 - $weight_w}]
     set prev_y [expr {$weight_y - $::plan_stack_gap - $prev_w}]
-    foreach {index x orient} [list 0 $column1 R270 1 $column2 R90 2 $column3 R270] {
+    foreach {index x orient} [list 1 $column1 R90 0 $column2 R270 2 $column3 R270] {
         lappend plan [list "u_weight_$index\[./\]" RM_IHPSG13_1P_512x64_c2_bm_bist $orient $x $weight_y]
         lappend plan [list "u_prev_$index\[./\]" RM_IHPSG13_1P_512x32_c2_bm_bist $orient $x $prev_y]
     }
@@ -95,7 +96,7 @@ proc plan_pin_windows {} {
 
     set west_first [expr {$keepout + $tap_h + $margin}]
     set north_first [expr {$x0 + 2 * $ring_w + $::plan_ring_gap + $margin}]
-    set north_last [expr {$x1 - 3 * $weight_h - $::plan_column_channel - $::plan_stack_gap - $margin}]
+    set north_last [expr {$x1 - 3 * $weight_h - 2 * $::plan_column_channel - $::plan_stack_gap - $margin}]
     set south_first [expr {$keepout + $::plan_row_gap + $tap_w + $margin}]
     set south_last [expr {$x1 - $fft_w - $margin}]
     set east_first [expr {$y0 + $fft_h + $margin}]

@@ -169,6 +169,36 @@ Runs up to place-pins-inside use the first netlist (8,062 flip-flops), reva-plac
      - not routed
      -
      - 15 min from synthesis
+   * - reva-echo-1
+     - detailed placement, global-route probe
+     - not taken
+     -
+     -
+     -
+     - 12,829 cells in the fifth round
+     - not routed
+     - not checked
+     - 10 min from synthesis to placement
+   * - reva-echo-2
+     - detailed placement, global-route probe
+     - -0.442 ns, -2.7 ns
+     - 0.917 ns
+     - 5.515 ns
+     - -0.680 ns
+     - 7,989 cells in the fifth round
+     - not routed
+     - 1,291,827 um\ :sup:`2` at global placement, 50.03%
+     - 11 min from synthesis to placement
+   * - reva-echo-3
+     - detailed placement, global-route probe
+     - -0.664 ns, -31.7 ns
+     - 0.393 ns
+     - 5.575 ns
+     - -0.676 ns
+     - 5,649 cells in the fifth round
+     - not routed
+     - 1,291,827 um\ :sup:`2` at global placement, 50.03%
+     - 12 min from synthesis to placement
 
 ``reva_placed.png`` and ``revb_placed.png`` show the placed revisions (macros blue with their pin edge red, cells green by density, soft blockages light blue, keep-out pink, signal pins black).
 ``scripts/floorplan_picture.py`` draws them from ``3_place.odb`` of reva-place-5 and revb-place-3.

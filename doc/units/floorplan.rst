@@ -45,6 +45,9 @@ The sixteen macros are 10,854 um long in total, so rows along the north and sout
 The plan mixes rows with rotated columns and follows the data flow from west to east.
 Rings are nearest the sample pins in the northwest, the tap memories face the equalizer logic from above and beside the keep-out, the FFT buffers lie between the equalizer and the echo canceller, and the echo weights and previous tones stand in three columns in the east, below the transmit-tone pins.
 Each pin edge faces a channel of at least 80 um, because stacked memories with 40 um channels failed global routing on this kit.
+In the echo block every column has a channel of its own, 140 um wide.
+A column carries 215 signals on its pin edge (140 for the weights and 75 for the previous tones), and 140 um gives 583 north-south tracks on Metal2 and Metal4, or 394 after the global router's derating, so the wrapper registers in the channel keep about 45% of them for their own wiring.
+Cells placed behind a column can reach the rest of the block only over the columns on Metal5 or around their south end, so the echo channels take cells only in a 40 um strip along each pin edge, which holds the wrapper registers.
 Rows and columns are anchored to core edges, so revision B moves only what hangs from the north edge.
 In revision B the ring rows and the echo columns move down by the 83.16 um strip, which narrows the intake channel from 342 to 259 um and the space between the previous-tone memories and FFT buffer 0 from 410 to 327 um.
 
@@ -120,41 +123,43 @@ Tracks are counted at 0.48 um on Metal2 and Metal4 and at 0.42 um on Metal3 and 
      - open logic area
      -
      - bus, clock, reset and test pins through the 650 um gap
-   * - echo column 1, east edge
-     - weight 0 over previous 0 (R270)
+   * - echo column 1, 140 um from the east edge
+     - weight 1 over previous 1 (R90)
      - 784.48 + 10 + 416.64 um
      - 191.34 um
-     - west
-     - 180 um, shared with column 2
-     - 750 north-south, 2,860 east-west on Metal5 over columns 2 and 3
-     - 2 x (140 + 75) pins of columns 1 and 2
-   * - echo column 2
-     - weight 1 over previous 1 (R90)
+     - east
+     - 140 um to the east core edge
+     - 583 north-south, 2,880 east-west on Metal5 over columns 1 and 2
+     - 215 pins of column 1
+   * - echo column 2, back to back with column 1 (10 um)
+     - weight 0 over previous 0 (R270)
      - as column 1
      - 191.34 um
-     - east
-     - as column 1
-     -
-     -
-   * - echo column 3, back to back with column 2 (10 um)
+     - west
+     - 140 um to column 3
+     - 583 north-south, 2,880 east-west on Metal5 over column 3
+     - 215 pins of column 2
+   * - echo column 3
      - weight 2 over previous 2 (R270)
      - as column 1
      - 191.34 um
      - west
-     - 303 um to FFT buffer 1, open to the south
-     - 1,260 north-south
-     - echo canceller to its memories (about 215)
+     - north pin gap, 220 um to FFT buffer 1, open to the south
+     - 1,409 north-south
+     - 215 pins of column 3, and the 430 of columns 1 and 2 that pass the columns
    * - north pin gap
      - none
-     - 421 um between ring row 1 and column 3
+     - 338 um between ring row 1 and column 3
      -
      -
      -
-     - 1,750 north-south
+     - 1,409 north-south
      - transmit-tone pins (59)
 
 The instance of each position is found by master and instance name (``u_front.u_ring_N``, ``u_front.u_tap_N``, ``u_back.u_fftbuf_N``, ``u_back.u_weight_N``, ``u_back.u_prev_N``), so the plan holds for any outline that leaves every channel at 80 um or more.
 Soft placement blockages keep cells out of the gap between the ring stacks and the gap in the row on the keep-out.
+The echo channels take cells only in a 40 um strip along each pin edge, for the same reason as in the echo block.
+The channel between ring rows 1 and 2 keeps cells across its width, because strips there cost 0.22 ns of setup at placement (reva-echo-3) for 2,300 fewer overflowing grid cells.
 Rows are cut 2 um from every macro, and no row piece under 30 um is kept, so no sliver of cells is left between two macros.
 
 Pins
@@ -185,13 +190,14 @@ Each pin lies inside the die with its outer edge on the die edge.
 Supply grid
 ~~~~~~~~~~~
 
-Metal1 rails follow the rows and reach TopMetal1 through stacked vias.
+Metal1 rails follow the rows.
 TopMetal1 straps, 3 um wide in pairs 4 um apart at a 75.6 um pitch, run north to south and are the block's supply pins.
 There is no ring, and TopMetal2 stays empty.
 Each memory has its supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) upright on Metal4, and Metal5 straps join them to TopMetal1.
 Over an upright memory, 1.84 um straps in pairs at a 20 um pitch cross every pin, and every pitch lands in both the ``VDD!`` band along the pin edge and the ``VDDARRAY!`` band behind it.
 Over a rotated memory the Metal4 pins run east to west, so a strap of the pin's own width lies on top of every fourth pair of pins, which leaves most of Metal5 to the buses that cross the echo columns.
-Metal5 straps over the standard-cell rows left the grid generator unable to reach the rails beside them, so Metal5 carries supply over the memories only.
+Over the standard cells, Metal4 and Metal5 straps, 1.84 um wide in pairs 10 um apart at a 75.6 um pitch, join the Metal1 rails to TopMetal1.
+The Metal4 straps are needed because the memory grids take Metal5 beside the echo columns, and rails in the channels between memories would be left without a strap above them.
 The grid stops at the keep-out, whose rows are removed.
 
 Scan chains

@@ -159,6 +159,16 @@ Runs up to place-pins-inside use the first netlist (8,062 flip-flops), reva-plac
      - not routed
      - 1,291,827 um\ :sup:`2` at global placement, 50.03%
      - 24 min for the whole CI run on four threads
+   * - reva-place-6 (CI, commit cbbaecd)
+     - detailed placement
+     - -0.442 ns, -2.7 ns
+     - 0.917 ns
+     - 5.515 ns
+     - -0.680 ns
+     - 7,989 cells (probe of reva-echo-2, same plan)
+     - not routed
+     - 1,291,827 um\ :sup:`2` at global placement, 50.03%
+     - 19 min for the whole CI run on eight threads
    * - plan-slot
      - detailed placement failed (DPL-0033)
      - -0.952 ns in repair
@@ -201,4 +211,4 @@ Runs up to place-pins-inside use the first netlist (8,062 flip-flops), reva-plac
      - 12 min from synthesis to placement
 
 ``reva_placed.png`` and ``revb_placed.png`` show the placed revisions (macros blue with their pin edge red, cells green by density, soft blockages light blue, keep-out pink, signal pins black).
-``scripts/floorplan_picture.py`` draws them from ``3_place.odb`` of reva-place-5 and revb-place-3.
+``scripts/floorplan_picture.py`` draws them from ``3_place.odb`` of reva-place-6 and revb-place-3.

@@ -51,18 +51,16 @@ lassign [macro_box {u_ring_0[./]}] - - west_edge top
 lassign [macro_box {u_ring_5[./]}] east_edge bottom
 soft_blockage $west_edge $bottom $east_edge $top
 
-# between the tap and buffer of the row on the keep-out
-lassign [macro_box {u_tap_1[./]}] - bottom west_edge top
-lassign [macro_box {u_fftbuf_1[./]}] east_edge
-soft_blockage $west_edge $bottom $east_edge $top
-
-# echo channels: only a strip along each pin edge takes cells
-# logic placed behind a column can cross it on Metal5 only, which overflowed global routing
+# ring channel: only a strip along each pin edge takes cells
+# logic placed in the middle of the channel sent its nets over the ring rows
 set strip 40.0
-lassign [macro_box {u_weight_1[./]}] - - east_edge top
-lassign [macro_box {u_prev_1[./]}] - bottom
-set core_east [plan_um [[$block getCoreArea] xMax]]
-soft_blockage [expr {$east_edge + $strip}] $bottom $core_east $top
-lassign [macro_box {u_weight_2[./]}] - - west_edge
-lassign [macro_box {u_weight_0[./]}] east_edge
-soft_blockage $west_edge $bottom [expr {$east_edge - $strip}] $top
+lassign [macro_box {u_ring_0[./]}] west_edge channel_top
+lassign [macro_box {u_ring_3[./]}] - - east_edge channel_bottom
+soft_blockage $west_edge [expr {$channel_bottom + $strip}] $east_edge [expr {$channel_top - $strip}]
+
+# echo channel between columns 0 and 1, strips along both pin edges
+# logic placed in the middle would cross a column on Metal5 to reach the rest
+lassign [macro_box {u_weight_0[./]}] - - channel_west top
+lassign [macro_box {u_prev_0[./]}] - bottom
+lassign [macro_box {u_weight_1[./]}] channel_east
+soft_blockage [expr {$channel_west + $strip}] $bottom [expr {$channel_east - $strip}] $top

@@ -8,17 +8,14 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# core grid: Metal1 rails, Metal4 and Metal5 straps, TopMetal1 straps as the block pins
-# Metal4 straps reach the rails in the channels between memories, where the memory grids
-# take Metal5 and pdngen cannot repair the gap with Metal5 alone (PDN-0179)
+# core grid: Metal1 rails and TopMetal1 straps, which are the block pins
+# Metal5 straps over the rows cut off the via stacks from TopMetal1 to the rails within
+# about 9 um of them (PDN-0178), because Metal5 runs parallel to the rails, so Metal5
+# carries supply over the memories only.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer Metal4 -width 1.84 -spacing 8.16 -pitch 75.6 -offset 30.0
-add_pdn_stripe -grid core -layer Metal5 -width 1.84 -spacing 8.16 -pitch 75.6 -offset 30.0
 add_pdn_stripe -grid core -layer TopMetal1 -width 3.0 -spacing 4.0 -pitch 75.6 -offset 13.6
-add_pdn_connect -grid core -layers {Metal1 Metal4}
-add_pdn_connect -grid core -layers {Metal4 Metal5}
-add_pdn_connect -grid core -layers {Metal5 TopMetal1}
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # SRAM grids: Metal5 across the Metal4 supply pins, up to TopMetal1
 proc supply_lattice {master_name} {

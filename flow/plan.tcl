@@ -6,7 +6,7 @@ set ::plan_ring_channel 140.0
 set ::plan_ring_gap 160.0
 set ::plan_stack_gap 10.0
 set ::plan_row_gap 80.0
-set ::plan_column_channel 140.0
+set ::plan_column_channel 200.0
 
 proc plan_um {value} {
     return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
@@ -56,25 +56,24 @@ proc plan_macros {} {
         lappend plan [list "u_ring_$index\[./\]" RM_IHPSG13_2P_512x32_c2_bm_bist $orient $x $y]
     }
 
-    # tap and buffer row on the keep-out, pins north towards the intake channel
-    set row4_top [expr {$keepout + $tap_h}]
+    # tap 1 alone on the keep-out, pins north towards the intake channel
     lappend plan [list {u_tap_1[./]} RM_IHPSG13_1P_256x64_c2_bm_bist MX $x0 $keepout]
-    lappend plan [list {u_fftbuf_1[./]} RM_IHPSG13_1P_64x64_c2_bm_bist MX \
-        [expr {$x0 + $tap_w + $::plan_row_gap}] [expr {$row4_top - $fft_h}]]
 
-    # south row, pins north
+    # south row, pins north, with FFT buffer 1 above buffer 0 across a pin channel
     lappend plan [list {u_tap_0[./]} RM_IHPSG13_1P_256x64_c2_bm_bist MX [expr {$keepout + $::plan_row_gap}] $y0]
     lappend plan [list {u_fftbuf_0[./]} RM_IHPSG13_1P_64x64_c2_bm_bist MX [expr {$x1 - $fft_w}] $y0]
+    lappend plan [list {u_fftbuf_1[./]} RM_IHPSG13_1P_64x64_c2_bm_bist MX [expr {$x1 - $fft_w}] \
+        [expr {$y0 + $fft_h + $::plan_row_gap}]]
 
     # echo columns in the east, weights hang from the north edge, previous tones below
     # rotated: width and height swap, R270 faces the pins west and R90 east
-    # every pin edge faces a channel of its own, the east one against the core edge
-    set column1 [expr {$x1 - $::plan_column_channel - $weight_h}]
-    set column2 [expr {$column1 - $::plan_stack_gap - $weight_h}]
-    set column3 [expr {$column2 - $::plan_column_channel - $weight_h}]
+    # columns 1 and 0 face each other across one channel, column 2 faces the logic to the west
+    set column1 [expr {$x1 - $weight_h}]
+    set column0 [expr {$column1 - $::plan_column_channel - $weight_h}]
+    set column2 [expr {$column0 - $::plan_stack_gap - $weight_h}]
     set weight_y [expr {$y1 - $weight_w}]
     set prev_y [expr {$weight_y - $::plan_stack_gap - $prev_w}]
-    foreach {index x orient} [list 1 $column1 R90 0 $column2 R270 2 $column3 R270] {
+    foreach {index x orient} [list 1 $column1 R270 0 $column0 R90 2 $column2 R270] {
         lappend plan [list "u_weight_$index\[./\]" RM_IHPSG13_1P_512x64_c2_bm_bist $orient $x $weight_y]
         lappend plan [list "u_prev_$index\[./\]" RM_IHPSG13_1P_512x32_c2_bm_bist $orient $x $prev_y]
     }
@@ -96,9 +95,9 @@ proc plan_pin_windows {} {
 
     set west_first [expr {$keepout + $tap_h + $margin}]
     set north_first [expr {$x0 + 2 * $ring_w + $::plan_ring_gap + $margin}]
-    set north_last [expr {$x1 - 3 * $weight_h - 2 * $::plan_column_channel - $::plan_stack_gap - $margin}]
+    set north_last [expr {$x1 - 3 * $weight_h - $::plan_column_channel - $::plan_stack_gap - $margin}]
     set south_first [expr {$keepout + $::plan_row_gap + $tap_w + $margin}]
     set south_last [expr {$x1 - $fft_w - $margin}]
-    set east_first [expr {$y0 + $fft_h + $margin}]
+    set east_first [expr {$y0 + 2 * $fft_h + $::plan_row_gap + $margin}]
     return [list west $west_first north [list $north_first $north_last] south [list $south_first $south_last] east $east_first]
 }

@@ -32,8 +32,8 @@ PLAN = [
     (r"u_ring_3[./]", "MX"), (r"u_ring_4[./]", "R0"), (r"u_ring_5[./]", "R0"),
     (r"u_tap_0[./]", "MX"), (r"u_tap_1[./]", "MX"),
     (r"u_fftbuf_0[./]", "MX"), (r"u_fftbuf_1[./]", "MX"),
-    (r"u_weight_0[./]", "R270"), (r"u_prev_0[./]", "R270"),
-    (r"u_weight_1[./]", "R90"), (r"u_prev_1[./]", "R90"),
+    (r"u_weight_0[./]", "R90"), (r"u_prev_0[./]", "R90"),
+    (r"u_weight_1[./]", "R270"), (r"u_prev_1[./]", "R270"),
     (r"u_weight_2[./]", "R270"), (r"u_prev_2[./]", "R270"),
 ]
 

@@ -22,17 +22,17 @@ The north pins keep their order and x positions.
      - revision A
      - revision B
    * - die
-     - 2736.00 x 1708.56 um
-     - 2736.00 x 1625.40 um
+     - 2753.28 x 1719.90 um
+     - not rebuilt with this netlist
    * - core
-     - 2715.84 x 1685.88 um
-     - 2715.84 x 1602.72 um
+     - 2733.12 x 1697.22 um
+     - not rebuilt with this netlist
    * - keep-out
-     - 427.20 um square
-     - 427.20 um square
+     - 430.08 um square
+     - 430.08 um square
    * - north strip removed
      -
-     - 83.16 um (22 rows)
+     - about 4% of the height
    * - utilization
      - 50.0%
      - 55.0%
@@ -43,13 +43,14 @@ Macro plan
 Every memory has its signal pins on one long edge, on Metal2, and blocks Metal1 to Metal4.
 The sixteen macros are 10,854 um long in total, so rows along the north and south edges cannot hold them.
 The plan mixes rows with rotated columns and follows the data flow from west to east.
-Rings are nearest the sample pins in the northwest, the tap memories face the equalizer logic from above and beside the keep-out, the FFT buffers lie between the equalizer and the echo canceller, and the echo weights and previous tones stand in three columns in the east, below the transmit-tone pins.
+Rings are nearest the sample pins in the northwest, the tap memories face the equalizer logic from above the keep-out and from the south edge, the FFT buffers lie in the southeast between the equalizer and the echo canceller, and the echo weights and previous tones stand in three columns in the east, below the transmit-tone pins.
 Each pin edge faces a channel of at least 80 um, because stacked memories with 40 um channels failed global routing on this kit.
-In the echo block every column has a channel of its own, 140 um wide.
-A column carries 215 signals on its pin edge (140 for the weights and 75 for the previous tones), and 140 um gives 583 north-south tracks on Metal2 and Metal4, or 394 after the global router's derating, so the wrapper registers in the channel keep about 45% of them for their own wiring.
-Cells placed behind a column can reach the rest of the block only over the columns on Metal5 or around their south end, so the echo channels take cells only in a 40 um strip along each pin edge, which holds the wrapper registers.
+No line of macros crosses the middle of the block.
+Every macro stands against a core edge or backs onto another macro, so that logic on one side of a line never has to reach logic on the other side through a narrow gap.
+Column 1 stands against the east core edge and faces column 0 across a 200 um channel, and column 2 backs onto column 0 and faces the open logic area.
+The shared channel carries 430 signals (140 for each weight memory and 75 for each previous-tone memory), and 200 um gives 833 north-south tracks on Metal2 and Metal4.
+Its logic reaches the rest of the block around the south end of the columns or over them on Metal5, so it takes cells only in a 40 um strip along each pin edge, which holds the wrapper registers.
 Rows and columns are anchored to core edges, so revision B moves only what hangs from the north edge.
-In revision B the ring rows and the echo columns move down by the 83.16 um strip, which narrows the intake channel from 342 to 259 um and the space between the previous-tone memories and FFT buffer 0 from 410 to 327 um.
 
 North-south buses cross a line of macros only through its gaps, because Metal5 runs east-west and Metal1 to Metal4 are blocked.
 East-west buses can also run on Metal5 over the macros, between the supply straps.
@@ -88,9 +89,9 @@ Tracks are counted at 0.48 um on Metal2 and Metal4 and at 0.42 um on Metal3 and 
      - as row 1
      - 219.77 um
      - south
-     - intake channel, 342 um (A), 259 um (B)
-     - 1,230 east-west (B)
-     - intake, rings 4 and 5, tap 1 and buffer 1 pins, sample pins
+     - intake channel, 338 um
+     - 1,609 east-west
+     - intake, rings 4 and 5, tap 1 pins, sample pins
    * - gap between the ring stacks
      - none
      - 160 um wide, through rows 1 to 3
@@ -99,67 +100,66 @@ Tracks are counted at 0.48 um on Metal2 and Metal4 and at 0.42 um on Metal3 and 
      -
      - 666 north-south
      - write bus to rings 0 to 3 (about 80), read requests and data (about 170)
-   * - row on the keep-out
-     - tap 1, FFT buffer 1 (MX)
-     - 784.48 + 80 + 784.48 um
+   * - tap 1 on the keep-out
+     - tap 1 (MX)
+     - 784.48 um
      - 118.78 um
      - north
      - intake channel
      - as above
-     -
-   * - gap in the row on the keep-out
-     - none
-     - 80 um wide
-     - 118.78 um
-     -
-     -
-     - 333 north-south
-     - tap 1 and buffer 1 to the equalizer and FFT below (about 140)
+     - 140 pins of tap 1
    * - south row
      - tap 0 east of the keep-out, FFT buffer 0 at the east edge (MX)
-     - 784.48 um each, 650 um apart
+     - 784.48 um each
      - 118.78 and 64.36 um
      - north
-     - open logic area
+     - open logic area for tap 0, 80 um to FFT buffer 1 for buffer 0
+     - 190 east-west on Metal3 and 190 on Metal5 through the buffer channel
+     - 140 pins of buffer 0 leave the buffer channel to the west
+   * - FFT buffer 1, over buffer 0
+     - FFT buffer 1 (MX)
+     - 784.48 um
+     - 64.36 um
+     - north
+     - open logic area below the echo columns
      -
-     - bus, clock, reset and test pins through the 650 um gap
-   * - echo column 1, 140 um from the east edge
-     - weight 1 over previous 1 (R90)
+     - 140 pins of buffer 1
+   * - echo column 1, against the east core edge
+     - weight 1 over previous 1 (R270)
      - 784.48 + 10 + 416.64 um
      - 191.34 um
-     - east
-     - 140 um to the east core edge
-     - 583 north-south, 2,880 east-west on Metal5 over columns 1 and 2
-     - 215 pins of column 1
-   * - echo column 2, back to back with column 1 (10 um)
-     - weight 0 over previous 0 (R270)
+     - west
+     - 200 um, shared with column 0
+     - 833 north-south
+     - 430 pins of columns 0 and 1
+   * - echo column 0
+     - weight 0 over previous 0 (R90)
      - as column 1
      - 191.34 um
-     - west
-     - 140 um to column 3
-     - 583 north-south, 2,880 east-west on Metal5 over column 3
-     - 215 pins of column 2
-   * - echo column 3
+     - east
+     - as column 1
+     - as column 1
+     -
+   * - echo column 2, back to back with column 0 (10 um)
      - weight 2 over previous 2 (R270)
      - as column 1
      - 191.34 um
      - west
-     - north pin gap, 220 um to FFT buffer 1, open to the south
-     - 1,409 north-south
-     - 215 pins of column 3, and the 430 of columns 1 and 2 that pass the columns
+     - open logic area, 418 um to the ring stacks
+     - 1,742 north-south
+     - 215 pins of column 2, and those of columns 0 and 1 that pass over the columns
    * - north pin gap
      - none
-     - 338 um between ring row 1 and column 3
+     - 418 um between ring row 1 and column 2
      -
      -
      -
-     - 1,409 north-south
+     - 1,742 north-south
      - transmit-tone pins (59)
 
 The instance of each position is found by master and instance name (``u_front.u_ring_N``, ``u_front.u_tap_N``, ``u_back.u_fftbuf_N``, ``u_back.u_weight_N``, ``u_back.u_prev_N``), so the plan holds for any outline that leaves every channel at 80 um or more.
-Soft placement blockages keep cells out of the gap between the ring stacks and the gap in the row on the keep-out.
-The echo channels take cells only in a 40 um strip along each pin edge, for the same reason as in the echo block.
-The channel between ring rows 1 and 2 keeps cells across its width, because strips there cost 0.22 ns of setup at placement (reva-echo-3) for 2,300 fewer overflowing grid cells.
+Soft placement blockages keep cells out of the gap between the ring stacks.
+The channel between ring rows 1 and 2 and the echo channel take cells only in a 40 um strip along each pin edge, because logic placed in their middle sent its nets over the ring rows and the echo columns (reva-echo-1 to reva-echo-3).
 Rows are cut 2 um from every macro, and no row piece under 30 um is kept, so no sliver of cells is left between two macros.
 
 Pins
@@ -182,7 +182,7 @@ Each pin lies inside the die with its outer edge on the die edge.
      - from 20 um east of ring row 1
    * - east
      - ``rx_*``
-     - from 20 um above FFT buffer 0
+     - from 20 um above FFT buffer 1
    * - south
      - ``clk_core``, ``rst_core_n``, ``clk_ctrl``, ``rst_ctrl_n``, ``axi_*``, ``irq``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - from 20 um east of tap 0
@@ -196,8 +196,9 @@ There is no ring, and TopMetal2 stays empty.
 Each memory has its supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) upright on Metal4, and Metal5 straps join them to TopMetal1.
 Over an upright memory, 1.84 um straps in pairs at a 20 um pitch cross every pin, and every pitch lands in both the ``VDD!`` band along the pin edge and the ``VDDARRAY!`` band behind it.
 Over a rotated memory the Metal4 pins run east to west, so a strap of the pin's own width lies on top of every fourth pair of pins, which leaves most of Metal5 to the buses that cross the echo columns.
-Over the standard cells, Metal4 and Metal5 straps, 1.84 um wide in pairs 10 um apart at a 75.6 um pitch, join the Metal1 rails to TopMetal1.
-The Metal4 straps are needed because the memory grids take Metal5 beside the echo columns, and rails in the channels between memories would be left without a strap above them.
+Over the standard cells, via stacks join the Metal1 rails to the TopMetal1 straps where they cross.
+Metal5 carries supply only over the memories.
+Metal5 straps over the rows run parallel to the rails, and pdngen then cannot place the via stacks from TopMetal1 to the rails within about 9 um of each strap (``PDN-0178``), so the rails there would be left unconnected.
 The grid stops at the keep-out, whose rows are removed.
 
 Scan chains

@@ -13,7 +13,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) \
 	OBJECTS_DIR=$(WORK)/objects \
 	NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place cts grt route final check-floorplan test-floorplan timing picture flow-clean
+.PHONY: synth floorplan place cts grt route final check-floorplan test-floorplan timing clock-tree picture flow-clean
 
 synth:
 	$(ORFS) synth
@@ -41,6 +41,10 @@ STAGE ?= 3_place
 
 timing:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl ODB_FILE=$(WORK)/results/$(STAGE).odb RUN_LOG_NAME_STEM=timing_$(STAGE)
+
+clock-tree:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_tree.tcl ODB_FILE=$(WORK)/results/$(STAGE).odb RUN_LOG_NAME_STEM=clock_tree_$(STAGE)
+	cat $(WORK)/reports/clock_tree_$(STAGE).rpt
 
 picture:
 	openroad -python scripts/floorplan_picture.py $(WORK)/results/3_place.odb $(WORK)/reports/placement.png 900
@@ -85,4 +89,6 @@ signoff-reva signoff-revb: signoff-%:
 	$(MAKE) VARIANT=$* final
 	openroad -python scripts/check_floorplan.py --variant $* build/$*
 	sh scripts/xcheck_reset.sh
+	SCAN_OUT=build/scan/$* bash scripts/scan_shift.sh build/$*/results/6_final.odb
+	$(MAKE) VARIANT=$* clock-tree STAGE=6_final
 	signoff run signoff/unukalhai.toml -D variant=$* --out build/signoff/$*

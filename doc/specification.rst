@@ -271,6 +271,8 @@ No chain ends on the first stage of a synchronizer.
 Clock gates are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with the test enable on ``scan_en``.
 The macros are tested through the memory windows, not by BIST.
 
+.. include:: units/scan.rst
+
 Sizing
 ------
 

@@ -62,7 +62,7 @@ proc plan_macros {} {
     # south row, pins north, with FFT buffer 1 above buffer 0 across a pin channel
     lappend plan [list {u_tap_0[./]} RM_IHPSG13_1P_256x64_c2_bm_bist MX [expr {$keepout + $::plan_row_gap}] $y0]
     lappend plan [list {u_fftbuf_0[./]} RM_IHPSG13_1P_64x64_c2_bm_bist MX [expr {$x1 - $fft_w}] $y0]
-    lappend plan [list {u_fftbuf_1[./]} RM_IHPSG13_1P_64x64_c2_bm_bist MX [expr {$x1 - $fft_w}] \
+    lappend plan [list {u_fftbuf_1[./]} RM_IHPSG13_1P_64x64_c2_bm_bist MX [expr {$x1 - $fft_w - $::plan_column_channel}] \
         [expr {$y0 + $fft_h + $::plan_row_gap}]]
 
     # echo columns in the east, weights hang from the north edge, previous tones below

@@ -1,6 +1,7 @@
 # memory clock pins onto the register tree
 # Each pin joins the leaf net of a register of its own wrapper on the same clock net
-# before the tree, so it is clocked with the registers that feed it.
+# before the tree, so it is clocked with the registers that feed it. Only a leaf net
+# with room under the fanout limit of 8 is taken.
 proc clock_source {net} {
     while {1} {
         set driver ""
@@ -30,6 +31,7 @@ foreach line [split [string trim [read $held]] "\n"] {
         set clock [$candidate findITerm CLK]
         if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
         if {[clock_source [$clock getNet]] ne $root_name} continue
+        if {[llength [[$clock getNet] getITerms]] > 8} continue
         set location [$candidate getLocation]
         set distance [expr {abs([lindex $location 0] - [$origin xMin]) + abs([lindex $location 1] - [$origin yMin])}]
         if {$best eq "" || $distance < $best} {

@@ -1,7 +1,7 @@
 Revision A, no line of macros across the block
 ==============================================
 
-FFT buffer 1 leaves the row on the keep-out and stands over FFT buffer 0 in the southeast, 80 um above it.
+FFT buffer 1 leaves the row on the keep-out and stands over FFT buffer 0 in the southeast, 80 um above it and 200 um west of the east core edge.
 Tap 1 stays on the keep-out alone, so the intake channel and the south logic area now meet along 1,100 um instead of through an 80 um gap and a 222 um passage.
 The echo columns are turned so that column 1 stands against the east core edge and faces column 0 across a 200 um channel, and column 2 backs onto column 0 and faces the open logic area.
 The channel between ring rows 1 and 2 and the echo channel take cells only in 40 um strips along their pin edges.
@@ -58,5 +58,18 @@ Result
      - -0.442 ns, -2.7 ns
      - -0.261 ns, -3.1 ns
 
-The 339 grid cells left are Metal5 along the pin edges of columns 2 and 0, and the vertical edges over FFT buffer 1.
+That placement had FFT buffer 1 against the east core edge.
+Of the 339 grid cells left, 216 were vertical edges over FFT buffer 1, where nets from buffer 0's channel turned north across it.
+With the buffer moved 200 um west of the edge, the same probe gave:
+
+.. code-block:: text
+
+   Metal2          465861        209497           44.97%             0 /  0 /  0
+   Metal3          661042        323079           48.87%             1 /  0 /  2
+   Metal4          699889        128945           18.42%             0 /  0 /  0
+   Metal5          914981        147310           16.10%             6 /  0 / 282
+   Total          2741773        808831           29.50%             7 /  0 / 284
+
+The 120 grid cells left are Metal5 edges in two north-south lines over columns 2 and 0, about 35 um and 47 um inside their pin edges, with a capacity of 0 there.
+No supply shape or obstruction of the database lies in those grid cells, so the cause is not found yet.
 The worst setup path is now the transmit FIFO's read pointer, which fans out to the echo canceller's previous-tone write data.

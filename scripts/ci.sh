@@ -46,7 +46,7 @@ generated_files_unchanged() {
 
 step lock signoff lock
 step signoff_front verdict "$out/signoff_front.verdict" \
-    signoff run signoff/unukalhai.toml --only lock,design,bench,mutants --out "$reports/front" -j "$jobs"
+    signoff run signoff/unukalhai.toml --only lock,design,bench,coverage,mutants --out "$reports/front" -j "$jobs"
 step generated_files generated_files_unchanged
 step unit_front sh tb/unit/front/run.sh
 step unit_back sh tb/unit/back/run.sh

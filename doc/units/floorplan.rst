@@ -116,14 +116,14 @@ Tracks are counted at 0.48 um on Metal2 and Metal4 and at 0.42 um on Metal3 and 
      - open logic area for tap 0, 80 um to FFT buffer 1 for buffer 0
      - 190 east-west on Metal3 and 190 on Metal5 through the buffer channel
      - 140 pins of buffer 0 leave the buffer channel to the west
-   * - FFT buffer 1, over buffer 0
+   * - FFT buffer 1, 80 um over buffer 0 and 200 um west of the east core edge
      - FFT buffer 1 (MX)
      - 784.48 um
      - 64.36 um
      - north
      - open logic area below the echo columns
-     -
-     - 140 pins of buffer 1
+     - 833 north-south east of it
+     - 140 pins of buffer 1, and the nets from buffer 0's channel that turn north
    * - echo column 1, against the east core edge
      - weight 1 over previous 1 (R270)
      - 784.48 + 10 + 416.64 um

@@ -282,3 +282,9 @@ Floorplan
 ---------
 
 .. include:: units/floorplan.rst
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit 61bac5e.
+A later change to ``rtl/`` needs a reason from a timing or sign-off report, a design review finding or a failing test, and the reason is recorded in ``runs/``.

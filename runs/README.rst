@@ -209,6 +209,26 @@ Runs up to place-pins-inside use the first netlist (8,062 flip-flops), reva-plac
      - not routed
      - 1,291,827 um\ :sup:`2` at global placement, 50.03%
      - 12 min from synthesis to placement
+   * - reva-plan-2
+     - detailed placement, global-route probe
+     - -0.261 ns, -3.1 ns
+     - 0.896 ns
+     - 6.269 ns
+     - -0.675 ns
+     - 339 cells after 10 rounds (284 with FFT buffer 1 off the east edge)
+     - not routed
+     - 1,291,827 um\ :sup:`2` at global placement, 50.03%
+     - 12 min from synthesis to placement
+   * - reva-grt-2
+     - clock tree, global route (stopped on GRT-0116)
+     - -0.884 ns, -5.8 ns after the tree
+     - 0.273 ns
+     - 6.587 ns
+     - -0.129 ns slow, -0.319 ns fast
+     - 139 cells (total overflow 148) after 30 rounds
+     - not routed
+     - 1,291,827 um\ :sup:`2` at global placement, 50.03%
+     - 2 min for the tree stage, 10 min for global route
 
 ``reva_placed.png`` and ``revb_placed.png`` show the placed revisions (macros blue with their pin edge red, cells green by density, soft blockages light blue, keep-out pink, signal pins black).
-``scripts/floorplan_picture.py`` draws them from ``3_place.odb`` of reva-place-6 and revb-place-3.
+``scripts/floorplan_picture.py`` draws them from ``3_place.odb`` of reva-plan-2 (revision A) and revb-place-3 (revision B, the older plan).

@@ -229,6 +229,16 @@ Runs up to place-pins-inside use the first netlist (8,062 flip-flops), reva-plac
      - not routed
      - 1,291,827 um\ :sup:`2` at global placement, 50.03%
      - 2 min for the tree stage, 10 min for global route
+   * - revb-place-4
+     - detailed placement, global-route probe
+     - not taken
+     -
+     -
+     -
+     - 550 tracks over after 10 rounds
+     - not routed
+     - 1,291,827 um\ :sup:`2` at global placement, 54.86%
+     - 12 min from synthesis to placement on four threads
 
 ``reva_placed.png`` and ``revb_placed.png`` show the placed revisions (macros blue with their pin edge red, cells green by density, soft blockages light blue, keep-out pink, signal pins black).
-``scripts/floorplan_picture.py`` draws them from ``3_place.odb`` of reva-plan-2 (revision A) and revb-place-3 (revision B, the older plan).
+``scripts/floorplan_picture.py`` draws them from ``3_place.odb`` of reva-plan-2 and revb-place-4.

@@ -23,19 +23,19 @@ The north pins keep their order and x positions.
      - revision B
    * - die
      - 2753.28 x 1719.90 um
-     - not rebuilt with this netlist
+     - 2753.28 x 1636.74 um
    * - core
      - 2733.12 x 1697.22 um
-     - not rebuilt with this netlist
+     - 2733.12 x 1614.06 um
    * - keep-out
      - 430.08 um square
      - 430.08 um square
    * - north strip removed
      -
-     - about 4% of the height
+     - 83.16 um (22 rows)
    * - utilization
-     - 50.0%
-     - 55.0%
+     - 50.03% (reva-plan-2)
+     - 54.86% (revb-place-4)
 
 Macro plan
 ~~~~~~~~~~

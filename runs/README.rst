@@ -229,6 +229,16 @@ Runs up to place-pins-inside use the first netlist (8,062 flip-flops), reva-plac
      - not routed
      - 1,291,827 um\ :sup:`2` at global placement, 50.03%
      - 2 min for the tree stage, 10 min for global route
+   * - reva-grt-3
+     - global route with TopMetal1 at zero capacity in the router's range, repair, antenna diodes
+     - -0.330 ns, 12 endpoints (global-route parasitics, after repair)
+     - not taken
+     - not taken
+     - +0.031 ns after repair (33 buffers)
+     - 0
+     - not routed
+     - 1,291,827 um\ :sup:`2` at global placement, 50.03%
+     - 14 min for global route and its repair
    * - revb-place-4
      - detailed placement, global-route probe
      - not taken

@@ -49,7 +49,8 @@ export POST_PDN_TCL = $(FLOW_DIR)/grid_check.tcl
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_layers.tcl
-export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/drt_layers.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/pre_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/eco_route.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 

@@ -1,5 +1,6 @@
 module transmit_source (
     input  logic        clk,
+    input  logic        rst_n,
     output logic        tx_valid,
     input  logic        tx_ready,
     input  logic [5:0]  tx_req_line,
@@ -50,6 +51,9 @@ module transmit_source (
     bit beat_real;
     bit beat_advances;
     bit delayed;
+    // no request is taken before the first release of the core reset: until the reset has
+    // acted, the request outputs may show anything
+    bit released;
 
     initial begin
         $readmemh("tests/cases/transmit.hex", tones);
@@ -73,6 +77,7 @@ module transmit_source (
         beat_real = 0;
         beat_advances = 0;
         delayed = 0;
+        released = 0;
         tx_valid = 0;
         tx_line = 0;
         tx_symbol = 0;
@@ -134,62 +139,68 @@ module transmit_source (
         automatic bit switched = 0;
         automatic fault_kind_t kind;
         cycle <= cycle + 1;
+        if (rst_n)
+            released = 1;
 
-        // beat taken at this edge
-        if (taken) begin
-            if (beat_real) begin
-                accepted <= accepted + 1;
-            end else begin
-                wrong_accepted <= wrong_accepted + 1;
-            end
-            if (beat_advances)
-                tone = tone + 1;
-            if (tone == 32)
-                serving = 0;
-            wait_cycles = gap - 1;
-            delayed = 0;
-        end else if (wait_cycles > 0) begin
-            wait_cycles = wait_cycles - 1;
-        end
-
-        // a changed request drops the rest of the old line
-        if (tx_ready && (!have_request || int'(tx_req_line) != line || int'(tx_req_symbol) != symbol)) begin
-            line = int'(tx_req_line);
-            symbol = int'(tx_req_symbol);
-            tone = 6;
-            serving = 1;
-            have_request = 1;
-            switched = 1;
-            wait_cycles = 0;
-            requests <= requests + 1;
-        end
-
-        // next beat
-        if (tx_valid && !taken && !switched) begin
-            tx_valid <= 1;
-        end else begin
+        if (!released) begin
             tx_valid <= 0;
-            if (serving && wait_cycles == 0) begin
-                kind = delayed ? FAULT_NONE : take_fault(line, symbol, tone);
-                if (kind == FAULT_SLOW || kind == FAULT_LATE) begin
-                    wait_cycles = kind == FAULT_SLOW ? 4 * gap : 50;
-                    delayed = 1;
+        end else begin
+            // beat taken at this edge
+            if (taken) begin
+                if (beat_real) begin
+                    accepted <= accepted + 1;
                 end else begin
-                    delayed = 0;
-                    beat_real = !(kind inside {FAULT_WRONG_LINE, FAULT_WRONG_SYMBOL, FAULT_WRONG_TONE, FAULT_STALE});
-                    beat_advances = beat_real || kind == FAULT_STALE;
-                    if (kind == FAULT_SKIP)
-                        tone = tone + 1;
-                    if (kind == FAULT_SILENT || tone == 32)
-                        serving = 0;
-                    if (serving) begin
-                        case (kind)
-                            FAULT_WRONG_LINE: drive_beat((line + 1) % 48, symbol, tone);
-                            FAULT_WRONG_SYMBOL: drive_beat(line, (symbol + 1) % 16, tone);
-                            FAULT_WRONG_TONE: drive_beat(line, symbol, tone - 1);
-                            FAULT_STALE: drive_beat(line, (symbol + 15) % 16, tone);
-                            default: drive_beat(line, symbol, tone);
-                        endcase
+                    wrong_accepted <= wrong_accepted + 1;
+                end
+                if (beat_advances)
+                    tone = tone + 1;
+                if (tone == 32)
+                    serving = 0;
+                wait_cycles = gap - 1;
+                delayed = 0;
+            end else if (wait_cycles > 0) begin
+                wait_cycles = wait_cycles - 1;
+            end
+
+            // a changed request drops the rest of the old line
+            if (tx_ready && (!have_request || int'(tx_req_line) != line || int'(tx_req_symbol) != symbol)) begin
+                line = int'(tx_req_line);
+                symbol = int'(tx_req_symbol);
+                tone = 6;
+                serving = 1;
+                have_request = 1;
+                switched = 1;
+                wait_cycles = 0;
+                requests <= requests + 1;
+            end
+
+            // next beat
+            if (tx_valid && !taken && !switched) begin
+                tx_valid <= 1;
+            end else begin
+                tx_valid <= 0;
+                if (serving && wait_cycles == 0) begin
+                    kind = delayed ? FAULT_NONE : take_fault(line, symbol, tone);
+                    if (kind == FAULT_SLOW || kind == FAULT_LATE) begin
+                        wait_cycles = kind == FAULT_SLOW ? 4 * gap : 50;
+                        delayed = 1;
+                    end else begin
+                        delayed = 0;
+                        beat_real = !(kind inside {FAULT_WRONG_LINE, FAULT_WRONG_SYMBOL, FAULT_WRONG_TONE, FAULT_STALE});
+                        beat_advances = beat_real || kind == FAULT_STALE;
+                        if (kind == FAULT_SKIP)
+                            tone = tone + 1;
+                        if (kind == FAULT_SILENT || tone == 32)
+                            serving = 0;
+                        if (serving) begin
+                            case (kind)
+                                FAULT_WRONG_LINE: drive_beat((line + 1) % 48, symbol, tone);
+                                FAULT_WRONG_SYMBOL: drive_beat(line, (symbol + 1) % 16, tone);
+                                FAULT_WRONG_TONE: drive_beat(line, symbol, tone - 1);
+                                FAULT_STALE: drive_beat(line, (symbol + 15) % 16, tone);
+                                default: drive_beat(line, symbol, tone);
+                            endcase
+                        end
                     end
                 end
             end

@@ -151,6 +151,7 @@ module unukalhai_tb;
 
     transmit_source u_transmit (
         .clk           (clk_core),
+        .rst_n         (rst_core_n),
         .tx_valid      (tx_valid),
         .tx_ready      (tx_ready),
         .tx_req_line   (tx_req_line),
@@ -263,9 +264,16 @@ module unukalhai_tb;
     always @(posedge clk_adc)
         adc_cycle <= adc_cycle + 1;
 
-    // no transfer while the logic behind a port is in reset
+    // no transfer while the logic behind a port is in reset. Before the first release of
+    // the control reset, its outputs are judged from the third edge on, once the reset has
+    // reached the registers from whatever state they started in; after that, at every edge.
     int adc_reset_edges;
+    int ctrl_reset_edges;
     int ctrl_release_edges;
+    logic ctrl_released;
+    logic ctrl_judged;
+
+    assign ctrl_judged = ctrl_released || ctrl_reset_edges >= 2;
 
     always @(posedge clk_adc) begin
         adc_reset_edges <= rst_adc_n ? 0 : adc_reset_edges + 1;
@@ -274,8 +282,12 @@ module unukalhai_tb;
     end
 
     always @(posedge clk_ctrl) begin
+        ctrl_reset_edges <= rst_ctrl_n ? 0 : ctrl_reset_edges + 1;
         ctrl_release_edges <= !rst_ctrl_n ? 0 : ctrl_release_edges + 1;
-        if ((!rst_ctrl_n || ctrl_release_edges == 0) && (axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid))
+        if (rst_ctrl_n)
+            ctrl_released <= 1'b1;
+        if (((!rst_ctrl_n && ctrl_judged) || (rst_ctrl_n && ctrl_release_edges == 0))
+            && (axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid))
             fail("AXI4-Lite handshake offered during the control reset or the cycle after it");
     end
 
@@ -296,7 +308,7 @@ module unukalhai_tb;
 
     // the interrupt follows STATUS and INT_ENABLE, and both resets clear STATUS
     always @(posedge clk_ctrl)
-        if (!rst_ctrl_n && irq)
+        if (!rst_ctrl_n && ctrl_judged && irq)
             fail("irq high during the control reset");
 
     initial begin
@@ -305,7 +317,9 @@ module unukalhai_tb;
         ctrl_cycle = 0;
         adc_cycle = 0;
         adc_reset_edges = 0;
+        ctrl_reset_edges = 0;
         ctrl_release_edges = 0;
+        ctrl_released = 0;
         bvalid_held = 0;
         rvalid_held = 0;
         rst_core_n = 0;

@@ -1,4 +1,6 @@
 VARIANT ?= reva
+# extra arguments of the sign-off run, e.g. SIGNOFF_ARGS=--record
+SIGNOFF_ARGS ?=
 NUM_CORES ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 
@@ -91,4 +93,4 @@ signoff-reva signoff-revb: signoff-%:
 	sh scripts/xcheck_reset.sh
 	SCAN_OUT=build/scan/$* bash scripts/scan_shift.sh build/$*/results/6_final.odb
 	$(MAKE) VARIANT=$* clock-tree STAGE=6_final
-	signoff run signoff/unukalhai.toml -D variant=$* --out build/signoff/$*
+	signoff run signoff/unukalhai.toml -D variant=$* -j $(NUM_CORES) $(SIGNOFF_ARGS) --out build/signoff/$*

@@ -1,6 +1,9 @@
 include = "signoff/unukalhai.limits.toml"
 name = "unukalhai-$variant"
 design = "design.json"
+# clk_ctrl is clk_core divided by two outside the block, with aligned rising edges
+# (interface description, clocks table); the SDC times them together
+related_clocks = [["clk_core", "clk_ctrl"]]
 
 [vars]
 variant = "reva"
@@ -72,3 +75,31 @@ name = "axi_*"
 modes = ["shift"]
 input_ns = [0.0, 8.5]
 output_ns = [0.0, 8.5]
+
+# scan is stitched after global placement (flow/scan_replace.tcl, flow/scan_stitch.tcl);
+# the RTL ties scan_out low
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement; functional mode holds scan_en and test_mode low"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]", "axi_awprot", "axi_arprot"]
+reason = "interface description, address map: bits 1 and 0 of an address are ignored; the port list marks axi_awprot and axi_arprot as ignored"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_ctrl_n", "rst_adc_n"]
+reason = "each reset pin enters its domain through reset_sync: asynchronous assertion, two-flop release, and a second two-flop chain for the synchronously asserted reset (specification, resets)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_front.u_intake.framing_count_gray", "u_front.u_intake.round_gray"]
+reason = "Gray-coded round and framing counts of the converter domain, read in the core domain through two-flop synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_adc_reset.hold_q"]
+reason = "the converter domain's reset state reaches the core domain through its own two-flop synchronizer, and the core acts on that flag only (specification, resets)"

@@ -239,6 +239,16 @@ Runs up to place-pins-inside use the first netlist (8,062 flip-flops), reva-plac
      - not routed
      - 1,291,827 um\ :sup:`2` at global placement, 50.03%
      - 14 min for global route and its repair
+   * - reva-route-2
+     - detailed route (pin-side move before it, three antenna rounds), fill, GDS
+     - see signoff-reva-1 (extracted)
+     - see signoff-reva-1
+     - see signoff-reva-1
+     - see signoff-reva-1
+     - 0
+     - 10 router markers (shorts with ``VDD`` at FFT buffer 1's pin edge)
+     - 1,291,827 um\ :sup:`2` at global placement, 50.03%
+     - 3 h 12 min for detailed routing on eight threads
    * - revb-place-4
      - detailed placement, global-route probe
      - not taken
@@ -249,6 +259,16 @@ Runs up to place-pins-inside use the first netlist (8,062 flip-flops), reva-plac
      - not routed
      - 1,291,827 um\ :sup:`2` at global placement, 54.86%
      - 12 min from synthesis to placement on four threads
+   * - revb-grt-1
+     - clock tree, global route (detailed routing stopped)
+     - -1.158 ns after repair at global route
+     - not taken
+     - not taken
+     - -0.043 ns after repair
+     - 0
+     - not routed
+     - 54.86%
+     - 4 min for the tree stage, 20 min for global route on six threads
 
 ``reva_placed.png`` and ``revb_placed.png`` show the placed revisions (macros blue with their pin edge red, cells green by density, soft blockages light blue, keep-out pink, signal pins black).
 ``scripts/floorplan_picture.py`` draws them from ``3_place.odb`` of reva-plan-2 and revb-place-4.

@@ -105,6 +105,17 @@ def keepout_of(block, check, die_height_a):
     return (0.0, 0.0, side, side)
 
 
+
+def wire_shapes(wire):
+    """Every shape of a routed net as (dbShape, layer), path by path."""
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    shape = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(shape):
+            yield shape.shape, shape.shape.getTechLayer() or shape.layer
+
 def check_keepout(block, check, keepout):
     for inst in block.getInsts():
         if inst.isPlaced() and overlaps(box_um(block, inst.getBBox()), keepout):
@@ -121,10 +132,7 @@ def check_keepout(block, check, keepout):
                     break
         wire = net.getWire()
         if wire is not None:
-            shapes = odb.dbWireShapeItr()
-            shapes.begin(wire)
-            shape = odb.dbShape()
-            while shapes.next(shape):
+            for shape, layer in wire_shapes(wire):
                 if overlaps(box_um(block, shape.getBox()), keepout):
                     inside.append(net.getName())
                     break
@@ -329,11 +337,7 @@ def check_layers(block, check, config):
     for net in block.getNets():
         if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
             continue
-        shapes = odb.dbWireShapeItr()
-        shapes.begin(net.getWire())
-        shape = odb.dbShape()
-        while shapes.next(shape):
-            layer = shape.getTechLayer()
+        for shape, layer in wire_shapes(net.getWire()):
             if layer is not None and layer.getType() == "ROUTING" and not low - 1 <= layer.getRoutingLevel() <= top:
                 outside.add(net.getName())
                 break

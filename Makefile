@@ -15,7 +15,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) \
 	OBJECTS_DIR=$(WORK)/objects \
 	NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place cts grt route final check-floorplan test-floorplan timing clock-tree picture flow-clean
+.PHONY: synth floorplan place cts grt route final check-floorplan test-floorplan timing clock-tree picture picture-routed flow-clean
 
 synth:
 	$(ORFS) synth
@@ -50,6 +50,10 @@ clock-tree:
 
 picture:
 	openroad -python scripts/floorplan_picture.py $(WORK)/results/3_place.odb $(WORK)/reports/placement.png 900
+
+# the routed layout, drawn from the GDS (runs/reva_routed.png comes from this target)
+picture-routed:
+	$(PYTHON_EXE) scripts/layout_picture.py $(WORK)/results/6_final.gds $(WORK)/reports/routed.png
 
 check-floorplan:
 	openroad -python scripts/check_floorplan.py --variant $(VARIANT) $(WORK)

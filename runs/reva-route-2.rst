@@ -37,7 +37,10 @@ The Metal5 markers lie on the memory grid's top ``VDD`` strap over FFT buffer 1 
 The three signal nets are not memory pin nets. ``net10490`` and ``net20202`` join cells in the 80 um channel between the two FFT buffers (y 130 to 150 um) to cells north of FFT buffer 1; ``net16945`` runs east along the edge from x 2030 to 2200 um.
 Global routing ran their Metal5 segments in the grid-cell row y 216.0 to 223.2 um, which straddles the memory's north edge (220.06 um), and dropped them to Metal4 in that row, where the memory's supply pins and the edge strap leave almost no room.
 
-Cause and fix, not yet made (a floorplan change, so a new placement):
+The sign-off run (signoff-reva-1) runs the router's checker afresh on the final database and finds no marker (``routing`` passes, ``routing/violations.txt`` is empty), and its LVS finds no short.
+So the 10 markers are the router's own view; whether they are real metal against ``VDD`` was not settled beyond those two checks and the DRC deck's result in signoff-reva-1.
+
+Cause, if they are real, and fix, not yet made (a floorplan change, so a new placement):
 
 - put each memory's pin edge on a global-routing cell boundary (FFT buffer 1's north edge is 3.14 um short of the boundary at 223.2 um), or reduce Metal4 and Metal5 in the row that straddles it;
 - keep the memory grid's Metal5 straps off the edge (offset of the upright grid), or end ``-grid_over_boundary`` there;

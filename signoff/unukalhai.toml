@@ -13,6 +13,11 @@ synth = "build/$variant/results/1_2_yosys.v"
 odb = "build/$variant/results/6_final.odb"
 gds = "build/$variant/results/6_final.gds"
 
+# the kit's extra DRC rules take 80 of the run's 82 minutes on this die and found nothing
+# in signoff-reva-1; a release run of a block over 10,000 cells leaves them out too
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

@@ -249,6 +249,16 @@ Runs up to place-pins-inside use the first netlist (8,062 flip-flops), reva-plac
      - 10 router markers (shorts with ``VDD`` at FFT buffer 1's pin edge)
      - 1,291,827 um\ :sup:`2` at global placement, 50.03%
      - 3 h 12 min for detailed routing on eight threads
+   * - signoff-reva-1, signoff-reva-2
+     - full sign-off run on the routed database of reva-route-2 (SIGNOFF FAIL, then SIGNOFF OPEN with the complete pending list)
+     - -2.705 ns, -681.1 ns, 1,066 endpoints (extracted, slow)
+     - +2.148 ns
+     - +5.420 ns
+     - -0.050 ns fast, -0.029 ns typical (memory data pins), met at slow
+     - 0
+     - 0 router-check markers; 483 DRC markers (NW.b1); LVS clean
+     - 1,549,000 um\ :sup:`2` of cells after routing; 50.03% at global placement
+     - 82 min with the extra DRC rules, 23 min without
    * - revb-place-4
      - detailed placement, global-route probe
      - not taken

@@ -57,3 +57,17 @@ A run of ``--only clocks,slack,electrical`` with those rows is below; a full run
 
 With the rows in place, ``signoff run --only clocks,slack,electrical`` (``build/signoff/reva-pending``) marks all three checks OPEN, each failing item matched by its row, and ends in SIGNOFF PARTIAL, as any run with ``--only`` does.
 A second full run (signoff-reva-2) leaves out the kit's extra DRC rules (``[decks] extra_rules = false``), which took 80 of the 82 minutes here and marked nothing; a release run of a block of this size leaves them out too.
+
+signoff-reva-2
+--------------
+
+``signoff run signoff/unukalhai.toml -D variant=reva -j 14 --out build/signoff/reva-2`` on the same database, with the complete ``signoff/pending`` and ``extra_rules = false`` (commit 81ff946), 23 minutes:
+
+.. code-block:: text
+
+   OPEN  electrical, slack, clocks, rtl, drc   (every failing item matched by its row)
+   PASS  record (18 of 18: the figures equal runs/signoff.csv), and the 24 that passed before
+   SIGNOFF OPEN unukalhai-reva (not signed off): 25 passed; open: rtl, drc, slack, clocks, electrical;
+         not applicable: frozen, rebuilt, levels, faults
+
+The DRC item is the same (NW.b1, 483 markers) without the extra rules.

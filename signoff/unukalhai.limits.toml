@@ -68,3 +68,10 @@ max = 7
 [[goal]]
 figure = "bench_overruns"
 max = 0
+
+# Revision A outline at the specified utilization of 50% (die 2753.28 x 1719.90 um,
+# 4,735,370 um2, first full sign-off run), with 0.5% for a re-derived outline after a
+# late RTL change. Revision B's shortened outline lies below it.
+[[goal]]
+figure = "die_area_um2"
+max = 4760000

@@ -7,11 +7,11 @@ The check fails below 90% of lines or of branches, and it runs in the front-end 
 Figures
 -------
 
-The figures below were taken at commit ``bb0ca9c`` with this command:
+The figures below were taken in run rtl-timing-1, on commit ``bb905f1`` with the register stages of that run, with this command:
 
 .. code-block:: sh
 
-   signoff run signoff/unukalhai.toml --only lock,design,bench,coverage --out build/coverage -j 4
+   signoff run signoff/unukalhai.toml --only coverage --out build/rtl-t/coverage -j 3
 
 .. list-table::
    :header-rows: 1
@@ -21,16 +21,16 @@ The figures below were taken at commit ``bb0ca9c`` with this command:
      - total
      - percent
    * - lines
-     - 1970
-     - 1976
+     - 2004
+     - 2010
      - 99.70
    * - branches
-     - 809
-     - 830
-     - 97.47
+     - 822
+     - 844
+     - 97.39
 
 Nine points in constant functions and in code that parameters switch off are not counted.
-The bench and coverage checks together took 61 s of wall time with 4 threads.
+The coverage check took 36 s of wall time with 3 threads.
 
 Uncovered items
 ---------------
@@ -45,6 +45,10 @@ An open item can be covered through the register interface without a change to t
    * - file and line
      - branch
      - reason
+   * - ``line_scheduler`` 350
+     - overrun found by the equalizer's own check at its first read
+     - Open. The fill stage of run rtl-timing-1 frees each FFT buffer one cycle later, so the equalizer starts one cycle later in the overrun run, and the scheduler now drops that window while it waits.
+       A case whose window is overwritten in the cycle in which the equalizer issues its first read reaches the branch.
    * - ``reset_sync`` 33 and 34
      - ``test_mode`` high
      - The reset bypass acts only in scan test, and the testbench ties ``test_mode`` low in every run.

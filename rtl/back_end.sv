@@ -55,6 +55,39 @@ module back_end (
 
     assign rst_n = core_rst_sync_n;
 
+    // The equalizer sits far from the buffers, so its writes end in registers here, a copy for each
+    // buffer. A buffer turns full one cycle after eq_done, when its last write is already in the
+    // wrapper, so the transform never reads a word before it is written.
+    logic        fill_buffer;
+    logic        fill_valid_q [2];
+    logic [5:0]  fill_index_q [2];
+    logic [15:0] fill_data_q [2];
+    logic        full_q;
+    logic        full_buffer_q;
+
+    always_ff @(posedge clk_core or negedge rst_n) begin
+        if (!rst_n) begin
+            fill_valid_q[0] <= 1'b0;
+            fill_valid_q[1] <= 1'b0;
+            full_q          <= 1'b0;
+        end else begin
+            fill_valid_q[0] <= eq_valid && !fill_buffer;
+            fill_valid_q[1] <= eq_valid && fill_buffer;
+            full_q          <= eq_done;
+        end
+    end
+
+    // each copy loads only for its own buffer, which also keeps synthesis from merging the two
+    always_ff @(posedge clk_core) begin
+        for (int b = 0; b < 2; b++) begin
+            if (eq_valid && fill_buffer == 1'(b)) begin
+                fill_index_q[b] <= eq_index;
+                fill_data_q[b]  <= eq_data;
+            end
+        end
+        full_buffer_q <= fill_buffer;
+    end
+
     localparam logic [1:0] FREE      = 2'd0;
     localparam logic [1:0] FULL      = 2'd1;
     localparam logic [1:0] TRANSFORM = 2'd2;
@@ -64,7 +97,6 @@ module back_end (
     logic [5:0] buffer_line [2];
     logic [3:0] buffer_symbol [2];
     logic       buffer_requested [2];
-    logic       fill_buffer;
     logic       transform_buffer;
     logic       request_buffer;
     logic       engine_idle;
@@ -89,9 +121,11 @@ module back_end (
             request_buffer      <= 1'b0;
         end else begin
             if (eq_done) begin
-                buffer_state[fill_buffer]     <= FULL;
-                buffer_requested[fill_buffer] <= 1'b0;
-                fill_buffer                   <= !fill_buffer;
+                fill_buffer <= !fill_buffer;
+            end
+            if (full_q) begin
+                buffer_state[full_buffer_q]     <= FULL;
+                buffer_requested[full_buffer_q] <= 1'b0;
             end
             if (engine_start) begin
                 buffer_state[transform_buffer] <= TRANSFORM;
@@ -173,8 +207,8 @@ module back_end (
     );
 
     // FFT buffers: equalizer writes, transform, window
-    logic [4:0]  fill_word;
-    logic [31:0] fill_value;
+    logic [4:0]  fill_word [2];
+    logic [31:0] fill_value [2];
     logic [1:0]  buffer_busy;
     logic        buffer_fill [2];
     logic        buffer_engine [2];
@@ -184,12 +218,11 @@ module back_end (
     logic [63:0] buffer_wdata [2];
     logic [63:0] buffer_mask [2];
 
-    assign fill_word  = {eq_index[1], eq_index[2], eq_index[3], eq_index[4], eq_index[5]};
-    assign fill_value = {{16{eq_data[15]}}, eq_data};
-
     always_comb begin
         for (int b = 0; b < 2; b++) begin
-            buffer_fill[b]   = eq_valid && fill_buffer == 1'(b);
+            fill_word[b]     = {fill_index_q[b][1], fill_index_q[b][2], fill_index_q[b][3], fill_index_q[b][4], fill_index_q[b][5]};
+            fill_value[b]    = {{16{fill_data_q[b][15]}}, fill_data_q[b]};
+            buffer_fill[b]   = fill_valid_q[b];
             buffer_engine[b] = engine_valid && transform_buffer == 1'(b);
             buffer_busy[b]   = buffer_fill[b] || buffer_engine[b];
         end
@@ -210,9 +243,9 @@ module back_end (
             end
             if (buffer_fill[b]) begin
                 buffer_write[b] = 1'b1;
-                buffer_addr[b]  = {1'b0, fill_word};
-                buffer_wdata[b] = {fill_value, fill_value};
-                buffer_mask[b]  = eq_index[0] ? {32'hffffffff, 32'h0} : {32'h0, 32'hffffffff};
+                buffer_addr[b]  = {1'b0, fill_word[b]};
+                buffer_wdata[b] = {fill_value[b], fill_value[b]};
+                buffer_mask[b]  = fill_index_q[b][0] ? {32'hffffffff, 32'h0} : {32'h0, 32'hffffffff};
             end
         end
     end
@@ -258,23 +291,22 @@ module back_end (
 
     assign request_pending = buffer_state[request_buffer] != FREE && !buffer_requested[request_buffer];
 
-    // the handshakes drop with the reset's asynchronous assertion, two edges before the back end is cleared
-    logic intake_ready;
     logic output_valid;
+    logic fifo_room_next;
 
-    assign tx_ready = intake_ready & core_rst_n;
-    assign rx_valid = output_valid & core_rst_n;
+    assign fifo_room_next = !(fifo_count == 3'd4 || (fifo_count == 3'd3 && fifo_push)) || fifo_pop;
 
     tx_intake u_intake (
         .clk            (clk_core),
         .rst_n          (rst_n),
+        .ready_rst_n    (core_rst_n),
         .cfg_tx_timeout (cfg_tx_timeout),
         .pending_valid  (request_pending),
         .pending_line   (buffer_line[request_buffer]),
         .pending_symbol (buffer_symbol[request_buffer]),
         .request_done   (request_done),
         .tx_valid       (tx_valid),
-        .tx_ready       (intake_ready),
+        .tx_ready       (tx_ready),
         .tx_req_line    (tx_req_line),
         .tx_req_symbol  (tx_req_symbol),
         .tx_line        (tx_line),
@@ -283,7 +315,7 @@ module back_end (
         .tx_re          (tx_re),
         .tx_im          (tx_im),
         .tx_error_pulse (tx_error_pulse),
-        .fifo_room      (fifo_count != 3'd4),
+        .fifo_room_next (fifo_room_next),
         .push           (fifo_push),
         .push_data      (fifo_push_data)
     );
@@ -348,6 +380,8 @@ module back_end (
         .prev_wdata        (prev_wdata),
         .prev_rdata        (prev_rdata),
         .rx_valid          (output_valid),
+        .port_rst_n        (core_rst_n),
+        .rx_valid_port     (rx_valid),
         .rx_ready          (rx_ready),
         .rx_line           (rx_line),
         .rx_tone           (rx_tone),

@@ -41,6 +41,8 @@ module echo_canceller (
     // tones out
     output logic         rx_valid,
     input  logic         rx_ready,
+    input  logic         port_rst_n,
+    output logic         rx_valid_port,
     output logic [5:0]   rx_line,
     output logic [4:0]   rx_tone,
     output logic [17:0]  rx_re,
@@ -566,10 +568,15 @@ module echo_canceller (
     row_t product_sixth [4][4];
     row_t product_seventh [4][3];
     row_t product_pair [4][2];
-    row_t prepared_pair [2][2];
-    logic [12:0] product_low [4];
-    logic [34:12] product_sum [4];
-    logic [34:12] product_carry [4];
+
+    // Keep these registers packed. As unpacked arrays they became small memories in synthesis, whose
+    // constant lanes were dropped and words widened, so their flip-flops lost the names of the RTL.
+    // Bits 1 and 0 of the last carry row are always zero and are not stored.
+    row_t [1:0]               prepared_sum;
+    logic [1:0][ROW_BITS-1:2] prepared_carry;
+    logic [3:0][12:0]         product_low;
+    logic [3:0][34:12]        product_sum;
+    logic [3:0][34:12]        product_carry;
 
     always_comb begin
         for (int unit = 0; unit < 4; unit++) begin
@@ -579,8 +586,8 @@ module echo_canceller (
             product_fourth[unit][6] = '0;
             product_fourth[unit][7] = '0;
             if (unit < 2 && add_prepared) begin
-                product_fourth[unit][6] = prepared_pair[unit % 2][0];
-                product_fourth[unit][7] = prepared_pair[unit % 2][1];
+                product_fourth[unit][6] = prepared_sum[unit % 2];
+                product_fourth[unit][7] = {prepared_carry[unit % 2], 2'b00};
             end
             for (int g = 0; g < 2; g++) begin
                 {product_fifth[unit][2 * g + 1], product_fifth[unit][2 * g]} =
@@ -630,8 +637,8 @@ module echo_canceller (
 
     always_ff @(posedge clk) begin
         if (prepare_valid[2]) begin
-            prepared_pair[0] <= product_pair[0];
-            prepared_pair[1] <= product_pair[1];
+            prepared_sum   <= {product_pair[1][0], product_pair[0][0]};
+            prepared_carry <= {product_pair[1][1][ROW_BITS-1:2], product_pair[0][1][ROW_BITS-1:2]};
         end
         if (entry_valid[3]) begin
             difference_re <= subtract_estimate(entry_x_re, product_sum[0], product_carry[0], product_low[0][12]);
@@ -696,6 +703,16 @@ module echo_canceller (
             end
             tone_symbol_pulse <= rx_valid && rx_ready && rx_tone == 5'd31;
             placed            <= placed + 2'(tone_take) - 2'(rx_valid && rx_ready);
+        end
+    end
+
+    // the port's copy of rx_valid drops with the reset's asynchronous assertion, two edges
+    // before the rest of the canceller is cleared, so the port needs no gate after its register
+    always_ff @(posedge clk or negedge port_rst_n) begin
+        if (!port_rst_n) begin
+            rx_valid_port <= 1'b0;
+        end else if (output_free) begin
+            rx_valid_port <= queue_valid || entry_valid[4];
         end
     end
 

@@ -38,6 +38,30 @@ module ring_port (
         ring_stage <= ring_rd_data;
     end
 
+    // The window bridge sits far from the rings, so its request ends in registers here and reaches
+    // the arbiter one cycle later. The copy of the request falls with win_ack, one cycle before the
+    // bridge drops the held request, so an answered access is not issued again.
+    logic        win_req_q;
+    logic        win_write_q;
+    logic [13:2] win_addr_q;
+    logic [31:0] win_wdata_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            win_req_q <= 1'b0;
+        end else begin
+            win_req_q <= win_req & ~win_ack;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (win_req) begin
+            win_write_q <= win_write;
+            win_addr_q  <= win_addr[13:2];
+            win_wdata_q <= win_wdata;
+        end
+    end
+
     // word that the intake may be writing in every line
     logic [2:0] win_ring;
     logic [8:0] win_word;
@@ -46,8 +70,8 @@ module ring_port (
     logic       trn_held;
 
     // (win_addr[15:11] - 20) modulo 8, without an adder
-    assign win_ring = {~win_addr[13], win_addr[12:11]};
-    assign win_word = win_addr[10:2];
+    assign win_ring = {~win_addr_q[13], win_addr_q[12:11]};
+    assign win_word = win_addr_q[10:2];
     assign trn_addr = {trn_line[2:0], trn_word};
     assign win_held = round_count_valid & (win_word[5:0] == round_count[6:1]);
     assign trn_held = round_count_valid & (trn_word == round_count[6:1]);
@@ -58,7 +82,7 @@ module ring_port (
     logic win_pending;
     logic trn_pending;
 
-    assign win_pending = win_req & ~win_busy_q & ~win_held;
+    assign win_pending = win_req_q & ~win_busy_q & ~win_held;
     assign trn_pending = trn_req & ~trn_busy_q & ~trn_held;
 
     // equalizer first, then the window, then the trainer
@@ -76,12 +100,12 @@ module ring_port (
             win_go[ring]   = win_here[ring] & ~eq_go[ring];
             trn_go[ring]   = trn_here[ring] & ~eq_go[ring] & ~win_here[ring];
             ring_req[ring]   = eq_go[ring] | win_here[ring] | trn_here[ring];
-            ring_write[ring] = win_go[ring] & win_write;
+            ring_write[ring] = win_go[ring] & win_write_q;
             ring_addr[9*ring +: 9] = eq_go[ring] ? eq_addr : (win_here[ring] ? win_word : trn_addr);
         end
     end
 
-    assign ring_wdata = win_wdata;
+    assign ring_wdata = win_wdata_q;
 
     // answers come from the ring stage five cycles after the request
     logic [4:1] win_tag_q;

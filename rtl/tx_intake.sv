@@ -1,6 +1,7 @@
 module tx_intake (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        ready_rst_n,
     input  logic [7:0]  cfg_tx_timeout,
 
     // oldest line-symbol whose transmit tones are still open
@@ -22,19 +23,19 @@ module tx_intake (
     output logic        tx_error_pulse,
 
     // tone FIFO
-    input  logic        fifo_room,
+    input  logic        fifo_room_next,
     output logic        push,
     output logic [37:0] push_data
 );
 
     logic        open;
+    logic        open_next;
     logic [4:0]  expected;
     logic [11:0] timer;
     logic        beat;
     logic        accept;
     logic        give_up;
 
-    assign tx_ready = open && fifo_room;
     assign beat     = tx_valid && tx_ready;
     assign accept   = beat && tx_line == tx_req_line && tx_symbol == tx_req_symbol && tx_tone >= expected;
     assign give_up  = tx_ready && !accept && cfg_tx_timeout != 8'd0 && timer == {cfg_tx_timeout, 4'hf};
@@ -44,6 +45,18 @@ module tx_intake (
     // entries: end mark, tone, imaginary, real
     assign push      = accept || give_up;
     assign push_data = {give_up, tx_tone, tx_im, tx_re};
+
+    // tx_ready is a port, so it is registered from the next values of open and of the FIFO's room.
+    // It takes the reset with the asynchronous assertion and falls with the pin, two edges before the rest.
+    assign open_next = open ? !request_done : pending_valid;
+
+    always_ff @(posedge clk or negedge ready_rst_n) begin
+        if (!ready_rst_n) begin
+            tx_ready <= 1'b0;
+        end else begin
+            tx_ready <= open_next && fifo_room_next;
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

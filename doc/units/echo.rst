@@ -13,6 +13,8 @@ The intake requests the line-symbols in the order of their ``eq_done``, starting
 Only line-symbols that reached ``eq_done`` are requested, so a dropped line-symbol is never requested.
 While ``tx_ready`` is high, ``tx_req_line`` and ``tx_req_symbol`` name the line-symbol whose tones are taken next, tones 6 to 31 in order.
 ``tx_ready`` is high while a request is open and the tone FIFO has a free entry.
+It comes from a flip-flop that takes the next value of both conditions, so the port is driven by a register alone.
+That flip-flop takes the core reset with the asynchronous assertion, so ``tx_ready`` falls with the pin, two edges before the rest of the back end is cleared.
 
 A beat is taken at an edge with ``tx_valid`` and ``tx_ready`` high.
 The expected tone starts at 6 with each request.
@@ -153,6 +155,7 @@ Output
 
 The output register drives ``rx_valid``, ``rx_line``, ``rx_tone``, ``rx_re`` and ``rx_im``, 32 tones per line-symbol in tone order.
 It holds its tone while ``rx_valid`` is high and ``rx_ready`` is low, and the tones behind it wait.
+The port's ``rx_valid`` comes from a copy of the valid flip-flop that takes ``core_rst_n`` as its reset, so it falls with the reset pin, two edges before the rest of the canceller is cleared.
 Long backpressure therefore stalls the transform, keeps its buffer from being freed and holds back the equalizer through ``eq_buffer_free``.
 ``tone_symbol_pulse`` is high for one cycle after the edge at which tone 31 of a line-symbol is taken.
 

@@ -13,9 +13,14 @@ The two FFT buffers (``u_fftbuf_0``, ``u_fftbuf_1``) are used in turn.
 Each is free, full or in transform.
 A fill pointer names the buffer that the equalizer writes next, and ``eq_buffer_free`` is high while that buffer is free.
 The equalizer fills it while it is still marked free.
-``eq_done`` marks the buffer full, stores ``eq_line`` and ``eq_symbol`` with it and moves the fill pointer to the other buffer.
+``eq_done`` stores ``eq_line`` and ``eq_symbol`` with the buffer and moves the fill pointer to the other buffer, and the buffer turns full one cycle later.
 The transform takes the full buffers in the same order, one at a time.
 A buffer becomes free again at the edge at which tone 31 of its line-symbol enters the transform's output register.
+
+The equalizer sits far from the buffers, so its writes pass through a register stage at the back end's input.
+Each buffer has its own copy of the write (valid, index and value), loaded only for a write into that buffer, and the write reaches the buffer's wrapper one cycle after ``eq_valid``.
+The buffer is marked full from a registered copy of ``eq_done``, when its last write is already in the wrapper, so neither the transform nor the transmit request sees it full before its last word is written.
+The fill pointer moves at ``eq_done`` itself, so ``eq_buffer_free`` keeps the timing that the equalizer sees.
 
 The equalizer output ``y[n]`` is written as it arrives, with the macro's bit mask, so that one write of a 16-bit value does not disturb its neighbour.
 Words 0 to 31 hold the complex values in bit-reversed order, and words 32 to 63 are not used.
@@ -184,6 +189,6 @@ Resets
 ^^^^^^
 
 The back end takes the core reset whose assertion is synchronous, so no macro request changes near a clock edge.
-A core reset alone frees both buffers, points the fill pointer at buffer 0, and stops the transform and the split step.
+A core reset alone empties the fill stage, frees both buffers, points the fill pointer at buffer 0, and stops the transform and the split step.
 The line-symbols in the back end are lost, and their tones are never delivered.
 The buffer contents are kept.

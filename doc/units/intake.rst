@@ -126,7 +126,9 @@ The ring wrapper has no byte mask on port B, so ``win_strb`` is ignored and all 
 A sample written by software in this way is overwritten by the intake when its round comes again.
 Software that loads test data into the rings therefore holds the converter domain in reset.
 
-A window access that is not held off waits at most 2 cycles for the equalizer, so ``win_ack`` comes at most 7 cycles after ``win_req`` rises.
+The window bridge sits far from the rings, so the window request (``win_req``, ``win_write``, ``win_addr`` and ``win_wdata``) is registered beside them and reaches the arbiter one cycle after ``win_req``.
+The registered request falls with ``win_ack``, one cycle before the bridge drops ``win_req``, so an answered access is never issued twice.
+A window access that is not held off waits at most 2 cycles for the equalizer, so ``win_ack`` comes at most 8 cycles after ``win_req`` rises.
 
 Resets
 ^^^^^^
@@ -144,7 +146,7 @@ Resets
        ``framing_count_gray`` is zero, ``round_count_valid`` is low.
    * - ``rst_core_n`` alone
      - The intake keeps writing the rings.
-       The ring arbiters, the ring stage and the round count extension are cleared.
+       The ring arbiters, the window request stage, the ring stage and the round count extension are cleared.
        After the release ``round_count`` is loaded from the synchronized 16-bit count, so it equals the intake's count again and the symbol boundaries are unchanged.
      - ``trn_ring_ack`` and ``win_ack`` are low, ``round_count`` is zero and ``round_count_valid`` is low.
    * - both

@@ -1,41 +1,129 @@
-# clock tree figures at the slow corner: sinks, buffers, insertion delay, skew, slew, fanout
+# clock tree figures and checks at every corner of the flow
 # Run through the flow's make run with RUN_SCRIPT, ODB_FILE naming a database after the tree.
-# Fails on a clock net with more than 8 loads, a sink clock slew over its limit, a sink
-# fed straight from its port, or a clock with no sinks.
+# With CLOCK_TREE_SELF_TEST set, three faults are planted in the loaded copy and each must be reported.
 source $::env(SCRIPTS_DIR)/load.tcl
 set stage [file rootname [file tail $::env(ODB_FILE)]]
 load_design $stage.odb $stage.sdc
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_SDC)
 set_propagated_clock [all_clocks]
-if {[file exists $::env(RESULTS_DIR)/6_final.spef] && $stage eq "6_final"} {
+
+set self_test [info exists ::env(CLOCK_TREE_SELF_TEST)]
+set max_fanout [expr {[info exists ::env(CLOCK_MAX_FANOUT)] ? $::env(CLOCK_MAX_FANOUT) : 8}]
+set block [ord::get_db_block]
+set clocks {clk_core clk_ctrl clk_adc}
+
+proc clocked_by {pin clock} {
+    set clocks [get_property $pin clocks]
+    return [expr {$clocks ne "" && [lsearch -exact [get_property $clocks full_name] $clock] >= 0}]
+}
+
+proc memory_clock_pins {clock} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {![string match *CLK [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+            set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+            if {$pin ne "" && [clocked_by $pin $clock]} {
+                lappend pins $pin
+            }
+        }
+    }
+    return $pins
+}
+
+# a two-port memory is a register of both its clocks, so each pin is kept only for its own clock
+proc clock_sinks {clock} {
+    set sinks [dict create]
+    foreach pin [concat [get_pins -quiet [all_registers -clock [get_clocks $clock] -clock_pins]] [memory_clock_pins $clock]] {
+        if {[clocked_by $pin $clock]} {
+            dict set sinks [get_full_name $pin] $pin
+        }
+    }
+    return [dict values $sinks]
+}
+
+proc by_name {pins} {
+    return [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} $pins]
+}
+
+if {$self_test} {
+    # one clk_core leaf overloaded with nine sinks of other leaves
+    set core_sinks [by_name [clock_sinks clk_core]]
+    set leaf [sta::sta_to_db_net [get_nets -of_objects [lindex $core_sinks 0]]]
+    set planted_net [$leaf getName]
+    set moved 0
+    foreach pin [lrange $core_sinks 1 end] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$moved == 9 || [$iterm getNet] eq $leaf} continue
+        $iterm disconnect
+        $iterm connect $leaf
+        incr moved
+    }
+    # one clk_adc register fed from its port
+    set adc_sink [lindex [by_name [clock_sinks clk_adc]] 0]
+    set planted_port_pin [get_full_name $adc_sink]
+    set iterm [sta::sta_to_db_pin $adc_sink]
+    $iterm disconnect
+    $iterm connect [[$block findBTerm clk_adc] getNet]
+}
+
+if {!$self_test && [file exists $::env(RESULTS_DIR)/6_final.spef] && $stage eq "6_final"} {
     read_spef $::env(RESULTS_DIR)/6_final.spef
-} elseif {[grt::have_routes]} {
+} elseif {!$self_test && [grt::have_routes]} {
     estimate_parasitics -global_routing
 } else {
     estimate_parasitics -placement
 }
 
-set max_fanout [expr {[info exists ::env(CLOCK_MAX_FANOUT)] ? $::env(CLOCK_MAX_FANOUT) : 8}]
-# slew limit of the standard cells unless given
-set max_slew ""
-if {[info exists ::env(CLOCK_MAX_SLEW)]} {
-    set max_slew $::env(CLOCK_MAX_SLEW)
-} else {
-    set library [open [lindex $::env(SLOW_LIB_FILES) 0]]
-    regexp {default_max_transition\s*:\s*([0-9.]+)} [read $library] -> max_slew
-    close $library
+if {$self_test} {
+    # 1 ns is over a memory clock pin's own limit and under the standard cells' default 2.51 ns
+    set memory_pin [lindex [by_name [memory_clock_pins clk_core]] 0]
+    if {$memory_pin eq ""} {
+        error "no memory clock pin on clk_core"
+    }
+    set planted_slew_pin [get_full_name $memory_pin]
+    foreach corner $::env(CORNERS) {
+        set_assigned_transition -scene $corner 1.0 $memory_pin
+    }
 }
-if {![string is double -strict $max_slew]} {
-    error "no clock slew limit"
+
+# slew, limit and slack of every pin on a net, from the tool's own slew check
+proc read_slew_checks {net} {
+    global slew_check
+    sta::redirect_string_begin
+    report_check_types -max_slew -verbose -net $net -max_count 100000 -digits 4
+    set text [sta::redirect_string_end]
+    set pin ""
+    foreach line [split $text "\n"] {
+        set line [string trim $line]
+        if {$line eq "" || $line eq "max slew" || [regexp {^-+$} $line]} continue
+        if {[regexp {^Pin (\S+) [\^v](?: \(corner (\S+)\))?$} $line -> pin corner]} {
+            set pin [string map {\\ ""} $pin]
+            array unset values
+            if {$corner eq ""} {
+                set corner [lindex $::env(CORNERS) 0]
+            }
+        } elseif {$pin ne "" && [regexp {^(max slew|slew|Slack)\s+(-?[0-9.]+)(?: \((?:MET|VIOLATED)\))?$} $line -> field value]} {
+            set values([string map {"max slew" limit Slack slack} $field]) $value
+            if {$field eq "Slack"} {
+                set slew_check($pin) [list $values(slew) $values(limit) $value $corner]
+                set pin ""
+            }
+        } else {
+            error "unparsed line in the slew check of [get_full_name $net]: $line"
+        }
+    }
 }
-set block [ord::get_db_block]
-set report [open $::env(REPORTS_DIR)/clock_tree_$stage.rpt w]
-set failures 0
+
+set report_name [expr {$self_test ? "clock_tree_test_$stage.rpt" : "clock_tree_$stage.rpt"}]
+set report [open $::env(REPORTS_DIR)/$report_name w]
+set failures {}
 
 proc fail {report text} {
     upvar failures failures
-    incr failures
+    lappend failures $text
     puts $report "FAIL $text"
 }
 
@@ -53,27 +141,42 @@ foreach net [$block getNets] {
     }
 }
 
-puts $report [format "%-9s %6s %8s %7s %7s %7s %7s %9s" clock sinks buffers "min ns" "max ns" "mean ns" "skew ns" "slew ns"]
-foreach clock {clk_core clk_ctrl clk_adc} {
-    set sinks [get_pins -quiet [all_registers -clock [get_clocks $clock] -clock_pins]]
-    foreach macro_pin [get_pins -quiet */u_sram/*CLK] {
-        lappend sinks $macro_pin
-    }
+set figures {}
+set worst_sinks {}
+foreach clock $clocks {
     set arrivals {}
-    set worst_slew 0.0
-    foreach pin $sinks {
+    set worst ""
+    set over 0
+    set highest_slew 0.0
+    foreach pin [clock_sinks $clock] {
+        set name [get_full_name $pin]
         set arrival [get_property $pin arrival_max_rise]
-        if {$arrival eq "" || ![string is double $arrival] || $arrival > 1.0e20} continue
-        set clocks [get_property $pin clocks]
-        if {[lsearch -exact [get_property $clocks full_name] $clock] < 0} continue
-        lappend arrivals $arrival
-        set slew [get_property $pin slew_max]
-        if {$slew > $worst_slew} {
-            set worst_slew $slew
+        if {$arrival eq "" || ![string is double $arrival] || $arrival > 1.0e20} {
+            fail $report "$clock sink $name has no clock arrival"
+            continue
         }
-        set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+        lappend arrivals $arrival
+        set net [get_nets -of_objects $pin]
+        set key [string map {\\ ""} $name]
+        if {![info exists slew_check($key)]} {
+            read_slew_checks $net
+        }
+        if {![info exists slew_check($key)]} {
+            fail $report "$clock sink $name has no slew check"
+            continue
+        }
+        lassign $slew_check($key) slew limit slack corner
+        set highest_slew [expr {max($highest_slew, [get_property $pin slew_max])}]
+        if {$worst eq "" || $slack < [lindex $worst 3]} {
+            set worst [list $name $slew $limit $slack $corner]
+        }
+        if {$slack < 0} {
+            incr over
+            fail $report "$clock sink $name slew $slew ns over its limit $limit ns at the $corner corner"
+        }
+        set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
         if {$driver eq ""} {
-            fail $report "$clock sink [get_full_name $pin] is driven straight from a port"
+            fail $report "$clock sink $name is driven straight from a port"
         }
     }
     if {![llength $arrivals]} {
@@ -86,19 +189,49 @@ foreach clock {clk_core clk_ctrl clk_adc} {
             incr buffers
         }
     }
-    set low [tcl::mathfunc::min {*}$arrivals]
-    set high [tcl::mathfunc::max {*}$arrivals]
-    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    puts $report [format "%-9s %6d %8d %7.3f %7.3f %7.3f %7.3f %9.3f" $clock [llength $arrivals] $buffers $low $high $mean [expr {$high - $low}] $worst_slew]
     if {$buffers == 0} {
         fail $report "$clock has no tree buffer"
     }
-    if {$worst_slew > $max_slew} {
-        fail $report "$clock sink slew $worst_slew ns over $max_slew ns"
-    }
+    set low [tcl::mathfunc::min {*}$arrivals]
+    set high [tcl::mathfunc::max {*}$arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    lappend figures [format "%-9s %6d %8d %7.3f %7.3f %7.3f %7.3f %7.3f %6d" $clock [llength $arrivals] $buffers $low $high $mean [expr {$high - $low}] $highest_slew $over]
+    lassign $worst name slew limit slack corner
+    lappend worst_sinks [format "%-9s %7.3f %8.3f %8.3f %-6s %s" $clock $slew $limit $slack $corner $name]
 }
-puts $report [expr {$failures ? "CLOCK TREE FAIL ($failures)" : "CLOCK TREE PASS"}]
+
+puts $report ""
+puts $report [format "%-9s %6s %8s %7s %7s %7s %7s %7s %6s" clock sinks buffers "min ns" "max ns" "mean ns" "skew ns" "slew ns" "over"]
+puts $report [join $figures "\n"]
+puts $report ""
+puts $report "worst sink slew against its own pin's limit"
+puts $report [format "%-9s %7s %8s %8s %-6s %s" clock "slew ns" "limit ns" "slack ns" corner sink]
+puts $report [join $worst_sinks "\n"]
+puts $report ""
+puts $report [expr {[llength $failures] ? "CLOCK TREE FAIL ([llength $failures])" : "CLOCK TREE PASS"}]
+
+if {$self_test} {
+    set missed 0
+    foreach {fault text} [list \
+        "overloaded leaf" "net $planted_net drives " \
+        "sink fed from the port" "clk_adc sink $planted_port_pin is driven straight from a port" \
+        "memory clock slew" "clk_core sink $planted_slew_pin slew "] {
+        set caught 0
+        foreach failure $failures {
+            if {[string first $text $failure] == 0} {
+                set caught 1
+            }
+        }
+        if {!$caught} {
+            incr missed
+        }
+        puts $report [format "planted %-24s %s" $fault [expr {$caught ? "caught" : "MISSED"}]]
+    }
+    puts $report [expr {$missed ? "SELF-TEST FAIL ($missed missed)" : "SELF-TEST PASS"}]
+    close $report
+    exit [expr {$missed ? 1 : 0}]
+}
 close $report
-if {$failures} {
+if {[llength $failures]} {
     exit 1
 }

@@ -15,6 +15,7 @@ import odb
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases", "floorplan")
+WORK = os.path.join(ROOT, "build", "checks", "floorplan")
 
 UTILIZATION = {"reva": 50.0, "revb": 55.0}
 UTILIZATION_TOLERANCE = 1.0
@@ -298,27 +299,96 @@ def check_scan(block, check):
     check.item(not loose, "scan coverage", f"{len(loose)} flops on no chain: {loose[:3]}")
 
 
-def check_pins_against(block, check, reference):
+def pin_shapes(block, bterm):
+    return sorted((bx.getTechLayer().getName(),) + box_um(block, bx) for p in bterm.getBPins() for bx in p.getBoxes())
+
+
+def compare_signal_pins(block, other, die, other_die):
+    """Differences of every signal pin by edge, the north ones expected lower by the change in height."""
+    shift = die[3] - other_die[3]
+    mine = {b.getName(): b for b in block.getBTerms() if b.getSigType() not in ("POWER", "GROUND")}
+    theirs = {b.getName(): b for b in other.getBTerms() if b.getSigType() not in ("POWER", "GROUND")}
+    groups = {edge: {"compared": 0, "differing": [], "worst": 0.0} for edge in ("west", "south", "east", "north")}
+    north_expected = []
+    north_found = []
+    for name in sorted(set(mine) | set(theirs)):
+        edge, _ = pin_edge(other, theirs[name], other_die) if name in theirs else (None, None)
+        my_edge, _ = pin_edge(block, mine[name], die) if name in mine else (None, None)
+        group = groups[edge or my_edge or "south"]
+        group["compared"] += 1
+        if edge is None or my_edge is None:
+            group["differing"].append(f"{name} {'missing' if my_edge is None else 'new'}")
+            continue
+        if my_edge != edge:
+            group["differing"].append(f"{name} on the {my_edge} edge")
+            continue
+        expected = pin_shapes(other, theirs[name])
+        found = pin_shapes(block, mine[name])
+        if edge == "north":
+            expected = [(layer, x0, y0 + shift, x1, y1 + shift) for layer, x0, y0, x1, y1 in expected]
+            north_expected.append((expected[0][1], name))
+            north_found.append((found[0][1], name))
+        if [s[0] for s in found] != [s[0] for s in expected]:
+            group["differing"].append(f"{name} on {[s[0] for s in found]}")
+            continue
+        difference = max(abs(a - b) for e, f in zip(expected, found) for a, b in zip(e[1:], f[1:]))
+        group["worst"] = max(group["worst"], difference)
+        if difference > 0.0005:
+            group["differing"].append(f"{name} {difference:.3f} um off")
+    if [n for _, n in sorted(north_expected)] != [n for _, n in sorted(north_found)]:
+        groups["north"]["differing"].append("order")
+    return groups
+
+
+def compare_supply_pins(block, other):
+    """Supply pin shapes by net, compared by layer, x and width, since their length follows the height."""
+    group = {"compared": 0, "differing": [], "worst": 0.0}
+
+    def straps(database):
+        shapes = {}
+        for bterm in database.getBTerms():
+            if bterm.getSigType() in ("POWER", "GROUND"):
+                shapes[bterm.getName()] = sorted((x0, layer, x1 - x0) for layer, x0, _, x1, _ in pin_shapes(database, bterm))
+        return shapes
+
+    mine = straps(block)
+    theirs = straps(other)
+    for name in sorted(set(mine) | set(theirs)):
+        found = mine.get(name, [])
+        expected = theirs.get(name, [])
+        group["compared"] += max(len(found), len(expected))
+        if len(found) != len(expected):
+            group["differing"].append(f"{name} has {len(found)} shapes against {len(expected)}")
+        if {s[1] for s in found} != {s[1] for s in expected}:
+            group["differing"].append(f"{name} on {sorted({s[1] for s in found})}")
+        for (x, layer, width), (other_x, other_layer, other_width) in zip(found, expected):
+            difference = max(abs(x - other_x), abs(width - other_width))
+            group["worst"] = max(group["worst"], difference)
+            if layer != other_layer or difference > 0.0005:
+                group["differing"].append(f"{name} at x {other_x:.3f} um: {layer} {width:.3f} um wide at {x:.3f} um")
+    return group
+
+
+def check_pins_against(block, check, reference, table):
     """Revision B keeps every pin of revision A, the north ones moved down with the edge."""
     other = load(reference)
     die = box_um(block, block.getDieArea())
     other_die = box_um(other, other.getDieArea())
-    moved = []
-    for bterm in other.getBTerms():
-        if bterm.getSigType() in ("POWER", "GROUND"):
-            continue
-        mine = block.findBTerm(bterm.getName())
-        edge, box = pin_edge(other, bterm, other_die)
-        my_edge, my_box = pin_edge(block, mine, die) if mine else (None, None)
-        if my_box is None or my_edge != edge:
-            moved.append(bterm.getName())
-        elif edge == "north":
-            shift = other_die[3] - die[3]
-            if abs(my_box[0] - box[0]) > 0.001 or abs(my_box[1] + shift - box[1]) > 0.001:
-                moved.append(bterm.getName())
-        elif any(abs(a - b) > 0.001 for a, b in zip(my_box, box)):
-            moved.append(bterm.getName())
-    check.item(not moved, "pins against revision A", f"{len(moved)} moved: {moved[:5]}")
+    groups = compare_signal_pins(block, other, die, other_die)
+    groups["supply"] = compare_supply_pins(block, other)
+    shown = os.path.relpath(reference[-1], ROOT)
+    lines = [f"pins against {reference[-1] if shown.startswith('..') else shown}", "",
+             f"{'group':<8} {'compared':>8} {'differing':>9} {'worst um':>9}  first difference"]
+    for name, group in groups.items():
+        first = group["differing"][0] if group["differing"] else ""
+        lines.append(f"{name:<8} {group['compared']:>8} {len(group['differing']):>9} {group['worst']:>9.3f}  {first}")
+        check.item(not group["differing"], f"pins against revision A, {name}",
+                   f"{len(group['differing'])} differ: {group['differing'][:5]}")
+    if table:
+        os.makedirs(os.path.dirname(table), exist_ok=True)
+        with open(table, "w") as stream:
+            stream.write("\n".join(lines) + "\n")
+    print("\n".join(lines))
 
 
 def check_layers(block, check, config):
@@ -350,7 +420,7 @@ def check_layers(block, check, config):
     check.item(pins == {SUPPLY_PIN_LAYER}, "supply pins", f"on {sorted(pins)}")
 
 
-def run(variant, paths, die_height_a, config, scan, sized=None, reference=None):
+def run(variant, paths, die_height_a, config, scan, sized=None, reference=None, table=None):
     check = Check()
     block = load(paths)
     keepout = keepout_of(block, check, die_height_a)
@@ -366,15 +436,13 @@ def run(variant, paths, die_height_a, config, scan, sized=None, reference=None):
         check_scan(block, check)
     check_layers(block, check, config)
     if reference:
-        check_pins_against(block, check, reference)
+        check_pins_against(block, check, reference, table)
     print(f"{check.passed} passed, {len(check.failed)} failed; die {die[2]:.2f} x {die[3]:.2f} um, "
           f"cells {cells:.0f} um2, utilization {utilization:.2f}%")
     return check.failed
 
 
-def self_test():
-    with open(os.path.join(CASES, "expected.json")) as stream:
-        cases = json.load(stream)
+def case_lefs():
     pdk = os.environ["PDK_ROOT"]
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2", "lef")
     lefs = [os.path.join(platform, "sg13g2_tech.lef"), os.path.join(platform, "sg13g2_stdcell.lef")]
@@ -382,15 +450,27 @@ def self_test():
                    for m in ("RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist",
                              "RM_IHPSG13_1P_64x64_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist",
                              "RM_IHPSG13_1P_512x32_c2_bm_bist"))
+    return lefs
+
+
+def self_test():
+    with open(os.path.join(CASES, "expected.json")) as stream:
+        cases = json.load(stream)
+    lefs = case_lefs()
     missed = 0
     for case in cases:
         print(f"case {case['def']}")
         reference = lefs + [os.path.join(CASES, case["reference"])] if "reference" in case else None
         failed = run(case["variant"], lefs + [os.path.join(CASES, case["def"])], case["die_height_a_um"],
-                     os.path.join(ROOT, "flow", "config.mk"), scan=False, reference=reference)
+                     os.path.join(ROOT, "flow", "config.mk"), scan=False, reference=reference,
+                     table=os.path.join(WORK, case["def"].replace(".def", "_pin_compare.txt")))
         for expected in case["fails"]:
             if not any(f.startswith(expected) for f in failed):
                 print(f"MISS {case['def']}: the check did not report '{expected}'")
+                missed += 1
+        for kept in case.get("passes", []):
+            if any(f.startswith(kept) for f in failed):
+                print(f"MISS {case['def']}: the check reported '{kept}' on a copy that keeps it")
                 missed += 1
     print("self-test " + ("passed" if not missed else f"missed {missed}"))
     return missed == 0
@@ -422,9 +502,11 @@ def main():
             sys.stdout.flush()
             os._exit(1)
     failed = run(args.variant, [latest], outline["die_height_a_um"], os.path.join(ROOT, "flow", "config.mk"),
-                 scan=True, sized=[global_placed], reference=reference)
+                 scan=True, sized=[global_placed], reference=reference,
+                 table=os.path.join(args.work, "reports", "pin_compare.txt"))
     sys.stdout.flush()
     os._exit(1 if failed else 0)
 
 
-main()
+if __name__ == "__main__":
+    main()

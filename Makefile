@@ -15,7 +15,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) \
 	OBJECTS_DIR=$(WORK)/objects \
 	NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place cts grt route final check-floorplan test-floorplan timing clock-tree picture picture-routed flow-clean
+.PHONY: synth floorplan place cts grt route final repair-route check-floorplan test-floorplan timing clock-tree picture picture-routed flow-clean
 
 synth:
 	$(ORFS) synth
@@ -39,6 +39,11 @@ route:
 final:
 	$(ORFS) finish
 
+# the repair after routing again, from the router's own database (5_2_route.odb)
+repair-route:
+	rm -f $(WORK)/results/5_3_fillcell.odb
+	$(ORFS) route
+
 STAGE ?= 3_place
 
 timing:
@@ -47,6 +52,15 @@ timing:
 clock-tree:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_tree.tcl ODB_FILE=$(WORK)/results/$(STAGE).odb RUN_LOG_NAME_STEM=clock_tree_$(STAGE)
 	cat $(WORK)/reports/clock_tree_$(STAGE).rpt
+
+# the clock tree check on a copy with three planted faults, each of which must be reported
+.PHONY: test-clock-tree
+test-clock-tree: STAGE = 4_cts
+test-clock-tree:
+	test -f $(WORK)/results/$(STAGE).odb
+	CLOCK_TREE_SELF_TEST=1 $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_tree.tcl ODB_FILE=$(WORK)/results/$(STAGE).odb RUN_LOG_NAME_STEM=clock_tree_test_$(STAGE) \
+		LOG_DIR=$(CURDIR)/build/checks/clock_tree REPORTS_DIR=$(CURDIR)/build/checks/clock_tree OBJECTS_DIR=$(CURDIR)/build/checks/clock_tree
+	cat build/checks/clock_tree/clock_tree_test_$(STAGE).rpt
 
 picture:
 	openroad -python scripts/floorplan_picture.py $(WORK)/results/3_place.odb $(WORK)/reports/placement.png 900

@@ -1,3 +1,5 @@
+source $::env(FLOW_DIR)/plan.tcl
+
 # supply nets
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VDD -pin_pattern {^VDD!$}
@@ -51,8 +53,13 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 foreach sram $srams {
     # upright: straps cross the pins, and every strap pitch lands in both supply bands
+    # The last pair ends at least 4 um inside the far edge, which is the pin edge when
+    # flipped: on FFT buffer 1 a strap across that edge left reva-route-2 with 10 shorts.
+    set height [plan_um [[[ord::get_db] findMaster $sram] getHeight]]
+    set pairs [expr {int(floor(($height - 4.0 - 10.0 - 1.84 - 4.0) / 20.0)) + 1}]
     define_pdn_grid -name ${sram}_upright -macro -cells $sram -orient {R0 MX} -grid_over_boundary
-    add_pdn_stripe -grid ${sram}_upright -layer Metal5 -width 1.84 -spacing 8.16 -pitch 20.0 -offset 4.0 -starts_with POWER
+    add_pdn_stripe -grid ${sram}_upright -layer Metal5 -width 1.84 -spacing 8.16 -pitch 20.0 -offset 4.0 -starts_with POWER \
+        -number_of_straps $pairs
     add_pdn_connect -grid ${sram}_upright -layers {Metal4 Metal5}
     add_pdn_connect -grid ${sram}_upright -layers {Metal5 TopMetal1}
 

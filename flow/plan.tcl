@@ -7,6 +7,8 @@ set ::plan_ring_gap 160.0
 set ::plan_stack_gap 10.0
 set ::plan_row_gap 80.0
 set ::plan_column_channel 200.0
+# global-route cell: 15 tracks of 0.48 um from the die origin
+set ::plan_gcell 7.2
 
 proc plan_um {value} {
     return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
@@ -62,8 +64,11 @@ proc plan_macros {} {
     # south row, pins north, with FFT buffer 1 above buffer 0 across a pin channel
     lappend plan [list {u_tap_0[./]} RM_IHPSG13_1P_256x64_c2_bm_bist MX [expr {$keepout + $::plan_row_gap}] $y0]
     lappend plan [list {u_fftbuf_0[./]} RM_IHPSG13_1P_64x64_c2_bm_bist MX [expr {$x1 - $fft_w}] $y0]
+    # its pin edge on a global-route cell boundary, so no cell straddles the edge
+    # (reva-route-2 ended with 10 shorts in the one that did)
+    set fft1_top [expr {$::plan_gcell * ceil(($y0 + 2 * $fft_h + $::plan_row_gap) / $::plan_gcell)}]
     lappend plan [list {u_fftbuf_1[./]} RM_IHPSG13_1P_64x64_c2_bm_bist MX [expr {$x1 - $fft_w - $::plan_column_channel}] \
-        [expr {$y0 + $fft_h + $::plan_row_gap}]]
+        [expr {$fft1_top - $fft_h}]]
 
     # echo columns in the east, weights hang from the north edge, previous tones below
     # rotated: width and height swap, R270 faces the pins west and R90 east

@@ -1,7 +1,9 @@
 # memory clock pins onto the register tree
-# Each pin joins the leaf net of a register of its own wrapper on the same clock net
-# before the tree, so it is clocked with the registers that feed it. Only a leaf net
-# with room under the fanout limit of 8 is taken.
+# Each pin gets a clock buffer of its own, a twin of the leaf buffer of a register of its
+# own wrapper, fed from that leaf buffer's input. The pin is then clocked at the level of
+# the registers that feed it, and no register leaf carries a memory pin as well (in
+# signoff-reva-1 such leaves had 90 register pins over 150 ps of slew at the typical corner).
+# The twin's input net must have room under the fanout limit of 8.
 proc clock_source {net} {
     while {1} {
         set driver ""
@@ -17,37 +19,93 @@ proc clock_source {net} {
     }
 }
 
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc net_loads {net} {
+    return [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+}
+
 set block [ord::get_db_block]
 set held [open $::env(RESULTS_DIR)/memory_clocks.txt]
+set count 0
 foreach line [split [string trim [read $held]] "\n"] {
     lassign $line inst_name pin_name root_name
     set inst [$block findInst $inst_name]
     regsub {(\.g_\w+)?\.u_sram$} $inst_name {} wrapper
-    set leaf ""
+    set leaf_driver ""
     set best ""
     set origin [[$inst findITerm $pin_name] getBBox]
     foreach candidate [$block getInsts] {
         if {[string first "$wrapper." [$candidate getName]] != 0} continue
         set clock [$candidate findITerm CLK]
         if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+        set driver [net_driver [$clock getNet]]
+        if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|clkbuf)_} [[[$driver getInst] getMaster] getName]]} continue
         if {[clock_source [$clock getNet]] ne $root_name} continue
-        if {[llength [[$clock getNet] getITerms]] > 8} continue
+        set parent [[[$driver getInst] findITerm A] getNet]
+        if {[net_loads $parent] >= 8} continue
         set location [$candidate getLocation]
         set distance [expr {abs([lindex $location 0] - [$origin xMin]) + abs([lindex $location 1] - [$origin yMin])}]
         if {$best eq "" || $distance < $best} {
             set best $distance
-            set leaf [$clock getNet]
+            set leaf_driver [$driver getInst]
+            set spot $location
         }
     }
-    if {$leaf eq ""} {
-        utl::error FLW 60 "no register of $wrapper is clocked from $root_name"
+    if {$leaf_driver eq ""} {
+        utl::error FLW 60 "no register of $wrapper is clocked from $root_name by a leaf buffer with room above it"
     }
-    [$inst findITerm $pin_name] connect $leaf
+
+    # the twin stands by the register nearest the pin; detailed placement legalises it
+    set twin [odb::dbInst_create $block [$leaf_driver getMaster] "memory_clock_buffer_$count"]
+    set twin_net [odb::dbNet_create $block "memory_clock_$count"]
+    $twin_net setSigType CLOCK
+    [$twin findITerm A] connect [[$leaf_driver findITerm A] getNet]
+    [$twin findITerm X] connect $twin_net
+    [$inst findITerm $pin_name] connect $twin_net
+    $twin setLocation {*}$spot
+    $twin setPlacementStatus PLACED
+    incr count
 }
 close $held
+puts "post_cts: $count memory clock pins on buffers of their own"
+global_connect
 
 # constraints again, now with the tree's latencies for the port budgets
 set ::clock_tree_built 1
+read_sdc $::env(PROJECT_SDC)
+estimate_parasitics -placement
+
+# clk_ctrl raised to clk_core's insertion delay at its root
+# The two clocks have aligned edges at the pins, but the clk_ctrl tree has a tenth of
+# the sinks and ends about 2 ns earlier. Hold repair filled that gap with delay cells on
+# every path between them (1,679 hold buffers, -1.4 ns left at the first try), so a
+# chain of the tree's own buffers at the clk_ctrl pin takes it up instead.
+set stage_delay 0.117
+set chain 0
+set clock_port [[ord::get_db_block] findBTerm clk_ctrl]
+set port_box [[lindex [$clock_port getBPins] 0] getBBox]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set spot [list [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}] [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]]
+for {set round 0} {$round < 3} {incr round} {
+    set gap [expr {[mean_clock_arrival clk_core slow] - [mean_clock_arrival clk_ctrl slow]}]
+    puts [format "post_cts: clk_ctrl %.3f ns ahead of clk_core at the slow corner, %d buffers at its root" $gap $chain]
+    set stages [expr {int(round($gap / $stage_delay))}]
+    if {$stages <= 0} break
+    for {set i 0} {$i < $stages} {incr i} {
+        insert_buffer -buffer_cell sg13g2_buf_16 -net [[$clock_port getNet] getName] -location $spot \
+            -buffer_name clock_balance_$chain -net_name clock_balance_net_$chain
+        incr chain
+    }
+    estimate_parasitics -placement
+}
 read_sdc $::env(PROJECT_SDC)
 estimate_parasitics -placement
 repair_timing_helper

@@ -49,3 +49,47 @@ dict for {unit lines} $units {
     }
 }
 close $report
+
+# boundary paths by port group at the slow corner, with the distance from each pin
+# to the register behind it
+set report [open $::env(REPORTS_DIR)/timing_boundary_$stage.rpt w]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+puts $report [format "%-12s %-6s %5s %9s %9s  %s" group side ports "WNS ns" "far um" "worst port"]
+foreach group {smp_ tx_ rx_ axi_ irq scan_} {
+    foreach side {in out} {
+        set ports [get_ports -quiet "$group*" -filter "direction == ${side}put"]
+        set worst ""
+        set worst_port ""
+        set far 0.0
+        foreach port $ports {
+            set name [get_full_name $port]
+            if {[regexp {^clk_} $name]} continue
+            if {$side eq "in"} {
+                set paths [find_timing_paths -from $port -corner slow -path_delay max]
+            } else {
+                set paths [find_timing_paths -to $port -corner slow -path_delay max]
+            }
+            foreach path $paths {
+                set slack [get_property $path slack]
+                if {$worst eq "" || $slack < $worst} {
+                    set worst $slack
+                    set worst_port $name
+                }
+                set register [expr {$side eq "in" ? [get_property $path endpoint] : [get_property $path startpoint]}]
+                regsub {/[^/]+$} [get_full_name $register] {} inst_name
+                set inst [$block findInst $inst_name]
+                set bterm [$block findBTerm $name]
+                if {$inst eq "NULL" || $bterm eq "NULL"} continue
+                set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+                set location [$inst getLocation]
+                set distance [expr {(abs([lindex $location 0] - [$pin_box xMin]) + abs([lindex $location 1] - [$pin_box yMin])) / double($dbu)}]
+                set far [expr {max($far, $distance)}]
+            }
+        }
+        if {[llength $ports] == 0} continue
+        puts $report [format "%-12s %-6s %5d %9s %9.0f  %s" $group $side [llength $ports] \
+            [expr {$worst eq "" ? "unconstrained" : [format %.3f $worst]}] $far $worst_port]
+    }
+}
+close $report

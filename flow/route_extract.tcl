@@ -1,0 +1,34 @@
+# extracted parasitics and slack lines, shared by the repair after routing
+# The slow corner takes maximum RC and the fast one minimum, each the flow's
+# extraction rules scaled by RC_CORNER_SPREAD on resistance and capacitance.
+proc extract_corners {tag} {
+    set spread $::env(RC_CORNER_SPREAD)
+    set files {}
+    foreach corner {slow fast} factor [list [expr {1 + $spread}] [expr {1 - $spread}]] {
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $::env(RCX_RULES)
+        adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
+        set spef $::env(RESULTS_DIR)/5_2_route_${tag}_$corner.spef
+        write_spef $spef
+        lappend files $corner $spef
+    }
+    return $files
+}
+
+proc read_corners {files} {
+    foreach {corner spef} $files {
+        read_spef -corner $corner $spef
+    }
+}
+
+proc slack_line {report label} {
+    foreach corner {slow fast} {
+        puts $report [format "%-7s %-4s setup WNS %7.3f TNS %9.3f  hold WNS %7.3f TNS %8.3f" $label $corner \
+            [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
+            [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
+    }
+    # the fanout count crashes this OpenSTA (CheckFanouts), so fanout is left to sign-off
+    puts $report [format "%-7s slew violations %d, capacitance violations %d" $label \
+        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+    flush $report
+}

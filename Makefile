@@ -6,6 +6,9 @@ FLOW_HOME ?= /opt/orfs/flow
 
 export VARIANT
 WORK = $(CURDIR)/build/$(VARIANT)
+# The platform restricts repair before routing to cells of the same outline, and sets it
+# where only the command line overrides it. Cells of another width may take the place of a
+# weak driver; legalisation follows each repair.
 ORFS = $(MAKE) -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(WORK) \
@@ -13,9 +16,10 @@ ORFS = $(MAKE) -C $(FLOW_HOME) \
 	LOG_DIR=$(WORK)/logs \
 	REPORTS_DIR=$(WORK)/reports \
 	OBJECTS_DIR=$(WORK)/objects \
-	NUM_CORES=$(NUM_CORES)
+	NUM_CORES=$(NUM_CORES) \
+	MATCH_CELL_FOOTPRINT=0
 
-.PHONY: synth floorplan place cts grt route final repair-route check-floorplan test-floorplan timing clock-tree picture picture-routed flow-clean
+.PHONY: synth floorplan place cts grt route final repair-route correlation check-floorplan test-floorplan timing clock-tree picture picture-routed flow-clean
 
 synth:
 	$(ORFS) synth
@@ -112,3 +116,14 @@ signoff-reva signoff-revb: signoff-%:
 	SCAN_OUT=build/scan/$* bash scripts/scan_shift.sh build/$*/results/6_final.odb
 	$(MAKE) VARIANT=$* clock-tree STAGE=6_final
 	signoff run signoff/unukalhai.toml -D variant=$* -j $(NUM_CORES) $(SIGNOFF_ARGS) --out build/signoff/$*
+
+# global-route estimate against the sign-off run's extraction, net by net (runs/correlation-1.rst)
+CORRELATION_SPEF ?= build/signoff/$(VARIANT)/parasitics/slow.spef
+correlation:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/correlation.tcl CORRELATION_STEP=routed \
+		CORRELATION_DB=6_final.odb CORRELATION_SPEF=$(abspath $(CORRELATION_SPEF)) RUN_LOG_NAME_STEM=correlation_routed
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/correlation.tcl CORRELATION_STEP=global RUN_LOG_NAME_STEM=correlation_global
+	openroad -python scripts/correlation.py $(WORK)/reports/correlation_nets.txt $(WORK)/results/5_1_grt.odb \
+		$(WORK)/results/6_final.odb $(WORK)/reports/correlation_estimate_slow.spef $(abspath $(CORRELATION_SPEF)) \
+		> $(WORK)/reports/correlation.txt
+	cat $(WORK)/reports/correlation.txt

@@ -1,10 +1,10 @@
 Design review
 =============
 
-The plan was reviewed against the customer's requirements before design work started, by reviewers who had no part in it.
+The plan was read against the customer's requirements before design work started, looking for failures in ordinary operation, at limits and mode changes, and against the budgets.
 Each finding below is a case that failed on the plan as first written, with the fix now in the specification and the test or run that covers it.
 Bench runs are named by their plusargs (``test=NAME``).
-A second reading of the plan later added the cases S1 to S5.
+A second reading of the plan later added the cases S1 to S5, and the reading of the first routed layout and its sign-off run (signoff-reva-1) added L1 to L11.
 
 .. list-table::
    :header-rows: 1
@@ -95,3 +95,58 @@ A second reading of the plan later added the cases S1 to S5.
      - medium
      - Payload registers of crossing requests and macro address registers have no reset, and request flags and macro enables are cleared by a reset whose assertion is synchronous.
      - ``test=reset_min`` (control and core resets in each cycle of a window write)
+   * - L1
+     - Setup was -0.330 ns at global route on estimated parasitics and -2.705 ns in the sign-off run on extracted ones (1,066 endpoints), with 442 slew and 129 capacitance pins that repair had cleared, so every repair aimed at the wrong target.
+     - high
+     - Nothing repaired after routing, the estimate left out the slow corner's maximum RC, and 438 of the endpoints came from one RTL structure (L4). A repair after routing on extracted parasitics at each corner's RC, net-by-net comparison of estimate and extraction.
+     - runs/correlation-1.rst, closure table in runs/closure.rst
+   * - L2
+     - No stage repairs timing, slew or load after detailed routing.
+     - high
+     - A scripted stage before fill: plan on extracted parasitics in a session of its own, its edits made on the routed database, the changed nets routed again, slack measured in a fresh session.
+     - reports/5_2_route_repair.rpt of each routed run (runs/closure.rst)
+   * - L3
+     - A hold margin of 0.03 ns left -0.050 ns at sign-off on memory data pins; the setup margin was 0.
+     - medium
+     - Setup margin 0.1 ns and hold margin 0.05 ns, each with its reason in the flow settings; the repair after routing works on extracted values, so the margins cover its estimate of the nets it changes.
+     - runs/correlation-1.rst
+   * - L4
+     - ``eq_valid`` selected the FFT buffers' write multiplexer and enabled their wrappers' registers in the same cycle (438 endpoints), and the window bridge reached the rings' registers combinationally (about 100).
+     - high
+     - The equalizer's writes are registered at the back end, one copy per buffer, and the window request is registered at the rings.
+     - runs/rtl-timing-1.rst, bench and mutants after the change
+   * - L5
+     - ``tx_ready`` missed its output budget by 0.343 ns through an AND after its register; ``rx_valid`` had the same structure.
+     - medium
+     - Every output port comes straight from a flip-flop; the boundary paths are reported by port group with the distance from pin to register.
+     - runs/rtl-timing-1.rst, reports/timing_boundary_STAGE.rpt
+   * - L6
+     - 90 register clock pins were over 150 ps of slew at the typical corner on leaves that also carried a memory clock pin; the ``clk_ctrl`` tree ended about 2 ns ahead of ``clk_core`` and hold repair filled the gap with delay cells; the clock tree check judged every sink against 2.51 ns.
+     - medium
+     - Each memory clock pin has a buffer of its own at the register tree's level; a chain of tree buffers at the ``clk_ctrl`` root matches the two insertion delays; the check judges each sink against its own pin's limit and has a self-test.
+     - ``make clock-tree``, ``make test-clock-tree``, runs/checks-1.rst
+   * - L7
+     - DRC NW.b1 marked 483 places where row cells' wells came within 1.8 um of the rotated memories' well.
+     - medium
+     - Rows stop 3.0 um beside and 2.5 um above and below every memory, from the cells' well overhang of 0.24 um and 0.39 um.
+     - sign-off DRC of the next routed run (runs/closure.rst)
+   * - L8
+     - The router ended with 10 shorts against ``VDD`` at FFT buffer 1's pin edge, in a global-route cell that straddled the edge under the memory grid's edge strap.
+     - medium
+     - FFT buffer 1's pin edge lies on a global-route cell boundary, and no upright memory grid strap lies within 4 um of a pin edge.
+     - the router's report of the next routed run (runs/closure.rst)
+   * - L9
+     - The register proof against the RTL failed on 115 registers of the echo canceller's product pipeline.
+     - medium
+     - The product registers are packed vectors, so synthesis keeps them as named flip-flops instead of optimising them as memories.
+     - runs/rtl-proof-1.rst, sign-off ``rtl``
+   * - L10
+     - Timing-driven placement was off with a 2.7 ns miss, global-route reductions were stock-like and detailed routing took 3 h 12 min.
+     - medium
+     - Timing-driven placement without kept trial buffers, separate reductions for the placer and the router chosen from a global-route comparison, each with its reason in the flow.
+     - runs/closure.rst
+   * - L11
+     - ``make signoff`` had never run to its end from a clean checkout, and the floorplan self-test did not cover routed wires.
+     - medium
+     - Routed-wire cases in the floorplan self-test; ``make signoff-reva`` run from a clean checkout.
+     - ``make test-floorplan``, runs/checks-1.rst, runs/closure.rst

@@ -80,6 +80,8 @@ export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+# levels of the register tree above a leaf that feed a memory clock pin (flow/post_cts.tcl)
+export MEMORY_CLOCK_LEAD = 6
 export PROJECT_SDC = $(PROJECT)/constraints/func.sdc
 export CONSTRAINTS_DIR = $(PROJECT)/constraints
 # margins over the flow's estimates, from the correlation with sign-off (runs/correlation-1.rst)

@@ -12,8 +12,9 @@ set_global_routing_layer_adjustment TopMetal1 1.0
 # Reductions for routing only; the placer keeps those of flow/fastroute.tcl.
 # With 0.3 and 0.2 on Metal2 and Metal3 the router left Metal4 and Metal5 at 15% and
 # 12% and crowded the two lower layers, and detailed routing took 3 h 12 min. These
-# move a third of the Metal2 demand up, with no overflow (runs/closure-1.rst).
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+# move a seventh of the Metal2 demand up without overflow; 0.65 and 0.5 moved a third
+# but left 18 tracks over at the memories' pin edges (runs/closure-1.rst).
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.4
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15

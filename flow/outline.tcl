@@ -100,10 +100,10 @@ proc utilization {cell_area core_width core_height keepout macro_area margin_x m
 
 set core_height $core_height_a
 if {$::env(FLOW_VARIANT) eq "revb"} {
-    # north strip that raises utilization to 55%
+    # north strip that raises utilization to 55%: the fewest whole rows that reach it
     set free_a [expr {$cell_area / [utilization $cell_area $core_width $core_height_a $keepout $macro_area $margin_x $margin_y]}]
     set strip [expr {($free_a - $cell_area / $target_b) / $core_width}]
-    set core_height [expr {$core_height_a - $row_height * round($strip / $row_height)}]
+    set core_height [expr {$core_height_a - $row_height * ceil($strip / $row_height)}]
 } elseif {$::env(FLOW_VARIANT) ne "reva"} {
     utl::error FLW 1 "unknown variant $::env(FLOW_VARIANT)"
 }

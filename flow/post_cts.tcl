@@ -1,9 +1,10 @@
 # memory clock pins onto the register tree
-# Each pin gets a clock buffer of its own, a twin of the leaf buffer of a register of its
-# own wrapper, fed from that leaf buffer's input. The pin is then clocked at the level of
-# the registers that feed it, and no register leaf carries a memory pin as well (in
-# signoff-reva-1 such leaves had 90 register pins over 150 ps of slew at the typical corner).
-# The twin's input net must have room under the fanout limit of 8.
+# Each pin gets a clock buffer of its own, a twin of the leaf buffer of the register of
+# its own wrapper nearest the pin, so no register leaf carries a memory pin as well (in
+# signoff-reva-1 such leaves had 90 register pins over 150 ps of slew at the typical
+# corner). The twin is fed MEMORY_CLOCK_LEAD levels above that leaf buffer, so the memory
+# is clocked ahead of its registers: its inputs need 0.96 ns of hold at the slow corner,
+# against about 7 ns of spare setup, and its read path gains the same time.
 proc clock_source {net} {
     while {1} {
         set driver ""
@@ -49,8 +50,6 @@ foreach line [split [string trim [read $held]] "\n"] {
         set driver [net_driver [$clock getNet]]
         if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|clkbuf)_} [[[$driver getInst] getMaster] getName]]} continue
         if {[clock_source [$clock getNet]] ne $root_name} continue
-        set parent [[[$driver getInst] findITerm A] getNet]
-        if {[net_loads $parent] >= 8} continue
         set location [$candidate getLocation]
         set distance [expr {abs([lindex $location 0] - [$origin xMin]) + abs([lindex $location 1] - [$origin yMin])}]
         if {$best eq "" || $distance < $best} {
@@ -60,14 +59,29 @@ foreach line [split [string trim [read $held]] "\n"] {
         }
     }
     if {$leaf_driver eq ""} {
-        utl::error FLW 60 "no register of $wrapper is clocked from $root_name by a leaf buffer with room above it"
+        utl::error FLW 60 "no register of $wrapper is clocked from $root_name by a leaf buffer"
+    }
+
+    # the highest net up to MEMORY_CLOCK_LEAD levels above the leaf with room under the fanout limit
+    set source ""
+    set net [[$leaf_driver findITerm A] getNet]
+    for {set level 1} {$level <= $::env(MEMORY_CLOCK_LEAD)} {incr level} {
+        if {[net_loads $net] < 8} {
+            set source $net
+        }
+        set upper [net_driver $net]
+        if {$upper eq "NULL" || ![regexp {^sg13g2_(buf|clkbuf)_} [[[$upper getInst] getMaster] getName]]} break
+        set net [[[$upper getInst] findITerm A] getNet]
+    }
+    if {$source eq ""} {
+        utl::error FLW 61 "no net within $::env(MEMORY_CLOCK_LEAD) levels above the leaf of $inst_name $pin_name has room"
     }
 
     # the twin stands by the register nearest the pin; detailed placement legalises it
     set twin [odb::dbInst_create $block [$leaf_driver getMaster] "memory_clock_buffer_$count"]
     set twin_net [odb::dbNet_create $block "memory_clock_$count"]
     $twin_net setSigType CLOCK
-    [$twin findITerm A] connect [[$leaf_driver findITerm A] getNet]
+    [$twin findITerm A] connect $source
     [$twin findITerm X] connect $twin_net
     [$inst findITerm $pin_name] connect $twin_net
     $twin setLocation {*}$spot

@@ -12,8 +12,11 @@ With cell area *A*, macro area *M*, die height *H*, width *W* = 1.6 *H* and marg
 
 for *H*, and rounds the core to whole sites (0.48 um) and rows (3.78 um).
 Revision B keeps the width, the keep-out and every macro and pin that is anchored to the west, south or east edge.
-Its north edge moves down by the number of rows that raises utilization to 55%.
+Its north edge moves down by the fewest whole rows that raise utilization to at least 55%.
 The north pins keep their order and x positions.
+
+On the current netlist (*A* = 1,304,643 um\ :sup:`2`, free area of revision A 2,604,597 um\ :sup:`2`, core width 2740.80 um) the strip for exactly 55% is 84.84 um, or 22.4 rows.
+22 rows (83.16 um) leave 2,376,672 um\ :sup:`2` free and give 54.89%, which falls short, so revision B removes 23 rows (86.94 um), leaving 2,366,312 um\ :sup:`2` and giving 55.13%.
 
 .. list-table::
    :header-rows: 1
@@ -22,20 +25,20 @@ The north pins keep their order and x positions.
      - revision A
      - revision B
    * - die
-     - 2753.28 x 1719.90 um
-     - 2753.28 x 1636.74 um
+     - 2760.96 x 1723.68 um
+     - 2760.96 x 1636.74 um
    * - core
-     - 2733.12 x 1697.22 um
-     - 2733.12 x 1614.06 um
+     - 2740.80 x 1701.00 um
+     - 2740.80 x 1614.06 um
    * - keep-out
-     - 430.08 um square
-     - 430.08 um square
+     - 431.04 um square
+     - 431.04 um square
    * - north strip removed
      -
-     - 83.16 um (22 rows)
-   * - utilization
-     - 50.03% (reva-plan-2)
-     - 54.86% (revb-place-4)
+     - 86.94 um (23 rows)
+   * - utilization at global placement
+     - 50.06% (reva-place-7)
+     - 55.13% predicted by the outline step
 
 Macro plan
 ~~~~~~~~~~

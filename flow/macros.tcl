@@ -29,6 +29,9 @@ foreach inst [$block getInsts] {
     }
 }
 
+# no cells between macros that stand back to back
+block_stack_gaps
+
 # soft blockages keep cells out of the bus passages between macros
 proc soft_blockage {x0 y0 x1 y1} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]

@@ -106,3 +106,41 @@ proc plan_pin_windows {} {
     set east_first [expr {$y0 + 2 * $fft_h + $::plan_row_gap + $margin}]
     return [list west $west_first north [list $north_first $north_last] south [list $south_first $south_last] east $east_first]
 }
+
+# gaps under 20 um between macros that stand back to back, as {x0 y0 x1 y1} in microns
+# A row in such a gap holds cells whose nets can only leave along it: in reva-grt-5 a
+# repair buffer in the 10 um gap between ring rows 2 and 4 stopped the global route.
+proc plan_stack_gaps {} {
+    set macros {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend macros [list [plan_um [$box xMin]] [plan_um [$box yMin]] [plan_um [$box xMax]] [plan_um [$box yMax]]]
+        }
+    }
+    set gaps {}
+    foreach a $macros {
+        lassign $a ax0 ay0 ax1 ay1
+        foreach b $macros {
+            lassign $b bx0 by0 bx1 by1
+            if {$by0 > $ay1 && $by0 - $ay1 < 20.0 && min($ax1, $bx1) > max($ax0, $bx0)} {
+                lappend gaps [list [expr {max($ax0, $bx0)}] $ay1 [expr {min($ax1, $bx1)}] $by0]
+            }
+            if {$bx0 > $ax1 && $bx0 - $ax1 < 20.0 && min($ay1, $by1) > max($ay0, $by0)} {
+                lappend gaps [list $ax1 [expr {max($ay0, $by0)}] $bx0 [expr {min($ay1, $by1)}]]
+            }
+        }
+    }
+    return $gaps
+}
+
+proc block_stack_gaps {} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set gaps [plan_stack_gaps]
+    foreach gap $gaps {
+        lassign $gap x0 y0 x1 y1
+        odb::dbBlockage_create [ord::get_db_block] [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+            [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    }
+    return [llength $gaps]
+}

@@ -98,7 +98,7 @@ A second reading of the plan later added the cases S1 to S5, and the reading of 
    * - L1
      - Setup was -0.330 ns at global route on estimated parasitics and -2.705 ns in the sign-off run on extracted ones (1,066 endpoints), with 442 slew and 129 capacitance pins that repair had cleared, so every repair aimed at the wrong target.
      - high
-     - Nothing repaired after routing, the estimate left out the slow corner's maximum RC, and 438 of the endpoints came from one RTL structure (L4). A repair after routing on extracted parasitics at each corner's RC, net-by-net comparison of estimate and extraction.
+     - The platform's layer values put Metal5 at 0.086 fF/um against 0.199 extracted, so nets over 500 um carried 1.7 times their estimated capacitance; nothing repaired after routing; 438 of the endpoints came from one RTL structure (L4). Layer values fitted to extraction for every estimate, and a repair after routing on extracted parasitics.
      - runs/correlation-1.rst, closure table in runs/closure.rst
    * - L2
      - No stage repairs timing, slew or load after detailed routing.

@@ -36,6 +36,9 @@ export ABC_AREA = 0
 export REMOVE_ABC_BUFFERS = 1
 export SYNTH_HIERARCHICAL = 0
 
+# estimates of wire parasitics, fitted to extraction (flow/layer_rc.tcl)
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+
 # floorplan
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
 export LOAD_ADDITIONAL_FILES = 0

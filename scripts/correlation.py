@@ -49,8 +49,12 @@ def load(path):
     return database.getChip().getBlock()
 
 
+def find_net(block, name):
+    return block.findNet(name) or block.findNet(name.replace("[", "\\[").replace("]", "\\]"))
+
+
 def guide_length(block, name):
-    net = block.findNet(name)
+    net = find_net(block, name)
     if net is None:
         return None
     units = block.getDbUnitsPerMicron()
@@ -58,7 +62,7 @@ def guide_length(block, name):
 
 
 def routed_length(block, name):
-    net = block.findNet(name)
+    net = find_net(block, name)
     if net is None or net.getWire() is None:
         return None
     paths = odb.dbWirePathItr()

@@ -60,6 +60,7 @@ export ROUTE_REPAIR_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
 export ROUTE_REPAIR_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 export ROUTE_REPAIR_SLEW_MARGIN = $(SLEW_MARGIN)
 export ROUTE_REPAIR_CAP_MARGIN = $(CAP_MARGIN)
+export ROUTE_REPAIR_DONT_USE = $(DONT_USE_CELLS)
 # the extraction rules are nominal; sign-off reads maximum RC at the slow corner and
 # minimum at the fast one, about 11% either side
 export RC_CORNER_SPREAD = 0.11
@@ -76,6 +77,9 @@ export GPL_KEEP_OVERFLOW = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
+# legalisation may move a cell up to 600 um: with the fitted layer values the repair put a
+# memory's read register in the keep-out, 420 um from the nearest free row (reva-route-4)
+export DETAIL_PLACEMENT_ARGS = -max_displacement {600 600}
 
 # clock tree and repair
 export CTS_CLUSTER_SIZE = 8

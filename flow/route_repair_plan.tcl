@@ -51,6 +51,9 @@ foreach inst [$block getInsts] {
 }
 set before [net_signatures $block]
 
+# the flow's cell restrictions: in reva-route-3 the repair sized 32 scan flip-flops to a
+# second drive strength that the scan netlist does not use
+set_dont_use $::env(ROUTE_REPAIR_DONT_USE)
 repair_design -slew_margin $::env(ROUTE_REPAIR_SLEW_MARGIN) -cap_margin $::env(ROUTE_REPAIR_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(ROUTE_REPAIR_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(ROUTE_REPAIR_HOLD_MARGIN) -repair_tns 100

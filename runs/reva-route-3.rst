@@ -39,3 +39,32 @@ Global routing ran on 0.5 / 0.4 / 0.15 / 0.15:
    Metal3          505651        299242           59.18%             0 /  0 /  0
    Metal4          571442        172806           30.24%             0 /  0 /  0
    Metal5          982805        213258           21.70%             0 /  0 /  0
+
+Detailed route
+--------------
+
+``make VARIANT=reva route NUM_CORES=10``: the router went from 30,250 markers after its first round to 0 after its thirteenth, in 26 min.
+Three rounds of antenna repair (62, 11 and 3 diodes) each routed again to 0 markers, ``flow/pre_route.tcl`` moved 13 cells to their memory's pin side beforehand, and the memory-pin ECO found no marker to act on.
+The router's own report ends with no marker, against 10 in reva-route-2, which took 3 h 12 min on eight threads to reach its 10.
+The whole routing stage took 46 min.
+
+Repair after routing
+--------------------
+
+``flow/pre_fill.tcl`` in the fill step (26 min, ten threads), from ``reports/5_2_route_repair.rpt``:
+
+.. code-block:: text
+
+   before  slow setup WNS  -2.591 TNS  -326.249  hold WNS  -0.095 TNS   -0.347
+   before  fast setup WNS   2.947 TNS     0.000  hold WNS  -0.096 TNS   -1.971
+   before  slew violations 150, capacitance violations 98
+   planned slow setup WNS  -1.224 TNS    -1.224  hold WNS   0.075 TNS    0.000
+   planned slew violations 21, capacitance violations 27
+   pass 1: 1476 edits, 596 cells new or resized, 1479 nets routed again
+   after   slow setup WNS  -1.404 TNS   -96.941  hold WNS   0.076 TNS    0.000
+   after   fast setup WNS   3.006 TNS     0.000  hold WNS   0.043 TNS    0.000
+   after   slew violations 60, capacitance violations 37
+
+Hold closed at both corners.
+Setup did not: the plan left one endpoint (``u_fftbuf_0.ren_q``) at -1.224 ns, and the nets it buffered and resized came out of the new routes slower than its placement estimates, which use the platform's layer values (runs/correlation-1.rst), so 60 slew pins and a spread of setup misses came back.
+The plan's own estimate for the nets it changes is the part of this stage that the fitted layer values (flow/layer_rc.tcl) correct for the next run.

@@ -61,9 +61,10 @@ export ROUTE_REPAIR_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 export ROUTE_REPAIR_SLEW_MARGIN = $(SLEW_MARGIN)
 export ROUTE_REPAIR_CAP_MARGIN = $(CAP_MARGIN)
 export ROUTE_REPAIR_DONT_USE = $(DONT_USE_CELLS)
-# the extraction rules are nominal; sign-off reads maximum RC at the slow corner and
-# minimum at the fast one, about 11% either side
-export RC_CORNER_SPREAD = 0.11
+# the extraction rules are nominal; against the sign-off run's extraction of the same
+# database (signoff-reva-3), its slow corner has 1.12 times the capacitance and its fast
+# corner 0.977 times, each with nominal resistance (runs/correlation-1.rst)
+export ROUTE_EXTRACT_SCALE = slow 1.0 1.12 fast 1.0 0.977
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 

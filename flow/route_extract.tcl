@@ -1,13 +1,12 @@
 # extracted parasitics and slack lines, shared by the repair after routing
-# The slow corner takes maximum RC and the fast one minimum, each the flow's
-# extraction rules scaled by RC_CORNER_SPREAD on resistance and capacitance.
+# Each corner takes the flow's extraction rules scaled as ROUTE_EXTRACT_SCALE gives it,
+# {corner resistance capacitance ...}, measured against the sign-off run's extraction.
 proc extract_corners {tag} {
-    set spread $::env(RC_CORNER_SPREAD)
     set files {}
-    foreach corner {slow fast} factor [list [expr {1 + $spread}] [expr {1 - $spread}]] {
+    foreach {corner resistance capacitance} $::env(ROUTE_EXTRACT_SCALE) {
         define_process_corner -ext_model_index 0 X
         extract_parasitics -ext_model_file $::env(RCX_RULES)
-        adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
+        adjust_rc -res_factor $resistance -cc_factor $capacitance -gndc_factor $capacitance
         set spef $::env(RESULTS_DIR)/5_2_route_${tag}_$corner.spef
         write_spef $spef
         lappend files $corner $spef

@@ -280,5 +280,46 @@ Runs up to place-pins-inside use the first netlist (8,062 flip-flops), reva-plac
      - 54.86%
      - 4 min for the tree stage, 20 min for global route on six threads
 
+   * - closure-1
+     - clock tree and global-route probes for the flow settings (runs/closure-1.rst)
+     - not comparable (intermediate RTL)
+     -
+     -
+     - -1.41 ns before the clk_ctrl root chain, met after
+     - 18 tracks with 0.65/0.5/0.15/0.15, 0 with 0.5/0.4/0.15/0.15
+     - not routed
+     -
+     - 2 to 3 min a global-route probe on four threads
+   * - reva-route-3
+     - synthesis to GDS with the repair after routing (runs/reva-route-3.rst)
+     - -0.344 ns at global route; -2.591 ns extracted before the repair, -1.404 ns after it
+     - see signoff-reva-3
+     - see signoff-reva-3
+     - +0.076 ns slow, +0.043 ns fast after the repair
+     - 0
+     - 0 router markers
+     - 1,304,044 um\ :sup:`2` at global placement, 50.06%
+     - 7 min placement, 3 min tree, 11 min global route, 46 min detailed route, 26 min repair on ten threads
+   * - signoff-reva-3
+     - full sign-off run on reva-route-3 (SIGNOFF FAIL on stale pending rows; runs/signoff-reva-3.rst)
+     - -1.429 ns, -104.1 ns, 317 endpoints over all clocks (extracted, slow)
+     - not separated by clock (6 failing endpoints lie in the control bridge)
+     - not separated by clock
+     - +0.028 ns fast, +0.054 ns typical, +0.071 ns slow
+     - 0
+     - 0 DRC markers, 0 router-check markers, LVS clean
+     - 1,556,500 um\ :sup:`2` of cells after routing
+     - 29 min on five threads
+   * - revb-place-5
+     - detailed placement of the 23-row outline (runs/revb-pins-1.rst)
+     - not taken
+     -
+     -
+     -
+     - global route stopped twice in extra rounds, not finished
+     - not routed
+     - 55.11% at global placement
+     - 10 min from synthesis to placement on four threads
+
 ``reva_placed.png`` and ``revb_placed.png`` show the placed revisions (macros blue with their pin edge red, cells green by density, soft blockages light blue, keep-out pink, signal pins black).
 ``scripts/floorplan_picture.py`` draws them from ``3_place.odb`` of reva-plan-2 and revb-place-4.

@@ -93,9 +93,32 @@ Fix
 ---
 
 ``flow/layer_rc.tcl`` (``LAYER_PARASITICS_FILE``) sets the fitted slow-corner values for every estimate of the flow, from placement on.
-The repair after routing works on extraction and was unaffected; reva-route-3 keeps the platform's values up to routing, and the next run (reva-route-4) is the first with the fitted ones.
+reva-route-3 kept the platform's values up to routing; the next run (reva-route-4) is the first with the fitted ones.
 
-Not yet compared
-----------------
+Against the sign-off run
+------------------------
 
-The sign-off run's own extraction against the flow's, and the repair stage's final slack against sign-off's at the slow corner, come with the sign-off run of the repaired database (runs/closure.rst).
+signoff-reva-3 read the repaired and filled database of reva-route-3.
+Its own extraction, net by net against the flow's (nets over 20 fF, medians, the spread between the 10th and 90th percentile under 0.001):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - nets
+     - capacitance, sign-off over flow
+     - resistance, sign-off over flow
+   * - slow
+     - 14,729
+     - 1.009
+     - 0.901
+   * - fast
+     - 10,617
+     - 1.098
+     - 1.124
+
+With the flow's scaling of 1.11 and 0.89 on both, sign-off's slow corner is the rules' capacitance times 1.12 at their nominal resistance, and its fast corner the capacitance times 0.977 at nominal resistance.
+``ROUTE_EXTRACT_SCALE`` in the flow settings now says so.
+
+The repair stage's final extracted slack at the slow corner was -1.404 ns (TNS -96.9 ns), and sign-off's -1.429 ns (317 endpoints, -104.1 ns), 0.025 ns apart, within the 0.1 ns that the closure asks for.
+The planned slack (-1.224 ns) was 0.18 ns off the routed result, for the reasons above.

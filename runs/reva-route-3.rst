@@ -68,3 +68,47 @@ Repair after routing
 Hold closed at both corners.
 Setup did not: the plan left one endpoint (``u_fftbuf_0.ren_q``) at -1.224 ns, and the nets it buffered and resized came out of the new routes slower than its placement estimates, which use the platform's layer values (runs/correlation-1.rst), so 60 slew pins and a spread of setup misses came back.
 The plan's own estimate for the nets it changes is the part of this stage that the fitted layer values (flow/layer_rc.tcl) correct for the next run.
+
+GDS and sign-off
+----------------
+
+``make VARIANT=reva final NUM_CORES=4`` streamed the GDS in 4 min.
+The project's checks on ``6_final.odb``:
+
+.. code-block:: text
+
+   clock tree   PASS  clk_core 2.165 to 3.444 ns, clk_ctrl 2.963 to 3.115 ns, clk_adc 0.768 to 1.670 ns (slow corner, the final report's SPEF)
+   scan shift   PASS  8 chains
+   floorplan    231 passed, 9 failed: the repair after routing had sized 32 scan flip-flops to sg13g2_sdfrbp_2,
+                which the scan check refuses and whose chains it then does not trace (fixed in the flow since)
+
+The sign-off run is runs/signoff-reva-3.rst: setup -1.429 ns at the slow corner on 317 endpoints, hold, DRC, routing, LVS, antenna, the register proof and the IR drop all pass, and clock slew at the typical corner, slew and capacitance remain.
+The routed layout picture (runs/reva_routed.png) comes from this run's GDS.
+
+.. list-table:: Against reva-route-2
+   :header-rows: 1
+
+   * - figure
+     - reva-route-2 (signoff-reva-1)
+     - reva-route-3 (signoff-reva-3)
+   * - detailed routing
+     - 3 h 12 min, ends with 10 markers
+     - 26 min of routing, 46 min with antenna rounds, ends with none
+   * - setup, slow corner
+     - -2.705 ns, 1,066 endpoints
+     - -1.429 ns, 317 endpoints
+   * - hold
+     - -0.050 ns fast
+     - +0.028 ns fast
+   * - slew and capacitance pins over, slow
+     - 442 and 129
+     - 66 and 40
+   * - clock pins over 150 ps, typical
+     - 90
+     - 56
+   * - DRC markers
+     - 483 (NW.b1)
+     - 0
+   * - register proof against the RTL
+     - 115 differ, 56 undecided
+     - pass

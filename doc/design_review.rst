@@ -109,7 +109,7 @@ A second reading of the plan later added the cases S1 to S5, and the reading of 
      - A hold margin of 0.03 ns left -0.050 ns at sign-off on memory data pins; the setup margin was 0.
      - medium
      - Setup margin 0.1 ns and hold margin 0.05 ns, each with its reason in the flow settings; the repair after routing works on extracted values, so the margins cover its estimate of the nets it changes.
-     - runs/correlation-1.rst
+     - runs/closure-1.rst; hold met at every corner in signoff-reva-3
    * - L4
      - ``eq_valid`` selected the FFT buffers' write multiplexer and enabled their wrappers' registers in the same cycle (438 endpoints), and the window bridge reached the rings' registers combinationally (about 100).
      - high
@@ -124,29 +124,29 @@ A second reading of the plan later added the cases S1 to S5, and the reading of 
      - 90 register clock pins were over 150 ps of slew at the typical corner on leaves that also carried a memory clock pin; the ``clk_ctrl`` tree ended about 2 ns ahead of ``clk_core`` and hold repair filled the gap with delay cells; the clock tree check judged every sink against 2.51 ns.
      - medium
      - Each memory clock pin has a buffer of its own at the register tree's level; a chain of tree buffers at the ``clk_ctrl`` root matches the two insertion delays; the check judges each sink against its own pin's limit and has a self-test.
-     - ``make clock-tree``, ``make test-clock-tree``, runs/checks-1.rst
+     - ``make clock-tree``, ``make test-clock-tree``, runs/checks-1.rst; 56 clock pins are still over 150 ps in signoff-reva-3, under a tree buffer placed across a ring stack from its sinks (open)
    * - L7
      - DRC NW.b1 marked 483 places where row cells' wells came within 1.8 um of the rotated memories' well.
      - medium
      - Rows stop 3.0 um beside and 2.5 um above and below every memory, from the cells' well overhang of 0.24 um and 0.39 um.
-     - sign-off DRC of the next routed run (runs/closure.rst)
+     - signoff-reva-3: no DRC marker
    * - L8
      - The router ended with 10 shorts against ``VDD`` at FFT buffer 1's pin edge, in a global-route cell that straddled the edge under the memory grid's edge strap.
      - medium
      - FFT buffer 1's pin edge lies on a global-route cell boundary, and no upright memory grid strap lies within 4 um of a pin edge.
-     - the router's report of the next routed run (runs/closure.rst)
+     - reva-route-3: the router ends with no marker
    * - L9
      - The register proof against the RTL failed on 115 registers of the echo canceller's product pipeline.
      - medium
      - The product registers are packed vectors, so synthesis keeps them as named flip-flops instead of optimising them as memories.
-     - runs/rtl-proof-1.rst, sign-off ``rtl``
+     - runs/rtl-proof-1.rst; sign-off ``rtl`` passes in signoff-reva-3
    * - L10
      - Timing-driven placement was off with a 2.7 ns miss, global-route reductions were stock-like and detailed routing took 3 h 12 min.
      - medium
      - Timing-driven placement without kept trial buffers, separate reductions for the placer and the router chosen from a global-route comparison, each with its reason in the flow.
-     - runs/closure.rst
+     - runs/closure-1.rst, runs/reva-route-3.rst (detailed routing 46 min)
    * - L11
      - ``make signoff`` had never run to its end from a clean checkout, and the floorplan self-test did not cover routed wires.
      - medium
-     - Routed-wire cases in the floorplan self-test; ``make signoff-reva`` run from a clean checkout.
-     - ``make test-floorplan``, runs/checks-1.rst, runs/closure.rst
+     - Routed-wire cases in the floorplan self-test; ``make signoff-reva`` to be run from a clean checkout once the flow is settled.
+     - ``make test-floorplan``, runs/checks-1.rst; the clean ``make signoff-reva`` is still open

@@ -302,9 +302,9 @@ Runs up to place-pins-inside use the first netlist (8,062 flip-flops), reva-plac
      - 7 min placement, 3 min tree, 11 min global route, 46 min detailed route, 26 min repair on ten threads
    * - signoff-reva-3
      - full sign-off run on reva-route-3 (SIGNOFF FAIL on stale pending rows; runs/signoff-reva-3.rst)
-     - -1.429 ns, -104.1 ns, 317 endpoints over all clocks (extracted, slow)
-     - not separated by clock (6 failing endpoints lie in the control bridge)
-     - not separated by clock
+     - -1.429 ns, -104.1 ns, 317 endpoints (extracted, slow)
+     - +1.36 ns (slow, by capture clock)
+     - +6.60 ns (slow, by capture clock)
      - +0.028 ns fast, +0.054 ns typical, +0.071 ns slow
      - 0
      - 0 DRC markers, 0 router-check markers, LVS clean

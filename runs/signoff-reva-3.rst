@@ -33,6 +33,18 @@ Timing, functional mode (worst slack by kind over all clocks, from ``timing/func
    typ      +2.003             +0.054   +4.034    +0.539   +3.812        +0.221
    fast     +3.016             +0.028   +5.717    +0.321   +4.046        +0.131
 
+By capture clock, from the flow's functional SDC on ``6_final.odb`` with this run's slow and fast SPEF read into OpenROAD (``report_checks -to [get_clocks CLOCK]``; the typical corner was not taken):
+
+.. code-block:: text
+
+   corner  clock      setup     hold
+   slow    clk_core   -1.43     +0.07
+   slow    clk_ctrl   +1.36     +0.27
+   slow    clk_adc    +6.60     +0.15
+   fast    clk_core   +2.96     +0.03
+   fast    clk_ctrl   +5.62     +0.06
+   fast    clk_adc   +11.75     +0.06
+
 The worst setup path runs from ``u_back.u_window.target[2]`` to ``u_fftbuf_0.ren_q`` through long nets (runs/correlation-1.rst).
 The repair stage's last measurement of the same database was -1.404 ns, 0.025 ns from this run's figure.
 

@@ -310,6 +310,16 @@ Runs up to place-pins-inside use the first netlist (8,062 flip-flops), reva-plac
      - 0 DRC markers, 0 router-check markers, LVS clean
      - 1,556,500 um\ :sup:`2` of cells after routing
      - 29 min on five threads
+   * - reva-route-4
+     - synthesis to the repair after routing, layer values fitted to extraction (runs/reva-route-4.rst)
+     - -0.582 ns at global route; -0.847 ns extracted before the repair, -1.570 ns after it
+     - not taken
+     - not taken
+     - +0.033 ns slow, -0.058 ns fast before the repair; +0.086 ns and +0.023 ns after
+     - 0
+     - 0 router markers
+     - 50.06% at global placement
+     - 6 min placement, 3 min tree, 35 min global route, 45 min detailed route, 32 min repair
    * - revb-place-5
      - detailed placement of the 23-row outline (runs/revb-pins-1.rst)
      - not taken

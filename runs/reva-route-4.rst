@@ -57,3 +57,18 @@ The plan, on extraction scaled as sign-off's, brought setup to -0.580 ns (TNS -1
    planned slow setup WNS  -0.580 TNS  -121.592  hold WNS   0.086 TNS    0.000
    planned fast setup WNS   2.929 TNS     0.000  hold WNS   0.050 TNS    0.000
    planned slew violations 0, capacitance violations 1
+
+Made on the routed database, the plan's 1,932 edits (840 cells new or resized, 1,731 nets routed again) came out worse than the database they started from:
+
+.. code-block:: text
+
+   pass 1: 1932 edits, 840 cells new or resized, 1731 nets routed again
+   after   slow setup WNS  -1.570 TNS  -208.489  hold WNS   0.086 TNS    0.000
+   after   fast setup WNS   2.931 TNS     0.000  hold WNS   0.023 TNS    0.000
+   after   slew violations 3, capacitance violations 5
+
+The worst slack fell from -0.847 ns to -1.570 ns, 0.99 ns below the plan.
+In reva-route-3 the same stage gained 1.19 ns with a 0.18 ns shortfall against its plan, so the stage helps where the routed design is far off and can hurt where it is near its plan's reach.
+Which edits cost the time was not traced in this session: the candidates are the cells that legalisation moved (unlocked new and resized cells may move far from where the plan put them) and the nets routed again around the ones kept.
+The stage needs to measure its result against the database it started from and keep the better one, and to legalise the plan's cells before it plans the next one.
+No GDS and no sign-off run were made of this run; reva-route-3 and signoff-reva-3 stay the latest complete pair.

@@ -1,7 +1,7 @@
 Closure of revision A
 =====================
 
-One row per class of the sign-off run's misses, from the first complete sign-off run (signoff-reva-1 on reva-route-2) to the run named in the last column (signoff-reva-3 on reva-route-3, commit 99d88b4).
+One row per class of the sign-off run's misses, from the first complete sign-off run (signoff-reva-1 on reva-route-2) to the run named in the last column (signoff-reva-3 on reva-route-3, sign-off configuration of commit 99d88b4).
 Causes and fixes are described in the run records named beside them.
 Revision A is not signed off: setup, slew, capacitance and clock slew remain, each with a row in ``signoff/pending``.
 

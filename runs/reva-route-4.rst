@@ -2,7 +2,7 @@ Revision A, routed run 4: layer values fitted to extraction
 ===========================================================
 
 The netlist of reva-route-3, placed again from the floorplan with ``LAYER_PARASITICS_FILE = flow/layer_rc.tcl`` (runs/correlation-1.rst) for every estimate, the repair after routing scaled to sign-off's extraction (``ROUTE_EXTRACT_SCALE``) and keeping the flow's cell restrictions, and legalisation allowed to move a cell 600 um.
-Flow of commit 99d88b4, run in ``/var/cache/unukalhai/reva_rc`` with the project's targets (``make VARIANT=reva WORK=... place cts grt route``), five threads up to global route and twelve after.
+Flow of commit d3dec10 (its flow files were in the working tree when each stage started), run in ``/var/cache/unukalhai/reva_rc`` with the project's targets (``make VARIANT=reva WORK=... place cts grt route``), five threads up to global route and twelve after.
 
 Stages
 ------

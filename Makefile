@@ -43,10 +43,10 @@ route:
 final:
 	$(ORFS) finish
 
-# the repair after routing again, from the router's own database (5_2_route.odb)
+# the repair after routing and the fill again, from the router's own database (5_2_route.odb),
+# without checking the dates of earlier stages
 repair-route:
-	rm -f $(WORK)/results/5_3_fillcell.odb
-	$(ORFS) route
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 STAGE ?= 3_place
 

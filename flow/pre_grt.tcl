@@ -12,7 +12,32 @@ set gaps [block_stack_gaps]
 detailed_placement
 puts "pre_grt: $gaps gaps between macros blocked"
 
-source $::env(FLOW_DIR)/rebuffer_chains.tcl
-set removed [remove_rebuffer_chains]
-puts "pre_grt: $removed rebuffer cells in chains removed"
+proc single_buffer_load {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend loads [$iterm getInst]
+        }
+    }
+    if {[llength $loads] == 1 && [llength [$net getBTerms]] == 0 && [string match rebuffer* [[lindex $loads 0] getName]]} {
+        return [lindex $loads 0]
+    }
+    return ""
+}
+set chained [dict create]
+foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]]} continue
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set next [single_buffer_load [$output getNet]]
+    if {$next ne ""} {
+        dict set chained [$inst getName] 1
+        dict set chained [$next getName] 1
+    }
+}
+set names [dict keys $chained]
+if {[llength $names] > 0} {
+    remove_buffers {*}$names
+}
+puts "pre_grt: [llength $names] rebuffer cells in chains removed"
 source $::env(FLOW_DIR)/grt_layers.tcl

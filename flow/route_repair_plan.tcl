@@ -56,13 +56,6 @@ set before [net_signatures $block]
 set_dont_use $::env(ROUTE_REPAIR_DONT_USE)
 repair_design -slew_margin $::env(ROUTE_REPAIR_SLEW_MARGIN) -cap_margin $::env(ROUTE_REPAIR_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(ROUTE_REPAIR_SETUP_MARGIN) -repair_tns 100
-
-# In reva-route-4 this repair strung 35 rebuffer cells in series on an FFT path, which took
-# the routed slack from -0.847 to -1.570 ns. The chains go, and sizing alone follows.
-source $::env(FLOW_DIR)/rebuffer_chains.tcl
-set removed [remove_rebuffer_chains]
-repair_timing -setup -setup_margin $::env(ROUTE_REPAIR_SETUP_MARGIN) -repair_tns 100 -skip_buffering
-puts $report "plan: $removed rebuffer cells in chains removed"
 repair_timing -hold -hold_margin $::env(ROUTE_REPAIR_HOLD_MARGIN) -repair_tns 100
 slack_line $report planned
 close $report

@@ -72,3 +72,25 @@ In reva-route-3 the same stage gained 1.19 ns with a 0.18 ns shortfall against i
 Which edits cost the time was not traced in this session: the candidates are the cells that legalisation moved (unlocked new and resized cells may move far from where the plan put them) and the nets routed again around the ones kept.
 The stage needs to measure its result against the database it started from and keep the better one, and to legalise the plan's cells before it plans the next one.
 No GDS and no sign-off run were made of this run; reva-route-3 and signoff-reva-3 stay the latest complete pair.
+
+The worst path of the repaired database runs through 35 rebuffer cells in series, each a ``sg13g2_buf_1`` driving only the next (rebuffer53788 to rebuffer53824, 4.4 ns on an FFT path from ``u_fft.b_re[1]``), which the plan's own setup repair inserted.
+Two tries removed such chains in the plan, after its setup repair, and repaired by sizing alone afterwards; neither plan was applied, because each planned worse than the database it started from:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain rule in the plan
+     - rebuffer cells removed
+     - planned slow setup
+   * - none (the applied plan above)
+     - 0
+     - -0.580 ns, TNS -121.6 ns
+   * - every rebuffer cell that drives only another one
+     - 179
+     - -1.574 ns, TNS -556.1 ns
+   * - four or more in series, each within 20 um of the next
+     - 114
+     - -1.502 ns, TNS -555.6 ns
+
+So the chains carry part of the plan's gain in its own view, and the loss appears only once the changed nets are legalised and routed.
+The flow keeps the applied form, and the cause stays open (README, known weaknesses).

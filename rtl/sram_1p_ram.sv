@@ -39,13 +39,15 @@ module sram_1p_ram #(
         end
     end
 
-    // address and data keep their value through a reset
+    // address, data and mask are loaded every cycle: the macro reads them only in a cycle
+    // with men_q set, which follows a cycle with req_valid, so their value in other cycles
+    // does not matter. Without a load enable the request's valid does not fan out to
+    // every data bit (the window grant reached 137 enables per memory), and each bit saves
+    // its enable multiplexer.
     always_ff @(posedge clk) begin
-        if (req_valid) begin
-            addr_q <= req_addr;
-            din_q  <= req_wdata;
-            mask_q <= req_mask;
-        end
+        addr_q <= req_addr;
+        din_q  <= req_wdata;
+        mask_q <= req_mask;
     end
 
     // read data register at the macro, loaded every cycle because the macro holds its output

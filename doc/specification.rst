@@ -198,6 +198,7 @@ Memories
 
 Every macro sits behind a wrapper (``sram_1p_ram``, ``ring_ram``) whose address, data and enables come from registers and whose read data goes into a register placed at the macro, because a 512-word read takes 6.4 to 6.7 ns of the 8.51 ns period at the slow corner.
 A request presented in cycle ``t`` reaches the macro's pins at edge ``t+1``, is executed at edge ``t+2``, and its read data is valid in the wrapper's output register during cycle ``t+3``.
+The single-port wrapper loads its address, data and mask registers in every cycle and only its enables from the request, so a request's valid drives three registers rather than every data bit.
 ``A_DLY`` and ``B_DLY`` are tied high and the BIST inputs are tied off.
 The memory windows share each macro with the datapath through an arbiter in ``clk_core`` that gives the datapath priority.
 Every datapath leaves a free cycle on each of its memories at least every 8 cycles, so a window access waits at most 8 cycles.

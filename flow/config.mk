@@ -55,6 +55,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_grt.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/pre_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/post_route.tcl
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/pre_fill.tcl
+export POST_FILLCELL_TCL = $(FLOW_DIR)/post_fill.tcl
 # the fill stage clears the flow's own margin variables, so the repair before it has copies
 export ROUTE_REPAIR_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
 export ROUTE_REPAIR_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
@@ -90,6 +91,10 @@ export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 # levels of the register tree above a leaf that feed a memory clock pin (flow/post_cts.tcl)
 export MEMORY_CLOCK_LEAD = 6
+# a tree buffer more than REACH um from the centre of loads that lie within SPREAD um
+# (half perimeter) moves to that centre (flow/post_cts.tcl)
+export CLOCK_BUFFER_REACH = 150
+export CLOCK_BUFFER_SPREAD = 400
 export PROJECT_SDC = $(PROJECT)/constraints/func.sdc
 export CONSTRAINTS_DIR = $(PROJECT)/constraints
 # margins over the flow's estimates, from the correlation with sign-off (runs/correlation-1.rst)

@@ -92,6 +92,56 @@ close $held
 puts "post_cts: $count memory clock pins on buffers of their own"
 global_connect
 
+# tree buffers beside their loads
+# The tree places a branch buffer at the centre of its sinks and legalisation moves one
+# that lands on a memory to the memory's edge, so its loads may sit on the far side of
+# a stack: in signoff-reva-3 clkbuf_8_81_0 stood below ring row 3 and drove five leaf
+# buffers above ring row 2 over about 580 um, and 56 register clock pins had more than
+# 150 ps of slew at the typical corner. A buffer whose loads lie together (within
+# CLOCK_BUFFER_SPREAD um, half perimeter) and whose distance to their centre exceeds
+# CLOCK_BUFFER_REACH um moves to that centre (detailed placement below legalises it); its
+# input net grows instead, driven by a tree buffer of the same size.
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {$::env(CLOCK_BUFFER_REACH) * $dbu}]
+set spread [expr {$::env(CLOCK_BUFFER_SPREAD) * $dbu}]
+set moved 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} continue
+    set buffer [$driver getInst]
+    if {![string match clkbuf_* [$buffer getName]]} continue
+    set xs {}
+    set ys {}
+    set blocked 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set load [$iterm getInst]
+        if {[[$load getMaster] isBlock]} {
+            set blocked 1
+            break
+        }
+        set box [$load getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {$blocked || [llength $xs] == 0} continue
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    if {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0] > $spread} continue
+    set cx [expr {([lindex $xs 0] + [lindex $xs end]) / 2}]
+    set cy [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]
+    set box [$buffer getBBox]
+    set bx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set by [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {abs($cx - $bx) + abs($cy - $by) <= $reach} continue
+    $buffer setLocation [expr {$cx - [$box getDX] / 2}] [expr {$cy - [$box getDY] / 2}]
+    $buffer setPlacementStatus PLACED
+    incr moved
+}
+puts "post_cts: $moved tree buffers moved beside their loads"
+detailed_placement
+
 # constraints again, now with the tree's latencies for the port budgets
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_SDC)

@@ -1,16 +1,13 @@
-# Repair after detailed routing, on extracted parasitics, planned on the database
-# ::repair_input (sourced by flow/pre_fill.tcl).
-# The plan comes from a session of its own (flow/route_repair_plan.tcl); here its edits
-# are made on the routed database, the new and resized cells are legalised, and the
-# changed nets are routed again. reports/5_2_route_repair.rpt has the slack before,
-# as planned, and after the new routes are extracted.
-source $::env(FLOW_DIR)/route_extract.tcl
+# Repair after detailed routing, second session of three (run by flow/pre_fill.tcl):
+# the plan's edits (results/5_2_route_edits.tcl, from flow/route_repair_plan.tcl) are
+# made on the routed database REPAIR_INPUT, the new and resized cells are legalised, the
+# changed nets are routed again, and the fill is placed. The result is
+# results/5_2_route_repaired.odb, which the fill session takes only if its measured slack
+# is better than the routed database's.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(REPAIR_INPUT) 5_1_grt.sdc
 set block [ord::get_db_block]
 set db [ord::get_db]
-
-close [open $::env(REPORTS_DIR)/5_2_route_repair.rpt w]
-exec env REPAIR_INPUT=$::repair_input $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) \
-    $::env(FLOW_DIR)/route_repair_plan.tcl >& $::env(LOG_DIR)/5_2_route_repair_plan_$::repair_pass.log
 
 global_route -start_incremental
 
@@ -133,5 +130,10 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
 }
 
 set report [open $::env(REPORTS_DIR)/5_2_route_repair.rpt a]
-puts $report "pass $::repair_pass: [llength $lines] edits, [llength $moved] cells new or resized, $rerouted nets routed again"
+puts $report "made: [llength $lines] edits, [llength $moved] cells new or resized, $rerouted nets routed again"
 close $report
+
+set_propagated_clock [all_clocks]
+filler_placement $::env(FILL_CELLS)
+check_placement
+orfs_write_db $::env(RESULTS_DIR)/5_2_route_repaired.odb

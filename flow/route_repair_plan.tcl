@@ -51,13 +51,97 @@ foreach inst [$block getInsts] {
 }
 set before [net_signatures $block]
 
+# nets whose pins changed, and every net of a new or resized cell
+proc changed_nets {block masters before} {
+    set nets [dict create]
+    dict for {name signature} [net_signatures $block] {
+        if {![dict exists $before $name] || [dict get $before $name] ne $signature} {
+            dict set nets $name 1
+        }
+    }
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set nets [$net getName] 1
+            }
+        }
+    }
+    return [dict keys $nets]
+}
+
+# legalise the new and resized cells as the routed session will (flow/route_repair.tcl),
+# every other cell locked: in reva-route-4 the plan's cells, left where the resizer put
+# them, were spread by legalisation only after the plan and cost 0.99 ns against it
+proc legalise_changed {block masters} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} continue
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# the changed nets on placement estimates at their legal places, every other net on
+# its extracted values
+proc measure_changed {block masters before spefs} {
+    set list $::env(RESULTS_DIR)/5_2_route_plan_changed.txt
+    set handle [open $list w]
+    puts $handle [join [changed_nets $block $masters $before] "\n"]
+    close $handle
+    set kept {}
+    foreach {corner spef} $spefs {
+        set out [file rootname $spef]_kept.spef
+        exec python3 $::env(FLOW_DIR)/spef_drop_nets.py $list $spef $out
+        lappend kept $corner $out
+    }
+    estimate_parasitics -placement
+    read_corners $kept
+}
+
+proc slack_of {corner kind} {
+    return [worst_slack -corner $corner [expr {$kind eq "setup" ? "-max" : "-min"}]]
+}
+
 # the flow's cell restrictions: in reva-route-3 the repair sized 32 scan flip-flops to a
 # second drive strength that the scan netlist does not use
 set_dont_use $::env(ROUTE_REPAIR_DONT_USE)
+set before_setup [slack_of slow setup]
+set before_hold [expr {min([slack_of slow hold], [slack_of fast hold])}]
+# a second round on the legalised places planned worse on reva-route-4's routed
+# database (-0.427 ns against -0.385 ns, fast hold -0.105 ns against -0.052 ns)
 repair_design -slew_margin $::env(ROUTE_REPAIR_SLEW_MARGIN) -cap_margin $::env(ROUTE_REPAIR_CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(ROUTE_REPAIR_SETUP_MARGIN) -repair_tns 100
+
+# setup by sizing and pin swaps only: with buffering the plan strung 35 buffers in
+# series on an FFT multiplier path of reva-route-4 (rebuffer53788 to rebuffer53824),
+# which measured 4.5 ns once routed, and the repaired database came out at -1.201 ns
+# against -0.427 ns planned
+repair_timing -setup -setup_margin $::env(ROUTE_REPAIR_SETUP_MARGIN) -repair_tns 100 \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(ROUTE_REPAIR_HOLD_MARGIN) -repair_tns 100
+legalise_changed $block $masters
+measure_changed $block $masters $before $spefs
 slack_line $report planned
+
+# a plan that is not better than the routed database is not made: its edits file stays empty
+set planned_setup [slack_of slow setup]
+set planned_hold [expr {min([slack_of slow hold], [slack_of fast hold])}]
+set gain [expr {min($planned_setup, 0.0) + min($planned_hold, 0.0) - min($before_setup, 0.0) - min($before_hold, 0.0)}]
+if {$gain <= 0.0} {
+    puts $report [format "plan not made: it gains %.3f ns of worst setup and hold slack" $gain]
+    close $report
+    close [open $::env(RESULTS_DIR)/5_2_route_edits.tcl w]
+    exit
+}
 close $report
 
 # edits: new cells, new masters, removed cells, and the pins of every changed net

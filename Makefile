@@ -115,6 +115,7 @@ signoff-reva signoff-revb: signoff-%:
 	sh scripts/xcheck_reset.sh
 	SCAN_OUT=build/scan/$* bash scripts/scan_shift.sh build/$*/results/6_final.odb
 	$(MAKE) VARIANT=$* clock-tree STAGE=6_final
+	$(MAKE) VARIANT=$* views
 	signoff run signoff/unukalhai.toml -D variant=$* -j $(NUM_CORES) $(SIGNOFF_ARGS) --out build/signoff/$*
 
 # global-route estimate against the sign-off run's extraction, net by net (runs/correlation-1.rst)
@@ -127,3 +128,4 @@ correlation:
 		$(WORK)/results/6_final.odb $(WORK)/reports/correlation_estimate_slow.spef $(abspath $(CORRELATION_SPEF)) \
 		> $(WORK)/reports/correlation.txt
 	cat $(WORK)/reports/correlation.txt
+include views.mk

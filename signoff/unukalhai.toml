@@ -108,3 +108,11 @@ reason = "Gray-coded round and framing counts of the converter domain, read in t
 scheme = "reset"
 from = ["u_adc_reset.hold_q"]
 reason = "the converter domain's reset state reaches the core domain through its own two-flop synchronizer, and the core acts on that flag only (specification, resets)"
+
+[[rebuilt]]
+committed = "views/$variant/unukalhai.lef"
+built = "build/views/$variant/unukalhai.lef"
+
+[[rebuilt]]
+committed = "views/$variant/unukalhai_*.lib"
+built = "build/views/$variant/unukalhai_*.lib"

@@ -1,0 +1,72 @@
+# hand-off views of a routed revision (views/README.rst)
+# VIEWS_SOURCE names the flow folder that holds the routed database, build/$(VARIANT) unless given.
+VIEWS_SOURCE ?= build/$(VARIANT)
+VIEWS_BUILD = $(CURDIR)/build/views/$(VARIANT)
+VIEWS_DIR = $(CURDIR)/views/$(VARIANT)
+VIEWS_THREADS ?= 4
+VIEWS_ODB = $(abspath $(VIEWS_SOURCE))/results/6_final.odb
+VIEWS_GDS = $(abspath $(VIEWS_SOURCE))/results/6_final.gds
+SIGNOFF_TIMING ?= build/signoff/$(VARIANT)/timing/func
+
+views_corner = $(subst typ,typ_1p20V_25C,$(subst fast,fast_1p32V_m40C,$(subst slow,slow_1p08V_125C,$(1))))
+
+VIEWS_RUN = $(MAKE) -C $(FLOW_HOME) run \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(VIEWS_BUILD) \
+	RESULTS_DIR=$(VIEWS_BUILD) \
+	LOG_DIR=$(VIEWS_BUILD)/logs \
+	REPORTS_DIR=$(VIEWS_BUILD)/reports \
+	OBJECTS_DIR=$(VIEWS_BUILD)/objects \
+	NUM_CORES=$(VIEWS_THREADS) \
+	VIEWS_ODB=$(VIEWS_ODB) \
+	VIEWS_OUT=$(VIEWS_BUILD)
+
+.PHONY: views views-slow views-typ views-fast views-abstract views-sdc views-commit views-check test-views
+
+# the steps run one after another, so that one OpenROAD session runs at a time
+views:
+	$(MAKE) -j1 views-slow views-typ views-fast views-abstract views-sdc views-commit
+
+# one session per corner, each with its own Liberty files and extraction
+views-slow views-typ views-fast: views-%:
+	test -f $(VIEWS_ODB)
+	$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/scripts/views/corner.tcl RUN_LOG_NAME_STEM=corner_$* \
+		VIEWS_KIND=$* VIEWS_CORNER=$(call views_corner,$*) VIEWS_SDC=$(CURDIR)/constraints/func.sdc
+	test -s $(VIEWS_BUILD)/unukalhai_$(call views_corner,$*).lib
+
+# abstract and netlists
+views-abstract:
+	test -f $(VIEWS_ODB)
+	$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/scripts/views/abstract.tcl RUN_LOG_NAME_STEM=abstract
+	python3 scripts/views/check_lef.py $(VIEWS_BUILD)/unukalhai.lef $$(cat $(VIEWS_BUILD)/keepout_um)
+
+# the SDC of each mode, after the corners' parasitics
+views-sdc:
+	for mode in func shift; do \
+		$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/scripts/views/mode.tcl RUN_LOG_NAME_STEM=sdc_$$mode \
+			VIEWS_MODE=$$mode VIEWS_SDC=$(CURDIR)/constraints/$$mode.sdc || exit 1; \
+		test -s $(VIEWS_BUILD)/unukalhai_$$mode.sdc || exit 1; \
+	done
+
+# committed copies, and the manifest of what stays in build/
+views-commit:
+	python3 scripts/views/check_lef.py $(VIEWS_BUILD)/unukalhai.lef $$(cat $(VIEWS_BUILD)/keepout_um)
+	mkdir -p $(VIEWS_DIR)
+	cp $(VIEWS_BUILD)/unukalhai.lef $(VIEWS_BUILD)/unukalhai_func.sdc $(VIEWS_BUILD)/unukalhai_shift.sdc $(VIEWS_DIR)/
+	cp $(foreach c,slow typ fast,$(VIEWS_BUILD)/unukalhai_$(call views_corner,$(c)).lib) $(VIEWS_DIR)/
+	python3 scripts/views/manifest.py --variant $(VARIANT) --build $(VIEWS_BUILD) --views $(VIEWS_DIR) \
+		--gds $(VIEWS_GDS) --odb $(VIEWS_ODB) --readme views/README.rst
+
+# the models against the block's own boundary paths, and against sign-off where it ran
+VIEWS_CHECK_CORNERS ?= slow typ fast
+views-check:
+	$(foreach corner,$(VIEWS_CHECK_CORNERS),$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/scripts/views/boundary.tcl \
+		RUN_LOG_NAME_STEM=boundary_$(corner) VIEWS_KIND=$(corner) VIEWS_CORNER=$(call views_corner,$(corner)) \
+		VIEWS_SDC=$(CURDIR)/constraints/func.sdc && ) true
+	python3 scripts/views/compare.py --build $(VIEWS_BUILD) --signoff $(SIGNOFF_TIMING) > $(VIEWS_BUILD)/compare.txt; \
+		status=$$?; cat $(VIEWS_BUILD)/compare.txt; exit $$status
+
+# the abstract check on damaged copies and the model check on damaged terms, each of which must fail
+test-views:
+	python3 scripts/views/check_lef.py --self-test $(VIEWS_BUILD)/unukalhai.lef $$(cat $(VIEWS_BUILD)/keepout_um) $(VIEWS_BUILD)/test
+	python3 scripts/views/compare.py --self-test --build $(VIEWS_BUILD)

@@ -7,6 +7,19 @@ export DESIGN_NICKNAME = unukalhai
 export PLATFORM = ihp-sg13g2
 export FLOW_VARIANT = $(VARIANT)
 
+# vertical reductions for global routing (flow/grt_layers.tcl)
+# Revision B's ring stack hangs 87 um lower, and the logic under ring row 3 is packed
+# into 260 um instead of 345 um. Its global route ended with vertical overflow along that
+# row's pin edge after 150 extra rounds (revb-grt-2), so it keeps more of the vertical
+# layers for signal routing.
+ifeq ($(VARIANT),revb)
+export GRT_METAL2_REDUCTION = 0.4
+export GRT_METAL4_REDUCTION = 0.1
+else
+export GRT_METAL2_REDUCTION = 0.5
+export GRT_METAL4_REDUCTION = 0.15
+endif
+
 # sources
 export VERILOG_FILES ?= $(addprefix $(PROJECT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT)/design.json"))["files"]))'))
 export SYNTH_HDL_FRONTEND = slang
@@ -62,6 +75,10 @@ export ROUTE_REPAIR_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 export ROUTE_REPAIR_SLEW_MARGIN = $(SLEW_MARGIN)
 export ROUTE_REPAIR_CAP_MARGIN = $(CAP_MARGIN)
 export ROUTE_REPAIR_DONT_USE = $(DONT_USE_CELLS)
+# driver of a net that the router took far round (flow/route_repair_eco.tcl)
+export ROUTE_REPAIR_STRONG_BUFFER = sg13g2_buf_16
+# passes of the repair after routing, each from the best database so far (flow/pre_fill.tcl)
+export ROUTE_REPAIR_PASSES = 2
 # the extraction rules are nominal; against the sign-off run's extraction of the same
 # database (signoff-reva-3), its slow corner has 1.12 times the capacitance and its fast
 # corner 0.977 times, each with nominal resistance (runs/correlation-1.rst)

@@ -2,12 +2,13 @@
 # the plan's edits (results/5_2_route_edits.tcl, from flow/route_repair_plan.tcl) are
 # made on the routed database REPAIR_INPUT, the new and resized cells are legalised, the
 # changed nets are routed again, and the fill is placed. The result is
-# results/5_2_route_repaired.odb, which the fill session takes only if its measured slack
-# is better than the routed database's.
+# REPAIR_OUTPUT, which the fill session takes only if it measures better than the
+# database the pass started from.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(REPAIR_INPUT) 5_1_grt.sdc
 set block [ord::get_db_block]
 set db [ord::get_db]
+remove_fillers
 
 global_route -start_incremental
 
@@ -23,6 +24,14 @@ foreach line $lines {
         new_cell {
             lassign $fields master x y orient
             set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+            $inst setOrient $orient
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            lappend moved $inst
+        }
+        moved_cell {
+            lassign $fields x y orient
+            set inst [$block findInst $name]
             $inst setOrient $orient
             $inst setLocation $x $y
             $inst setPlacementStatus PLACED
@@ -136,4 +145,4 @@ close $report
 set_propagated_clock [all_clocks]
 filler_placement $::env(FILL_CELLS)
 check_placement
-orfs_write_db $::env(RESULTS_DIR)/5_2_route_repaired.odb
+orfs_write_db $::env(RESULTS_DIR)/$::env(REPAIR_OUTPUT)

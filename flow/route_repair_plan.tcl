@@ -1,4 +1,4 @@
-# Repair plan after routing, run by flow/route_repair.tcl in a session of its own.
+# Repair plan after routing, run by flow/pre_fill.tcl in a session of its own.
 # On a loaded routed database the resizer's first edit crashes in the global router's
 # callback (addDirtyNet), and inside an incremental global route its buffering fails on
 # the routed nets (RSZ-0074). So this session extracts, drops every signal wire from its
@@ -42,6 +42,8 @@ foreach net [$block getNets] {
         odb::dbWire_destroy [$net getWire]
     }
 }
+# a repaired database of an earlier pass carries its fill
+remove_fillers
 estimate_parasitics -placement
 read_corners $spefs
 
@@ -61,7 +63,8 @@ proc changed_nets {block masters before} {
     }
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
+        if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+            && ![dict exists $::moved_cells $name]} continue
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -80,6 +83,7 @@ proc legalise_changed {block masters} {
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} continue
+        if {[dict exists $::moved_cells $name]} continue
         if {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
@@ -117,6 +121,7 @@ proc slack_of {corner kind} {
 set_dont_use $::env(ROUTE_REPAIR_DONT_USE)
 set before_setup [slack_of slow setup]
 set before_hold [expr {min([slack_of slow hold], [slack_of fast hold])}]
+set before_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 # a second round on the legalised places planned worse on reva-route-4's routed
 # database (-0.427 ns against -0.385 ns, fast hold -0.105 ns against -0.052 ns)
 repair_design -slew_margin $::env(ROUTE_REPAIR_SLEW_MARGIN) -cap_margin $::env(ROUTE_REPAIR_CAP_MARGIN)
@@ -128,6 +133,8 @@ repair_design -slew_margin $::env(ROUTE_REPAIR_SLEW_MARGIN) -cap_margin $::env(R
 repair_timing -setup -setup_margin $::env(ROUTE_REPAIR_SETUP_MARGIN) -repair_tns 100 \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(ROUTE_REPAIR_HOLD_MARGIN) -repair_tns 100
+
+source $::env(FLOW_DIR)/route_repair_eco.tcl
 legalise_changed $block $masters
 measure_changed $block $masters $before $spefs
 slack_line $report planned
@@ -135,9 +142,11 @@ slack_line $report planned
 # a plan that is not better than the routed database is not made: its edits file stays empty
 set planned_setup [slack_of slow setup]
 set planned_hold [expr {min([slack_of slow hold], [slack_of fast hold])}]
+set planned_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 set gain [expr {min($planned_setup, 0.0) + min($planned_hold, 0.0) - min($before_setup, 0.0) - min($before_hold, 0.0)}]
-if {$gain <= 0.0} {
-    puts $report [format "plan not made: it gains %.3f ns of worst setup and hold slack" $gain]
+if {$gain < -0.0005 || ($gain <= 0.0005 && $planned_misses >= $before_misses)} {
+    puts $report [format "plan not made: it gains %.3f ns of worst setup and hold slack, slew and load misses %d to %d" \
+        $gain $before_misses $planned_misses]
     close $report
     close [open $::env(RESULTS_DIR)/5_2_route_edits.tcl w]
     exit
@@ -155,6 +164,8 @@ foreach inst [$block getInsts] {
         puts $edits [list new_cell $name $master {*}[$inst getLocation] [$inst getOrient]]
     } elseif {[dict get $masters $name] ne $master} {
         puts $edits [list new_master $name $master]
+    } elseif {[dict exists $::moved_cells $name]} {
+        puts $edits [list moved_cell $name {*}[$inst getLocation] [$inst getOrient]]
     }
 }
 dict for {name master} $masters {

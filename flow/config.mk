@@ -7,19 +7,6 @@ export DESIGN_NICKNAME = unukalhai
 export PLATFORM = ihp-sg13g2
 export FLOW_VARIANT = $(VARIANT)
 
-# vertical reductions for global routing (flow/grt_layers.tcl)
-# Revision B's ring stack hangs 87 um lower, and the logic under ring row 3 is packed
-# into 260 um instead of 345 um. Its global route ended with vertical overflow along that
-# row's pin edge after 150 extra rounds (revb-grt-2), so it keeps more of the vertical
-# layers for signal routing.
-ifeq ($(VARIANT),revb)
-export GRT_METAL2_REDUCTION = 0.4
-export GRT_METAL4_REDUCTION = 0.1
-else
-export GRT_METAL2_REDUCTION = 0.5
-export GRT_METAL4_REDUCTION = 0.15
-endif
-
 # sources
 export VERILOG_FILES ?= $(addprefix $(PROJECT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT)/design.json"))["files"]))'))
 export SYNTH_HDL_FRONTEND = slang

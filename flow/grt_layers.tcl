@@ -14,7 +14,7 @@ set_global_routing_layer_adjustment TopMetal1 1.0
 # 12% and crowded the two lower layers, and detailed routing took 3 h 12 min. These
 # move a seventh of the Metal2 demand up without overflow; 0.65 and 0.5 moved a third
 # but left 18 tracks over at the memories' pin edges (runs/closure-1.rst).
-set_global_routing_layer_adjustment Metal2 $::env(GRT_METAL2_REDUCTION)
+set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.4
-set_global_routing_layer_adjustment Metal4 $::env(GRT_METAL4_REDUCTION)
+set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15

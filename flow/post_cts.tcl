@@ -104,6 +104,102 @@ global_connect
 set dbu [$block getDbUnitsPerMicron]
 set reach [expr {$::env(CLOCK_BUFFER_REACH) * $dbu}]
 set spread [expr {$::env(CLOCK_BUFFER_SPREAD) * $dbu}]
+
+# loads on both sides of a stack
+# A net whose loads fall into two groups, each within CLOCK_BUFFER_SPREAD um, gives the
+# group farther from its driver a buffer of the driver's size at that group's centre
+# (reva-route-5: clkbuf_8_84_0 below ring row 3 clocked read registers of ring 2 above
+# it through 1,847 um of wire, 434 ps at the pin). The long wire then ends at one
+# buffer input instead of register clock pins.
+proc load_centre {iterms} {
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        set box [[$iterm getInst] getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    return [list [expr {([lindex $xs 0] + [lindex $xs end]) / 2}] [expr {([lindex $ys 0] + [lindex $ys end]) / 2}] \
+        [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]]
+}
+
+proc inst_distance {iterm point} {
+    set box [[$iterm getInst] getBBox]
+    return [expr {abs(([$box xMin] + [$box xMax]) / 2 - [lindex $point 0]) + abs(([$box yMin] + [$box yMax]) / 2 - [lindex $point 1])}]
+}
+
+set split 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] < 2 || [lindex [load_centre $loads] 2] <= $spread} continue
+    if {[lsearch -exact [lmap iterm $loads {[[$iterm getInst] getMaster] isBlock}] 1] >= 0} continue
+
+    # two groups around the two loads farthest apart
+    set first [lindex $loads 0]
+    set far_a $first
+    foreach iterm $loads {
+        if {[inst_distance $iterm [lrange [load_centre [list $first]] 0 1]] > [inst_distance $far_a [lrange [load_centre [list $first]] 0 1]]} {
+            set far_a $iterm
+        }
+    }
+    set point_a [lrange [load_centre [list $far_a]] 0 1]
+    set far_b $far_a
+    foreach iterm $loads {
+        if {[inst_distance $iterm $point_a] > [inst_distance $far_b $point_a]} {
+            set far_b $iterm
+        }
+    }
+    set point_b [lrange [load_centre [list $far_b]] 0 1]
+    set group_a {}
+    set group_b {}
+    foreach iterm $loads {
+        if {[inst_distance $iterm $point_a] <= [inst_distance $iterm $point_b]} {
+            lappend group_a $iterm
+        } else {
+            lappend group_b $iterm
+        }
+    }
+    if {[llength $group_b] == 0 || [lindex [load_centre $group_a] 2] > $spread || [lindex [load_centre $group_b] 2] > $spread} continue
+
+    # the group farther from the driver gets the new buffer
+    set source [$driver getInst]
+    set box [$source getBBox]
+    set here [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set centre_a [load_centre $group_a]
+    set centre_b [load_centre $group_b]
+    set far_group $group_b
+    set centre $centre_b
+    if {abs([lindex $centre_a 0] - [lindex $here 0]) + abs([lindex $centre_a 1] - [lindex $here 1]) >
+        abs([lindex $centre_b 0] - [lindex $here 0]) + abs([lindex $centre_b 1] - [lindex $here 1])} {
+        set far_group $group_a
+        set centre $centre_a
+    }
+    if {abs([lindex $centre 0] - [lindex $here 0]) + abs([lindex $centre 1] - [lindex $here 1]) <= $reach} continue
+    set buffer [odb::dbInst_create $block [$source getMaster] "clock_split_$split"]
+    set branch [odb::dbNet_create $block "clock_split_net_$split"]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    foreach iterm $far_group {
+        $iterm disconnect
+        $iterm connect $branch
+    }
+    $buffer setLocation [expr {[lindex $centre 0] - [$box getDX] / 2}] [expr {[lindex $centre 1] - [$box getDY] / 2}]
+    $buffer setPlacementStatus PLACED
+    incr split
+}
+puts "post_cts: $split tree nets split at a stack"
+
 set moved 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue

@@ -8,7 +8,7 @@ Placement and tree
 ------------------
 
 The outline step removed 23 rows (86.94 um), for a die of 2753.76 x 1632.96 um and 55.11% utilization at global placement, and the floorplan check passed 245 items, the pin comparison with revision A among them.
-The tree stage moved its long-reaching tree buffers as in reva-route-5, and ended with setup met to its margin and hold met.
+The tree stage moved 112 tree buffers beside their loads, as in reva-route-5, and its repair ended at +0.077 ns setup (slow corner, placement parasitics) with hold met after 831 hold buffers.
 
 Global route
 ------------

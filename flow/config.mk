@@ -57,7 +57,9 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/post_route.tcl
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/pre_fill.tcl
 export POST_FILLCELL_TCL = $(FLOW_DIR)/post_fill.tcl
 # the fill stage clears the flow's own margin variables, so the repair before it has copies
-export ROUTE_REPAIR_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
+# setup: the plan's estimates for the nets it changes came out 0.26 ns short of their
+# routes in reva-route-5 (+0.107 ns planned, -0.156 ns after), so it aims above that
+export ROUTE_REPAIR_SETUP_MARGIN = 0.3
 export ROUTE_REPAIR_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 export ROUTE_REPAIR_SLEW_MARGIN = $(SLEW_MARGIN)
 export ROUTE_REPAIR_CAP_MARGIN = $(CAP_MARGIN)

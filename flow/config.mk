@@ -67,7 +67,9 @@ export ROUTE_REPAIR_DONT_USE = $(DONT_USE_CELLS)
 # driver of a net that the router took far round (flow/route_repair_eco.tcl)
 export ROUTE_REPAIR_STRONG_BUFFER = sg13g2_buf_16
 # passes of the repair after routing, each from the best database so far (flow/pre_fill.tcl)
-export ROUTE_REPAIR_PASSES = 2
+# A second pass on reva-route-5 planned +0.115 ns and measured -0.190 ns against the
+# first pass's -0.156 ns, and each pass takes about 45 min, most of it in routing.
+export ROUTE_REPAIR_PASSES = 1
 # the extraction rules are nominal; against the sign-off run's extraction of the same
 # database (signoff-reva-3), its slow corner has 1.12 times the capacitance and its fast
 # corner 0.977 times, each with nominal resistance (runs/correlation-1.rst)

@@ -330,6 +330,46 @@ Runs up to place-pins-inside use the first netlist (8,062 flip-flops), reva-plac
      - not routed
      - 55.11% at global placement
      - 10 min from synthesis to placement on four threads
+   * - reva-route-5
+     - synthesis to GDS on the netlist without wrapper load enables (runs/reva-route-5.rst, runs/rtl-timing-2.rst)
+     - +0.100 ns at global route; -0.387 ns extracted before the repair after routing, -0.156 ns after it (TNS -0.377 ns)
+     - not taken
+     - not taken
+     - +0.126 ns slow, +0.009 ns fast after the repair
+     - 0
+     - 0 router markers, no slew or load miss after the repair
+     - 50.04% at global placement
+     - 7 min placement, 2 min tree, 31 min global route, 46 min detailed route on ten threads, 95 min for two repair passes
+   * - signoff-reva-5
+     - full sign-off run on reva-route-5 with its first repair (SIGNOFF OPEN; runs/reva-route-5.rst)
+     - -0.178 ns, -0.311 ns, 3 endpoints (extracted, slow)
+     - not taken
+     - not taken
+     - met
+     - 0
+     - DRC, LVS, antenna and routing checks pass; 32 clock pins over 150 ps at the typical corner
+     - die 4,736,190 um\ :sup:`2` against the 4,760,000 goal
+     - 26 min on eight threads
+   * - revb-grt-2
+     - global route of revision B on the current netlist and flow (runs/revb-grt-2.rst)
+     - not taken
+     -
+     -
+     -
+     - about 2,000 tracks over in 1,500 grid cells after 20 extra rounds, stopped in both tries
+     - not routed
+     - 55.11% at global placement
+     - stopped after about 50 min each
+   * - views-1
+     - hand-off views built from reva-route-3's database as a trial of ``make views`` (runs/views-1.rst)
+     - not taken
+     -
+     -
+     -
+     -
+     - models within 0.5 ps of the block on setup and hold, clock-to-output 20 to 49 ps above it
+     -
+     - 6 min
 
 ``reva_placed.png`` and ``revb_placed.png`` show the placed revisions (macros blue with their pin edge red, cells green by density, soft blockages light blue, keep-out pink, signal pins black).
 ``scripts/floorplan_picture.py`` draws them from ``3_place.odb`` of reva-plan-2 and revb-place-4.

@@ -3,6 +3,12 @@
 # anchored to the core edges, so revision B only moves what hangs from the north edge.
 
 set ::plan_ring_channel 140.0
+# Revision B narrows the ring channel to 100 um, so rows 2 and 3 hang 47 um lower than
+# in revision A instead of 87 um and the band between ring row 3 and tap 1 keeps 303 um.
+# At the 80 um minimum the channel itself overflowed (runs/revb-grt-3.rst).
+if {$::env(FLOW_VARIANT) eq "revb"} {
+    set ::plan_ring_channel 100.0
+}
 set ::plan_ring_gap 160.0
 set ::plan_stack_gap 10.0
 set ::plan_row_gap 80.0

@@ -55,6 +55,13 @@ The shared channel carries 430 signals (140 for each weight memory and 75 for ea
 Its logic reaches the rest of the block around the south end of the columns or over them on Metal5, so it takes cells only in a 40 um strip along each pin edge, which holds the wrapper registers.
 Rows and columns are anchored to core edges, so revision B moves only what hangs from the north edge.
 
+Revision B also narrows the channel between ring rows 1 and 2 from 140 um to 100 um.
+Ring rows 2 and 3 then move down by 47 um instead of the full 87 um, and the intake channel under ring row 3 keeps 303 um of its 350 um.
+With the full move it was 263 um high, and global routing did not converge along the pin edge of ring row 3 and east of tap 1 (revb-grt-2).
+The two channels share what is left of the height, and their east-west tracks add up to the same count for any split.
+At 80 um the ring channel overflowed where its buses turn into the gap between the stacks, and at 100 um it is clear.
+Revision B's global route still does not converge, with about 300 grid cells over, half of them in the intake channel (revb-grt-3).
+
 North-south buses cross a line of macros only through its gaps, because Metal5 runs east-west and Metal1 to Metal4 are blocked.
 East-west buses can also run on Metal5 over the macros, between the supply straps.
 A 784 um memory carries about 140 signals to its wrapper and a ring about 75 for each port.
@@ -76,8 +83,8 @@ Tracks are counted at 0.48 um on Metal2 and Metal4 and at 0.42 um on Metal3 and 
      - 685.49 + 160 + 685.49 um
      - 219.77 um
      - south
-     - 140 um, shared with row 2
-     - 666 east-west
+     - 140 um, shared with row 2 (100 um in revision B)
+     - 666 east-west (476 in revision B)
      - 4 rings, 4 x 150 pins to their wrapper registers
    * - ring row 2
      - ring 2, ring 3 (MX)
@@ -92,8 +99,8 @@ Tracks are counted at 0.48 um on Metal2 and Metal4 and at 0.42 um on Metal3 and 
      - as row 1
      - 219.77 um
      - south
-     - intake channel, 338 um
-     - 1,609 east-west
+     - intake channel, 350 um (303 um in revision B)
+     - 1,668 east-west (1,444 in revision B)
      - intake, rings 4 and 5, tap 1 pins, sample pins
    * - gap between the ring stacks
      - none
@@ -163,6 +170,7 @@ Tracks are counted at 0.48 um on Metal2 and Metal4 and at 0.42 um on Metal3 and 
 The instance of each position is found by master and instance name (``u_front.u_ring_N``, ``u_front.u_tap_N``, ``u_back.u_fftbuf_N``, ``u_back.u_weight_N``, ``u_back.u_prev_N``), so the plan holds for any outline that leaves every channel at 80 um or more.
 Soft placement blockages keep cells out of the gap between the ring stacks.
 The channel between ring rows 1 and 2 and the echo channel take cells only in a 40 um strip along each pin edge, because logic placed in their middle sent its nets over the ring rows and the echo columns (reva-echo-1 to reva-echo-3).
+In revision B's 100 um ring channel 20 um in the middle stays free of cells.
 Rows are cut 2 um from every macro, and no row piece under 30 um is kept, so no sliver of cells is left between two macros.
 
 Pins

@@ -44,3 +44,20 @@ Stages
      - -0.572 ns extracted, TNS -5.65 ns
      - 0 router markers; hold -0.038 ns fast; 1 slew and 4 capacitance misses
      - 61 min on eight threads
+   * - repair after routing (one pass, eleven threads)
+     - -0.572 ns before, +0.308 ns planned, -0.173 ns after (TNS -1.08 ns)
+     - 629 edits, 226 cells new or resized, 537 nets routed again; hold +0.100 ns slow and +0.042 ns fast after; no slew or load miss (3 nets fixed by the electrical step)
+     - 28 min
+
+The plan reached its +0.3 ns aim, and the routed result came out 0.48 ns below it, a larger gap than in reva-route-5 (0.26 ns), so aiming higher bought about 0.2 ns of the 0.4 ns it asked for.
+The worst path after the repair is in the trainer's multiplier, ``u_trainer.u_mac.operand_b_q[7]`` to ``product_q[107]``, with weak cells driving 74 to 153 fF (``sg13g2_o21ai_1``, ``sg13g2_xor2_1``, ``sg13g2_nor2_2``) and its launch clock 0.41 ns later than its capture clock, 0.21 ns of which comes back as reconvergence pessimism:
+
+.. code-block:: text
+
+   3.001  operand_b_q[7]/CLK (launch clock network delay)
+   0.951  _191042_/Y (sg13g2_o21ai_1, 74 fF)
+   1.180  _191101_/Y (sg13g2_nor2_2, 153 fF)
+   2.587  product_q[107]/CLK (capture clock network delay)
+   -0.173 slack (VIOLATED)
+
+The next endpoints lie at -0.164 to -0.105 ns.

@@ -42,3 +42,36 @@ The pins lie on the edges given in the floorplan section of the specification, s
 Signals use Metal1 to Metal5.
 The block's supply pins are TopMetal1 straps over the full height of the block, and TopMetal2 is left to the chip.
 The southwest keep-out is reserved for the chip's process and temperature monitor and holds no cell, wire, strap or pin.
+
+Clock insertion delay
+---------------------
+
+Mean insertion delay of each tree from its port, from the routed revision A database of reva-route-6 (sign-off run signoff-reva-6):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk_core``
+     - ``clk_ctrl``
+     - ``clk_adc``
+   * - slow_1p08V_125C
+     - 2.81 ns (2.51 to 3.52)
+     - 2.93 ns (2.81 to 2.95)
+     - 1.57 ns (1.21 to 2.02)
+   * - typ_1p20V_25C
+     - 1.80 ns (1.60 to 2.31)
+     - 1.87 ns (1.80 to 1.89)
+     - 1.01 ns (0.77 to 1.36)
+   * - fast_1p32V_m40C
+     - 1.24 ns (1.08 to 1.65)
+     - 1.31 ns (1.26 to 1.33)
+     - 0.70 ns (0.52 to 0.97)
+
+``clk_ctrl`` carries a chain of buffers at its root that brings its tree within about 0.1 ns of ``clk_core`` at the slow corner, so the 100 ps skew budget between the two ports applies at the ports.
+
+Power
+-----
+
+At the sustained 48-line workload, revision A draws 107.66 mW at the typical corner, 56.04 mW of it in the clock network, with a static IR drop of 2.7 mV (0.23%) (signoff-reva-6).
+These figures come from a database that is not signed off (setup at the slow corner and the clock slew of 27 pins are open) and will be taken again from the run that passes.

@@ -371,5 +371,25 @@ Runs up to place-pins-inside use the first netlist (8,062 flip-flops), reva-plac
      -
      - 6 min
 
+   * - reva-route-6
+     - the placement of reva-route-5 through a tree stage that splits nets across a memory stack, to GDS (runs/reva-route-6.rst)
+     - +0.062 ns at global route; -0.572 ns extracted before the repair after routing, -0.173 ns after it (TNS -1.08 ns)
+     - not taken
+     - not taken
+     - +0.100 ns slow, +0.042 ns fast after the repair
+     - 0
+     - 0 router markers, no slew or load miss after the repair
+     - 50.04% at global placement
+     - 4 min tree, 21 min global route, 61 min detailed route on eight threads, 28 min repair on eleven
+   * - signoff-reva-6
+     - full sign-off run on reva-route-6 (SIGNOFF FAIL; runs/signoff-reva-6.rst)
+     - -0.173 ns, -1.081 ns, 10 endpoints (extracted, slow)
+     - met
+     - met
+     - +0.042 ns fast, +0.069 ns typical, +0.100 ns slow
+     - 0
+     - DRC, LVS, antenna, electrical and routing checks pass; 27 clock pins over 150 ps at the typical corner, one port register 0.542 ns from the mean
+     - die 4,736,192 um\ :sup:`2`, 1,550,332 um\ :sup:`2` of cells after routing
+     - 25 min on eleven threads
 ``reva_placed.png`` and ``revb_placed.png`` show the placed revisions (macros blue with their pin edge red, cells green by density, soft blockages light blue, keep-out pink, signal pins black).
 ``scripts/floorplan_picture.py`` draws them from ``3_place.odb`` of reva-plan-2 and revb-place-4.

@@ -1,9 +1,9 @@
 Closure of revision A
 =====================
 
-One row per class of the sign-off run's misses, from the first complete sign-off run (signoff-reva-1 on reva-route-2) to the run named in the last column (signoff-reva-3 on reva-route-3, sign-off configuration of commit 99d88b4).
+One row per class of the sign-off run's misses, from the first complete sign-off run (signoff-reva-1 on reva-route-2) to the run named in the last column (signoff-reva-6 on reva-route-6, flow of commit 017eac1, unless the row names an earlier run).
 Causes and fixes are described in the run records named beside them.
-Revision A is not signed off: setup, slew, capacitance and clock slew remain, each with a row in ``signoff/pending``.
+Revision A is not signed off: setup, clock slew and the skew of one port register remain, each with a row in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -30,15 +30,15 @@ Revision A is not signed off: setup, slew, capacitance and clock slew remain, ea
    * - setup, the back end's window port into its memories
      - not separated in signoff-reva-1
      - ``u_back.u_window`` drives the request registers of every back-end memory wrapper across the east half of the die
-     - not yet fixed; a register stage at each memory group, as for the rings, is the next RTL change
-     - 182 of the 317 failing endpoints start there
-     - signoff-reva-3
+     - the wrappers load address, data and mask in every cycle, so the grant reaches only the enables (runs/rtl-timing-2.rst)
+     - none among the misses of signoff-reva-6; one path from the decoded target through the read select to ``u_bridge.bridge_rdata`` was the worst in signoff-reva-5 (-0.178 ns) and is repaired in reva-route-6
+     - signoff-reva-6
    * - setup, trainer, echo canceller and FFT
      - 123, 102 and 43 endpoints
      - no repair after routing, rebuffer chains from the tree stage's repair (up to 35 cells in series), weak drivers at placement
      - repair after routing on extracted parasitics, chains removed before global routing, placement repair free to change cell widths
-     - 89 failing endpoints start in the echo canceller (its memory requests), 16 in the FFT and 12 in the trainer; all setup together 317 endpoints, -1.429 ns; the estimate's cause found (runs/correlation-1.rst), fitted layer values first in reva-route-4
-     - signoff-reva-3
+     - fitted layer values (runs/correlation-1.rst), a repair after routing that keeps only a better database, plans on legalised places and repairs by sizing (runs/reva-route-5.rst, runs/reva-route-6.rst); all setup together 10 endpoints, -0.173 ns, worst in the trainer's multiplier, with the repair's estimates 0.26 to 0.48 ns short of the routes
+     - signoff-reva-6
    * - output setup
      - ``tx_ready``, -0.343 ns
      - an AND after the output's register
@@ -49,26 +49,32 @@ Revision A is not signed off: setup, slew, capacitance and clock slew remain, ea
      - -0.050 ns fast, weight_2 memory data pins
      - hold margin 0.03 ns and no repair after routing
      - memories clocked six tree levels ahead of their registers, repair after routing
-     - met, +0.028 ns fast, +0.071 ns slow
-     - signoff-reva-3
+     - met, +0.042 ns fast, +0.069 ns typical, +0.100 ns slow
+     - signoff-reva-6
    * - slew
      - 442 pins, worst 4.882 ns
      - no repair after routing
      - repair after routing on extracted parasitics, 20% slew margin
-     - 66 pins, worst 3.849 ns
-     - signoff-reva-3
+     - 66 pins in signoff-reva-3; none in signoff-reva-6 after the fitted layer values and the repair's buffer at the driver of nets routed far round
+     - signoff-reva-6
    * - capacitance
      - 129 pins, worst 889 fF
      - as for slew
      - as for slew
-     - 40 pins, worst 589 fF
-     - signoff-reva-3
+     - 40 pins in signoff-reva-3; none in signoff-reva-6 (``u_weight_2.din_q[63]``, 0.66 pF after a 3.7 mm detour, got a strong buffer; tie cells moved beside their memory pins)
+     - signoff-reva-6
    * - clock slew at the typical corner
      - 90 pins over 150 ps
      - memory clock pins on register leaves
      - a buffer of its own for each memory clock pin (runs/closure-1.rst)
-     - 56 pins, 359.7 ps: a tree buffer on the far side of a ring stack from its sinks; not yet fixed
-     - signoff-reva-3
+     - 56 pins, 359.7 ps in signoff-reva-3 (a tree buffer on the far side of a ring stack from its sinks); 32 pins, 433.9 ps in signoff-reva-5 after far buffers moved beside their loads; 27 pins, 326.3 ps in signoff-reva-6 after nets across a stack were split, the rest from a leaf buffer above tap 1 whose sinks lie below it (1,601 um of wire)
+     - signoff-reva-6
+   * - port register skew
+     - met
+     - the split buffers of reva-route-6 add insertion delay to a few port registers
+     - not yet fixed
+     - one ``clk_core`` port register (``u_ring_2.b_din_q[4]``) 0.542 ns from the mean against 0.5 ns
+     - signoff-reva-6
    * - RTL proof
      - 115 registers differ, 56 undecided
      - unpacked product arrays read as memories, so synthesis merged and dropped bits

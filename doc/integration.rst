@@ -73,5 +73,5 @@ Mean insertion delay of each tree from its port, from the routed revision A data
 Power
 -----
 
-At the sustained 48-line workload, revision A draws 107.66 mW at the typical corner, 56.04 mW of it in the clock network, with a static IR drop of 2.7 mV (0.23%) (signoff-reva-6).
+At the sustained 48-line workload, revision A draws 107.66 mW, 56.04 mW of it in the clock network, with a static IR drop of 2.7 mV (0.23%) (signoff-reva-6).
 These figures come from a database that is not signed off (setup at the slow corner and the clock slew of 27 pins are open) and will be taken again from the run that passes.

@@ -70,6 +70,17 @@ export ROUTE_REPAIR_STRONG_BUFFER = sg13g2_buf_16
 # A second pass on reva-route-5 planned +0.115 ns and measured -0.190 ns against the
 # first pass's -0.156 ns, and each pass takes about 45 min, most of it in routing.
 export ROUTE_REPAIR_PASSES = 1
+# closure ECO after the repair, planned on the extracted values with the wires in place
+# (flow/route_eco.tcl), rounds each from the best database so far (flow/pre_fill.tcl)
+export ROUTE_ECO_ROUNDS = 2
+# clock-pin slew at the slow corner that stands in for sign-off's 150 ps at the typical
+# corner: in signoff-reva-6 u_trainer.u_mac.product_q[51] had 397 ps slow and 326 ps typical
+# (1.22 times), so 150 ps typical is about 183 ps slow, and 160 ps keeps a margin
+export ROUTE_ECO_CLOCK_SLEW = 0.16
+# port-path registers are kept this far inside sign-off's limit on the offset from the mean
+export ROUTE_ECO_PORT_MARGIN = 0.05
+# setup target of the sizing, against the router's changes to the nets of resized cells
+export ROUTE_ECO_SETUP_MARGIN = 0.1
 # the extraction rules are nominal; against the sign-off run's extraction of the same
 # database (signoff-reva-3), its slow corner has 1.12 times the capacitance and its fast
 # corner 0.977 times, each with nominal resistance (runs/correlation-1.rst)

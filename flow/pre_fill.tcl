@@ -5,14 +5,16 @@
 #   make    (route_repair.tcl)        edits made on the routed database, nets routed again,
 #                                     fill placed: results/5_2_route_repaired_PASS.odb
 #   measure (route_repair_plan.tcl)   the repaired database extracted in a fresh session
-# ROUTE_REPAIR_PASSES passes each start from the best database so far, and stop at the
-# first that does not measure better. This session goes on to fill the routed database
+# ROUTE_REPAIR_PASSES passes, then ROUTE_ECO_ROUNDS rounds of the closure ECO
+# (flow/route_eco.tcl, planned with the wires in place), each start from the best
+# database so far, and stop at the first that does not measure better. This session goes on to fill the routed database
 # as it is; flow/post_fill.tcl puts the kept repaired database in its place
 # (reports/5_2_route_repair.rpt says which). In reva-route-4 the repair made setup
 # 0.72 ns worse.
 set repair_report $::env(REPORTS_DIR)/5_2_route_repair.rpt
 close [open $repair_report w]
-file delete -force {*}[glob -nocomplain $::env(RESULTS_DIR)/5_2_route_repaired*.odb] $::env(RESULTS_DIR)/5_2_route_edits.tcl
+file delete -force {*}[glob -nocomplain $::env(RESULTS_DIR)/5_2_route_repaired*.odb $::env(RESULTS_DIR)/5_2_route_eco_*.odb] \
+    $::env(RESULTS_DIR)/5_2_route_edits.tcl
 set ::route_repair_kept ""
 
 proc repair_session {script log args} {
@@ -28,9 +30,13 @@ proc repair_figures {label} {
     close $handle
     set figures [dict create]
     set misses ""
+    set clock_misses 0
     foreach line [split $text "\n"] {
         if {[regexp {^(\S+)\s+slew violations (\d+), capacitance violations (\d+)} $line -> name slews loads] && $name eq $label} {
             set misses [expr {$slews + $loads}]
+        }
+        if {[regexp {^(\S+)\s+clock misses (\d+)} $line -> name count] && $name eq $label} {
+            set clock_misses $count
         }
         if {[regexp {^(\S+)\s+(slow|fast)\s+setup WNS\s+(\S+)\s+TNS\s+(\S+)\s+hold WNS\s+(\S+)\s+TNS\s+(\S+)} $line -> name corner wns tns hold_wns hold_tns]
             && $name eq $label} {
@@ -42,7 +48,7 @@ proc repair_figures {label} {
     }
     lassign [dict get $figures slow] setup tns slow_hold
     set hold [expr {min($slow_hold, [lindex [dict get $figures fast] 2])}]
-    return [list $setup $tns $hold $misses]
+    return [list $setup $tns $hold [expr {$misses + $clock_misses}]]
 }
 
 # the negative setup and hold slacks decide, then the slew and load misses, then TNS
@@ -60,8 +66,12 @@ proc repair_better {after before} {
     return [expr {$tns_a > $tns_b}]
 }
 
-# passes, each from the best database so far
+# passes, each from the best database so far; ROUTE_REPAIR_INPUT redoes the later
+# rounds alone from a database of an earlier run
 set input 5_2_route.odb
+if {[info exists ::env(ROUTE_REPAIR_INPUT)]} {
+    set input $::env(ROUTE_REPAIR_INPUT)
+}
 set note "kept: the routed database"
 for {set pass 1} {$pass <= $::env(ROUTE_REPAIR_PASSES)} {incr pass} {
     set handle [open $repair_report a]
@@ -82,6 +92,29 @@ for {set pass 1} {$pass <= $::env(ROUTE_REPAIR_PASSES)} {incr pass} {
     set ::route_repair_kept $output
     set note "kept: the repaired database of pass $pass"
 }
+
+# closure ECO rounds (flow/route_eco.tcl), each from the best database so far
+for {set round 1} {$round <= $::env(ROUTE_ECO_ROUNDS)} {incr round} {
+    set handle [open $repair_report a]
+    puts $handle "eco round $round from $input"
+    close $handle
+    repair_session route_repair_plan.tcl 5_2_route_eco_plan_$round.log REPAIR_INPUT=$input REPAIR_KIND=eco
+    set before [repair_figures before]
+    if {[file size $::env(RESULTS_DIR)/5_2_route_edits.tcl] == 0} {
+        break
+    }
+    set output 5_2_route_eco_$round.odb
+    repair_session route_repair.tcl 5_2_route_eco_make_$round.log REPAIR_INPUT=$input REPAIR_OUTPUT=$output
+    repair_session route_repair_plan.tcl 5_2_route_eco_after_$round.log REPAIR_INPUT=$output REPAIR_MEASURE_ONLY=1 \
+        REPAIR_KIND=eco
+    if {![repair_better [repair_figures after] $before]} {
+        break
+    }
+    set input $output
+    set ::route_repair_kept $output
+    set note "kept: the database of eco round $round"
+}
+
 set handle [open $repair_report a]
 puts $handle $note
 close $handle

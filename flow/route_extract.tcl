@@ -29,5 +29,9 @@ proc slack_line {report label} {
     # the fanout count crashes this OpenSTA (CheckFanouts), so fanout is left to sign-off
     puts $report [format "%-7s slew violations %d, capacitance violations %d" $label \
         [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+    # the closure ECO's own misses (flow/route_eco.tcl)
+    if {[info commands eco_clock_misses] ne ""} {
+        puts $report [format "%-7s clock misses %d" $label [eco_clock_misses]]
+    }
     flush $report
 }

@@ -12,6 +12,14 @@ set block [ord::get_db_block]
 
 set spefs [extract_corners plan]
 read_corners $spefs
+# the closure ECO (flow/route_eco.tcl) plans on the extracted values with the wires in
+# place, against the project's constraints as post_cts.tcl read them
+set eco [expr {[info exists ::env(REPAIR_KIND)] && $::env(REPAIR_KIND) eq "eco"}]
+if {$eco} {
+    source $::env(FLOW_DIR)/route_eco.tcl
+    set ::clock_tree_built 1
+    read_sdc $::env(PROJECT_SDC)
+}
 set report [open $::env(REPORTS_DIR)/5_2_route_repair.rpt a]
 if {[info exists ::env(REPAIR_MEASURE_ONLY)]} {
     slack_line $report after
@@ -37,15 +45,17 @@ proc net_signatures {block} {
     return $signatures
 }
 
-foreach net [$block getNets] {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+if {!$eco} {
+    foreach net [$block getNets] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
     }
+    # a repaired database of an earlier pass carries its fill
+    remove_fillers
+    estimate_parasitics -placement
+    read_corners $spefs
 }
-# a repaired database of an earlier pass carries its fill
-remove_fillers
-estimate_parasitics -placement
-read_corners $spefs
 
 set masters [dict create]
 foreach inst [$block getInsts] {
@@ -122,8 +132,13 @@ set_dont_use $::env(ROUTE_REPAIR_DONT_USE)
 set before_setup [slack_of slow setup]
 set before_hold [expr {min([slack_of slow hold], [slack_of fast hold])}]
 set before_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+if {$eco} {
+    set before_misses [expr {$before_misses + [eco_clock_misses]}]
+    route_eco $report
+}
 # a second round on the legalised places planned worse on reva-route-4's routed
 # database (-0.427 ns against -0.385 ns, fast hold -0.105 ns against -0.052 ns)
+if {!$eco} {
 repair_design -slew_margin $::env(ROUTE_REPAIR_SLEW_MARGIN) -cap_margin $::env(ROUTE_REPAIR_CAP_MARGIN)
 
 # setup by sizing and pin swaps only: with buffering the plan strung 35 buffers in
@@ -137,12 +152,16 @@ repair_timing -hold -hold_margin $::env(ROUTE_REPAIR_HOLD_MARGIN) -repair_tns 10
 source $::env(FLOW_DIR)/route_repair_eco.tcl
 legalise_changed $block $masters
 measure_changed $block $masters $before $spefs
+}
 slack_line $report planned
 
 # a plan that is not better than the routed database is not made: its edits file stays empty
 set planned_setup [slack_of slow setup]
 set planned_hold [expr {min([slack_of slow hold], [slack_of fast hold])}]
 set planned_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+if {$eco} {
+    set planned_misses [expr {$planned_misses + [eco_clock_misses]}]
+}
 set gain [expr {min($planned_setup, 0.0) + min($planned_hold, 0.0) - min($before_setup, 0.0) - min($before_hold, 0.0)}]
 if {$gain < -0.0005 || ($gain <= 0.0005 && $planned_misses >= $before_misses)} {
     puts $report [format "plan not made: it gains %.3f ns of worst setup and hold slack, slew and load misses %d to %d" \

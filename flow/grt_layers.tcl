@@ -18,3 +18,13 @@ set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.4
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
+
+
+# Revision B: the intake channel under ring row 3 and the ring channel share 403 um of
+# height where revision A has 490 um, and every east-west bus between the west half and
+# the stacks' gap crosses both (runs/revb-grt-3.rst), so Metal3 keeps more of its tracks.
+# A region adjustment over that band only wrapped the capacity of the memories' grid
+# cells, where it is zero (GRT-0113, 65,525 tracks), so the whole layer takes it.
+if {$::env(FLOW_VARIANT) eq "revb"} {
+    set_global_routing_layer_adjustment Metal3 0.25
+}

@@ -28,10 +28,13 @@ views:
 	$(MAKE) -j1 views-slow views-typ views-fast views-abstract views-sdc views-commit
 
 # one session per corner, each with its own Liberty files and extraction
+# The models are written from views.sdc, the function mode without the port drivers and loads.
+VIEWS_MODEL_SDC = $(CURDIR)/constraints/views.sdc
+
 views-slow views-typ views-fast: views-%:
 	test -f $(VIEWS_ODB)
 	$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/scripts/views/corner.tcl RUN_LOG_NAME_STEM=corner_$* \
-		VIEWS_KIND=$* VIEWS_CORNER=$(call views_corner,$*) VIEWS_SDC=$(CURDIR)/constraints/func.sdc
+		VIEWS_KIND=$* VIEWS_CORNER=$(call views_corner,$*) VIEWS_SDC=$(VIEWS_MODEL_SDC)
 	test -s $(VIEWS_BUILD)/unukalhai_$(call views_corner,$*).lib
 
 # abstract and netlists
@@ -57,11 +60,15 @@ views-commit:
 	python3 scripts/views/manifest.py --variant $(VARIANT) --build $(VIEWS_BUILD) --views $(VIEWS_DIR) \
 		--gds $(VIEWS_GDS) --odb $(VIEWS_ODB) --readme views/README.rst
 
-# the models against the block's own boundary paths, and against sign-off where it ran
+# the models against the block's own boundary paths, and the port slacks against sign-off where it ran
+# The boundary paths are timed from the models' SDC, the slacks from the function SDC as sign-off reads it.
 VIEWS_CHECK_CORNERS ?= slow typ fast
 views-check:
 	$(foreach corner,$(VIEWS_CHECK_CORNERS),$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/scripts/views/boundary.tcl \
 		RUN_LOG_NAME_STEM=boundary_$(corner) VIEWS_KIND=$(corner) VIEWS_CORNER=$(call views_corner,$(corner)) \
+		VIEWS_SDC=$(VIEWS_MODEL_SDC) && \
+		$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/scripts/views/slack.tcl \
+		RUN_LOG_NAME_STEM=slack_$(corner) VIEWS_KIND=$(corner) VIEWS_CORNER=$(call views_corner,$(corner)) \
 		VIEWS_SDC=$(CURDIR)/constraints/func.sdc && ) true
 	python3 scripts/views/compare.py --build $(VIEWS_BUILD) --signoff $(SIGNOFF_TIMING) > $(VIEWS_BUILD)/compare.txt; \
 		status=$$?; cat $(VIEWS_BUILD)/compare.txt; exit $$status

@@ -7,68 +7,38 @@ read_db $::env(VIEWS_ODB)
 foreach library $::env([string toupper $kind]_LIB_FILES) {
     read_liberty $library
 }
-read_spef $out/unukalhai_$name.spef
 set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
 suppress_message STA 1010
 
-# data ports
-set clock_ports {}
-foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-        lappend clock_ports [get_full_name $source]
+# the block as the model holds it
+# The block is timed with ideal ports, as the model is written, and the model is not taken
+# at a driver's slew, since it has no input slew axis. The output load held back by views.sdc
+# is set again so that the tables are checked at the SDC's load, and the SPEF is read after
+# it, since the reduced output nets keep the load they are first built with.
+unset_timing_derate
+set loads 0
+foreach call $::views_held {
+    if {[lindex $call 0] eq "set_load"} {
+        {*}$call
+        incr loads
     }
 }
-set inputs {}
-set outputs {}
-foreach port [get_ports *] {
-    set direction [get_property $port direction]
-    if {[get_full_name $port] in $clock_ports} continue
-    if {$direction eq "input"} {
-        lappend inputs $port
-    } elseif {$direction eq "output"} {
-        lappend outputs $port
-    }
+if {!$loads} {
+    error "views.sdc held no output load"
 }
+read_spef $out/unukalhai_$name.spef
 
 set report [open $out/boundary_$name.tsv w]
 puts $report "kind\tport\tclock\tedge\tvalue"
 
-# slack with the constraints as written
-proc worst_slack {args} {
-    set worst ""
-    foreach path_end [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1] {
-        set slack [$path_end slack]
-        if {$worst eq "" || $slack < $worst} {
-            set worst $slack
-        }
-    }
-    return $worst
-}
-
-foreach side {max min} {
-    foreach port $inputs {
-        set slack [worst_slack -from $port -path_delay $side]
-        if {$slack ne ""} {
-            puts $report "slack_$side\t[get_full_name $port]\t\t\t[sta::time_sta_ui $slack]"
-        }
-    }
-    foreach port $outputs {
-        set slack [worst_slack -to $port -path_delay $side]
-        if {$slack ne ""} {
-            puts $report "slack_$side\t[get_full_name $port]\t\t\t[sta::time_sta_ui $slack]"
-        }
-    }
-}
-
-# model terms
+# setup and hold terms
 # The model is written without derating, port delays or port loads, so its terms come
 # from the data delay after the port, the capture latency and the check itself. Path
 # arrivals are taken as stored, since the path end's own arrival adds the launch edge of
 # another clock.
-unset_timing_derate
-foreach port $inputs {
+foreach port [all_inputs -no_clocks] {
     foreach side {max min} {
         set check [expr {$side eq "max" ? "setup" : "hold"}]
         foreach transition {rise fall} {
@@ -90,7 +60,8 @@ foreach port $inputs {
     }
 }
 
-foreach port $outputs {
+# clock-to-output terms
+foreach port [all_outputs] {
     foreach path_end [find_timing_paths -to $port -path_delay max -group_path_count 100 -endpoint_path_count 100] {
         set path [$path_end path]
         if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) } [$path tag] -> clock mark]} {

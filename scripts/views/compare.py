@@ -127,18 +127,28 @@ def model_terms(path, load):
 
 def block_terms(path):
     terms = {}
-    slacks = {}
     with open(path) as stream:
         for row in csv.DictReader(stream, delimiter="\t"):
             value = float(row["value"])
-            if row["kind"].startswith("slack_"):
-                slacks[(row["kind"], row["port"])] = value
-                continue
             kind = row["kind"].replace("_^", "_rise").replace("_v", "_fall")
             edge = EDGES.get(row["edge"], row["edge"])
             key = (kind, row["port"], row["clock"], edge)
             terms[key] = max(terms.get(key, value), value)
-    return terms, slacks
+    return terms
+
+
+def flow_slacks(path):
+    slacks = {}
+    with open(path) as stream:
+        for row in csv.DictReader(stream, delimiter="\t"):
+            if not row["kind"].startswith("slack_"):
+                raise ValueError(f"{path}: unexpected row {row}")
+            slacks[(row["kind"], row["port"])] = float(row["value"])
+    return slacks
+
+
+def port_group(port):
+    return re.split(r"[_\[]", port)[0]
 
 
 def signoff_slacks(path, ports):
@@ -158,7 +168,7 @@ def signoff_slacks(path, ports):
     return found
 
 
-def model_against_block(model, bare, block, tolerance, rows):
+def model_against_block(model, block, tolerance, rows):
     only_model = sorted(set(model) - set(block))
     only_block = sorted(set(block) - set(model))
     both = sorted(set(model) & set(block))
@@ -171,10 +181,18 @@ def model_against_block(model, bare, block, tolerance, rows):
     for kind, values in sorted(by_kind.items()):
         print(f"{kind:16} {len(values):5} terms, largest difference {max(values):.4f} ns, "
               f"{sum(value > tolerance for value in values)} over {tolerance * 1000:.1f} ps")
-    outputs = [abs(bare[key] - block[key]) for key in both if key[0].startswith("clock_to_output")]
-    if outputs:
-        print(f"clock_to_output  {len(outputs):5} terms with no external load on the model, "
-              f"largest difference {max(outputs):.4f} ns")
+
+    # latest clock-to-output of each port group
+    groups = collections.defaultdict(list)
+    for key in both:
+        if key[0].startswith("clock_to_output"):
+            groups[port_group(key[1])].append(key)
+    for group, keys in sorted(groups.items()):
+        latest = max(keys, key=lambda key: block[key])
+        largest = max(abs(model[key] - block[key]) for key in keys)
+        print(f"clock_to_output  {group:6} {len(keys):4} terms, latest {latest[1]} {latest[0].rsplit('_', 1)[1]} "
+              f"model {model[latest]:.4f} block {block[latest]:.4f} ns, largest difference {largest:.4f} ns")
+
     print(f"{'term':22} {'port':24} {'clock':9} {'edge':4} {'model':>8} {'block':>8} {'diff':>8}")
     for difference, key in differences[:rows]:
         print(f"{key[0]:22} {key[1]:24} {key[2]:9} {key[3]:4} {model[key]:8.4f} {block[key]:8.4f} {difference:8.4f}")
@@ -189,24 +207,31 @@ def model_against_block(model, bare, block, tolerance, rows):
 
 def self_test(build, load, tolerance):
     corner = CORNERS[0]
-    model = model_terms(build / f"unukalhai_{corner}.lib", load)
-    bare = model_terms(build / f"unukalhai_{corner}.lib", 0.0)
-    block, _ = block_terms(build / f"boundary_{corner}.tsv")
+    library = build / f"unukalhai_{corner}.lib"
+    model = model_terms(library, load)
+    block = block_terms(build / f"boundary_{corner}.tsv")
     setup = next(key for key in sorted(model) if key[0].startswith("setup") and key in block)
     hold = next(key for key in sorted(model) if key[0].startswith("hold") and key in block)
+    clean = set(model_against_block(model, block, tolerance, 0))
+    outputs = [key for key in model if key[0].startswith("clock_to_output") and key in block and key not in clean]
     caught = []
     print(f"== self-test on {corner}: {' '.join(setup)} moved by 10 ps")
     shifted = dict(model)
     shifted[setup] += 0.010
-    caught.append(setup in model_against_block(shifted, bare, block, tolerance, 0))
+    caught.append(setup in model_against_block(shifted, block, tolerance, 0))
     print(f"== self-test on {corner}: {' '.join(hold)} left out of the block")
     short = {key: value for key, value in block.items() if key != hold}
-    caught.append(hold in model_against_block(model, bare, short, tolerance, 0))
-    clean = model_against_block(model, bare, block, tolerance, 0)
+    caught.append(hold in model_against_block(model, short, tolerance, 0))
+    print(f"== self-test on {corner}: the output load counted twice in the {len(outputs)} "
+          f"clock-to-output terms that pass undamaged")
+    twice = model_terms(library, 2 * load)
+    flagged = set(model_against_block(twice, block, tolerance, 0))
+    caught.append(bool(outputs) and all(key in flagged for key in outputs))
     caught.append(setup not in clean and hold not in clean)
     print(f"self-test: moved term {'caught' if caught[0] else 'missed'}, "
           f"missing term {'caught' if caught[1] else 'missed'}, "
-          f"undamaged terms {'clean' if caught[2] else 'flagged'}")
+          f"doubled load {'caught' if caught[2] else 'missed'}, "
+          f"undamaged terms {'clean' if caught[3] else 'flagged'}")
     return all(caught)
 
 
@@ -227,10 +252,9 @@ def main():
 
     for corner in CORNERS:
         model = model_terms(build / f"unukalhai_{corner}.lib", load)
-        bare = model_terms(build / f"unukalhai_{corner}.lib", 0.0)
-        block, slacks = block_terms(build / f"boundary_{corner}.tsv")
+        block = block_terms(build / f"boundary_{corner}.tsv")
         print(f"== {corner}")
-        misses = model_against_block(model, bare, block, arguments.tolerance, arguments.rows)
+        misses = model_against_block(model, block, arguments.tolerance, arguments.rows)
         if misses:
             failed.append(f"{corner}: {len(misses)} model terms off the block")
 
@@ -242,6 +266,7 @@ def main():
         if not signoff.is_file():
             failed.append(f"{corner}: {signoff} is missing")
             continue
+        slacks = flow_slacks(build / f"slack_{corner}.tsv")
         ports = {port for _, port in slacks}
         theirs = signoff_slacks(signoff, ports)
         shared = sorted(set(theirs) & set(slacks))

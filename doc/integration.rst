@@ -1,52 +1,188 @@
 Integration notes
 =================
 
-Unukalhai-TEQ is delivered as one hardened block with its GDS, LEF abstract, Liberty timing views at the slow, typical and fast corners, the routed netlist, SPEF and the constraints of both modes.
-Revision A and revision B share the netlist and the constraints and differ only in the outline.
+Unukalhai-TEQ is delivered as one hardened block, top module ``unukalhai``, in two revisions that share the netlist and the constraints.
+They differ in the outline and in the macros that hang from the north edge.
+Revision A comes with its LEF abstract (``views/reva/unukalhai.lef``), Liberty timing models at the slow, typical and fast corners (``views/reva/unukalhai_<corner>.lib``) and the constraints of the function and scan shift modes (``views/reva/unukalhai_func.sdc``, ``views/reva/unukalhai_shift.sdc``).
+Its GDS, routed netlists and SPEF files stay in the build area, and ``views/reva/MANIFEST`` lists them with their checksums.
+The document Hand-off views describes how the views are written and what the timing models leave out.
+
+Revision A's figures come from run reva-route-7 and its sign-off run signoff-reva-7, which passed every check except the comparison with an earlier run's recorded figures, a record that the clean-checkout run takes again.
+
+Pins and outline
+----------------
+
+In the routed database of reva-route-7, revision A's die is 2753.76 x 1719.90 um, with the core 10.08 um in from the west and east edges and 11.34 um in from the south and north edges.
+The signal pins lie on the edges given in the floorplan section of the specification.
+Each pin is 0.28 um wide and reaches 1 um into the block from the die edge.
+Pins are 4 tracks apart, 1.92 um on Metal2 along the south and north edges and 1.68 um on Metal3 along the west and east edges.
+The tables come from that database, and the abstract matches it pin for pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - count
+     - edge
+     - layer
+   * - ``clk_adc``, ``rst_adc_n``
+     - in
+     - 2
+     - west
+     - Metal3
+   * - ``smp_valid``, ``smp_line``, ``smp_data``
+     - in
+     - 23
+     - west
+     - Metal3
+   * - ``smp_ready``
+     - out
+     - 1
+     - west
+     - Metal3
+   * - ``tx_valid``, ``tx_line``, ``tx_symbol``, ``tx_tone``, ``tx_re``, ``tx_im``
+     - in
+     - 48
+     - north
+     - Metal2
+   * - ``tx_ready``, ``tx_req_line``, ``tx_req_symbol``
+     - out
+     - 11
+     - north
+     - Metal2
+   * - ``rx_valid``, ``rx_line``, ``rx_tone``, ``rx_re``, ``rx_im``
+     - out
+     - 48
+     - east
+     - Metal3
+   * - ``rx_ready``
+     - in
+     - 1
+     - east
+     - Metal3
+   * - ``clk_core``, ``clk_ctrl``, ``rst_core_n``, ``rst_ctrl_n``
+     - in
+     - 4
+     - south
+     - Metal2
+   * - ``axi_awvalid``, ``axi_awaddr``, ``axi_awprot``, ``axi_wvalid``, ``axi_wdata``, ``axi_wstrb``, ``axi_bready``, ``axi_arvalid``, ``axi_araddr``, ``axi_arprot``, ``axi_rready``
+     - in
+     - 79
+     - south
+     - Metal2
+   * - ``axi_awready``, ``axi_wready``, ``axi_bvalid``, ``axi_bresp``, ``axi_arready``, ``axi_rvalid``, ``axi_rdata``, ``axi_rresp``, ``irq``
+     - out
+     - 42
+     - south
+     - Metal2
+   * - ``test_mode``, ``scan_en``, ``scan_in``
+     - in
+     - 10
+     - south
+     - Metal2
+   * - ``scan_out``
+     - out
+     - 8
+     - south
+     - Metal2
+   * - ``VDD``, ``VSS``
+     - supply
+     - 36 straps each
+     - over the core
+     - TopMetal1
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - signal pins
+     - extent along the edge
+   * - west
+     - 26
+     - y 569.38 to 611.66 um
+   * - north
+     - 59
+     - x 1562.74 to 1674.38 um
+   * - east
+     - 49
+     - y 240.10 to 321.02 um
+   * - south
+     - 143
+     - x 1315.06 to 1587.98 um
+
+The supply pins are TopMetal1 straps 3 um wide, in ``VSS`` and ``VDD`` pairs 4 um apart at a 75.6 um pitch, that run north to south over the full height of the core (y 11.12 to 1708.78 um).
+The six pairs over the keep-out start just above it, at y 431.72 um.
+There is no ring, and TopMetal2 is left to the chip.
+The block routes its signals on Metal2 to Metal5, and the abstract obstructs Metal1 to Metal5 over the block, holds only the supply straps on TopMetal1 and carries nothing on TopMetal2.
+
+Keep-out
+~~~~~~~~
+
+A 430.08 um square at the southwest corner of the die, from (0, 0) to (430.08, 430.08) um, is reserved for the chip's process and temperature monitor.
+The routed database of reva-route-7 closes it with a placement blockage and a routing obstruction on every layer, so it holds no cell, wire, supply strap or pin of the block.
+The abstract has no shape in it on any layer.
+Revision B keeps the same square.
 
 Clocks
 ------
 
-``clk_ctrl`` must be ``clk_core`` divided by two, with its rising edges aligned to every second rising edge of ``clk_core``.
-The block times the paths between the two clocks as synchronous paths, so the chip must hold the skew between the two clock ports within 100 ps in both directions.
-The block's constraints add those 100 ps to the setup and hold uncertainty of every path between the two clocks.
-``clk_adc`` is asynchronous to both and needs no relation.
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - edge
+     - frequency
+     - period
+     - source
+   * - ``clk_core``
+     - south
+     - 117.5 MHz
+     - 8.5106 ns
+     - chip PLL
+   * - ``clk_ctrl``
+     - south
+     - 58.75 MHz
+     - 17.0212 ns
+     - ``clk_core`` divided by two, rising edges aligned to every second rising edge of ``clk_core``
+   * - ``clk_adc``
+     - west
+     - 35.328 MHz
+     - 28.3061 ns
+     - converter interface, asynchronous to both
+
+The block times every path between ``clk_core`` and ``clk_ctrl`` as a synchronous path, so the chip must hold the skew between the two clock ports within 100 ps in both directions.
+Those 100 ps come out of the block's clock uncertainty budget.
+The function-mode constraints add them to the setup and hold uncertainty of every path between the two clocks, on top of each clock's own uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths
+     - setup uncertainty
+     - hold uncertainty
+   * - within ``clk_core``
+     - 0.256 ns
+     - 0.05 ns
+   * - within ``clk_ctrl``
+     - 0.511 ns
+     - 0.05 ns
+   * - ``clk_core`` to ``clk_ctrl``
+     - 0.611 ns
+     - 0.15 ns
+   * - ``clk_ctrl`` to ``clk_core``
+     - 0.356 ns
+     - 0.15 ns
+
+``clk_adc`` needs no relation to the other two.
 In the scan shift mode all three clock ports run at 25 MHz.
 
-Resets
-------
-
-Each reset may be asserted at any time, alone or with the others, and must be held low for at least 0.5 us with all three clocks running.
-The memories keep their contents through every reset and are not initialized by the block, so after power-up software must write the taps, echo weights and previous tones through the memory windows before it relies on the output.
-In ``test_mode`` the reset synchronizers are bypassed and the reset pins act directly.
-
-Transmit path
--------------
-
-The transmit path answers the block's requests.
-While ``tx_ready`` is high, ``tx_req_line`` and ``tx_req_symbol`` name the line and the symbol number, modulo 16, whose tones 6 to 31 the block takes next.
-Symbol ``k`` of a line is the one whose cyclic prefix starts at round ``68k + offset`` of the block's round count, which starts at the first round of line 0 after the converter domain's reset.
-The transmit path must answer with that symbol's tones in tone order, and must drop the rest of a line when the request changes before its last tone.
-Beats that do not match the request are discarded and counted, so a transmit path that loses its place costs the cancellation of the affected tones and nothing more.
-
-Offsets
--------
-
-The line card must stagger the lines' symbol timing so that no more than 25 windows complete in any 32 consecutive sample periods.
-The reset values of the offset registers, ``floor(68*L/48)``, meet that rule.
-
-Physical
---------
-
-The pins lie on the edges given in the floorplan section of the specification, samples west, transmit tones north, output tones east, and AXI4-Lite, clocks, resets and test south.
-Signals use Metal1 to Metal5.
-The block's supply pins are TopMetal1 straps over the full height of the block, and TopMetal2 is left to the chip.
-The southwest keep-out is reserved for the chip's process and temperature monitor and holds no cell, wire, strap or pin.
-
 Clock insertion delay
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
-Mean insertion delay of each tree from its port, from the routed revision A database of reva-route-6 (sign-off run signoff-reva-6):
+The table gives the mean insertion delay of each tree from its port to the clock pins of its registers, with the earliest and latest register in brackets.
+It comes from the final tree of reva-route-7 as timed with extracted parasitics in signoff-reva-7.
+The means cover 9,436 registers on ``clk_core``, 492 on ``clk_ctrl`` and 224 on ``clk_adc``, and leave out the 22 memory clock pins.
 
 .. list-table::
    :header-rows: 1
@@ -57,21 +193,201 @@ Mean insertion delay of each tree from its port, from the routed revision A data
      - ``clk_adc``
    * - slow_1p08V_125C
      - 2.81 ns (2.51 to 3.52)
-     - 2.93 ns (2.81 to 2.95)
+     - 2.93 ns (2.82 to 2.96)
      - 1.57 ns (1.21 to 2.02)
    * - typ_1p20V_25C
-     - 1.80 ns (1.60 to 2.31)
+     - 1.80 ns (1.60 to 2.32)
      - 1.87 ns (1.80 to 1.89)
      - 1.01 ns (0.77 to 1.36)
    * - fast_1p32V_m40C
-     - 1.24 ns (1.08 to 1.65)
+     - 1.25 ns (1.08 to 1.65)
      - 1.31 ns (1.26 to 1.33)
      - 0.70 ns (0.52 to 0.97)
 
-``clk_ctrl`` carries a chain of buffers at its root that brings its tree within about 0.1 ns of ``clk_core`` at the slow corner, so the 100 ps skew budget between the two ports applies at the ports.
+``clk_ctrl`` carries a chain of buffers at its root that brings its mean arrival close to that of ``clk_core``, 0.12 ns later at the slow corner and 0.08 and 0.07 ns later at the typical and fast corners.
+The 100 ps skew budget between the two clocks therefore applies at the ports, and the chip aligns the edges at the two ports, not at the registers.
+The registers on port paths lie within 0.41 ns of their tree's mean for ``clk_core``, 0.45 ns for ``clk_adc`` and 0.12 ns for ``clk_ctrl`` at the slow corner.
+The block times each port path with its own register's arrival, so the chip needs only the mean.
 
-Power
------
+Resets
+------
 
-At the sustained 48-line workload, revision A draws 107.66 mW, 56.04 mW of it in the clock network, with a static IR drop of 2.7 mV (0.23%) (signoff-reva-6).
-These figures come from a database that is not signed off (setup at the slow corner and the clock slew of 27 pins are open) and will be taken again from the run that passes.
+Each domain has its own active-low reset pin, ``rst_core_n`` and ``rst_ctrl_n`` on the south edge and ``rst_adc_n`` on the west edge.
+A reset may be asserted at any time, alone or with the others.
+Its assertion clears the domain's registers that have a reset at once, except the SRAM enables and the request flags of the crossings, which a second two-flop chain of the same pin clears on the next two edges of the domain's clock.
+Every reset must be held low for at least 0.5 us with all three clocks running.
+
+The release is synchronized to the domain's own clock, so the pin may rise at any time.
+The specification sets no release order.
+Each domain sees the reset state of the others through a synchronizer of its own and acts as the resets section of the specification describes, so the three resets may be released in any order.
+The memories keep their contents through every reset and are not initialized by the block, so after power-up software must write the taps, echo weights and previous tones through the memory windows before it relies on the output.
+
+In ``test_mode`` the synchronizers are bypassed and the reset pins act directly on the registers.
+For that case each reset pin is timed against its own clock and reaches every register of its domain within one period.
+
+Boundary timing
+---------------
+
+The block was closed to the budgets below in both modes, with every input, the clock ports included, driven by ``sg13g2_buf_4`` and every output loaded with 10 fF.
+A weaker driver or a heavier load lies outside what was signed off.
+
+Each delay counts from the moment the clock edge reaches the block's registers, that is the edge at the clock port plus the mean insertion delay of the corner given above.
+An input must settle no later than its maximum delay after that moment and must not change before it.
+An output keeps its old value until that moment and is valid at the latest its maximum delay before the next one.
+Every minimum delay is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay, maximum
+     - output delay, maximum
+   * - ``smp_*``
+     - ``clk_adc``
+     - 12.7 ns
+     - 12.7 ns
+   * - ``tx_*``
+     - ``clk_core``
+     - 3.4 ns
+     - 3.4 ns
+   * - ``rx_*``
+     - ``clk_core``
+     - 3.8 ns
+     - 3.8 ns
+   * - ``axi_*``, ``irq``
+     - ``clk_ctrl``
+     - 8.5 ns
+     - 8.5 ns
+   * - ``scan_in[0]`` to ``scan_in[5]``, ``scan_out[0]`` to ``scan_out[5]``
+     - ``clk_core``
+     - 2.0 ns
+     - 2.0 ns
+   * - ``scan_in[6]``, ``scan_out[6]``
+     - ``clk_ctrl``
+     - 2.0 ns
+     - 2.0 ns
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``clk_adc``
+     - 2.0 ns
+     - 2.0 ns
+
+The scan shift mode keeps the same budgets against its 40 ns clocks.
+In signoff-reva-7 every path met setup and hold at all three corners in both modes, with the worst setup slack +0.120 ns at the slow corner and the worst hold slack +0.047 ns at the fast corner.
+Sign-off holds ``scan_en`` and ``test_mode`` constant in each mode, low in the function mode and high in the shift mode.
+The implementation flow times them as inputs that change with the clock edge of each domain, but a change of ``scan_en`` is not signed off.
+
+Transmit path and line offsets
+------------------------------
+
+The transmit path answers the block's requests.
+While ``tx_ready`` is high, ``tx_req_line`` and ``tx_req_symbol`` name the line and the symbol number, modulo 16, whose tones 6 to 31 the block takes next.
+Symbol ``k`` of a line is the one whose cyclic prefix starts at round ``68k + offset`` of the block's round count, which starts at the first round of line 0 after the converter domain's reset.
+The transmit path must answer with that symbol's tones in tone order, and must drop the rest of a line when the request changes before its last tone.
+Beats that do not match the request are discarded and counted, so a transmit path that loses its place costs the cancellation of the affected tones and nothing more.
+
+The line card must stagger the lines' symbol timing so that no more than 25 windows complete in any 32 consecutive sample periods.
+The reset values of the offset registers, ``floor(68*L/48)``, meet that rule.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop on one of eight chains, stitched by location after global placement.
+No chain mixes clock domains, so there is no lockup latch.
+The memories are on no chain and are tested through the memory windows, with their BIST inputs tied off.
+The lengths come from the final database of reva-route-7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - length
+   * - ``scan_in[0]`` to ``scan_out[0]``
+     - ``clk_core``
+     - 1,572
+   * - ``scan_in[1]`` to ``scan_out[1]``
+     - ``clk_core``
+     - 1,573
+   * - ``scan_in[2]`` to ``scan_out[2]``
+     - ``clk_core``
+     - 1,573
+   * - ``scan_in[3]`` to ``scan_out[3]``
+     - ``clk_core``
+     - 1,572
+   * - ``scan_in[4]`` to ``scan_out[4]``
+     - ``clk_core``
+     - 1,573
+   * - ``scan_in[5]`` to ``scan_out[5]``
+     - ``clk_core``
+     - 1,573
+   * - ``scan_in[6]`` to ``scan_out[6]``
+     - ``clk_ctrl``
+     - 492
+   * - ``scan_in[7]`` to ``scan_out[7]``
+     - ``clk_adc``
+     - 224
+
+For shift, ``test_mode`` and ``scan_en`` are high, the reset pins are held high, and all three clocks are pulsed together at 25 MHz.
+``scan_en`` is also the test enable of every clock gate, and ``test_mode`` makes the reset pins act directly, so a reset pin that falls during test clears its domain at once.
+The shift mode gives each clock 1.2 ns of setup and 0.05 ns of hold uncertainty, and signoff-reva-7 met them with +7.684 ns of setup slack at the slow corner and +0.047 ns of hold slack at the fast corner.
+The scan shift test on the routed netlist of reva-route-7 shifted 4,783 cycles at 40 ns through all eight chains, with the uninitialized state at zeros, ones and random bits, and every chain returned its bits at its traced length without an error.
+
+Power and IR drop
+-----------------
+
+The figures are from signoff-reva-7, for the sustained 48-line workload of the bench in the function mode at the typical corner typ_1p20V_25C.
+The activity comes from a simulation without cell delays, so glitch power is left out.
+The IR drop is static, with ideal supplies at the 36 TopMetal1 straps of each net, so it holds when the chip's grid ties every strap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - revision A
+   * - total power
+     - 107.73 mW
+   * - clock network
+     - 56.11 mW
+   * - IR drop, ``VDD``
+     - 2.73 mV (0.227%)
+   * - IR drop, ``VSS``
+     - 1.57 mV (0.13%)
+
+Revision B
+----------
+
+Revision B takes 23 rows (86.94 um) off the north edge of revision A.
+Everything anchored to the west, south and east edges keeps its place, and the macros that hang from the north edge move down.
+Revision B also narrows the channel between ring rows 1 and 2 from 140 um to 100 um, so that the intake channel under ring row 3 keeps 303 um of its 350 um.
+Die, core and keep-out are those of the floorplan section of the specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - dimension
+     - revision A
+     - revision B
+   * - die
+     - 2753.76 x 1719.90 um
+     - 2753.76 x 1632.96 um
+   * - core
+     - 2733.60 x 1697.22 um
+     - 2733.60 x 1610.28 um
+   * - keep-out
+     - 430.08 um square
+     - 430.08 um square
+   * - utilization at global placement
+     - 50.04% (reva-route-7)
+     - 55.11% (revb-grt-2)
+   * - channel between ring rows 1 and 2
+     - 140 um
+     - 100 um
+   * - state
+     - routed, every sign-off check passed but the record (reva-route-7, signoff-reva-7)
+     - globally routed only (revb-grt-4)
+
+The west, south and east pins are identical in both revisions.
+The north pins keep their order, x positions, layer and size, with y lowered by the change in height, and the supply straps keep their count, layer, x positions and widths (revb-pins-1).
+Revision B's global route converges, but it misses setup by about 1 ns at global route in the FFT's split stage (revb-grt-4).
+It therefore has no detailed route, views or sign-off run, and its insertion delays, boundary timing results and power are not given here.

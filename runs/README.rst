@@ -370,6 +370,16 @@ Runs up to place-pins-inside use the first netlist (8,062 flip-flops), reva-plac
      - models within 0.5 ps of the block on setup and hold, clock-to-output 20 to 49 ps above it
      -
      - 6 min
+   * - views-2
+     - the timing models written without the boundary driving cells and output load, from reva-route-6's database (runs/views-2.rst)
+     -
+     -
+     -
+     -
+     -
+     - setup and hold terms within 0.01 ps of the block, clock-to-output up to 1.6 ps below it (64 to 72 terms over the check's 0.5 ps)
+     -
+     - 3 min for the models, 7 min for the check
 
    * - reva-route-6
      - the placement of reva-route-5 through a tree stage that splits nets across a memory stack, to GDS (runs/reva-route-6.rst)
@@ -391,5 +401,35 @@ Runs up to place-pins-inside use the first netlist (8,062 flip-flops), reva-plac
      - DRC, LVS, antenna, electrical and routing checks pass; 27 clock pins over 150 ps at the typical corner, one port register 0.542 ns from the mean
      - die 4,736,192 um\ :sup:`2`, 1,550,332 um\ :sup:`2` of cells after routing
      - 25 min on eleven threads
+   * - reva-route-7
+     - reva-route-6's repaired database through the closure ECO, to GDS (runs/reva-route-7.rst)
+     - +0.120 ns after two ECO rounds (planned +0.108 ns)
+     - met
+     - met
+     - +0.100 ns slow, +0.047 ns fast
+     - 0
+     - 0 router markers, no slew or load miss, no clock pin over 160 ps slow
+     - 50.04% at global placement
+     - two ECO rounds of about 12 min on eight threads, 12 min to GDS
+   * - signoff-reva-7
+     - full sign-off run on reva-route-7 (SIGNOFF FAIL on the record of signoff-reva-6's figures alone; runs/reva-route-7.rst)
+     - +0.120 ns (extracted, slow)
+     - met
+     - met
+     - +0.047 ns fast, +0.082 ns typical, +0.100 ns slow
+     - 0
+     - every other check passes; clock-pin slew 118.4 ps at the typical corner, port register skew 0.408 ns
+     - die 4,736,192 um\ :sup:`2`, 1,551,076 um\ :sup:`2` of cells after routing
+     - 27 min on eight threads
+   * - revb-grt-4
+     - revision B's global route with Metal3 at a 0.25 reduction, on revb-grt-3's tree database; a try with a blockage in FFT buffer 0's pin channel (runs/revb-grt-4.rst)
+     - -0.979 ns after the repair at global route, 63 endpoints, in the FFT's split stage
+     - not taken
+     - not taken
+     - +0.050 ns after 278 hold buffers
+     - 0 after 17 extra rounds (the blockage try: 1 track over)
+     - not routed
+     - 55.11% at global placement
+     - 20 min of global route and its repair on four threads
 ``reva_placed.png`` and ``revb_placed.png`` show the placed revisions (macros blue with their pin edge red, cells green by density, soft blockages light blue, keep-out pink, signal pins black).
 ``scripts/floorplan_picture.py`` draws them from ``3_place.odb`` of reva-plan-2 and revb-place-4.

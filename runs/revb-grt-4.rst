@@ -54,6 +54,8 @@ The multiplexer then stood in the band at (1993, 301) um, but the split stage's 
 That grid cell straddles ring row 3's south edge at y 852.31 um.
 The blockage was taken back; revision B keeps the Metal3 change only.
 
+A placement density target of 0.68 instead of 0.60 (``PLACE_DENSITY`` on the command line, ``build/revb_p6``) gave a global placement bit for bit equal to the one at 0.60 (``3_3_place_gp.odb`` and ``4_cts.odb`` with the same checksums), so the routability-driven placement set its own target, and the global route repeated revb_g4's to the last track.
+
 What is open
 ------------
 

@@ -55,10 +55,11 @@ That grid cell straddles ring row 3's south edge at y 852.31 um.
 The blockage was taken back; revision B keeps the Metal3 change only.
 
 A placement density target of 0.68 instead of 0.60 (``PLACE_DENSITY`` on the command line, ``build/revb_p6``) gave a global placement bit for bit equal to the one at 0.60 (``3_3_place_gp.odb`` and ``4_cts.odb`` with the same checksums), so the routability-driven placement set its own target, and the global route repeated revb_g4's to the last track.
+Placement without the routability mode (``GPL_ROUTABILITY_DRIVEN=0``, ``build/revb_p7``) ended the placement repair at -0.038 ns and the tree stage's at -0.440 ns, and its global route had not converged after 30 extra rounds and started a second set, where it was stopped.
 
 What is open
 ------------
 
 Revision B routes globally but misses setup by about 1 ns at global route, in the FFT's split stage, which has less room under the echo columns than in revision A.
 No detailed route was started, since timing is far from met.
-Neither the blockage try's timing at global route nor any other placement of the FFT logic was measured, and no revision B views, routed pin comparison or sign-off run exist.
+The blockage try's timing at global route was not measured. No revision B views, routed pin comparison or sign-off run exist.

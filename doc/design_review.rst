@@ -99,12 +99,12 @@ A second reading of the plan later added the cases S1 to S5, and the reading of 
      - Setup was -0.330 ns at global route on estimated parasitics and -2.705 ns in the sign-off run on extracted ones (1,066 endpoints), with 442 slew and 129 capacitance pins that repair had cleared, so every repair aimed at the wrong target.
      - high
      - The platform's layer values put Metal5 at 0.086 fF/um against 0.199 extracted, so nets over 500 um carried 1.7 times their estimated capacitance; nothing repaired after routing; 438 of the endpoints came from one RTL structure (L4). Layer values fitted to extraction for every estimate, and a repair after routing on extracted parasitics.
-     - runs/correlation-1.rst, closure table in runs/closure.rst
+     - runs/correlation-1.rst, closure table in runs/closure.rst; the flow's last measure, +0.120 ns, equals signoff-reva-7's setup at the slow corner (runs/reva-route-7.rst)
    * - L2
      - No stage repairs timing, slew or load after detailed routing.
      - high
-     - A scripted stage before fill: plan on extracted parasitics in a session of its own, its edits made on the routed database, the changed nets routed again, slack measured in a fresh session.
-     - reports/5_2_route_repair.rpt of each routed run (runs/closure.rst)
+     - A scripted stage before fill: plan on extracted parasitics in a session of its own, its edits made on the routed database, the changed nets routed again, slack measured in a fresh session. After it, a closure ECO plans with the wires in place, so a resized cell's nets keep their extracted values.
+     - reports/5_2_route_repair.rpt of each routed run (runs/closure.rst, runs/reva-route-7.rst)
    * - L3
      - A hold margin of 0.03 ns left -0.050 ns at sign-off on memory data pins; the setup margin was 0.
      - medium
@@ -124,7 +124,7 @@ A second reading of the plan later added the cases S1 to S5, and the reading of 
      - 90 register clock pins were over 150 ps of slew at the typical corner on leaves that also carried a memory clock pin; the ``clk_ctrl`` tree ended about 2 ns ahead of ``clk_core`` and hold repair filled the gap with delay cells; the clock tree check judged every sink against 2.51 ns.
      - medium
      - Each memory clock pin has a buffer of its own at the register tree's level; a chain of tree buffers at the ``clk_ctrl`` root matches the two insertion delays; the check judges each sink against its own pin's limit and has a self-test.
-     - ``make clock-tree``, ``make test-clock-tree``, runs/checks-1.rst; 56 clock pins are still over 150 ps in signoff-reva-3, under a tree buffer placed across a ring stack from its sinks (open)
+     - ``make clock-tree``, ``make test-clock-tree``, runs/checks-1.rst; no clock pin over 150 ps in signoff-reva-7, after the tree stage split nets across a ring stack and the closure ECO gave the registers under tap 0 and tap 1 a buffer of their own (runs/reva-route-7.rst)
    * - L7
      - DRC NW.b1 marked 483 places where row cells' wells came within 1.8 um of the rotated memories' well.
      - medium

@@ -29,6 +29,6 @@ It reported 40 items, all of rule Ant.b (cumulative metal over gate area, limit 
    * - (2452.5, 240.2)
      - 200.3
 
-All five lie within 4% of the limit, in the east half near the echo columns and FFT buffer 1, where long Metal4 runs reach a gate before a diode.
+All five lie within 4% of the limit, in the east half of the block; in three of them Metal4 alone gives a ratio of 189 to 199, and in the worst Metal3 gives 129.
 No other antenna rule reported an item.
 The shapes were not traced to their nets or cells, and the run was not repeated on another database.

@@ -149,4 +149,4 @@ A second reading of the plan later added the cases S1 to S5, and the reading of 
      - ``make signoff`` had never run to its end from a clean checkout, and the floorplan self-test did not cover routed wires.
      - medium
      - Routed-wire cases in the floorplan self-test; ``make signoff-reva`` to be run from a clean checkout once the flow is settled.
-     - ``make test-floorplan``, runs/checks-1.rst; the clean ``make signoff-reva`` is still open
+     - ``make test-floorplan``, runs/checks-1.rst; ``make signoff-reva`` on a clean checkout ends in SIGNOFF PASS (runs/reva-route-8.rst); ``make signoff`` stops at revision B, which is not routed

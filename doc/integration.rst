@@ -7,12 +7,12 @@ Revision A comes with its LEF abstract (``views/reva/unukalhai.lef``), Liberty t
 Its GDS, routed netlists and SPEF files stay in the build area, and ``views/reva/MANIFEST`` lists them with their checksums.
 The document Hand-off views describes how the views are written and what the timing models leave out.
 
-Revision A's figures come from run reva-route-7 and its sign-off run signoff-reva-7, which passed every check except the comparison with an earlier run's recorded figures, a record that the clean-checkout run takes again.
+Revision A's figures come from run reva-route-8 and its sign-off run signoff-reva-8, the clean-checkout run of ``make signoff-reva``, which ends in SIGNOFF PASS.
 
 Pins and outline
 ----------------
 
-In the routed database of reva-route-7, revision A's die is 2753.76 x 1719.90 um, with the core 10.08 um in from the west and east edges and 11.34 um in from the south and north edges.
+In the routed database of reva-route-8, revision A's die is 2753.76 x 1719.90 um, with the core 10.08 um in from the west and east edges and 11.34 um in from the south and north edges.
 The signal pins lie on the edges given in the floorplan section of the specification.
 Each pin is 0.28 um wide and reaches 1 um into the block from the die edge.
 Pins are 4 tracks apart, 1.92 um on Metal2 along the south and north edges and 1.68 um on Metal3 along the west and east edges.
@@ -120,7 +120,7 @@ Keep-out
 ~~~~~~~~
 
 A 430.08 um square at the southwest corner of the die, from (0, 0) to (430.08, 430.08) um, is reserved for the chip's process and temperature monitor.
-The routed database of reva-route-7 closes it with a placement blockage and a routing obstruction on every layer, so it holds no cell, wire, supply strap or pin of the block.
+The routed database of reva-route-8 closes it with a placement blockage and a routing obstruction on every layer, so it holds no cell, wire, supply strap or pin of the block.
 The abstract has no shape in it on any layer.
 Revision B keeps the same square.
 
@@ -181,7 +181,7 @@ Clock insertion delay
 ~~~~~~~~~~~~~~~~~~~~~
 
 The table gives the mean insertion delay of each tree from its port to the clock pins of its registers, with the earliest and latest register in brackets.
-It comes from the final tree of reva-route-7 as timed with extracted parasitics in signoff-reva-7.
+It comes from the final tree of reva-route-8 as timed with extracted parasitics in signoff-reva-8.
 The means cover 9,436 registers on ``clk_core``, 492 on ``clk_ctrl`` and 224 on ``clk_adc``, and leave out the 22 memory clock pins.
 
 .. list-table::
@@ -273,7 +273,7 @@ Every minimum delay is 0.
      - 2.0 ns
 
 The scan shift mode keeps the same budgets against its 40 ns clocks.
-In signoff-reva-7 every path met setup and hold at all three corners in both modes, with the worst setup slack +0.120 ns at the slow corner and the worst hold slack +0.047 ns at the fast corner.
+In signoff-reva-8 every path met setup and hold at all three corners in both modes, with the worst setup slack +0.114 ns at the slow corner and the worst hold slack +0.047 ns at the fast corner.
 Sign-off holds ``scan_en`` and ``test_mode`` constant in each mode, low in the function mode and high in the shift mode.
 The implementation flow times them as inputs that change with the clock edge of each domain, but a change of ``scan_en`` is not signed off.
 
@@ -295,7 +295,7 @@ Scan
 Every flip-flop is a scan flip-flop on one of eight chains, stitched by location after global placement.
 No chain mixes clock domains, so there is no lockup latch.
 The memories are on no chain and are tested through the memory windows, with their BIST inputs tied off.
-The lengths come from the final database of reva-route-7.
+The lengths come from the final database of reva-route-8.
 
 .. list-table::
    :header-rows: 1
@@ -330,13 +330,13 @@ The lengths come from the final database of reva-route-7.
 
 For shift, ``test_mode`` and ``scan_en`` are high, the reset pins are held high, and all three clocks are pulsed together at 25 MHz.
 ``scan_en`` is also the test enable of every clock gate, and ``test_mode`` makes the reset pins act directly, so a reset pin that falls during test clears its domain at once.
-The shift mode gives each clock 1.2 ns of setup and 0.05 ns of hold uncertainty, and signoff-reva-7 met them with +7.684 ns of setup slack at the slow corner and +0.047 ns of hold slack at the fast corner.
-The scan shift test on the routed netlist of reva-route-7 shifted 4,783 cycles at 40 ns through all eight chains, with the uninitialized state at zeros, ones and random bits, and every chain returned its bits at its traced length without an error.
+The shift mode gives each clock 1.2 ns of setup and 0.05 ns of hold uncertainty, and signoff-reva-8 met them with +7.684 ns of setup slack at the slow corner and +0.047 ns of hold slack at the fast corner.
+The scan shift test on the routed netlist of reva-route-8 shifted 4,783 cycles at 40 ns through all eight chains, with the uninitialized state at zeros, ones and random bits, and every chain returned its bits at its traced length without an error.
 
 Power and IR drop
 -----------------
 
-The figures are from signoff-reva-7, for the sustained 48-line workload of the bench in the function mode at the typical corner typ_1p20V_25C.
+The figures are from signoff-reva-8, for the sustained 48-line workload of the bench in the function mode at the typical corner typ_1p20V_25C.
 The activity comes from a simulation without cell delays, so glitch power is left out.
 The IR drop is static, with ideal supplies at the 36 TopMetal1 straps of each net, so it holds when the chip's grid ties every strap.
 
@@ -346,9 +346,9 @@ The IR drop is static, with ideal supplies at the 36 TopMetal1 straps of each ne
    * - figure
      - revision A
    * - total power
-     - 107.73 mW
+     - 107.74 mW
    * - clock network
-     - 56.11 mW
+     - 56.12 mW
    * - IR drop, ``VDD``
      - 2.73 mV (0.227%)
    * - IR drop, ``VSS``
@@ -378,13 +378,13 @@ Die, core and keep-out are those of the floorplan section of the specification.
      - 430.08 um square
      - 430.08 um square
    * - utilization at global placement
-     - 50.04% (reva-route-7)
+     - 50.04% (reva-route-8)
      - 55.11% (revb-grt-2)
    * - channel between ring rows 1 and 2
      - 140 um
      - 100 um
    * - state
-     - routed, every sign-off check passed but the record (reva-route-7, signoff-reva-7)
+     - routed and signed off (reva-route-8, signoff-reva-8)
      - globally routed only (revb-grt-4)
 
 The west, south and east pins are identical in both revisions.

@@ -421,6 +421,26 @@ Runs up to place-pins-inside use the first netlist (8,062 flip-flops), reva-plac
      - every other check passes; clock-pin slew 118.4 ps at the typical corner, port register skew 0.408 ns
      - die 4,736,192 um\ :sup:`2`, 1,551,076 um\ :sup:`2` of cells after routing
      - 27 min on eight threads
+   * - reva-route-8
+     - ``make signoff-reva`` on a clean checkout, synthesis to GDS (runs/reva-route-8.rst)
+     - -0.572 ns extracted after detailed routing, -0.173 ns after the repair, +0.114 ns after two ECO rounds
+     - met
+     - met
+     - +0.100 ns slow, +0.047 ns fast
+     - 0
+     - 0 router markers, no slew, load or clock miss
+     - 50.04% at global placement
+     - 2 min synthesis, 5.5 min placement, 2.5 min tree, 14 min global route, 54 min detailed route, 52 min repair and ECO, 4 min to GDS, on eight threads
+   * - signoff-reva-8
+     - full sign-off run on reva-route-8 with ``--record`` (SIGNOFF PASS; runs/reva-route-8.rst)
+     - +0.114 ns (extracted, slow)
+     - +3.677 ns slow
+     - +7.043 ns slow
+     - +0.047 ns fast, +0.082 ns typical, +0.100 ns slow
+     - 0
+     - every check passes; clock-pin slew 118.8 ps, port register skew 0.408 ns, 107.74 mW, IR drop 2.73 mV
+     - die 4,736,192 um\ :sup:`2`, 1,551,149 um\ :sup:`2` of cells after routing
+     - 21 min on eight threads
    * - revb-grt-4
      - revision B's global route with Metal3 at a 0.25 reduction, on revb-grt-3's tree database; a try with a blockage in FFT buffer 0's pin channel (runs/revb-grt-4.rst)
      - -0.979 ns after the repair at global route, 63 endpoints, in the FFT's split stage

@@ -1,9 +1,9 @@
 Closure of revision A
 =====================
 
-One row per class of the sign-off run's misses, from the first complete sign-off run (signoff-reva-1 on reva-route-2) to the run named in the last column (signoff-reva-7 on reva-route-7, flow of commit 7e41e42, unless the row names an earlier run).
+One row per class of the sign-off run's misses, from the first complete sign-off run (signoff-reva-1 on reva-route-2) to the run named in the last column (signoff-reva-8 on reva-route-8, the clean-checkout run of ``make signoff-reva`` at commit 81e8ff3, unless the row names an earlier run).
 Causes and fixes are described in the run records named beside them.
-Every class is closed in signoff-reva-7, whose only failed check was the record of signoff-reva-6's figures.
+Every class is closed: signoff-reva-8 ends in SIGNOFF PASS with ``signoff/pending`` empty.
 
 .. list-table::
    :header-rows: 1
@@ -37,8 +37,8 @@ Every class is closed in signoff-reva-7, whose only failed check was the record 
      - 123, 102 and 43 endpoints
      - no repair after routing, rebuffer chains from the tree stage's repair (up to 35 cells in series), weak drivers at placement
      - repair after routing on extracted parasitics, chains removed before global routing, placement repair free to change cell widths
-     - fitted layer values (runs/correlation-1.rst), a repair after routing that keeps only a better database (runs/reva-route-5.rst, runs/reva-route-6.rst), then a closure ECO that sizes on the extracted values with the wires in place, since the repair's estimates came out 0.26 to 0.48 ns short of the routes (runs/reva-route-7.rst); -0.173 ns on 10 endpoints in signoff-reva-6, met at +0.120 ns in signoff-reva-7
-     - signoff-reva-7
+     - fitted layer values (runs/correlation-1.rst), a repair after routing that keeps only a better database (runs/reva-route-5.rst, runs/reva-route-6.rst), then a closure ECO that sizes on the extracted values with the wires in place, since the repair's estimates came out 0.26 to 0.48 ns short of the routes (runs/reva-route-7.rst); -0.173 ns on 10 endpoints in signoff-reva-6, +0.120 ns in signoff-reva-7 and +0.114 ns in signoff-reva-8
+     - signoff-reva-8
    * - output setup
      - ``tx_ready``, -0.343 ns
      - an AND after the output's register
@@ -49,8 +49,8 @@ Every class is closed in signoff-reva-7, whose only failed check was the record 
      - -0.050 ns fast, weight_2 memory data pins
      - hold margin 0.03 ns and no repair after routing
      - memories clocked six tree levels ahead of their registers, repair after routing
-     - met, +0.047 ns fast, +0.082 ns typical, +0.100 ns slow; the closure ECO puts a delay cell ahead of each endpoint under 0.05 ns
-     - signoff-reva-7
+     - met, +0.047 ns fast, +0.082 ns typical, +0.100 ns slow; the closure ECO puts a delay cell ahead of each endpoint under 0.05 ns (the same in signoff-reva-8)
+     - signoff-reva-8
    * - slew
      - 442 pins, worst 4.882 ns
      - no repair after routing
@@ -67,14 +67,14 @@ Every class is closed in signoff-reva-7, whose only failed check was the record 
      - 90 pins over 150 ps
      - memory clock pins on register leaves
      - a buffer of its own for each memory clock pin (runs/closure-1.rst)
-     - 56 pins, 359.7 ps in signoff-reva-3 (a tree buffer on the far side of a ring stack from its sinks); 32 pins, 433.9 ps in signoff-reva-5 after far buffers moved beside their loads; 27 pins, 326.3 ps in signoff-reva-6 after nets across a stack were split, the rest from leaf buffers above tap 0 and tap 1 whose sinks lie below them; none over, worst 118.4 ps, in signoff-reva-7 after the closure ECO gave those sinks a buffer of their own beside them
-     - signoff-reva-7
+     - 56 pins, 359.7 ps in signoff-reva-3 (a tree buffer on the far side of a ring stack from its sinks); 32 pins, 433.9 ps in signoff-reva-5 after far buffers moved beside their loads; 27 pins, 326.3 ps in signoff-reva-6 after nets across a stack were split, the rest from leaf buffers above tap 0 and tap 1 whose sinks lie below them; none over, worst 118.4 ps, in signoff-reva-7 after the closure ECO gave those sinks a buffer of their own beside them; 118.8 ps in signoff-reva-8
+     - signoff-reva-8
    * - port register skew
      - met
      - the split buffers of reva-route-6 add insertion delay to a few port registers
      - the closure ECO moves a late port register one tree level up (runs/reva-route-7.rst)
-     - 0.542 ns for ``u_ring_2.b_din_q[4]`` in signoff-reva-6; 0.408 ns in signoff-reva-7
-     - signoff-reva-7
+     - 0.542 ns for ``u_ring_2.b_din_q[4]`` in signoff-reva-6; 0.408 ns in signoff-reva-7 and signoff-reva-8
+     - signoff-reva-8
    * - RTL proof
      - 115 registers differ, 56 undecided
      - unpacked product arrays read as memories, so synthesis merged and dropped bits

@@ -43,7 +43,7 @@ route:
 final:
 	$(ORFS) finish
 
-# the repair after routing and the fill again, from the router's own database (5_2_route.odb),
+# the repair after routing, the closure ECO and the fill again, from the router's own database (5_2_route.odb),
 # without checking the dates of earlier stages
 repair-route:
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc

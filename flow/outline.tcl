@@ -1,7 +1,7 @@
-# outline from the scan-replaced cell area
-# Sourced before initialize_floorplan. Revision A sizes the core for 50% utilization,
-# revision B lowers its north edge by the strip that gives 55%. Everything else that
-# depends on the outline (pins, keep-out, macros) is taken from revision A's numbers.
+# outline, and revision B's strip from the scan-replaced cell area
+# Sourced before initialize_floorplan. Revision B lowers revision A's north edge by the
+# strip that gives 55%. Everything else that depends on the outline (pins, keep-out,
+# macros) is taken from revision A's numbers.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -58,40 +58,19 @@ foreach bterm [$block getBTerms] {
 }
 set cell_area [expr {$cell_area + $data_ports * $port_buffer_area}]
 
-# rectangle 1.6 to 1, keep-out square of a quarter of the height at the southwest
-set aspect 1.6
+# Revision A's outline was measured for 50% utilization at the first placement of the full
+# netlist and is frozen with the RTL, so later netlists keep its die, pins and keep-out.
+# Sized from the netlist of commit abaabb4 instead, it came out 3.36 by 3.78 um larger,
+# with a keep-out of 431.04 um.
 set margin_x 10.08
 set margin_y 11.34
-set site_width 0.48
 set row_height 3.78
-set target_a 0.50
 set target_b 0.55
-
-proc free_area {height aspect margin_x margin_y macro_area} {
-    set width [expr {$aspect * $height}]
-    set core [expr {($width - 2 * $margin_x) * ($height - 2 * $margin_y)}]
-    set keepout [expr {($height / 4.0 - $margin_x) * ($height / 4.0 - $margin_y)}]
-    return [expr {$core - $macro_area - $keepout}]
-}
-
-set need [expr {$cell_area / $target_a}]
-set low 100.0
-set high 20000.0
-while {$high - $low > 0.01} {
-    set mid [expr {($low + $high) / 2.0}]
-    if {[free_area $mid $aspect $margin_x $margin_y $macro_area] < $need} {
-        set low $mid
-    } else {
-        set high $mid
-    }
-}
-
-# snap the core to whole sites and rows, then grow the die around it
-set core_width [expr {$site_width * round(($aspect * $high - 2 * $margin_x) / $site_width)}]
-set core_height_a [expr {$row_height * round(($high - 2 * $margin_y) / $row_height)}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height_a [expr {$core_height_a + 2 * $margin_y}]
-set keepout [expr {$site_width * round($die_height_a / 4.0 / $site_width)}]
+set die_width 2753.76
+set die_height_a 1719.90
+set keepout 430.08
+set core_width [expr {$die_width - 2 * $margin_x}]
+set core_height_a [expr {$die_height_a - 2 * $margin_y}]
 
 proc utilization {cell_area core_width core_height keepout macro_area margin_x margin_y} {
     set free [expr {$core_width * $core_height - $macro_area - ($keepout - $margin_x) * ($keepout - $margin_y)}]

@@ -6,17 +6,19 @@ A square keep-out of a quarter of the die height sits at the southwest corner of
 It holds no cell, wire, supply strap or pin, on any layer.
 
 Utilization is the standard-cell area of the placed netlist, after scan insertion and before timing repair, fill and the clock tree, divided by the core area less the macros and the part of the keep-out inside the core.
-With cell area *A*, macro area *M*, die height *H*, width *W* = 1.6 *H* and margins *m*\ :sub:`x` and *m*\ :sub:`y`, revision A solves
+With cell area *A*, macro area *M*, die height *H*, width *W* = 1.6 *H* and margins *m*\ :sub:`x` and *m*\ :sub:`y`, revision A's outline solved
 
     (*W* - 2 *m*\ :sub:`x`) (*H* - 2 *m*\ :sub:`y`) - (*H*/4 - *m*\ :sub:`x`) (*H*/4 - *m*\ :sub:`y`) - *M* = *A* / 0.50
 
-for *H*, and rounds the core to whole sites (0.48 um) and rows (3.78 um).
+for *H* at the first placement of the full netlist (*A* = 1,293,038 um\ :sup:`2`), with the core rounded to whole sites (0.48 um) and rows (3.78 um).
+That outline is frozen with the RTL: later netlists keep its die, pins and keep-out, and its utilization follows their cell area.
 Revision B keeps the width, the keep-out and every macro and pin that is anchored to the west, south or east edge.
 Its north edge moves down by the fewest whole rows that raise utilization to at least 55%.
 The north pins keep their order and x positions.
 
-On the current netlist (*A* = 1,293,038 um\ :sup:`2`, free area of revision A 2,582,943 um\ :sup:`2`, core width 2733.60 um) the strip for exactly 55% is 84.86 um, or 22.4 rows.
-22 rows (83.16 um) leave 2,355,617 um\ :sup:`2` free and give 54.89%, which falls short, so revision B removes 23 rows (86.94 um), leaving 2,345,284 um\ :sup:`2` and giving 55.13%.
+On the current netlist (*A* = 1,298,544 um\ :sup:`2`, free area of revision A 2,582,943 um\ :sup:`2`, core width 2733.60 um) revision A is at 50.27% and the strip for exactly 55% is 81.19 um, or 21.5 rows.
+21 rows (79.38 um) leave 2,365,950 um\ :sup:`2` free and give 54.88%, which falls short, so revision B removes 22 rows (83.16 um), leaving 2,355,617 um\ :sup:`2` and giving 55.13%.
+The netlist before the split-step change of the FFT (*A* = 1,293,038 um\ :sup:`2`) needed 23 rows for 55.13%.
 
 .. list-table::
    :header-rows: 1
@@ -26,16 +28,16 @@ On the current netlist (*A* = 1,293,038 um\ :sup:`2`, free area of revision A 2,
      - revision B
    * - die
      - 2753.76 x 1719.90 um
-     - 2753.76 x 1632.96 um
+     - 2753.76 x 1636.74 um
    * - core
      - 2733.60 x 1697.22 um
-     - 2733.60 x 1610.28 um
+     - 2733.60 x 1614.06 um
    * - keep-out
      - 430.08 um square
      - 430.08 um square
    * - north strip removed
      -
-     - 86.94 um (23 rows)
+     - 83.16 um (22 rows)
    * - utilization at global placement
      - 50.04% (reva-route-5)
      - 55.11% (revb-grt-2)

@@ -45,10 +45,9 @@ module fft_engine (
         return (5'(index) & low_mask(stage)) << (3'd5 - stage);
     endfunction
 
-    // split sum with the rounding half already added, to 18 bits
-    function automatic logic signed [17:0] scale_tone(input logic signed [25:0] value);
+    function automatic logic signed [17:0] scale_tone(input logic signed [24:0] value);
         logic signed [25:0] rounded;
-        rounded = value >>> 4;
+        rounded = (26'(value) + 26'sd8) >>> 4;
         if (rounded > 26'sd131071) begin
             return 18'sd131071;
         end
@@ -381,27 +380,16 @@ module fft_engine (
         end
     end
 
-    // S of the tone's parity, copied a cycle early with the rounding half added
-    // The next tone of that parity issues 6 or more cycles later and writes its S at the end
-    // of its cycle 5, so S is this tone's own from cycle 6 to cycle 11.
-    logic signed [24:0] early_re;
-    logic signed [24:0] early_im;
-
-    always_ff @(posedge clk) begin
-        early_re <= 25'(sum_re[split_tone[10][0]]) + 25'sd8;
-        early_im <= 25'(sum_im[split_tone[10][0]]) + 25'sd8;
-    end
-
     // split sums scaled to tones; tone 0 takes the Nyquist value, which needs no product
     logic               late_zero;
-    logic signed [25:0] late_re;
-    logic signed [25:0] late_im;
+    logic signed [24:0] late_re;
+    logic signed [24:0] late_im;
     logic signed [17:0] split_re;
     logic signed [17:0] split_im;
 
     assign late_zero = split_tone[11] == 5'd0;
-    assign late_re   = 26'(early_re) + 26'(rotated_re);
-    assign late_im   = late_zero ? 26'(early_im) : 26'(early_im) + 26'(rotated_im);
+    assign late_re   = 25'(sum_re[split_tone[11][0]]) + 25'(rotated_re);
+    assign late_im   = late_zero ? 25'(sum_im[0]) : 25'(sum_im[split_tone[11][0]]) + 25'(rotated_im);
 
     always_ff @(posedge clk) begin
         split_re <= scale_tone(late_re);

@@ -161,8 +161,6 @@ The split step then issues one tone every 3 cycles, reading ``U`` in the first c
 The third cycle is free for a window.
 The three products of a tone take the multiplier in cycles 6, 7 and 8 after its first read, so the multiplier is fully used at one tone every 3 cycles.
 ``S`` is kept in one of two registers, chosen by the parity of ``k``, until the rotation is done.
-The register of the tone's parity is copied one cycle before the rotation is added, with the rounding half of the final scaling already in it, so the last cycle holds one addition and the saturation.
-The next tone of the same parity writes its ``S`` no earlier than the end of that last cycle, so the copy always finds the tone's own ``S``.
 A computed tone is placed in a queue of five entries 13 cycles after its first read, and the split step issues a tone only while the queue can take it.
 The tone at the head of the queue enters the transform's output register at the next edge, at most one tone every 3 cycles.
 For tones 6 to 31 it waits until its transmit tone is in the tone FIFO or has been given up, and until its weights and previous tone have been read.

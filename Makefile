@@ -58,7 +58,7 @@ clock-tree:
 	cat $(WORK)/reports/clock_tree_$(STAGE).rpt
 
 # the clock tree check on a copy with three planted faults, each of which must be reported
-.PHONY: test-clock-tree
+.PHONY: test-clock-tree port-registers test-port-registers
 test-clock-tree: STAGE = 4_cts
 test-clock-tree:
 	test -f $(WORK)/results/$(STAGE).odb
@@ -78,6 +78,13 @@ check-floorplan:
 
 test-floorplan:
 	openroad -python scripts/check_floorplan.py --self-test
+
+# boundary registers of revision B against revision A, both routed
+port-registers:
+	openroad -python scripts/port_registers.py build/reva/results/6_final.odb build/revb/results/6_final.odb
+
+test-port-registers:
+	openroad -python scripts/port_registers.py --self-test build/reva/results/6_final.odb
 
 flow-clean:
 	rm -rf $(WORK)

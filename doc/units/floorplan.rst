@@ -16,9 +16,8 @@ Revision B keeps the width, the keep-out and every macro and pin that is anchore
 Its north edge moves down by the fewest whole rows that raise utilization to at least 55%.
 The north pins keep their order and x positions.
 
-On the current netlist (*A* = 1,298,544 um\ :sup:`2`, free area of revision A 2,582,943 um\ :sup:`2`, core width 2733.60 um) revision A is at 50.27% and the strip for exactly 55% is 81.19 um, or 21.5 rows.
-21 rows (79.38 um) leave 2,365,950 um\ :sup:`2` free and give 54.88%, which falls short, so revision B removes 22 rows (83.16 um), leaving 2,355,617 um\ :sup:`2` and giving 55.13%.
-The netlist before the split-step change of the FFT (*A* = 1,293,038 um\ :sup:`2`) needed 23 rows for 55.13%.
+On the current netlist (*A* = 1,293,038 um\ :sup:`2`, free area of revision A 2,582,943 um\ :sup:`2`, core width 2733.60 um) the strip for exactly 55% is 84.86 um, or 22.4 rows.
+22 rows (83.16 um) leave 2,355,617 um\ :sup:`2` free and give 54.89%, which falls short, so revision B removes 23 rows (86.94 um), leaving 2,345,284 um\ :sup:`2` and giving 55.13%.
 
 .. list-table::
    :header-rows: 1
@@ -28,16 +27,16 @@ The netlist before the split-step change of the FFT (*A* = 1,293,038 um\ :sup:`2
      - revision B
    * - die
      - 2753.76 x 1719.90 um
-     - 2753.76 x 1636.74 um
+     - 2753.76 x 1632.96 um
    * - core
      - 2733.60 x 1697.22 um
-     - 2733.60 x 1614.06 um
+     - 2733.60 x 1610.28 um
    * - keep-out
      - 430.08 um square
      - 430.08 um square
    * - north strip removed
      -
-     - 83.16 um (22 rows)
+     - 86.94 um (23 rows)
    * - utilization at global placement
      - 50.04% (reva-route-5)
      - 55.11% (revb-grt-2)

@@ -67,3 +67,12 @@ lassign [macro_box {u_weight_0[./]}] - - channel_west top
 lassign [macro_box {u_prev_0[./]}] - bottom
 lassign [macro_box {u_weight_1[./]}] channel_east
 soft_blockage [expr {$channel_west + $strip}] $bottom [expr {$channel_east - $strip}] $top
+
+# Revision B: FFT buffer 0's pin channel takes cells only in a strip along its pin edge.
+# With the echo columns 87 um lower, the FFT logic spilled into the channel under FFT buffer 1
+# and its paths crossed the buffer round its 785 um (revb-grt-4: -0.98 ns at global route).
+if {$::env(FLOW_VARIANT) eq "revb"} {
+    lassign [macro_box {u_fftbuf_0[./]}] channel_west - - channel_bottom
+    lassign [macro_box {u_fftbuf_1[./]}] - channel_top channel_east
+    soft_blockage $channel_west [expr {$channel_bottom + $strip}] $channel_east $channel_top
+}

@@ -451,5 +451,15 @@ Runs up to place-pins-inside use the first netlist (8,062 flip-flops), reva-plac
      - not routed
      - 55.11% at global placement
      - 20 min of global route and its repair on four threads
+   * - revb-grt-5
+     - revision B with FFT buffer 0's pin channel blocked and Metal3 and Metal5 reductions of 0.15 and 0.05, from synthesis (expK; tries expA to expJ in runs/revb-grt-5.rst)
+     - -0.198 ns after the repair at global route, 27 endpoints, in the FFT's split stage
+     - not taken
+     - not taken
+     - +0.050 ns after 216 hold buffers
+     - 0
+     - not routed
+     - 55.11% at global placement
+     - about 27 min from synthesis to the end of global route on four threads
 ``reva_placed.png`` and ``revb_placed.png`` show the placed revisions (macros blue with their pin edge red, cells green by density, soft blockages light blue, keep-out pink, signal pins black).
 ``scripts/floorplan_picture.py`` draws them from ``3_place.odb`` of reva-plan-2 and revb-place-4.

@@ -360,6 +360,7 @@ Revision B
 Revision B takes 23 rows (86.94 um) off the north edge of revision A.
 Everything anchored to the west, south and east edges keeps its place, and the macros that hang from the north edge move down.
 Revision B also narrows the channel between ring rows 1 and 2 from 140 um to 100 um, so that the intake channel under ring row 3 keeps 303 um of its 350 um.
+FFT buffer 0's pin channel takes cells only in a strip along its pins, and the global router keeps more of Metal3 and Metal5; neither changes a pin, a strap or the keep-out.
 Die, core and keep-out are those of the floorplan section of the specification.
 
 .. list-table::
@@ -379,15 +380,15 @@ Die, core and keep-out are those of the floorplan section of the specification.
      - 430.08 um square
    * - utilization at global placement
      - 50.04% (reva-route-8)
-     - 55.11% (revb-grt-2)
+     - 55.11% (revb-grt-5)
    * - channel between ring rows 1 and 2
      - 140 um
      - 100 um
    * - state
      - routed and signed off (reva-route-8, signoff-reva-8)
-     - globally routed only (revb-grt-4)
+     - detailed-routed, before the repair after routing (revb-route-1)
 
 The west, south and east pins are identical in both revisions.
-The north pins keep their order, x positions, layer and size, with y lowered by the change in height, and the supply straps keep their count, layer, x positions and widths (revb-pins-1).
-Revision B's global route converges, but it misses setup by about 1 ns at global route in the FFT's split stage (revb-grt-4).
-It therefore has no detailed route, views or sign-off run, and its insertion delays, boundary timing results and power are not given here.
+The north pins keep their order, x positions, layer and size, with y lowered by the change in height, and the supply straps keep their count, layer, x positions and widths (revb-pins-1, and on revb-grt-5's tree database).
+Revision B's routed database misses setup by 1.571 ns before the repair after routing (revb-route-1).
+It therefore has no GDS, views or sign-off run, and its insertion delays, boundary timing results and power are not given here.

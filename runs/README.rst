@@ -461,5 +461,15 @@ Runs up to place-pins-inside use the first netlist (8,062 flip-flops), reva-plac
      - not routed
      - 55.11% at global placement
      - about 27 min from synthesis to the end of global route on four threads
+   * - revb-route-1
+     - detailed route of revb-grt-5's database, then the repair after routing (runs/revb-route-1.rst)
+     - -1.571 ns extracted before the repair, 504 endpoints, in the ring window and trainer paths through the intake channel
+     - not taken
+     - not taken
+     - not taken
+     - 0 router violations, no antenna violation after three repair rounds
+     - not finished
+     - 55.11% at global placement
+     - 60 min of detailed route on twelve threads
 ``reva_placed.png`` and ``revb_placed.png`` show the placed revisions (macros blue with their pin edge red, cells green by density, soft blockages light blue, keep-out pink, signal pins black).
 ``scripts/floorplan_picture.py`` draws them from ``3_place.odb`` of reva-plan-2 and revb-place-4.

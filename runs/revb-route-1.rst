@@ -64,9 +64,17 @@ They run from the ring window's address register through the intake channel unde
      - 2
 
 The repair after routing planned +0.029 ns with 85 cells sized up, 87 pin swaps, 113 buffers for slew and load and 146 hold buffers.
-Its detailed route had 140 violations left after 11 rounds, against a few rounds in reva-route-8.
+Its detailed route still had 140 violations after 11 rounds and one after 52, and its 53rd round had run for more than 13 minutes when this record was written, 88 minutes after the repair began.
+reva-route-8's repair needed 28 minutes in all.
+
+Boundary registers
+------------------
+
+``scripts/port_registers.py`` on the routed database (``5_2_route.odb``) against reva-route-8 gives the same result as on the global-route database: every west port's nearest register within 3.8 um of its place in revision A, and two east ports over the 100 um limit.
+The output registers ``u_back.u_echo.rx_re[0]`` and ``rx_re[7]`` stand at x 2607 and 2586 um, 150 um west of their output buffers at the east edge, where revision A has them at x 2723 and 2705 um.
 
 What is open
 ------------
 
-The repair after routing, the closure ECO, the GDS, the views and the sign-off run of revision B had not ended when this record was written.
+The repair after routing, the closure ECO, the GDS, the views and the sign-off run of revision B had not ended when this record was written, so the repair's measured slack is not known.
+Where the repair's last router violation lies was not looked at.

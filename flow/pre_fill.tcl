@@ -84,6 +84,9 @@ for {set pass 1} {$pass <= $::env(ROUTE_REPAIR_PASSES)} {incr pass} {
     }
     set output 5_2_route_repaired_$pass.odb
     repair_session route_repair.tcl 5_2_route_repair_make_$pass.log REPAIR_INPUT=$input REPAIR_OUTPUT=$output
+    if {![file exists $::env(RESULTS_DIR)/$output]} {
+        break
+    }
     repair_session route_repair_plan.tcl 5_2_route_repair_after_$pass.log REPAIR_INPUT=$output REPAIR_MEASURE_ONLY=1
     if {![repair_better [repair_figures after] $before]} {
         break
@@ -105,6 +108,9 @@ for {set round 1} {$round <= $::env(ROUTE_ECO_ROUNDS)} {incr round} {
     }
     set output 5_2_route_eco_$round.odb
     repair_session route_repair.tcl 5_2_route_eco_make_$round.log REPAIR_INPUT=$input REPAIR_OUTPUT=$output
+    if {![file exists $::env(RESULTS_DIR)/$output]} {
+        break
+    }
     repair_session route_repair_plan.tcl 5_2_route_eco_after_$round.log REPAIR_INPUT=$output REPAIR_MEASURE_ONLY=1 \
         REPAIR_KIND=eco
     if {![repair_better [repair_figures after] $before]} {

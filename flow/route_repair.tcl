@@ -131,18 +131,122 @@ global_connect
 global_route -end_incremental
 source $::env(FLOW_DIR)/drt_layers.tcl
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_route_repair_drc.rpt -droute_end_iter 64 -verbose 1]
-detailed_route {*}$route_args
+# The router stops after 40 rounds. In revision B's first repair (revb-route-1) one
+# violation beside the corner of previous-spectrum buffer 2 stayed from round 32 on, and each
+# of the router's later rounds took longer, the last over half an hour on one worker.
+set drc_file $::env(REPORTS_DIR)/5_2_route_repair_drc.rpt
+set route_args [list -output_drc $drc_file -droute_end_iter 40 -verbose 1]
+
+# violations in the router's report: a list of {nets {x0 y0 x1 y1}} in database units;
+# a line that cannot be read stops the session
+proc router_violations {file} {
+    if {![file exists $file]} {
+        utl::error FLW 82 "route_repair: no router violation report $file"
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set found {}
+    set nets {}
+    set handle [open $file]
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^violation type:} $line]} {
+            set nets {}
+        } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+            foreach source $sources {
+                if {[regexp {^net:(.+)$} $source -> name]} {
+                    lappend nets [string map {\\ {}} $name]
+                } elseif {![regexp {^(inst|obs|iterm|bterm):} $source]} {
+                    utl::error FLW 83 "route_repair: unread source '$source' in $file"
+                }
+            }
+        } elseif {[regexp {^\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $line -> x0 y0 x1 y1]} {
+            set box {}
+            foreach value [list $x0 $y0 $x1 $y1] {
+                lappend box [expr {round($value * $dbu)}]
+            }
+            lappend found [list $nets $box]
+        } elseif {![regexp {^\s*(comment:|$)} $line]} {
+            utl::error FLW 84 "route_repair: unread line '$line' in $file"
+        }
+    }
+    close $handle
+    return $found
+}
+
+# Violations left after the router's last round: the nets named in each, and the signal
+# nets of every cell within 5 um of it, lose their wires and are routed again from their
+# global routes, up to three times.
+proc route_until_clean {route_args drc_file} {
+    set block [ord::get_db_block]
+    set margin [expr {5 * [$block getDbUnitsPerMicron]}]
+    detailed_route {*}$route_args
+    for {set round 1} {$round <= 3} {incr round} {
+        set violations [router_violations $drc_file]
+        if {[llength $violations] == 0} {
+            return
+        }
+        set ripped [dict create]
+        foreach violation $violations {
+            lassign $violation nets box
+            foreach name $nets {
+                dict set ripped $name 1
+            }
+            lassign $box x0 y0 x1 y1
+            set x0 [expr {$x0 - $margin}]
+            set y0 [expr {$y0 - $margin}]
+            set x1 [expr {$x1 + $margin}]
+            set y1 [expr {$y1 + $margin}]
+            foreach inst [$block getInsts] {
+                set bbox [$inst getBBox]
+                if {[$bbox xMax] < $x0 || [$bbox xMin] > $x1 || [$bbox yMax] < $y0 || [$bbox yMin] > $y1} {
+                    continue
+                }
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                        dict set ripped [$net getName] 1
+                    }
+                }
+            }
+        }
+        global_route -start_incremental
+        set count 0
+        foreach name [dict keys $ripped] {
+            set net [$block findNet $name]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+                continue
+            }
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            incr count
+        }
+        global_route -end_incremental
+        puts "route_repair: [llength $violations] router violations left; round $round routes $count nets again"
+        set handle [open $::env(REPORTS_DIR)/5_2_route_repair.rpt a]
+        puts $handle "router: [llength $violations] violations left, round $round routes $count nets again"
+        close $handle
+        detailed_route {*}$route_args
+    }
+}
+
+route_until_clean $route_args $drc_file
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     repair_antennas
-    detailed_route {*}$route_args
+    route_until_clean $route_args $drc_file
 }
 
 set report [open $::env(REPORTS_DIR)/5_2_route_repair.rpt a]
 puts $report "made: [llength $lines] edits, [llength $moved] cells new or resized, $rerouted nets routed again"
-close $report
-
-set_propagated_clock [all_clocks]
-filler_placement $::env(FILL_CELLS)
-check_placement
-orfs_write_db $::env(RESULTS_DIR)/$::env(REPAIR_OUTPUT)
+set left [llength [router_violations $drc_file]]
+if {$left > 0} {
+    # no database: the pass is not kept (flow/pre_fill.tcl)
+    puts $report "router: $left violations left; no repaired database written"
+    close $report
+    utl::warn FLW 85 "route_repair: $left router violations left; $::env(REPAIR_OUTPUT) not written"
+} else {
+    close $report
+    set_propagated_clock [all_clocks]
+    filler_placement $::env(FILL_CELLS)
+    check_placement
+    orfs_write_db $::env(RESULTS_DIR)/$::env(REPAIR_OUTPUT)
+}

@@ -83,7 +83,7 @@ for {set pass 1} {$pass <= $::env(ROUTE_REPAIR_PASSES)} {incr pass} {
         break
     }
     set output 5_2_route_repaired_$pass.odb
-    repair_session route_repair.tcl 5_2_route_repair_make_$pass.log REPAIR_INPUT=$input REPAIR_OUTPUT=$output
+    repair_session route_repair.tcl 5_2_route_repair_make_$pass.log REPAIR_INPUT=$input REPAIR_OUTPUT=$output REPAIR_KIND=repair
     if {![file exists $::env(RESULTS_DIR)/$output]} {
         break
     }
@@ -107,7 +107,7 @@ for {set round 1} {$round <= $::env(ROUTE_ECO_ROUNDS)} {incr round} {
         break
     }
     set output 5_2_route_eco_$round.odb
-    repair_session route_repair.tcl 5_2_route_eco_make_$round.log REPAIR_INPUT=$input REPAIR_OUTPUT=$output
+    repair_session route_repair.tcl 5_2_route_eco_make_$round.log REPAIR_INPUT=$input REPAIR_OUTPUT=$output REPAIR_KIND=eco
     if {![file exists $::env(RESULTS_DIR)/$output]} {
         break
     }

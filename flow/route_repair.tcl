@@ -118,6 +118,19 @@ foreach inst $moved {
         }
     }
 }
+# Revision B routes every signal and clock net again from its global route: there the
+# incremental route after the repair left one violation at the south-west corner of
+# previous-spectrum buffer 2 after 40 rounds, and two after a round that routed the 163
+# nets around it again (revb-route-2), where the router had reached none from scratch.
+# The closure ECO's rounds route only the nets they change.
+set reroute_all [expr {$::env(FLOW_VARIANT) eq "revb" && $::env(REPAIR_KIND) eq "repair"}]
+if {$reroute_all} {
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {SIGNAL CLOCK}} {
+            dict set touched [$net getName] 1
+        }
+    }
+}
 set rerouted 0
 foreach name [dict keys $touched] {
     set net [$block findNet $name]
@@ -131,11 +144,13 @@ global_connect
 global_route -end_incremental
 source $::env(FLOW_DIR)/drt_layers.tcl
 
-# The router stops after 40 rounds. In revision B's first repair (revb-route-1) one
+# The router stops after 40 rounds, or after 64 like the main route when every net is
+# routed again. In revision B's first repair (revb-route-1) one
 # violation beside the corner of previous-spectrum buffer 2 stayed from round 32 on, and each
 # of the router's later rounds took longer, the last over half an hour on one worker.
 set drc_file $::env(REPORTS_DIR)/5_2_route_repair_drc.rpt
-set route_args [list -output_drc $drc_file -droute_end_iter 40 -verbose 1]
+set end_iter [expr {$reroute_all ? 64 : 40}]
+set route_args [list -output_drc $drc_file -droute_end_iter $end_iter -verbose 1]
 
 # violations in the router's report: a list of {nets {x0 y0 x1 y1}} in database units;
 # a line that cannot be read stops the session

@@ -118,19 +118,6 @@ foreach inst $moved {
         }
     }
 }
-# Revision B routes every signal and clock net again from its global route: there the
-# incremental route after the repair left one violation at the south-west corner of
-# previous-spectrum buffer 2 after 40 rounds, and two after a round that routed the 163
-# nets around it again (revb-route-2), where the router had reached none from scratch.
-# The closure ECO's rounds route only the nets they change.
-set reroute_all [expr {$::env(FLOW_VARIANT) eq "revb" && $::env(REPAIR_KIND) eq "repair"}]
-if {$reroute_all} {
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {SIGNAL CLOCK}} {
-            dict set touched [$net getName] 1
-        }
-    }
-}
 set rerouted 0
 foreach name [dict keys $touched] {
     set net [$block findNet $name]
@@ -142,6 +129,23 @@ foreach name [dict keys $touched] {
 }
 global_connect
 global_route -end_incremental
+# Revision B routes every signal and clock net again from its global route: there the
+# incremental route after the repair left one violation at the south-west corner of
+# previous-spectrum buffer 2 after 40 rounds, and two after a round that routed the 163
+# nets around it again (revb-route-2), where the router had reached none from scratch.
+# The wires go after the incremental global route, so that only the changed nets get new
+# guides (with every wire gone inside it, the global router routed every net again
+# without the flow's layer reductions and stopped on congestion, GRT-0232).
+# The closure ECO's rounds route only the nets they change.
+set reroute_all [expr {$::env(FLOW_VARIANT) eq "revb" && $::env(REPAIR_KIND) eq "repair"}]
+if {$reroute_all} {
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr rerouted
+        }
+    }
+}
 source $::env(FLOW_DIR)/drt_layers.tcl
 
 # The router stops after 40 rounds, or after 64 like the main route when every net is

@@ -112,14 +112,20 @@ Standard-cell area, clipped to 20 um squares, in x 1800 to 1880 um and y 300 to 
 .. list-table::
    :header-rows: 1
 
-   * - database of expK
-     - mean cell area in the 24 squares
+   * - database
+     - revision B (expK)
+     - revision A (reva-route-8), same squares
    * - ``3_3_place_gp.odb``, global placement (density target 60%)
      - 71.9%
+     - 61.1%
    * - ``3_5_place_dp.odb``, after the placement repair
      - 79.7%
+     - 66.5%
    * - ``5_2_route.odb``, after the tree, the repair at global route and the detailed route
      - 88.3%
+     - 74.8%
+
+The squares are the same in both revisions, since the FFT buffers and the band's floor stay where they are; in revision A the previous-spectrum row starts 87 um higher, at y 497.44 um.
 
 Across the band, at y 300 to 360 um and x 1800 to 2160 um, most squares of the routed database hold 75 to 99% cells; in the squares at y 400 um under the memory's edge, 7 to 21%.
 The global route reports no overflow there, so the crowding shows only in the detailed route.

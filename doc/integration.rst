@@ -386,10 +386,10 @@ Die, core and keep-out are those of the floorplan section of the specification.
      - 100 um
    * - state
      - routed and signed off (reva-route-8, signoff-reva-8)
-     - detailed-routed; the repair after routing has no routed result yet (revb-route-1, revb-route-2)
+     - routed and repaired, missing setup by 0.462 ns (revb-route-2)
 
 The west, south and east pins are identical in both revisions.
 The north pins keep their order, x positions, layer and size, with y lowered by the change in height, and the supply straps keep their count, layer, x positions and widths (revb-pins-1, and on revb-grt-5's tree database).
 Revision B's routed database misses setup by 1.571 ns before the repair after routing (revb-route-1).
-The repair's detailed route has not converged in the band under the previous-spectrum row (revb-route-2).
+After the repair it misses setup by 0.462 ns (revb-route-2).
 It therefore has no GDS, views or sign-off run, and its insertion delays, boundary timing results and power are not given here.

@@ -473,13 +473,13 @@ Runs up to place-pins-inside use the first netlist (8,062 flip-flops), reva-plac
      - 60 min of detailed route on twelve threads
    * - revb-route-2
      - the repair after routing from revb-route-1's routed database, with the router stopped after 40 rounds and the violations left routed again (expK), then with every net routed again after the repair's edits (expL) (runs/revb-route-2.rst)
-     - -0.832 ns in the repair's own measure before it, +0.324 ns planned
+     - -0.832 ns in the repair's own measure before it, +0.324 ns planned, -0.462 ns after it (expL); the closure ECO's first round plans -0.183 ns
      - not taken
      - not taken
      - not taken
-     - expK: 2 router violations after 40 rounds and a round that routed 163 nets again; expL: 167 after rounds 0 to 11, not ended
+     - expK: 2 router violations after 40 rounds and a round that routed 163 nets again; expL: 0 after 27 rounds, no antenna violation after three rounds
      - not finished
      - 55.11% at global placement
-     - expK: 2 h 13 min of the repair's route to the start of its second round, on twelve threads; expL: 67 min to the end of round 11, on ten threads
+     - expK: 2 h 13 min of the repair's route to the start of its second round, on twelve threads; expL: 2 h 25 min for the repair's routing session, on ten threads
 ``reva_placed.png`` and ``revb_placed.png`` show the placed revisions (macros blue with their pin edge red, cells green by density, soft blockages light blue, keep-out pink, signal pins black).
 ``scripts/floorplan_picture.py`` draws them from ``3_place.odb`` of reva-plan-2 and revb-place-4.

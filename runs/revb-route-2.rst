@@ -100,7 +100,33 @@ Full route after the repair
      - 167
 
 From round 5 on the full route too ran on one worker most of the time (processor time at most 1.5 times the elapsed time); round 11 took 16 min 39 s.
-The full route had not ended when this record was written, so its violations, the repair's measured slack, the closure ECO, the GDS and the sign-off run do not exist.
+It went on 106, 106, 104, 101, 71, 85, 27, 9, 8, 8, 2, 2, 2, 2, 2 and reached no violation in round 27.
+Three antenna rounds followed (52, 5 and 0 nets), each with a detailed route that ended with no violation.
+The repair's routing session took 2 h 25 min on ten threads, and routed 83,665 nets again with 613,084 vias.
+
+.. list-table:: Repair after routing on expL, the repair's own measure (``reports/5_2_route_repair.rpt``), extracted
+   :header-rows: 1
+
+   * - figure
+     - before (revb-route-1's route)
+     - planned
+     - after the repair
+   * - setup, slow
+     - -0.832 ns, TNS -45.422 ns
+     - +0.324 ns
+     - -0.462 ns, TNS -6.230 ns
+   * - hold, slow and fast
+     - +0.062 ns, -0.113 ns
+     - +0.096 ns, +0.050 ns
+     - +0.074 ns, +0.016 ns
+   * - slew and capacitance misses
+     - 0 and 2
+     - 0 and 0
+     - 10 and 3
+
+The repair came out 0.79 ns below its plan, which it made on placement estimates for the nets it changed (the weakness the README lists for revision A, where it was 0.26 to 0.48 ns), and it is kept, being better than the routed database.
+The closure ECO's first round then planned -0.183 ns (31 cells sized, 10 clock buffers, 51 hold delay cells) with the slew and capacitance misses unchanged; its routing session was running when this record was written.
+Revision B therefore has no database that meets setup, and no GDS, views or sign-off run.
 
 Cause
 -----
@@ -133,6 +159,6 @@ The global route reports no overflow there, so the crowding shows only in the de
 What is open
 ------------
 
-- The detailed route after the repair, and with it revision B's repair, closure ECO, GDS, views and sign-off run.
+- Setup after the repair (-0.462 ns, -0.183 ns planned by the ECO's first round), 10 slew and 3 capacitance misses, and with them revision B's GDS, views and sign-off run.
 - A fix at placement for the band under the previous-spectrum row (a lower local density there, judged at placement by the squares above and by the detailed route's time): not tried.
 - The clean-checkout run of ``make signoff-revb`` at commit 319cfa7 was started and stopped in its main route, since it could not end within the session.

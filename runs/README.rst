@@ -473,7 +473,7 @@ Runs up to place-pins-inside use the first netlist (8,062 flip-flops), reva-plac
      - 60 min of detailed route on twelve threads
    * - revb-route-2
      - the repair after routing from revb-route-1's routed database, with the router stopped after 40 rounds and the violations left routed again (expK), then with every net routed again after the repair's edits (expL) (runs/revb-route-2.rst)
-     - -0.832 ns in the repair's own measure before it, +0.324 ns planned, -0.462 ns after it (expL); the closure ECO's first round plans -0.183 ns
+     - -0.832 ns in the repair's own measure before it, +0.324 ns planned, -0.462 ns after it (expL); the closure ECO's first round measured -0.336 ns with fast hold at -0.159 ns and was not kept
      - not taken
      - not taken
      - not taken

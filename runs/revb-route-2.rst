@@ -125,7 +125,9 @@ The repair's routing session took 2 h 25 min on ten threads, and routed 83,665 n
      - 10 and 3
 
 The repair came out 0.79 ns below its plan, which it made on placement estimates for the nets it changed (the weakness the README lists for revision A, where it was 0.26 to 0.48 ns), and it is kept, being better than the routed database.
-The closure ECO's first round then planned -0.183 ns (31 cells sized, 10 clock buffers, 51 hold delay cells) with the slew and capacitance misses unchanged; its routing session was running when this record was written.
+The closure ECO's first round then planned -0.183 ns (31 cells sized, 10 clock buffers, 51 hold delay cells) with the slew and capacitance misses unchanged.
+It routed 192 nets again and measured worse than its input: setup -0.336 ns at the slow corner, but hold -0.065 ns slow and -0.159 ns fast, 28 slew and 4 capacitance misses and 2 clock misses.
+The flow therefore kept the repaired database of pass 1 and ran no second round (``kept: the repaired database of pass 1``).
 Revision B therefore has no database that meets setup, and no GDS, views or sign-off run.
 
 Cause
@@ -159,6 +161,7 @@ The global route reports no overflow there, so the crowding shows only in the de
 What is open
 ------------
 
-- Setup after the repair (-0.462 ns, -0.183 ns planned by the ECO's first round), 10 slew and 3 capacitance misses, and with them revision B's GDS, views and sign-off run.
+- Setup after the repair (-0.462 ns), 10 slew and 3 capacitance misses, and with them revision B's GDS, views and sign-off run.
+- Why the closure ECO's first round lost 0.175 ns of fast hold where it planned +0.050 ns: not looked at.
 - A fix at placement for the band under the previous-spectrum row (a lower local density there, judged at placement by the squares above and by the detailed route's time): not tried.
 - The clean-checkout run of ``make signoff-revb`` at commit 319cfa7 was started and stopped in its main route, since it could not end within the session.

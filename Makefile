@@ -19,7 +19,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) \
 	NUM_CORES=$(NUM_CORES) \
 	MATCH_CELL_FOOTPRINT=0
 
-.PHONY: synth floorplan place cts grt route final repair-route correlation check-floorplan test-floorplan timing clock-tree picture picture-routed flow-clean
+.PHONY: synth floorplan place cts grt route final repair-route correlation check-floorplan test-floorplan test-eco-parser timing clock-tree picture picture-routed flow-clean
 
 synth:
 	$(ORFS) synth
@@ -78,6 +78,10 @@ check-floorplan:
 
 test-floorplan:
 	openroad -python scripts/check_floorplan.py --self-test
+
+# the closure ECO's reading of the slew and load report, on good and damaged copies
+test-eco-parser:
+	openroad -exit -no_init tests/flow/eco_parser_test.tcl
 
 # boundary registers of revision B against revision A, both routed
 port-registers:

@@ -73,6 +73,15 @@ export ROUTE_REPAIR_PASSES = 1
 # closure ECO after the repair, planned on the extracted values with the wires in place
 # (flow/route_eco.tcl), rounds each from the best database so far (flow/pre_fill.tcl)
 export ROUTE_ECO_ROUNDS = 2
+# Revision B goes from the router's database straight to the closure ECO. Its repair
+# planned on placement estimates came out 0.79 ns below its plan, and its route took
+# 2 h 25 min (revb-route-2); the ECO, planned on the extracted values, planned +0.106 ns
+# from the same routed database (revb-route-3). Its new cells (useful skew, hold) are
+# measured only once routed, so it gets more rounds.
+ifeq ($(FLOW_VARIANT),revb)
+export ROUTE_REPAIR_PASSES = 0
+export ROUTE_ECO_ROUNDS = 4
+endif
 # clock-pin slew at the slow corner that stands in for sign-off's 150 ps at the typical
 # corner: in signoff-reva-6 u_trainer.u_mac.product_q[51] had 397 ps slow and 326 ps typical
 # (1.22 times), so 150 ps typical is about 183 ps slow, and 160 ps keeps a margin

@@ -327,7 +327,10 @@ proc eco_hold_fix {report pins margin setup_floor} {
         incr missed
         set iterm [sta::sta_to_db_pin $pin]
         set net [$iterm getNet]
-        set location [[$iterm getInst] getLocation]
+        # beside the pin: at a memory, the instance's origin is its far corner, and in
+        # revb-route-2 delay cells legalised there drove memory data pins with 1.0 to
+        # 1.9 ns of slew (limit 0.6 ns)
+        set location [eco_pin_location $iterm]
         set done ""
         foreach master {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1} {
             set delay [odb::dbInst_create $block [[ord::get_db] findMaster $master] [eco_unique inst eco_hold_buffer]]
@@ -360,16 +363,365 @@ proc eco_hold_fix {report pins margin setup_floor} {
     return $fixed
 }
 
+# the centre of a pin's shapes, as an instance location
+proc eco_pin_location {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# the pins that the slew and load checks report, read from report_check_types
+proc eco_electrical_pins {} {
+    set file $::env(OBJECTS_DIR)/eco_electrical.rpt
+    report_check_types -max_slew -max_capacitance -violators > $file
+    set handle [open $file]
+    set lines [split [read $handle] "\n"]
+    close $handle
+    set pins {}
+    foreach line $lines {
+        if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)$} $line -> name]} {
+            lappend pins $name
+        } elseif {[string match "*VIOLATED*" $line]} {
+            utl::error FLW 86 "closure ECO: unread line of the slew and load report: $line"
+        }
+    }
+    if {[llength $pins] != [eco_misses]} {
+        utl::error FLW 87 "closure ECO: [llength $pins] pins read from the slew and load report, [eco_misses] misses counted"
+    }
+    return $pins
+}
+
+# slew and load: the driver of each net with a miss takes the smallest larger size of its
+# own family that clears the most misses, without a new hold miss below the floor.
+# In revb-route-2 a sg13g2_buf_1 of the placement repair drove 0.48 pF round ring stack 4
+# (3.04 ns of slew), and the repaired database kept 10 slew and 3 load misses.
+proc eco_electrical {report hold_floor} {
+    set ::eco_unsized {}
+    set ::eco_driver_pins [dict create]
+    set drivers [dict create]
+    foreach name [eco_electrical_pins] {
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            utl::error FLW 88 "closure ECO: pin $name of the slew and load report not found"
+        }
+        foreach other [get_pins -of_objects [get_nets -of_objects $pin]] {
+            if {[get_property $other direction] eq "output"} {
+                dict set drivers [get_full_name [$other instance]] [$other instance]
+                dict set ::eco_driver_pins [get_full_name [$other instance]] [get_full_name $other] 1
+            }
+        }
+    }
+    set sized 0
+    dict for {name inst} $drivers {
+        set original [get_property $inst ref_name]
+        set before [eco_misses]
+        set best ""
+        set best_misses $before
+        foreach size [eco_larger $original] {
+            replace_cell $inst $size
+            set misses [eco_misses]
+            if {$misses < $best_misses && [eco_hold] >= $hold_floor} {
+                set best $size
+                set best_misses $misses
+            }
+        }
+        replace_cell $inst [expr {$best eq "" ? $original : $best}]
+        if {$best eq ""} {
+            puts $report "eco: slew or load miss on the net of $name ($original), no larger size clears one"
+            lappend ::eco_unsized {*}[dict keys [dict get $::eco_driver_pins $name]]
+            continue
+        }
+        puts $report [format "eco: %s %s to %s, slew and load misses %d to %d" $name $original $best $before $best_misses]
+        incr sized
+    }
+    puts $report [format "eco: %d drivers sized for slew and load, %d misses left" $sized [eco_misses]]
+    return $sized
+}
+
+# a buffer beside the driver takes every load of a net whose miss no size cleared: a
+# flip-flop has no larger scan twin in the flow, and a memory output none at all
+# (revb-route-2: u_fftbuf_1.din_q[49] drove its memory pin with 0.62 ns of slew against
+# 0.6, and tap 0's A_DOUT[62] carried 0.07 pF against 0.06). Made after every path walk,
+# since it goes through odb.
+proc eco_electrical_buffers {report} {
+    set block [ord::get_db_block]
+    set made 0
+    foreach name $::eco_unsized {
+        foreach pin [get_pins $name] {
+            set iterm [sta::sta_to_db_pin $pin]
+            set db_net [$iterm getNet]
+            if {[$db_net getSigType] ne "SIGNAL"} continue
+            set loads {}
+            foreach other [$db_net getITerms] {
+                if {$other ne $iterm} {
+                    lappend loads $other
+                }
+            }
+            if {[llength $loads] == 0 || [llength [$db_net getBTerms]] > 0} continue
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] [eco_unique inst eco_load_buffer]]
+            set branch [odb::dbNet_create $block [eco_unique net eco_load_net]]
+            [$buffer findITerm A] connect $db_net
+            [$buffer findITerm X] connect $branch
+            foreach load $loads {
+                $load disconnect
+                $load connect $branch
+            }
+            lassign [eco_pin_location $iterm] x y
+            $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth] / 2}] $y
+            $buffer setPlacementStatus PLACED
+            dict set ::moved_cells [$buffer getName] 1
+            puts $report [format "eco: %s drives the %d loads of %s from (%.1f, %.1f) um" [$buffer getName] \
+                [llength $loads] [$db_net getName] [eco_um $x] [eco_um $y]]
+            incr made
+        }
+    }
+    return $made
+}
+
+# registers on any port path, through logic too, as sign-off counts them for its limit on
+# the offset from the clock's mean: those an input reaches and those that reach an output.
+# The clocks, resets, scan enable and test mode, which reach every register, are left out.
+proc eco_port_path_registers {} {
+    set registers [dict create]
+    set sequential {^(sg13g2_(s?df|dl|s?lgcp)|RM_)}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[regexp {^(clk_|rst_|scan_en$|test_mode$)} [$bterm getName]]} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        set input [expr {[$bterm getIoType] eq "INPUT"}]
+        set nets [list $net]
+        set seen [dict create [$net getName] 1]
+        while {[llength $nets] > 0} {
+            set nets [lassign $nets net]
+            foreach iterm [$net getITerms] {
+                # inputs follow loads forward, outputs follow drivers back
+                if {$input == [$iterm isOutputSignal]} continue
+                set inst [$iterm getInst]
+                if {[regexp $sequential [[$inst getMaster] getName]]} {
+                    dict set registers [string map {\\[ [ \\] ]} [$inst getName]] 1
+                    continue
+                }
+                foreach other [$inst getITerms] {
+                    if {[$other isOutputSignal] != $input} continue
+                    set next [$other getNet]
+                    if {$next eq "NULL" || [dict exists $seen [$next getName]]} continue
+                    if {[$next getSigType] in {POWER GROUND CLOCK}} continue
+                    dict set seen [$next getName] 1
+                    lappend nets $next
+                }
+            }
+        }
+    }
+    return $registers
+}
+
+# worst setup slack of the paths that a register launches
+proc eco_launch_slack {inst} {
+    set worst 1e9
+    foreach port {Q Q_N} {
+        set pin [get_pins -quiet [get_full_name $inst]/$port]
+        if {$pin eq ""} continue
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack ne "INF" && [string is double $slack]} {
+            set worst [expr {min($worst, $slack)}]
+        }
+    }
+    return $worst
+}
+
+# useful skew: registers still under the setup margin after sizing, whose own launches
+# have room, grouped by the clock net that reaches them: {net {registers}}.
+# Port registers stay where the port budgets put them: those on any port path (591 on
+# revision B, as many as sign-off lists) and those that the scan and reset ports reach.
+# In revb-route-2 the split step's sign reached u_fft.split_im across the band under the
+# previous-spectrum row at -0.289 ns, and split_im launched nothing under 5.7 ns.
+proc eco_skew_candidates {report margin} {
+    set ports [dict merge [eco_port_registers] [eco_port_path_registers]]
+    set groups [dict create]
+    set count 0
+    # the ends are read before any other query: a pin's slack updates the search, which
+    # frees the path ends (this OpenSTA then stopped in getProperty)
+    set ends {}
+    foreach end [find_timing_paths -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
+        lappend ends [list [get_property $end endpoint] [get_property $end slack]]
+    }
+    foreach end $ends {
+        lassign $end pin slack
+        if {[$pin is_top_level_port]} continue
+        set inst [$pin instance]
+        if {![regexp {^sg13g2_s?df} [get_property $inst ref_name]]} continue
+        set name [get_full_name $inst]
+        if {[dict exists $ports $name]} continue
+        set need [expr {$margin - $slack}]
+        set room [expr {[eco_launch_slack $inst] - $margin}]
+        if {$room < $need} {
+            puts $report [format "eco: %s needs %.3f ns of later clock, its launches have %.3f, left" $name $need $room]
+            continue
+        }
+        set clock_pin [get_pins -quiet $name/CLK]
+        if {$clock_pin eq ""} continue
+        set net [get_nets -quiet -of_objects $clock_pin]
+        if {$net eq ""} continue
+        dict lappend groups [get_full_name $net] $inst
+        incr count
+    }
+    puts $report [format "eco: %d registers under %.3f ns of setup can take a later clock, on %d clock nets" \
+        $count $margin [dict size $groups]]
+    return $groups
+}
+
+proc eco_group_slack {insts} {
+    set setup 1e9
+    set launch 1e9
+    foreach inst $insts {
+        foreach port {D} {
+            set slack [get_property [get_pins [get_full_name $inst]/$port] slack_max]
+            set setup [expr {min($setup, $slack)}]
+        }
+        set launch [expr {min($launch, [eco_launch_slack $inst])}]
+    }
+    return [list $setup $launch]
+}
+
+# the cells of a chain in series from a clock net, at (x, y) in database units, driving the
+# registers' clock pins: {cells nets}
+proc eco_skew_chain {chain net insts x y} {
+    set block [ord::get_db_block]
+    set cells {}
+    set nets {}
+    set upstream $net
+    foreach master $chain {
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] [eco_unique inst eco_skew_buffer]]
+        set branch [odb::dbNet_create $block [eco_unique net eco_skew_net]]
+        $branch setSigType CLOCK
+        [$inst findITerm A] connect $upstream
+        [$inst findITerm X] connect $branch
+        $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+        $inst setPlacementStatus PLACED
+        lappend cells $inst
+        lappend nets $branch
+        set upstream $branch
+    }
+    foreach inst $insts {
+        set iterm [sta::sta_to_db_pin [get_pins [get_full_name $inst]/CLK]]
+        $iterm disconnect
+        $iterm connect $upstream
+    }
+    return [list $cells $nets]
+}
+
+# a chain of delay cells and a buffer like the net's driver, beside the registers, takes
+# them off their clock net: the shortest chain whose planned setup clears the margin with
+# 0.05 ns for the new wires, which the plan leaves unextracted, and whose launches keep
+# the margin
+proc eco_useful_skew {report groups margin} {
+    set made 0
+    dict for {net_name insts} $groups {
+        set net [sta::sta_to_db_net [get_nets $net_name]]
+        set driver [eco_driver $net]
+        if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|clkbuf)_} [[[$driver getInst] getMaster] getName]]} {
+            puts $report "eco: clock net $net_name has no tree buffer driving it, left"
+            continue
+        }
+        if {[llength $insts] > 8} {
+            puts $report "eco: clock net $net_name has [llength $insts] registers to move, over the fanout limit, left"
+            continue
+        }
+        set buffer [[[$driver getInst] getMaster] getName]
+        set xs {}
+        set ys {}
+        foreach inst $insts {
+            set box [[sta::sta_to_db_inst $inst] getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        set xs [lsort -integer $xs]
+        set ys [lsort -integer $ys]
+        set x [expr {([lindex $xs 0] + [lindex $xs end]) / 2}]
+        set y [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]
+        lassign [eco_group_slack $insts] setup_before launch_before
+        set chosen ""
+        set chosen_setup $setup_before
+        foreach chain [list [list $buffer] [list sg13g2_dlygate4sd1_1 $buffer] [list sg13g2_dlygate4sd2_1 $buffer]] {
+            lassign [eco_skew_chain $chain $net $insts $x $y] made_cells made_nets
+            lassign [eco_group_slack $insts] setup launch
+            set good [expr {$launch >= $margin && $setup > $chosen_setup + 0.01}]
+            if {$good} {
+                set chosen $chain
+                set chosen_setup $setup
+            }
+            # undone, and made again once chosen
+            foreach inst $insts {
+                set iterm [sta::sta_to_db_pin [get_pins [get_full_name $inst]/CLK]]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            foreach inst $made_cells {
+                odb::dbInst_destroy $inst
+            }
+            foreach branch $made_nets {
+                odb::dbNet_destroy $branch
+            }
+            if {$good && $setup >= $margin + 0.05} break
+        }
+        if {$chosen eq ""} {
+            puts $report [format "eco: no chain on %s raises its registers' setup from %.3f ns within their launches" $net_name $setup_before]
+            continue
+        }
+        set names {}
+        foreach inst [lindex [eco_skew_chain $chosen $net $insts $x $y] 0] {
+            dict set ::moved_cells [$inst getName] 1
+            lappend names [$inst getName]
+        }
+        lassign [eco_group_slack $insts] setup launch
+        puts $report [format "eco: %d registers of %s clocked later through %s (%s) at (%.1f, %.1f) um, setup %.3f to %.3f ns, launches %.3f to %.3f ns" \
+            [llength $insts] $net_name [join $names " "] [join $chosen " "] [eco_um $x] [eco_um $y] \
+            $setup_before $setup $launch_before $launch]
+        incr made
+    }
+    puts $report "eco: $made clock nets given useful skew"
+    return $made
+}
+
+# the nets that the edits made take placement estimates, every other net keeps its
+# extracted values (flow/route_repair_plan.tcl). Unannotated, the plan read them as wires
+# of no length. A net that only gained or lost a pin keeps its extracted values: on
+# revision B, placement estimates of such clock nets came out up to 0.4 ns short of
+# their routes, round a ring stack, so the new pins there still read no wire, and the
+# next round measures them.
+proc eco_reestimate {report} {
+    set changed {}
+    foreach net [$::block getNets] {
+        set name [$net getName]
+        if {![dict exists $::before $name]} {
+            lappend changed $name
+        }
+    }
+    if {[llength $changed] == 0} {
+        return
+    }
+    estimate_parasitics -placement
+    read_corners $::spefs
+    puts $report [format "eco: %d new nets on placement estimates, worst setup %.3f ns, hold %.3f ns" \
+        [llength $changed] [worst_slack -corner slow -max] [eco_hold]]
+}
+
 proc route_eco {report} {
     set ::moved_cells [dict create]
     set hold_floor [expr {min([eco_hold], $::env(ROUTE_REPAIR_HOLD_MARGIN))}]
     # sizing first: after the clock edits, which go through odb, this OpenSTA crashed
     # on the first path it walked (an edge table out of range)
     eco_setup $report $::env(ROUTE_ECO_SETUP_MARGIN) $hold_floor
-    # the clock edits below move captures by up to 0.3 ns
-    set hold_pins [eco_hold_candidates [expr {$::env(ROUTE_REPAIR_HOLD_MARGIN) + 0.3}]]
+    eco_electrical $report $hold_floor
+    # registers that the sizing leaves under the margin, found before the clock edits
+    set skew_groups [eco_skew_candidates $report $::env(ROUTE_ECO_SETUP_MARGIN)]
+    # the clock edits below move captures by up to 0.3 ns, and the useful skew's
+    # longest chain (sg13g2_dlygate4sd2_1 and a buffer) by about 0.5 ns at the slow corner
+    set hold_pins [eco_hold_candidates [expr {$::env(ROUTE_REPAIR_HOLD_MARGIN) + 0.6}]]
     eco_port_skew $report slow $::env(ROUTE_ECO_PORT_MARGIN)
     eco_clock_slew $report $::env(ROUTE_ECO_CLOCK_SLEW)
+    eco_electrical_buffers $report
+    eco_useful_skew $report $skew_groups $::env(ROUTE_ECO_SETUP_MARGIN)
+    eco_reestimate $report
     eco_hold_fix $report $hold_pins $::env(ROUTE_REPAIR_HOLD_MARGIN) \
         [expr {min([worst_slack -corner slow -max], $::env(ROUTE_ECO_SETUP_MARGIN))}]
     flush $report

@@ -122,6 +122,8 @@ signoff: signoff-reva signoff-revb
 
 signoff-reva signoff-revb: signoff-%:
 	$(MAKE) VARIANT=$* final
+	# revision B's pins are compared with revision A's floorplan, built here when missing
+	$(if $(filter revb,$*),test -f build/reva/results/2_floorplan.odb || $(MAKE) VARIANT=reva floorplan)
 	openroad -python scripts/check_floorplan.py --variant $* build/$*
 	sh scripts/xcheck_reset.sh
 	SCAN_OUT=build/scan/$* bash scripts/scan_shift.sh build/$*/results/6_final.odb

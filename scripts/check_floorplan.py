@@ -244,7 +244,8 @@ def clock_root(iterm):
             return "none"
         inst = driver.getInst()
         master = inst.getMaster().getName()
-        if re.match(r"sg13g2_(buf|inv|clkbuf|clkinv)_", master):
+        # delay cells stand in the tree where the closure ECO gives registers a later clock
+        if re.match(r"sg13g2_(buf|inv|clkbuf|clkinv|dlygate4sd[123])_", master):
             net = inst.findITerm("A").getNet()
         elif re.match(r"sg13g2_s?lgcp_", master):
             net = inst.findITerm("CLK").getNet()

@@ -481,5 +481,16 @@ Runs up to place-pins-inside use the first netlist (8,062 flip-flops), reva-plac
      - not finished
      - 55.11% at global placement
      - expK: 2 h 13 min of the repair's route to the start of its second round, on twelve threads; expL: 2 h 25 min for the repair's routing session, on ten threads
+   * - revb-route-3
+     - the closure ECO of commit 9102c83, three rounds from revb-route-2's repaired database (expN, stopped in its second round) and from the router's own database (expP); expP taken to GDS and through the steps of ``make signoff-revb`` (signoff-revb-preview, without ``--record``) (runs/revb-route-3.rst)
+     - expN: -0.462 ns before, +0.001 ns after round 1; expP: -0.832 ns before, -0.101 ns after round 1, +0.072 ns after round 2 (sign-off +0.072 ns)
+     - expP: met (signoff-revb-preview)
+     - expP: met
+     - expN: -0.145 ns fast after round 1; expP: +0.037 ns fast after round 2 (sign-off +0.037 ns)
+     - 0 router violations after each ECO route
+     - signoff-revb-preview: 30 checks pass, ``record`` fails for want of a row
+     - 55.11% at global placement
+     - expP: 1 h 50 min for three ECO rounds on six threads
+
 ``reva_placed.png`` and ``revb_placed.png`` show the placed revisions (macros blue with their pin edge red, cells green by density, soft blockages light blue, keep-out pink, signal pins black).
 ``scripts/floorplan_picture.py`` draws them from ``3_place.odb`` of reva-plan-2 and revb-place-4.

@@ -336,7 +336,7 @@ The scan shift test on the routed netlist of reva-route-8 shifted 4,783 cycles a
 Power and IR drop
 -----------------
 
-The figures are from signoff-reva-8, for the sustained 48-line workload of the bench in the function mode at the typical corner typ_1p20V_25C.
+The figures are from signoff-reva-8 and signoff-revb-1, for the sustained 48-line workload of the bench in the function mode at the typical corner typ_1p20V_25C.
 The activity comes from a simulation without cell delays, so glitch power is left out.
 The IR drop is static, with ideal supplies at the 36 TopMetal1 straps of each net, so it holds when the chip's grid ties every strap.
 
@@ -344,15 +344,20 @@ The IR drop is static, with ideal supplies at the 36 TopMetal1 straps of each ne
    :header-rows: 1
 
    * - figure
-     - revision A
+     - revision A (signoff-reva-8)
+     - revision B (signoff-revb-1)
    * - total power
      - 107.74 mW
+     - 107.65 mW
    * - clock network
      - 56.12 mW
+     - 55.76 mW
    * - IR drop, ``VDD``
      - 2.73 mV (0.227%)
+     - 1.84 mV (0.154%)
    * - IR drop, ``VSS``
      - 1.57 mV (0.13%)
+     - 1.76 mV (0.146%)
 
 Revision B
 ----------
@@ -386,10 +391,35 @@ Die, core and keep-out are those of the floorplan section of the specification.
      - 100 um
    * - state
      - routed and signed off (reva-route-8, signoff-reva-8)
-     - routed and repaired, missing setup by 0.462 ns (revb-route-2)
+     - routed and signed off (revb-route-4, signoff-revb-1)
 
 The west, south and east pins are identical in both revisions.
-The north pins keep their order, x positions, layer and size, with y lowered by the change in height, and the supply straps keep their count, layer, x positions and widths (revb-pins-1, and on revb-grt-5's tree database).
-Revision B's routed database misses setup by 1.571 ns before the repair after routing (revb-route-1).
-After the repair it misses setup by 0.462 ns (revb-route-2).
-It therefore has no GDS, views or sign-off run, and its insertion delays, boundary timing results and power are not given here.
+The north pins keep their order, x positions, layer and size, with y lowered by the change in height, and the supply straps keep their count, layer, x positions and widths (the floorplan check of revb-route-4 on its final database against revision A's floorplan, runs/revb-pins-3.rst).
+Revision B's flow goes from the router to the closure ECO without the repair after routing, and its ECO gives 30 internal registers a later clock (useful skew); no register on a port path is moved, so the boundary budgets below hold as for revision A.
+
+Revision B's insertion delays, from the final tree of revb-route-4 as timed with extracted parasitics in signoff-revb-1 (``scripts/clock_insertion.py build/signoff/revb``), over 9,436 registers on ``clk_core``, 492 on ``clk_ctrl`` and 224 on ``clk_adc``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk_core``
+     - ``clk_ctrl``
+     - ``clk_adc``
+   * - slow_1p08V_125C
+     - 2.87 ns (2.54 to 3.60)
+     - 2.96 ns (2.83 to 2.98)
+     - 1.53 ns (1.34 to 1.89)
+   * - typ_1p20V_25C
+     - 1.85 ns (1.61 to 2.31)
+     - 1.89 ns (1.81 to 1.90)
+     - 0.98 ns (0.84 to 1.22)
+   * - fast_1p32V_m40C
+     - 1.29 ns (1.08 to 1.63)
+     - 1.32 ns (1.27 to 1.34)
+     - 0.67 ns (0.56 to 0.85)
+
+``clk_ctrl``'s mean arrival lies 0.09 ns after ``clk_core``'s at the slow corner, 0.04 and 0.03 ns after it at the typical and fast corners.
+The registers on port paths lie within 0.42 ns of their tree's mean (signoff-revb-1, ``port_skew_ns``).
+In signoff-revb-1 every path met setup and hold at all three corners in both modes, with the worst setup slack +0.072 ns at the slow corner and the worst hold slack +0.037 ns at the fast corner.
+Its scan chains have the lengths of revision A's (1,572 or 1,573 on each ``clk_core`` chain, 492 and 224), and the scan shift test on its routed netlist passed on all eight.

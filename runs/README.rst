@@ -491,6 +491,16 @@ Runs up to place-pins-inside use the first netlist (8,062 flip-flops), reva-plac
      - signoff-revb-preview: 30 checks pass, ``record`` fails for want of a row
      - 55.11% at global placement
      - expP: 1 h 50 min for three ECO rounds on six threads
+   * - revb-route-4
+     - ``make signoff-revb`` from a clean checkout of 9102c83, moved to df91668 during its route: router's database, two ECO rounds, GDS, the project's checks, views and signoff-revb-1 with ``--record`` (runs/revb-route-4.rst)
+     - -0.832 ns at the router's database, +0.072 ns after the ECO; sign-off +0.072 ns slow, +2.015 ns typical, +3.031 ns fast
+     - met (signoff-revb-1)
+     - met
+     - +0.037 ns fast, +0.072 ns typical, +0.096 ns slow (signoff-revb-1)
+     - 0 router violations, 0 DRC markers, LVS clean
+     - SIGNOFF PASS, 30 checks
+     - 55.11% at global placement
+     - 3 h 58 min from synthesis to the verdict on eight threads
 
 ``reva_placed.png`` and ``revb_placed.png`` show the placed revisions (macros blue with their pin edge red, cells green by density, soft blockages light blue, keep-out pink, signal pins black).
 ``scripts/floorplan_picture.py`` draws them from ``3_place.odb`` of reva-plan-2 and revb-place-4.

@@ -93,3 +93,81 @@ Every class is closed: signoff-reva-8 ends in SIGNOFF PASS with ``signoff/pendin
      - pin edge on a global-route cell boundary, no upright grid strap within 4 um of a pin edge
      - 0 markers
      - signoff-reva-3
+
+Closure of revision B
+=====================
+
+Revision B shares revision A's netlist, constraints and flow, on an outline 23 rows lower (runs/revb-place-4.rst).
+There was no complete sign-off run of revision B before the one that passed, so the "before" column gives the flow's extracted measure of the first routed database (revb-route-1, and the same database in the clean-checkout run of revb-route-4), and the last column the run that closed the class.
+signoff-revb-1 is the sign-off run of the clean-checkout run of ``make signoff-revb`` (runs/revb-route-4.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 30 26 10 6
+
+   * - class
+     - before (routed database)
+     - cause
+     - fix
+     - after
+     - run
+   * - global route overflow
+     - overflow in the intake channel under ring row 3 and in the FFT buffers' pin channels (revb-grt-1 to revb-grt-4)
+     - 87 um less height for the same logic; the FFT logic spilled into the channel under FFT buffer 1
+     - the ring channel narrowed from 140 to 100 um, FFT buffer 0's pin channel blocked but for a strip along its pins, lower Metal3 and Metal5 reductions (runs/revb-grt-5.rst)
+     - no overflow, -0.198 ns at global route
+     - revb-grt-5
+   * - router stall after the repair
+     - 1 short left after 40 rounds at previous-spectrum buffer 2's south-west corner (revb-route-1); 2 after rip-up rounds (revb-route-2)
+     - the band under the previous-spectrum row is 187 um high and its cells fill 88% of it after routing; the last short lay where buffer 2's Metal5 grid strap (y 414.76 to 417.57 um) ends on its pin edge beside the lowest pins (a reading, not tested by a fix)
+     - revision B skips the repair after routing, whose estimates came out 0.79 ns below its plan, and goes from the router to the closure ECO, which routes only the nets it changes (runs/revb-route-3.rst)
+     - ECO routes end with no violation
+     - revb-route-4
+   * - setup, window address into the rings' port-B registers
+     - -0.832 ns, 31 endpoints
+     - ``u_ring_port.win_addr_q[4]`` drives every ring's port-B data and address registers through weak fanout buffers across the ring stacks
+     - the closure ECO sizes the fanout buffers on the extracted values with the wires in place
+     - met
+     - signoff-revb-1
+   * - setup, trainer
+     - -0.598 ns
+     - ``u_trainer.state_q[2]`` into the operand and output registers
+     - as above
+     - met
+     - signoff-revb-1
+   * - setup, FFT split step
+     - -0.289 ns after the repair (revb-route-2), -0.046 ns after the ECO's sizing
+     - a 33-cell carry path spread 900 um along the band, and ``split_im`` registers spread from x 1939 to 2671 um
+     - useful skew: registers under the margin after sizing, with room in their own launches, take their clock through a delay cell and a buffer (flow/route_eco.tcl, runs/revb-route-3.rst)
+     - +0.072 ns over all clocks at the slow corner, +2.015 ns typical, +3.031 ns fast
+     - signoff-revb-1
+   * - hold
+     - -0.113 ns fast
+     - no hold repair on extracted values; the ECO's own clock edits, whose new nets the plan read as wires of no length, moved captures later
+     - delay cells beside each endpoint under 0.05 ns, the new nets estimated, and the next ECO round measuring the routed result
+     - +0.096 ns slow, +0.072 ns typical, +0.037 ns fast
+     - signoff-revb-1
+   * - slew and capacitance
+     - 0 and 2 (10 and 3 after the repair in revb-route-2)
+     - weak drivers of the placement repair on nets round a ring stack, memory outputs, delay cells placed at a memory's far corner
+     - the ECO sizes the driver or buffers the net beside it, and puts delay cells beside the pin
+     - none
+     - signoff-revb-1
+   * - clock slew
+     - 40 clock pins over 0.16 ns at the slow corner
+     - leaf buffers legalised away from their sinks
+     - the ECO's buffer beside the sinks, as in revision A
+     - none over 150 ps at the typical corner
+     - signoff-revb-1
+   * - port register skew
+     - ``u_ring_2.b_din_q[3]`` 0.549 ns after the mean of ``clk_core``
+     - as in revision A, the split buffers of the tree stage
+     - the ECO moves the register one tree level up
+     - met
+     - signoff-revb-1
+   * - record
+     - no row for ``unukalhai-revb`` in ``runs/signoff.csv`` (signoff-revb-preview)
+     - a first run of the revision
+     - the clean-checkout run with ``--record``
+     - recorded
+     - signoff-revb-1

@@ -113,3 +113,15 @@ Sign-off of expP's database
 - The floorplan check failed at first: its scan check traced each chain's clock through buffers, inverters and clock gates only, and read the registers behind the useful-skew chains as clocked from no clock. Commit df91668 lets it pass through delay cells; it then passed 245 of 245 items, the pin comparison against revision A's floorplan among them.
 - The sign-off run passed 30 checks and failed one: ``record``, because ``runs/signoff.csv`` had no row for ``unukalhai-revb`` (a first run must be made with ``--record``). Figures: setup slack +0.072 ns, hold slack +0.037 ns, 49,615 timed endpoints, power 107.65 mW, wire length 6.23 m, cell area 1,542,900 um2.
 - ``make port-registers`` against reva-route-8 still fails on ``rx_re[0]`` (nearest register 228.6 um from its pin, 44.4 um in revision A) and ``rx_re[7]`` (184.6 um, 69.8 um), as on expK's global-route database. Both pins lie at y 262 to 274 um on the east edge, beside the band under the previous-spectrum row.
+
+Revision A with the same ECO
+----------------------------
+
+The ECO of 9102c83 also serves revision A, whose flow keeps its repair pass and two rounds.
+Its rounds were run again, on four threads, from the repaired database of reva-route-8 (the database of the clean-checkout run at 81e8ff3, copied to expRA), with three rounds allowed:
+
+- Round 1 made the same plan as reva-route-8's (96 edits, 40 cells new or resized, 84 nets routed again): no slew or load miss to size, no register left under the margin after sizing, so no useful skew. It measured +0.114 ns setup and -0.050 ns fast hold (reva-route-8: +0.114 and -0.058 ns); the delay cells ahead of memory pins now stand beside the pins.
+- Round 2 gave 3 endpoints a delay cell and measured +0.112 ns setup and +0.049 ns fast hold (reva-route-8: +0.114 and +0.047 ns), with no slew, load or clock miss.
+- Round 3's plan gained nothing and was not made; the flow kept round 2.
+
+Revision A's database was not taken to GDS or signed off again with this code; signoff-reva-8 stays its sign-off run, on the flow of 81e8ff3.

@@ -36,6 +36,8 @@ views-slow views-typ views-fast: views-%:
 	$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/scripts/views/corner.tcl RUN_LOG_NAME_STEM=corner_$* \
 		VIEWS_KIND=$* VIEWS_CORNER=$(call views_corner,$*) VIEWS_SDC=$(VIEWS_MODEL_SDC)
 	test -s $(VIEWS_BUILD)/unukalhai_$(call views_corner,$*).lib
+	# each pin's timing groups in a fixed order, which write_timing_model does not keep
+	python3 scripts/views/sort_lib.py $(VIEWS_BUILD)/unukalhai_$(call views_corner,$*).lib
 
 # abstract and netlists
 views-abstract:
@@ -75,5 +77,6 @@ views-check:
 
 # the abstract check on damaged copies and the model check on damaged terms, each of which must fail
 test-views:
+	python3 scripts/views/sort_lib.py --self-test
 	python3 scripts/views/check_lef.py --self-test $(VIEWS_BUILD)/unukalhai.lef $$(cat $(VIEWS_BUILD)/keepout_um) $(VIEWS_BUILD)/test
 	python3 scripts/views/compare.py --self-test --build $(VIEWS_BUILD)

@@ -30,3 +30,10 @@ The clock-to-output terms of the models lie up to 1.0 ps below the block's, as i
 
 The port slacks of the flow's function SDC were set beside sign-off's on 394 to 396 ports: they differ by up to 5.70 ns on the reset pins (``rst_core_n``, timed by ``set_max_delay`` alone in sign-off) and by up to 1.15 ns on the converter's inputs (``smp_line[4]`` hold at the typical corner, flow 0.85 ns, sign-off 2.00 ns).
 That comparison is a reading, with no limit, and the cause of the converter inputs' difference was not looked at.
+
+Rebuilt views
+-------------
+
+Sign-off's ``rebuilt`` check of the committed ``views/revb`` (from revb-route-4) against the views that expP's session had built from the same database failed on the slow model: "12 entries differ", all in ``scan_en``'s timing groups, whose order differed (``--only rebuilt``, run in ``build/signoff/rebuilt-test``).
+``scripts/views/sort_lib.py`` (commit after 3cc76d8) now sorts each pin's timing groups after ``write_timing_model`` in ``make views``; with the committed and the built models of both revisions sorted, the same check passes 4 of 4 items for revision A and for revision B.
+Its self-test sorts two orders of the same groups to one file and fails on an unclosed pin, an unclosed timing group and an extra closing brace.

@@ -54,6 +54,7 @@ step unit_control sh tb/unit/control/run.sh
 step xcheck_reset sh scripts/xcheck_reset.sh
 step floorplan_self_test make test-floorplan
 step eco_parser_self_test make test-eco-parser
+step views_sort_self_test python3 scripts/views/sort_lib.py --self-test
 step place make VARIANT="$variant" NUM_CORES="$jobs" place
 step early verdict "$out/early.verdict" \
     signoff run signoff/unukalhai.toml --early "build/$variant/results/3_place.odb" --out "$reports/early" -j "$jobs"

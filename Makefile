@@ -94,7 +94,7 @@ flow-clean:
 	rm -rf $(WORK)
 
 # verification
-.PHONY: ci bench unit cases xcheck signoff signoff-reva signoff-revb
+.PHONY: ci bench unit cases xcheck signoff signoff-reva signoff-revb release-views
 
 ci:
 	bash scripts/ci.sh
@@ -116,6 +116,10 @@ cases:
 
 xcheck:
 	sh scripts/xcheck_reset.sh
+
+# the table of the views and their checksums in the release notes (generated, checked in CI)
+release-views:
+	python3 scripts/release_views.py --out doc/release_views.rst
 
 # both revisions to GDS, then the sign-off command and the project's own checks
 signoff: signoff-reva signoff-revb

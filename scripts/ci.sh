@@ -41,7 +41,7 @@ verdict() {
 }
 
 generated_files_unchanged() {
-    make cases && git diff --exit-code --stat -- tests/cases rtl/twiddle_rom.sv
+    make cases && make release-views && git diff --exit-code --stat -- tests/cases rtl/twiddle_rom.sv doc/release_views.rst
 }
 
 step lock signoff lock

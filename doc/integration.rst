@@ -7,12 +7,12 @@ Revision A comes with its LEF abstract (``views/reva/unukalhai.lef``), Liberty t
 Its GDS, routed netlists and SPEF files stay in the build area, and ``views/reva/MANIFEST`` lists them with their checksums.
 The document Hand-off views describes how the views are written and what the timing models leave out.
 
-Revision A's figures come from run reva-route-8 and its sign-off run signoff-reva-8, the clean-checkout run of ``make signoff-reva``, which ends in SIGNOFF PASS.
+Revision A's figures come from run reva-route-9 and its sign-off run signoff-reva-9, the clean-checkout run of ``make signoff-reva`` at commit fa6c060 for release 1.0, which ends in SIGNOFF PASS.
 
 Pins and outline
 ----------------
 
-In the routed database of reva-route-8, revision A's die is 2753.76 x 1719.90 um, with the core 10.08 um in from the west and east edges and 11.34 um in from the south and north edges.
+In the routed database of reva-route-9, revision A's die is 2753.76 x 1719.90 um, with the core 10.08 um in from the west and east edges and 11.34 um in from the south and north edges.
 The signal pins lie on the edges given in the floorplan section of the specification.
 Each pin is 0.28 um wide and reaches 1 um into the block from the die edge.
 Pins are 4 tracks apart, 1.92 um on Metal2 along the south and north edges and 1.68 um on Metal3 along the west and east edges.
@@ -120,7 +120,7 @@ Keep-out
 ~~~~~~~~
 
 A 430.08 um square at the southwest corner of the die, from (0, 0) to (430.08, 430.08) um, is reserved for the chip's process and temperature monitor.
-The routed database of reva-route-8 closes it with a placement blockage and a routing obstruction on every layer, so it holds no cell, wire, supply strap or pin of the block.
+The routed database of reva-route-9 closes it with a placement blockage and a routing obstruction on every layer, so it holds no cell, wire, supply strap or pin of the block.
 The abstract has no shape in it on any layer.
 Revision B keeps the same square.
 
@@ -181,7 +181,7 @@ Clock insertion delay
 ~~~~~~~~~~~~~~~~~~~~~
 
 The table gives the mean insertion delay of each tree from its port to the clock pins of its registers, with the earliest and latest register in brackets.
-It comes from the final tree of reva-route-8 as timed with extracted parasitics in signoff-reva-8.
+It comes from the final tree of reva-route-9 as timed with extracted parasitics in signoff-reva-9 (``scripts/clock_insertion.py build/signoff/reva``).
 The means cover 9,436 registers on ``clk_core``, 492 on ``clk_ctrl`` and 224 on ``clk_adc``, and leave out the 22 memory clock pins.
 
 .. list-table::
@@ -193,7 +193,7 @@ The means cover 9,436 registers on ``clk_core``, 492 on ``clk_ctrl`` and 224 on 
      - ``clk_adc``
    * - slow_1p08V_125C
      - 2.81 ns (2.51 to 3.52)
-     - 2.93 ns (2.82 to 2.96)
+     - 2.93 ns (2.81 to 2.95)
      - 1.57 ns (1.21 to 2.02)
    * - typ_1p20V_25C
      - 1.80 ns (1.60 to 2.32)
@@ -204,7 +204,7 @@ The means cover 9,436 registers on ``clk_core``, 492 on ``clk_ctrl`` and 224 on 
      - 1.31 ns (1.26 to 1.33)
      - 0.70 ns (0.52 to 0.97)
 
-``clk_ctrl`` carries a chain of buffers at its root that brings its mean arrival close to that of ``clk_core``, 0.12 ns later at the slow corner and 0.08 and 0.07 ns later at the typical and fast corners.
+``clk_ctrl`` carries a chain of buffers at its root that brings its mean arrival close to that of ``clk_core``, 0.12 ns later at the slow corner and 0.07 ns later at the typical and fast corners.
 The 100 ps skew budget between the two clocks therefore applies at the ports, and the chip aligns the edges at the two ports, not at the registers.
 The registers on port paths lie within 0.41 ns of their tree's mean for ``clk_core``, 0.45 ns for ``clk_adc`` and 0.12 ns for ``clk_ctrl`` at the slow corner.
 The block times each port path with its own register's arrival, so the chip needs only the mean.
@@ -273,7 +273,7 @@ Every minimum delay is 0.
      - 2.0 ns
 
 The scan shift mode keeps the same budgets against its 40 ns clocks.
-In signoff-reva-8 every path met setup and hold at all three corners in both modes, with the worst setup slack +0.114 ns at the slow corner and the worst hold slack +0.047 ns at the fast corner.
+In signoff-reva-9 every path met setup and hold at all three corners in both modes, with the worst setup slack +0.112 ns at the slow corner and the worst hold slack +0.049 ns at the fast corner.
 Sign-off holds ``scan_en`` and ``test_mode`` constant in each mode, low in the function mode and high in the shift mode.
 The implementation flow times them as inputs that change with the clock edge of each domain, but a change of ``scan_en`` is not signed off.
 
@@ -295,7 +295,7 @@ Scan
 Every flip-flop is a scan flip-flop on one of eight chains, stitched by location after global placement.
 No chain mixes clock domains, so there is no lockup latch.
 The memories are on no chain and are tested through the memory windows, with their BIST inputs tied off.
-The lengths come from the final database of reva-route-8.
+The lengths come from the final database of reva-route-9.
 
 .. list-table::
    :header-rows: 1
@@ -330,13 +330,13 @@ The lengths come from the final database of reva-route-8.
 
 For shift, ``test_mode`` and ``scan_en`` are high, the reset pins are held high, and all three clocks are pulsed together at 25 MHz.
 ``scan_en`` is also the test enable of every clock gate, and ``test_mode`` makes the reset pins act directly, so a reset pin that falls during test clears its domain at once.
-The shift mode gives each clock 1.2 ns of setup and 0.05 ns of hold uncertainty, and signoff-reva-8 met them with +7.684 ns of setup slack at the slow corner and +0.047 ns of hold slack at the fast corner.
-The scan shift test on the routed netlist of reva-route-8 shifted 4,783 cycles at 40 ns through all eight chains, with the uninitialized state at zeros, ones and random bits, and every chain returned its bits at its traced length without an error.
+The shift mode gives each clock 1.2 ns of setup and 0.05 ns of hold uncertainty, and signoff-reva-9 met them with +7.684 ns of setup slack at the slow corner and +0.049 ns of hold slack at the fast corner.
+The scan shift test on the routed netlist of reva-route-9 shifted 4,783 cycles at 40 ns through all eight chains, with the uninitialized state at zeros, ones and random bits, and every chain returned its bits at its traced length without an error.
 
 Power and IR drop
 -----------------
 
-The figures are from signoff-reva-8 and signoff-revb-1, for the sustained 48-line workload of the bench in the function mode at the typical corner typ_1p20V_25C.
+The figures are from signoff-reva-9 and signoff-revb-2, for the sustained 48-line workload of the bench in the function mode at the typical corner typ_1p20V_25C.
 The activity comes from a simulation without cell delays, so glitch power is left out.
 The IR drop is static, with ideal supplies at the 36 TopMetal1 straps of each net, so it holds when the chip's grid ties every strap.
 
@@ -344,19 +344,19 @@ The IR drop is static, with ideal supplies at the 36 TopMetal1 straps of each ne
    :header-rows: 1
 
    * - figure
-     - revision A (signoff-reva-8)
-     - revision B (signoff-revb-1)
+     - revision A (signoff-reva-9)
+     - revision B (signoff-revb-2)
    * - total power
-     - 107.74 mW
+     - 107.73 mW
      - 107.65 mW
    * - clock network
-     - 56.12 mW
+     - 56.11 mW
      - 55.76 mW
    * - IR drop, ``VDD``
      - 2.73 mV (0.227%)
      - 1.84 mV (0.154%)
    * - IR drop, ``VSS``
-     - 1.57 mV (0.13%)
+     - 1.57 mV (0.131%)
      - 1.76 mV (0.146%)
 
 Revision B
@@ -384,20 +384,20 @@ Die, core and keep-out are those of the floorplan section of the specification.
      - 430.08 um square
      - 430.08 um square
    * - utilization at global placement
-     - 50.04% (reva-route-8)
+     - 50.04% (reva-route-9)
      - 55.11% (revb-grt-5)
    * - channel between ring rows 1 and 2
      - 140 um
      - 100 um
    * - state
-     - routed and signed off (reva-route-8, signoff-reva-8)
-     - routed and signed off (revb-route-4, signoff-revb-1)
+     - routed and signed off (reva-route-9, signoff-reva-9)
+     - routed and signed off (revb-route-5, signoff-revb-2)
 
 The west, south and east pins are identical in both revisions.
-The north pins keep their order, x positions, layer and size, with y lowered by the change in height, and the supply straps keep their count, layer, x positions and widths (the floorplan check of revb-route-4 on its final database against revision A's floorplan, runs/revb-pins-3.rst).
+The north pins keep their order, x positions, layer and size, with y lowered by the change in height, and the supply straps keep their count, layer, x positions and widths (the floorplan check of revb-route-5 on its final database against revision A's floorplan, 245 of 245 items; the comparison is set out pin by pin in runs/revb-pins-3.rst for revb-route-4, whose final database is byte for byte the same).
 Revision B's flow goes from the router to the closure ECO without the repair after routing, and its ECO gives 30 internal registers a later clock (useful skew); no register on a port path is moved, so the boundary budgets below hold as for revision A.
 
-Revision B's insertion delays, from the final tree of revb-route-4 as timed with extracted parasitics in signoff-revb-1 (``scripts/clock_insertion.py build/signoff/revb``), over 9,436 registers on ``clk_core``, 492 on ``clk_ctrl`` and 224 on ``clk_adc``:
+Revision B's insertion delays, from the final tree of revb-route-5 as timed with extracted parasitics in signoff-revb-2 (``scripts/clock_insertion.py build/signoff/revb``), over 9,436 registers on ``clk_core``, 492 on ``clk_ctrl`` and 224 on ``clk_adc``:
 
 .. list-table::
    :header-rows: 1
@@ -420,6 +420,6 @@ Revision B's insertion delays, from the final tree of revb-route-4 as timed with
      - 0.67 ns (0.56 to 0.85)
 
 ``clk_ctrl``'s mean arrival lies 0.09 ns after ``clk_core``'s at the slow corner, 0.04 and 0.03 ns after it at the typical and fast corners.
-The registers on port paths lie within 0.42 ns of their tree's mean (signoff-revb-1, ``port_skew_ns``).
-In signoff-revb-1 every path met setup and hold at all three corners in both modes, with the worst setup slack +0.072 ns at the slow corner and the worst hold slack +0.037 ns at the fast corner.
+The registers on port paths lie within 0.42 ns of their tree's mean (signoff-revb-2, ``port_skew_ns``).
+In signoff-revb-2 every path met setup and hold at all three corners in both modes, with the worst setup slack +0.072 ns at the slow corner and the worst hold slack +0.037 ns at the fast corner.
 Its scan chains have the lengths of revision A's (1,572 or 1,573 on each ``clk_core`` chain, 492 and 224), and the scan shift test on its routed netlist passed on all eight.

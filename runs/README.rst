@@ -501,6 +501,56 @@ Runs up to place-pins-inside use the first netlist (8,062 flip-flops), reva-plac
      - SIGNOFF PASS, 30 checks
      - 55.11% at global placement
      - 3 h 58 min from synthesis to the verdict on eight threads
+   * - reva-route-9
+     - ``make signoff-reva`` on a clean checkout of fa6c060 for release 1.0, with the closure ECO of 9102c83 (runs/release-1.rst)
+     - -0.572 ns extracted after detailed routing, -0.173 ns after the repair, +0.114 ns after ECO round 1, +0.112 ns after round 2
+     - met
+     - met
+     - +0.100 ns slow, -0.050 ns fast after round 1, +0.049 ns fast after round 2
+     - 0
+     - 0 router markers, no slew, load or clock miss
+     - 50.04% at global placement
+     - 15 min to the tree, 18 min global route, 61 min detailed route, 29 min repair, 25 min two ECO rounds, 7 min to GDS, on seven threads beside revb-route-5
+   * - signoff-reva-9
+     - full sign-off run on reva-route-9 with ``--record`` (SIGNOFF PASS; runs/release-1.rst)
+     - +0.112 ns (extracted, slow)
+     - +3.681 ns slow
+     - +7.042 ns slow
+     - +0.049 ns fast, +0.082 ns typical, +0.100 ns slow
+     - 0
+     - every check passes; clock-pin slew 118.8 ps, port register skew 0.409 ns (``clk_core``), 107.73 mW, IR drop 2.73 mV
+     - die 4,736,192 um\ :sup:`2`, 1,551,120 um\ :sup:`2` of cells after routing
+     - 21 min on seven threads
+   * - revb-route-5
+     - ``make signoff-revb`` on a clean checkout of fa6c060 for release 1.0 (runs/release-1.rst)
+     - -0.832 ns at the router's database, -0.101 ns after ECO round 1, +0.072 ns after round 2; final database identical to revb-route-4's
+     - met
+     - met
+     - -0.144 ns fast after round 1, +0.037 ns fast after round 2
+     - 0
+     - 0 router markers, no slew, load or clock miss
+     - 55.11% at global placement
+     - 28 min to global route, 99 min detailed route, 89 min three ECO rounds (the third not made), 7 min to GDS, on seven threads beside reva-route-9
+   * - signoff-revb-2
+     - full sign-off run on revb-route-5 with ``--record`` (SIGNOFF PASS; runs/release-1.rst)
+     - +0.072 ns (extracted, slow)
+     - +4.131 ns slow
+     - +6.697 ns slow
+     - +0.037 ns fast, +0.072 ns typical, +0.096 ns slow
+     - 0
+     - every check passes; clock-pin slew 84.2 ps, port register skew 0.422 ns, 107.65 mW, IR drop 1.84 mV
+     - die 4,496,780 um\ :sup:`2`, 1,542,940 um\ :sup:`2` of cells after routing
+     - 21 min on seven threads
+   * - release-reva-2, release-revb-1
+     - ``signoff run ... --release`` of each revision on commit 6d50c20, over the databases and views of reva-route-9 and revb-route-5 (runs/release-1.rst)
+     - as signoff-reva-9 and signoff-revb-2
+     - as above
+     - as above
+     - as above
+     - 0
+     - SIGNOFF PASS, 31 checks each, with the record of 18 figures compared; every figure equals the recording run's but the bench's simulation time
+     - as above
+     - 21 min each on seven threads, side by side
 
 ``reva_placed.png`` and ``revb_placed.png`` show the placed revisions (macros blue with their pin edge red, cells green by density, soft blockages light blue, keep-out pink, signal pins black).
 ``scripts/floorplan_picture.py`` draws them from ``3_place.odb`` of reva-plan-2 and revb-place-4.

@@ -4,6 +4,7 @@ Closure of revision A
 One row per class of the sign-off run's misses, from the first complete sign-off run (signoff-reva-1 on reva-route-2) to the run named in the last column (signoff-reva-8 on reva-route-8, the clean-checkout run of ``make signoff-reva`` at commit 81e8ff3, unless the row names an earlier run).
 Causes and fixes are described in the run records named beside them.
 Every class is closed: signoff-reva-8 ends in SIGNOFF PASS with ``signoff/pending`` empty.
+For release 1.0, revision A was signed off again with the closure ECO of 9102c83 (signoff-reva-9 on reva-route-9, commit fa6c060, runs/release-1.rst): SIGNOFF PASS, +0.112 ns setup, +0.049 ns fast hold, 118.8 ps clock-pin slew and 0.409 ns port-register offset, and every class stays closed.
 
 .. list-table::
    :header-rows: 1
@@ -100,6 +101,7 @@ Closure of revision B
 Revision B shares revision A's netlist, constraints and flow, on an outline 23 rows lower (runs/revb-place-4.rst).
 There was no complete sign-off run of revision B before the one that passed, so the "before" column gives the flow's extracted measure of the first routed database (revb-route-1, and the same database in the clean-checkout run of revb-route-4), and the last column the run that closed the class.
 signoff-revb-1 is the sign-off run of the clean-checkout run of ``make signoff-revb`` (runs/revb-route-4.rst).
+For release 1.0, signoff-revb-2 on revb-route-5 (commit fa6c060, runs/release-1.rst) repeated it on a final database that is byte for byte the same, with the same figures.
 
 .. list-table::
    :header-rows: 1

@@ -9,23 +9,16 @@ that built them. The output is doc/release_views.rst, included by doc/release.rs
 CI regenerates the table and fails when it differs from the committed one.
 """
 import argparse
-import hashlib
 import pathlib
 import sys
 
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent / "views"))
+from manifest import CORNERS, digest  # noqa: E402
+
 VARIANTS = ["reva", "revb"]
 TITLES = {"reva": "revision A", "revb": "revision B"}
-COMMITTED = ["unukalhai.lef", "unukalhai_func.sdc", "unukalhai_shift.sdc",
-             "unukalhai_slow_1p08V_125C.lib", "unukalhai_typ_1p20V_25C.lib", "unukalhai_fast_1p32V_m40C.lib"]
+COMMITTED = ["unukalhai.lef", "unukalhai_func.sdc", "unukalhai_shift.sdc"] + [f"unukalhai_{c}.lib" for c in CORNERS]
 MANIFEST_COLUMNS = ["file", "bytes", "sha256", "written by", "commit"]
-
-
-def digest(path):
-    sha = hashlib.sha256()
-    with open(path, "rb") as stream:
-        for block in iter(lambda: stream.read(1 << 20), b""):
-            sha.update(block)
-    return sha.hexdigest()
 
 
 def manifest_rows(path):

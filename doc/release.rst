@@ -11,7 +11,7 @@ Both revisions were built from clean checkouts of commit fa6c060.
 ``make signoff`` runs ``make signoff-reva`` and then ``make signoff-revb``.
 For this release the two targets ran side by side in two checkouts of that commit, on seven threads each, with ``SIGNOFF_ARGS=--record``, each with an empty environment apart from the tools' paths.
 Each target runs the flow from synthesis to GDS, including the closure ECO (in revision A after the repair after routing). It then runs the floorplan and pin check, the four-state reset check, the scan shift simulation of every chain, the clock tree check and ``make views``, and ends with the sign-off command.
-After those runs, the views that they built, their manifests and the recorded figures were committed as b252370 and 6d50c20, which change no file that the flow or the sign-off configuration reads.
+After those runs, the views that they built, their manifests and the recorded figures were committed (b252370, 6d50c20). The commits between fa6c060 and 6d50c20 add only those files, this document's view table and its generator (``scripts/release_views.py``, ``make release-views`` and a line of the CI's generated-files step); no flow script, constraint or sign-off configuration changed.
 ``signoff run signoff/unukalhai.toml -D variant=reva --release`` and the same for ``revb`` then ran in the two checkouts, moved to 6d50c20, over the databases and views of the two runs (runs/release-1.rst).
 
 .. list-table:: Verdicts

@@ -145,7 +145,7 @@ The flow's port slacks beside sign-off's differ most on the reset pins, which si
 Release runs
 ------------
 
-Commit 6d50c20 adds to fa6c060 only the views, manifests and record that the two runs wrote (with b252370 before it) and the release notes' view table; no file that the flow or the sign-off configuration reads changed.
+The commits from fa6c060 to 6d50c20 (f232897, b252370, 6d50c20) add the views, manifests and record that the two runs wrote, and the release notes' view table with its generator (``scripts/release_views.py``, a ``release-views`` target in the Makefile, and a line of the CI's generated-files step); no flow script, constraint or sign-off configuration changed (``git diff fa6c060 6d50c20 --stat``).
 The two clones were moved to it (``git pull --ff-only``), with their working trees clean, and ran
 
 .. code-block:: text

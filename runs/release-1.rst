@@ -89,7 +89,7 @@ Revision B: revb-route-5 and signoff-revb-2
 The run took 4 h 27 min from synthesis to the verdict: synthesis to global route 28 min, detailed route 99 min, ECO round 1 66 min (most of it in the incremental route of the band under the previous-spectrum row), round 2 21 min, round 3's plan 2 min (not made: it gains no slack and removes no miss), fill, GDS and reports 7 min, and the project's checks, revision A's floorplan, the views and the sign-off run 38 min (21 min of that in the sign-off run).
 Global route repeated earlier runs figure for figure (7,703,553 um of wire), and the repair report equals revb-route-4's line for line (runs/revb-route-4.rst): -0.832 ns at the router's database, -0.101 ns and -0.144 ns fast hold after round 1, +0.072 ns and +0.037 ns after round 2.
 The final database is byte for byte that of revb-route-4 (sha256 f0f68f01...); the GDS has the same size, and walked record by record it differs from that run's only in the date fields of its library header and of its 479 structure headers (2,880 bytes).
-The models, the abstract and the SDC files that ``make views`` wrote equal the committed ones byte for byte; only the manifest changed (commit, and the GDS's checksum).
+The models, the abstract, the SDC files and the netlists that ``make views`` wrote equal revb-route-4's byte for byte; only the manifest changed: the commit, the GDS's checksum, and the SPEF files' checksums, which differ from revb-route-4's only in their ``*DATE`` line.
 
 ``signoff run signoff/unukalhai.toml -D variant=revb -j 7 --record`` (signoff-revb-2) ended in ``SIGNOFF PASS unukalhai-revb``: 30 checks passed, and frozen, levels, faults and record were not applicable. The 16 figures it wrote to ``runs/signoff.csv`` equal signoff-revb-1's.
 The project's own checks in the same run passed: floorplan and pins 245 of 245 (with the pin comparison against revision A's floorplan), the four-state reset check, the scan shift simulation (8 chains, as for revision A) and ``CLOCK TREE PASS``.

@@ -9,7 +9,9 @@ WORK = $(CURDIR)/build/$(VARIANT)
 # The platform restricts repair before routing to cells of the same outline, and sets it
 # where only the command line overrides it. Cells of another width may take the place of a
 # weak driver; legalisation follows each repair.
-ORFS = $(MAKE) -C $(FLOW_HOME) \
+# The flow's make stops at once under a job server (make -j2 signoff: no rule to make
+# 2_1_floorplan.sdc), so it runs without one.
+ORFS = MAKEFLAGS= $(MAKE) -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(WORK) \
 	RESULTS_DIR=$(WORK)/results \
@@ -121,19 +123,37 @@ xcheck:
 release-views:
 	python3 scripts/release_views.py --out doc/release_views.rst
 
-# both revisions to GDS, then the sign-off command and the project's own checks
-signoff: signoff-reva signoff-revb
+# Release 1.0's databases were built on seven threads (runs/release-1.rst), and release 1.1's
+# ECO starts from them, so the flow and the ECO run on that count whatever NUM_CORES says.
+RELEASE_CORES := 7
+
+# both revisions of release 1.0 to GDS, then release 1.1's ECO on each, each followed by
+# the project's own checks and the sign-off command
+# With make -j2 the two revisions run side by side. The flow's own make is not safe in
+# parallel, so its calls drop the job server (ORFS above).
+signoff: signoff-reva signoff-revb signoff-eco-reva signoff-eco-revb
 
 signoff-reva signoff-revb: signoff-%:
-	$(MAKE) VARIANT=$* final
+	flock build/.flow-$*.lock $(MAKE) VARIANT=$* NUM_CORES=$(RELEASE_CORES) final
 	# revision B's pins are compared with revision A's floorplan, built here when missing
-	$(if $(filter revb,$*),test -f build/reva/results/2_floorplan.odb || $(MAKE) VARIANT=reva floorplan)
+	$(if $(filter revb,$*),flock build/.flow-reva.lock sh -c 'test -f build/reva/results/2_floorplan.odb || $(MAKE) VARIANT=reva NUM_CORES=$(RELEASE_CORES) floorplan')
 	openroad -python scripts/check_floorplan.py --variant $* build/$*
-	sh scripts/xcheck_reset.sh
+	XCHECK_OUT=build/bench/xcheck-$* sh scripts/xcheck_reset.sh
 	SCAN_OUT=build/scan/$* bash scripts/scan_shift.sh build/$*/results/6_final.odb
 	$(MAKE) VARIANT=$* clock-tree STAGE=6_final
-	$(MAKE) VARIANT=$* views
+	flock build/.views.lock $(MAKE) VARIANT=$* views
 	signoff run signoff/unukalhai.toml -D variant=$* -j $(NUM_CORES) $(SIGNOFF_ARGS) --out build/signoff/$*
+
+signoff-eco-reva: signoff-reva
+signoff-eco-revb: signoff-revb
+signoff-eco-reva signoff-eco-revb: signoff-eco-%: eco-synth eco-patch
+	$(MAKE) VARIANT=$* NUM_CORES=$(RELEASE_CORES) eco
+	openroad -python scripts/check_floorplan.py --variant $* build/eco/$*
+	XCHECK_OUT=build/bench/xcheck-eco-$* sh scripts/xcheck_reset.sh $(ECO_SRC)/rtl
+	SCAN_OUT=build/scan/eco-$* bash scripts/scan_shift.sh build/eco/$*/results/6_final.odb
+	$(MAKE) VARIANT=$* WORK=$(CURDIR)/build/eco/$* clock-tree STAGE=6_final
+	flock build/.views.lock $(MAKE) VARIANT=$* VIEWS_SOURCE=build/eco/$* VIEWS_NAME=$*-1.1 views
+	signoff run signoff/unukalhai-eco.toml -D variant=$* -j $(NUM_CORES) $(SIGNOFF_ARGS) --out build/signoff/eco-$*
 
 # global-route estimate against the sign-off run's extraction, net by net (runs/correlation-1.rst)
 CORRELATION_SPEF ?= build/signoff/$(VARIANT)/parasitics/slow.spef
@@ -146,3 +166,4 @@ correlation:
 		> $(WORK)/reports/correlation.txt
 	cat $(WORK)/reports/correlation.txt
 include views.mk
+include eco.mk

@@ -1,8 +1,11 @@
 # hand-off views of a routed revision (views/README.rst)
 # VIEWS_SOURCE names the flow folder that holds the routed database, build/$(VARIANT) unless given.
+# VIEWS_NAME names the views' folders and README table, so that a later release's views of a revision
+# sit beside the earlier ones, e.g. VIEWS_NAME=reva-1.1 with VIEWS_SOURCE=build/eco/reva.
 VIEWS_SOURCE ?= build/$(VARIANT)
-VIEWS_BUILD = $(CURDIR)/build/views/$(VARIANT)
-VIEWS_DIR = $(CURDIR)/views/$(VARIANT)
+VIEWS_NAME ?= $(VARIANT)
+VIEWS_BUILD = $(CURDIR)/build/views/$(VIEWS_NAME)
+VIEWS_DIR = $(CURDIR)/views/$(VIEWS_NAME)
 VIEWS_THREADS ?= 4
 VIEWS_ODB = $(abspath $(VIEWS_SOURCE))/results/6_final.odb
 VIEWS_GDS = $(abspath $(VIEWS_SOURCE))/results/6_final.gds
@@ -21,11 +24,11 @@ VIEWS_RUN = $(MAKE) -C $(FLOW_HOME) run \
 	VIEWS_ODB=$(VIEWS_ODB) \
 	VIEWS_OUT=$(VIEWS_BUILD)
 
-.PHONY: views views-slow views-typ views-fast views-abstract views-sdc views-commit views-check test-views
+.PHONY: views views-slow views-typ views-fast views-abstract views-sdc views-gds views-commit views-check test-views
 
 # the steps run one after another, so that one OpenROAD session runs at a time
 views:
-	$(MAKE) -j1 views-slow views-typ views-fast views-abstract views-sdc views-commit
+	$(MAKE) -j1 views-slow views-typ views-fast views-abstract views-sdc views-gds views-commit
 
 # one session per corner, each with its own Liberty files and extraction
 # The models are written from views.sdc, the function mode without the port drivers and loads.
@@ -36,6 +39,8 @@ views-slow views-typ views-fast: views-%:
 	$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/scripts/views/corner.tcl RUN_LOG_NAME_STEM=corner_$* \
 		VIEWS_KIND=$* VIEWS_CORNER=$(call views_corner,$*) VIEWS_SDC=$(VIEWS_MODEL_SDC)
 	test -s $(VIEWS_BUILD)/unukalhai_$(call views_corner,$*).lib
+	# write_spef dates its header, which would change the file's checksum on every run
+	python3 scripts/views/spef_date.py $(VIEWS_BUILD)/unukalhai_$(call views_corner,$*).spef
 	# each pin's timing groups in a fixed order, which write_timing_model does not keep
 	python3 scripts/views/sort_lib.py $(VIEWS_BUILD)/unukalhai_$(call views_corner,$*).lib
 
@@ -53,14 +58,21 @@ views-sdc:
 		test -s $(VIEWS_BUILD)/unukalhai_$$mode.sdc || exit 1; \
 	done
 
+# the delivered GDS, a copy of the flow's with the dates of its library and cells set to zero
+views-gds:
+	test -f $(VIEWS_GDS)
+	mkdir -p $(VIEWS_BUILD)
+	python3 scripts/views/gds_dates.py $(VIEWS_GDS) $(VIEWS_BUILD)/unukalhai.gds
+
 # committed copies, and the manifest of what stays in build/
 views-commit:
 	python3 scripts/views/check_lef.py $(VIEWS_BUILD)/unukalhai.lef $$(cat $(VIEWS_BUILD)/keepout_um)
 	mkdir -p $(VIEWS_DIR)
 	cp $(VIEWS_BUILD)/unukalhai.lef $(VIEWS_BUILD)/unukalhai_func.sdc $(VIEWS_BUILD)/unukalhai_shift.sdc $(VIEWS_DIR)/
 	cp $(foreach c,slow typ fast,$(VIEWS_BUILD)/unukalhai_$(call views_corner,$(c)).lib) $(VIEWS_DIR)/
-	python3 scripts/views/manifest.py --variant $(VARIANT) --build $(VIEWS_BUILD) --views $(VIEWS_DIR) \
-		--gds $(VIEWS_GDS) --odb $(VIEWS_ODB) --readme views/README.rst
+	python3 scripts/views/gds_dates.py --check $(VIEWS_BUILD)/unukalhai.gds
+	python3 scripts/views/manifest.py --variant $(VARIANT) --name $(VIEWS_NAME) --build $(VIEWS_BUILD) --views $(VIEWS_DIR) \
+		--odb $(VIEWS_ODB) --readme views/README.rst
 
 # the models against the block's own boundary paths, and the port slacks against sign-off where it ran
 # The boundary paths are timed from the models' SDC, the slacks from the function SDC as sign-off reads it.
@@ -75,8 +87,11 @@ views-check:
 	python3 scripts/views/compare.py --build $(VIEWS_BUILD) --signoff $(SIGNOFF_TIMING) > $(VIEWS_BUILD)/compare.txt; \
 		status=$$?; cat $(VIEWS_BUILD)/compare.txt; exit $$status
 
-# the abstract check on damaged copies and the model check on damaged terms, each of which must fail
+# the abstract check on damaged copies, the model check on damaged terms and the date fixes on damaged files,
+# each of which must fail
 test-views:
 	python3 scripts/views/sort_lib.py --self-test
+	python3 scripts/views/gds_dates.py --self-test $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds
+	python3 scripts/views/spef_date.py --self-test
 	python3 scripts/views/check_lef.py --self-test $(VIEWS_BUILD)/unukalhai.lef $$(cat $(VIEWS_BUILD)/keepout_um) $(VIEWS_BUILD)/test
 	python3 scripts/views/compare.py --self-test --build $(VIEWS_BUILD)

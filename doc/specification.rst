@@ -55,9 +55,9 @@ Only these signals cross from ``clk_adc`` to the other domains:
    * - signal
      - to
      - scheme
-   * - completed-round count, 16-bit Gray code
+   * - completed-round count, 16-bit Gray code, cyclic over 65,280 counts after the first 128 rounds
      - ``clk_core``
-     - two-flop synchronizer, one bit changes per round
+     - two-flop synchronizer, one bit changes per round, the repeat included
    * - ring words
      - ``clk_core``
      - read through port B only behind the round count, so a word is never read while it is written
@@ -99,6 +99,7 @@ That covers 14 cycles of ``clk_adc``, the slowest clock, so each reset chain, ea
      - equalizer, transform, echo canceller, trainer, window bridge, tone FIFO.
        ``tx_ready`` and ``rx_valid`` are low during the reset.
        The memory contents are kept.
+       After the release every line's symbol boundaries follow ``68k + offset[L]`` from the converter's restart, with the symbol numbers and ring words they would have had without the reset, at any time after the converter reset (since release 1.1).
      - The intake keeps writing the rings.
        The registers answer every memory window access and every access to a register kept in ``clk_core`` with SLVERR while the core is in reset, and a pending window request is dropped.
    * - ``rst_ctrl_n``
@@ -246,7 +247,7 @@ The top level holds the reset synchronizers, the reset-state synchronizers and t
      - one ring word of a line, held request, one-cycle ``ack`` with the data
    * - ``round_count[15:0]``, ``round_count_valid``
      - line scheduler, trainer
-     - rounds completed since the intake's restart, valid while the converter domain is out of reset
+     - rounds completed since the intake's restart less a multiple of 32,640, modulo 2\ :sup:`16` (intake section, round count), valid while the converter domain is out of reset
    * - ``trn_tap_*``
      - trainer, tap arbiter
      - trainer words 192 to 255, and words 0 to 191 during a commit, held request, one-cycle ``ack``

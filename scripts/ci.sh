@@ -48,6 +48,11 @@ step lock signoff lock
 step signoff_front verdict "$out/signoff_front.verdict" \
     signoff run signoff/unukalhai.toml --only lock,design,bench,coverage,mutants --out "$reports/front" -j "$jobs"
 step generated_files generated_files_unchanged
+# release 1.1: the patched copy's bench, coverage and mutants beside release 1.0's
+step eco_sources make eco-src
+step eco_front verdict "$out/eco_front.verdict" \
+    signoff run signoff/unukalhai-eco.toml --only lock,design,bench,coverage,mutants --out "$reports/eco_front" -j "$jobs"
+step eco_xcheck_reset env XCHECK_OUT=build/bench/xcheck-eco sh scripts/xcheck_reset.sh build/eco/src/rtl
 step unit_front sh tb/unit/front/run.sh
 step unit_back sh tb/unit/back/run.sh
 step unit_control sh tb/unit/control/run.sh
@@ -55,6 +60,7 @@ step xcheck_reset sh scripts/xcheck_reset.sh
 step floorplan_self_test make test-floorplan
 step eco_parser_self_test make test-eco-parser
 step views_sort_self_test python3 scripts/views/sort_lib.py --self-test
+step views_dates_self_test sh -c "python3 scripts/views/gds_dates.py --self-test $FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds && python3 scripts/views/spef_date.py --self-test"
 step place make VARIANT="$variant" NUM_CORES="$jobs" place
 step early verdict "$out/early.verdict" \
     signoff run signoff/unukalhai.toml --early "build/$variant/results/3_place.odb" --out "$reports/early" -j "$jobs"

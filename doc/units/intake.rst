@@ -58,13 +58,21 @@ Round count
 ^^^^^^^^^^^
 
 The count of completed rounds is kept in binary in ``clk_adc``, 16 bits wide.
-It is registered as a Gray code at the same edge at which the write of the sample that completes the round is registered.
+It starts at 0 after the converter reset, runs to 65,407 and then continues at 128, so from round 128 on it repeats every 65,280 rounds (changed in release 1.1; release 1.0 counted modulo 2\ :sup:`16`).
+Round ``n`` therefore has the count ``n`` below 65,408 and ``128 + (n - 128) mod 65,280`` from there on, and the counts 0 to 127 appear only in the first 128 rounds after a converter reset.
+The period of 65,280 rounds is a multiple of the 68 x 16 = 1,088 rounds in which the symbol numbers modulo 16 repeat and of the ring's 128 samples (65,280 = 2,176 x 30), so the count modulo 2,176 is the round number modulo 2,176.
+The count is registered as a Gray code, ``b ^ (b >> 1)``, at the same edge at which the write of the sample that completes the round is registered.
+The codes of 65,407 and 128 differ in bit 15 alone, because the counts 128 to 65,407 lie symmetric about the middle of the 16-bit range, so exactly one bit of the code changes in every round, the repeat included.
 Each bit crosses to ``clk_core`` through its own ``sync_bit``.
 
-The core converts the code back to binary into ``round_count[15:0]``.
-It takes a new value only when it is the previous value plus one.
-The first value after a core reset or a converter reset is loaded as it is, in the cycle after ``adc_reset_seen`` is first seen low, when the synchronizers of both have settled.
-A core reset alone therefore leaves ``round_count`` equal to the intake's count.
+The core converts the code back to binary, the converter's count ``b``, and keeps the count that the converter will show next in a register (``b + 1``, or 128 after 65,407).
+It takes a new code only when it equals that register, and then adds one to ``round_count[15:0]``, which counts modulo 2\ :sup:`16`.
+The first value after a core reset or a converter reset is loaded in the cycle after ``adc_reset_seen`` is first seen low, when the synchronizers of both have settled: ``round_count`` is ``b`` below 32,768 and ``b - 32,640`` from 32,768 up.
+``round_count`` is therefore always the round number less a multiple of 32,640 rounds (0 when the core has not been reset since the converter reset and the round number is below 32,768).
+32,640 rounds are 480 symbols of 68 rounds, a multiple of 16 symbols, and 255 cycles of the ring's 128 samples, so every symbol boundary ``68k + offset[L]``, every symbol number modulo 16 and every ring word that the core derives from ``round_count`` is the one that it derives from the round number.
+The first value lies below 32,768, so the line scheduler passes over the windows lost in a core reset from its first base as after a converter reset (equalizer section, resets).
+A first value of 128 or more comes with an offset of more than zero only, so the scheduler's rule that windows before round 0 are never served only acts on windows that are overrun already.
+A core reset alone therefore keeps the symbol boundaries, symbol numbers and ring words of every line, at any time after the converter reset.
 While ``adc_reset_seen`` is high the count is held at zero.
 ``round_count_valid`` is a register that follows ``~adc_reset_seen``.
 
@@ -147,7 +155,7 @@ Resets
    * - ``rst_core_n`` alone
      - The intake keeps writing the rings.
        The ring arbiters, the window request stage, the ring stage and the round count extension are cleared.
-       After the release ``round_count`` is loaded from the synchronized 16-bit count, so it equals the intake's count again and the symbol boundaries are unchanged.
+       After the release ``round_count`` is loaded from the synchronized count as set out under round count, so it is the round number less a multiple of 32,640 and the symbol boundaries are unchanged.
      - ``trn_ring_ack`` and ``win_ack`` are low, ``round_count`` is zero and ``round_count_valid`` is low.
    * - both
      - Both sets of actions, and the count restarts at zero with the intake.

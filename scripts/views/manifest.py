@@ -3,7 +3,7 @@ import hashlib
 import pathlib
 import subprocess
 
-MAKE = "make views VARIANT={variant}"
+WATCHED = ["views.mk", "scripts/views", "constraints", "flow/config.mk", "flow/route_extract.tcl"]
 WRITERS = {
     "unukalhai.lef": "write_abstract_lef (scripts/views/abstract.tcl)",
     "unukalhai.v": "write_verilog (scripts/views/abstract.tcl)",
@@ -14,9 +14,11 @@ WRITERS = {
 CORNERS = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
 for corner in CORNERS:
     WRITERS[f"unukalhai_{corner}.lib"] = "write_timing_model (scripts/views/corner.tcl)"
-    WRITERS[f"unukalhai_{corner}.spef"] = "extract_parasitics, adjust_rc, write_spef (scripts/views/corner.tcl)"
+    WRITERS[f"unukalhai_{corner}.spef"] = ("extract_parasitics, adjust_rc, write_spef (scripts/views/corner.tcl), "
+                                           "date set to the epoch (scripts/views/spef_date.py)")
+WRITERS["unukalhai.gds"] = "6_final.gds of the flow's final stage with its dates set to zero (scripts/views/gds_dates.py)"
 COMMITTED = ["unukalhai.lef", "unukalhai_func.sdc", "unukalhai_shift.sdc"] + [f"unukalhai_{c}.lib" for c in CORNERS]
-KEPT_IN_BUILD = ["unukalhai.v", "unukalhai_power.v"] + [f"unukalhai_{c}.spef" for c in CORNERS]
+KEPT_IN_BUILD = ["unukalhai.v", "unukalhai_power.v"] + [f"unukalhai_{c}.spef" for c in CORNERS] + ["unukalhai.gds"]
 
 
 def digest(path):
@@ -27,54 +29,66 @@ def digest(path):
     return sha.hexdigest()
 
 
+def git(*arguments):
+    return subprocess.run(["git", *arguments], capture_output=True, text=True, check=True).stdout.strip()
+
+
 def commit():
-    head = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True, check=True).stdout.strip()
+    # the last commit of the views' inputs rather than HEAD, so that a later commit elsewhere leaves the manifest as it is
+    last = git("log", "-1", "--abbrev=7", "--format=%h", "--", *WATCHED)
+    if not last:
+        raise SystemExit(f"manifest: no commit touches {', '.join(WATCHED)}")
+
     # a change to the scripts, constraints or flow settings since that commit is marked with a plus
-    changed = subprocess.run(["git", "status", "--porcelain", "--", "views.mk", "scripts/views", "constraints",
-                              "flow/config.mk", "flow/route_extract.tcl"],
-                             capture_output=True, text=True, check=True).stdout.strip()
-    return head + ("+" if changed else "")
+    return last + ("+" if git("status", "--porcelain", "--", *WATCHED) else "")
+
+
+def command(variant, name, source):
+    make = f"make views VARIANT={variant}"
+    if source != pathlib.Path("build") / variant:
+        make += f" VIEWS_SOURCE={source}"
+    if name != variant:
+        make += f" VIEWS_NAME={name}"
+    return make
+
+
+def shown(path):
+    path = pathlib.Path(path)
+    return path.relative_to(pathlib.Path.cwd()) if path.is_relative_to(pathlib.Path.cwd()) else path
 
 
 def main():
     parser = argparse.ArgumentParser(description="manifest of the hand-off views and their lines in the README")
     parser.add_argument("--variant", required=True)
+    parser.add_argument("--name", help="views name, the variant unless given")
     parser.add_argument("--build", required=True)
     parser.add_argument("--views", required=True)
-    parser.add_argument("--gds", required=True)
     parser.add_argument("--odb", required=True)
     parser.add_argument("--readme", required=True)
     arguments = parser.parse_args()
 
     build = pathlib.Path(arguments.build)
     views = pathlib.Path(arguments.views)
+    name = arguments.name or arguments.variant
     revision = commit()
-    make = MAKE.format(variant=arguments.variant)
-    source = pathlib.Path(arguments.odb).parent.parent
-    if source.is_relative_to(pathlib.Path.cwd()):
-        source = source.relative_to(pathlib.Path.cwd())
-    if source != pathlib.Path("build") / arguments.variant:
-        make += f" VIEWS_SOURCE={source}"
+    make = command(arguments.variant, name, shown(pathlib.Path(arguments.odb).parent.parent))
 
     rows = [("file", "bytes", "sha256", "written by", "commit")]
-    for name in KEPT_IN_BUILD:
-        path = build / name
-        rows.append((f"build/views/{arguments.variant}/{name}", str(path.stat().st_size), digest(path), f"{WRITERS[name]}, by {make}", revision))
-    for label, path, writer in ((f"{arguments.variant} GDS", arguments.gds, "flow final stage (make final)"),
-                                (f"{arguments.variant} database", arguments.odb, "flow final stage (make final), read by make views")):
-        path = pathlib.Path(path)
-        rows.append((str(path.relative_to(pathlib.Path.cwd()) if path.is_relative_to(pathlib.Path.cwd()) else path),
-                     str(path.stat().st_size), digest(path), writer, "-"))
+    for file in KEPT_IN_BUILD:
+        path = build / file
+        rows.append((f"build/views/{name}/{file}", str(path.stat().st_size), digest(path), f"{WRITERS[file]}, by {make}", revision))
+    odb = pathlib.Path(arguments.odb)
+    rows.append((str(shown(odb)), str(odb.stat().st_size), digest(odb), "flow final stage (make final), read by make views", "-"))
     (views / "MANIFEST").write_text("".join("\t".join(row) + "\n" for row in rows))
 
-    lines = [f"   * - {name}\n     - {WRITERS[name]}, by ``{make}``\n     - {revision}\n" for name in COMMITTED]
+    lines = [f"   * - {file}\n     - {WRITERS[file]}, by ``{make}``\n     - {revision}\n" for file in COMMITTED]
     lines += [f"   * - MANIFEST\n     - scripts/views/manifest.py, by ``{make}``\n     - {revision}\n"]
-    table = (f".. list-table:: views/{arguments.variant}\n   :header-rows: 1\n\n"
+    table = (f".. list-table:: views/{name}\n   :header-rows: 1\n\n"
              "   * - file\n     - written by\n     - commit\n" + "".join(lines))
 
     readme = pathlib.Path(arguments.readme)
     text = readme.read_text()
-    start = text.find(f".. list-table:: views/{arguments.variant}\n")
+    start = text.find(f".. list-table:: views/{name}\n")
     if start < 0:
         text = text.rstrip("\n") + "\n\n" + table
     else:

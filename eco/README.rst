@@ -1,0 +1,79 @@
+Release 1.1 ECO
+===============
+
+Release 1.1 changes the round count so that a core reset alone keeps every line's symbol frame at any time after the converter reset (intake section of the specification, round count).
+It is made as an ECO on release 1.0's routed databases of both revisions.
+The frozen sources (``rtl/``, ``tb/``, ``model/``, the existing files of ``tests/cases``), the constraints and release 1.0's flow are not edited, so ``make signoff-reva`` and ``make signoff-revb`` still build release 1.0.
+
+Files
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``core_reset.patch``
+     - the RTL, bench and model changes, applied by ``make eco-src`` (``scripts/eco_src.sh``) to a copy in ``build/eco/src``
+   * - ``core_reset_patch.v``
+     - the change as logic beside release 1.0's next-state logic, mapped to the kit's cells by ``make eco-patch``
+   * - ``core_reset_plan.tcl``
+     - the plan: the patch's cells and nets on release 1.0's database, written as an edit list
+   * - ``../signoff/unukalhai-eco.toml``
+     - the ECO's sign-off configuration, with the locked limits, the ``[frozen]`` table and the ECO's goals
+
+RTL change
+----------
+
+The converter's count ``b`` runs from 0 to 65,407 and continues at 128, so it repeats every 65,280 rounds, and its Gray code changes in one bit in every round, the repeat included.
+The core keeps ``next_q`` as the converter's next count (128 after 65,407) and steps ``round_count`` by one on each new code.
+Its first value after a reset is ``b``, or ``b - 32,640`` from 32,768 up.
+Two modules change, ``intake`` and ``round_counter``, and no register is added, removed or renamed.
+
+Netlist change
+--------------
+
+No tool computes a functional patch, and a netlist resynthesised from the patched RTL differs from release 1.0's in the cones of 6,072 of its 10,152 flip-flops, because the technology mapping runs on the flat design.
+The ECO therefore keeps release 1.0's netlist and adds the change beside it, written from the patch in ``core_reset_patch.v``.
+Each of its inputs named ``*_d`` is release 1.0's next state of a register, taken at the flip-flop's D pin, and each output replaces it there.
+The patch equals the patched RTL in every state, reachable or not, so that the ECO's netlist can be proved equal to the resynthesised netlist register by register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - release 1.0 next state
+     - release 1.1 next state
+     - patch
+   * - ``u_front.u_intake.round_q[15:8]``, ``round_gray[7]``
+     - ``round_q + 1`` when a round completes
+     - 128 (Gray code ``0x00C0``) after 65,407
+     - gates release 1.0's next state. A round completes exactly when bit 0 of the next state differs from ``round_q[0]``
+   * - ``u_front.u_round_counter.next_q[15:8]``
+     - the code plus one
+     - 128 after 65,407
+     - one gate after release 1.0's next state clears the bits
+   * - ``u_front.u_round_counter.round_count[15:0]``
+     - ``next_q`` on a new code, the code when fresh
+     - ``round_count + 1`` on a new code, the code less 32,640 from 32,768 up when fresh
+     - its own count and first value, and release 1.0's next state where that holds or clears the count
+
+Release 1.0 converts the synchronized code to binary through a ripple of 15 XOR gates, so its round counter's next states arrive late in the period (7.7 ns of 8.5 at the slow corner in placement estimates).
+The patch therefore forms its selects from registers alone, compares the code with ``next_q`` in Gray code, converts the code in four XOR levels of its own, and passes each of release 1.0's late next states through one gate at the end.
+A first version that derived its selects from release 1.0's next states missed setup by 2.1 ns in the same estimate.
+
+Synthesis keeps one flip-flop for ``round_q[15]`` and ``round_gray[15]``, and one for ``fresh_q`` and the first line group's converter reset copy, and the plan stops if the first pair differs.
+Where a flip-flop keeps the inverse of its register (``next_q[0]``, ``fresh_q``), the plan takes the register from the inverted output and would put an inverter before a D pin that it reads or drives.
+
+Layout change
+-------------
+
+``make eco VARIANT=reva`` (and ``revb``) starts from ``build/VARIANT/results/6_final.odb``, release 1.0's database, and works in ``build/eco/VARIANT``:
+
+#. ``core_reset_plan.tcl`` places each module's cells at the centre of the registers that it serves and writes the edit list.
+#. The flow's edit session (``flow/route_repair.tcl``) takes the fill out, adds the cells and nets, legalises the new cells with every other cell locked, routes the changed nets again with an incremental global route, repairs antennas and places the fill.
+#. The flow's measurement session (``flow/route_repair_plan.tcl``) extracts the result and reports setup, hold, slew and load.
+#. Where timing misses, the closure ECO's rounds follow as in release 1.0's flow.
+#. The flow's final report and GDS steps write ``6_final.odb`` and ``6_final.gds``.
+
+The plan reports the cells added and the flip-flops re-fed, the edit session the nets routed again, and the sign-off run's ``frozen`` check counts both against the start database.

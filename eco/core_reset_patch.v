@@ -1,0 +1,91 @@
+// release 1.1 logic beside release 1.0's next-state logic
+// Each input named *_d is the next state that release 1.0 gives a register, taken at its
+// flip-flop's D pin, and each output replaces it there. The patch matches the patched RTL
+// in every state, reachable or not, so that the netlist proves equal to its synthesis.
+
+// intake: after 65,407 the count continues at 128
+// Bit 15 of the Gray code is bit 15 of the count, and synthesis keeps one flip-flop for both,
+// so round_new[15] serves round_gray[15] too.
+module eco_intake (
+    input  logic [15:0] round_q,
+    input  logic [15:0] round_d,
+    input  logic        gray_7_d,
+    output logic [15:8] round_new,
+    output logic        gray_7_new
+);
+
+    // release 1.0 takes round_q + 1 exactly when bit 0 changes
+    logic repeat_round;
+
+    assign repeat_round = (round_q == 16'd65407) & (round_d[0] != round_q[0]);
+    assign round_new    = repeat_round ? 8'd0 : round_d[15:8];
+    assign gray_7_new   = gray_7_d | repeat_round;
+
+endmodule
+
+// round counter: the core's count steps by one, and its first value lies below 32,768
+// Release 1.0 converts the synchronized code through a ripple of XOR gates, and its next
+// states arrive late in the period. The patch forms its own selects from the registers, with
+// the code compared in Gray, and passes each late next state through one gate at the end.
+module eco_round_counter (
+    input  logic [15:0] gray_seen,
+    input  logic [15:0] count_q,
+    input  logic [15:0] count_d,
+    input  logic [15:0] next_q,
+    input  logic [15:0] next_d,
+    input  logic        fresh_q,
+    input  logic        valid_d,
+    output logic [15:0] count_new,
+    output logic [15:8] next_new
+);
+
+    // binary code by halving steps
+    logic [15:0] seen_1;
+    logic [15:0] seen_2;
+    logic [15:0] seen_4;
+    logic [15:0] seen;
+
+    assign seen_1 = gray_seen ^ (gray_seen >> 1);
+    assign seen_2 = seen_1 ^ (seen_1 >> 2);
+    assign seen_4 = seen_2 ^ (seen_2 >> 4);
+    assign seen   = seen_4 ^ (seen_4 >> 8);
+
+    // valid_d is low while the converter reset is seen, and release 1.0's next states are
+    // then 0 and 1 already
+    logic step;
+    logic load;
+    logic keep;
+    logic repeat_code;
+
+    assign step        = valid_d & ~fresh_q & (gray_seen == (next_q ^ (next_q >> 1)));
+    assign load        = valid_d & fresh_q;
+    assign keep        = ~step & ~load;
+    assign repeat_code = (load & (seen == 16'd65407)) | (step & (next_q == 16'd65407));
+
+    logic [15:0] count_step;
+    logic [15:0] count_first;
+    logic [15:0] count_other;
+
+    assign count_step  = count_q + 16'd1;
+    assign count_first = seen[15] ? seen - 16'd32640 : seen;
+    assign count_other = ({16{step}} & count_step) | ({16{load}} & count_first);
+
+    // count_d is release 1.0's hold or zero here
+    for (genvar index = 0; index < 16; index++) begin : g_count
+        sg13g2_a21o_1 u_count (
+            .A1 (count_d[index]),
+            .A2 (keep),
+            .B1 (count_other[index]),
+            .X  (count_new[index])
+        );
+    end
+
+    for (genvar index = 8; index < 16; index++) begin : g_next
+        sg13g2_nor2b_1 u_next (
+            .A   (repeat_code),
+            .B_N (next_d[index]),
+            .Y   (next_new[index])
+        );
+    end
+
+endmodule

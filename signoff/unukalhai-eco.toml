@@ -1,0 +1,32 @@
+include = ["signoff/unukalhai.limits.toml", "signoff/unukalhai.common.toml"]
+name = "unukalhai-eco-$variant"
+design = "build/eco/src/design.json"
+
+[vars]
+variant = "reva"
+
+# the patched RTL resynthesised by the flow's own synthesis (make eco-synth)
+[files]
+synth = "build/eco/synth/results/1_2_yosys.v"
+odb = "build/eco/$variant/results/6_final.odb"
+gds = "build/eco/$variant/results/6_final.gds"
+
+# release 1.0's routed database, as make signoff-reva and make signoff-revb build it
+[frozen]
+start = "build/$variant/results/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+except = ["FILLER_*"]
+reason = "the ECO's edit session (flow/route_repair.tcl) takes the fill out and places it again around the new cells; no logic cell is replaced"
+
+# From the patch's synthesised size (make eco-patch, then make eco-plan on release 1.0's
+# revision A netlist): 244 cells of eco/core_reset_patch.v, 220 of them in the round counter,
+# on 344 nets (244 new, 100 that gain or lose a pin). The margins allow for buffers and hold
+# cells of a closure round and for the router's clean-up rounds, which route the nets round a
+# violation again.
+[[goal]]
+figure = "cells_added"
+max = 330
+
+[[goal]]
+figure = "nets_rerouted"
+max = 560

@@ -144,9 +144,10 @@ signoff-reva signoff-revb: signoff-%:
 	flock build/.views.lock $(MAKE) VARIANT=$* views
 	signoff run signoff/unukalhai.toml -D variant=$* -j $(NUM_CORES) $(SIGNOFF_ARGS) --out build/signoff/$*
 
-signoff-eco-reva: signoff-reva
-signoff-eco-revb: signoff-revb
+# The ECO needs only release 1.0's database of its revision, which the flow's make leaves
+# as it is when it is up to date.
 signoff-eco-reva signoff-eco-revb: signoff-eco-%: eco-synth eco-patch
+	flock build/.flow-$*.lock $(MAKE) VARIANT=$* NUM_CORES=$(RELEASE_CORES) final
 	$(MAKE) VARIANT=$* NUM_CORES=$(RELEASE_CORES) eco
 	openroad -python scripts/check_floorplan.py --variant $* build/eco/$*
 	XCHECK_OUT=build/bench/xcheck-eco-$* sh scripts/xcheck_reset.sh $(ECO_SRC)/rtl

@@ -39,6 +39,7 @@ eco-plan: eco-patch
 # flow/route_repair_plan.tcl). The floorplan check reads the global placement and revision A's
 # floorplan beside the database, so links to release 1.0's stand there.
 ECO_RELEASE = $(CURDIR)/build/$(VARIANT)/results
+ECO_CLOSURE_ROUNDS = 2
 eco:
 	test -f $(ECO_RELEASE)/6_final.odb
 	test -f $(ECO_PATCH)/patch.json
@@ -56,6 +57,18 @@ eco:
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair_plan.tcl RUN_LOG_NAME_STEM=eco_measure \
 		REPAIR_INPUT=6_1_eco.odb REPAIR_MEASURE_ONLY=1 REPAIR_KIND=eco
 	cat $(ECO_WORK)/reports/eco_core_reset_plan.rpt $(ECO_WORK)/reports/5_2_route_repair.rpt
-	cp $(ECO_WORK)/results/6_1_eco.odb $(ECO_WORK)/results/6_1_fill.odb
+	cp $(ECO_WORK)/reports/5_2_route_repair.rpt $(ECO_WORK)/reports/eco_core_reset_make.rpt
+	# where the patch misses setup, hold, slew or load, the closure ECO's rounds follow, as in
+	# release 1.0's fill stage, from the patched database (flow/pre_fill.tcl)
+	if awk '/^after .* setup WNS/ { if ($$5 < 0 || $$10 < 0) miss = 1 } \
+		/^after .*slew violations/ { if ($$4 + 0 > 0 || $$7 + 0 > 0) miss = 1 } \
+		/^after .*clock misses/ { if ($$4 > 0) miss = 1 } END { exit !miss }' $(ECO_WORK)/reports/eco_core_reset_make.rpt; then \
+		ln -sf 6_1_eco.odb $(ECO_WORK)/results/5_2_route.odb && \
+		$(ECO_ORFS) do-5_3_fillcell ROUTE_REPAIR_INPUT=6_1_eco.odb ROUTE_REPAIR_PASSES=0 ROUTE_ECO_ROUNDS=$(ECO_CLOSURE_ROUNDS) && \
+		cat $(ECO_WORK)/reports/5_2_route_repair.rpt && \
+		cp $(ECO_WORK)/results/5_3_fillcell.odb $(ECO_WORK)/results/6_1_fill.odb; \
+	else \
+		cp $(ECO_WORK)/results/6_1_eco.odb $(ECO_WORK)/results/6_1_fill.odb; \
+	fi
 	cp $(ECO_WORK)/results/5_1_grt.sdc $(ECO_WORK)/results/6_1_fill.sdc
 	$(ECO_ORFS) do-6_report do-gds

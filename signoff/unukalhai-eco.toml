@@ -30,3 +30,37 @@ max = 330
 [[goal]]
 figure = "nets_rerouted"
 max = 560
+
+# mutants of the patched RTL's changed lines (runs/eco-bench-1.rst), each caught by the long run's core resets past the repeat
+
+[[fault]]
+patch = "eco/faults/intake_repeat_zero.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/intake_last_early.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/first_offset_power.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/first_select_bit14.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/next_compare_early.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/count_from_code.patch"
+fails = "bench"
+
+[[rebuilt]]
+committed = "views/$variant-1.1/unukalhai.lef"
+built = "build/views/$variant-1.1/unukalhai.lef"
+
+[[rebuilt]]
+committed = "views/$variant-1.1/unukalhai_*.lib"
+built = "build/views/$variant-1.1/unukalhai_*.lib"

@@ -5,6 +5,7 @@ The plan was read against the customer's requirements before design work started
 Each finding below is a case that failed on the plan as first written, with the fix now in the specification and the test or run that covers it.
 Bench runs are named by their plusargs (``test=NAME``).
 A second reading of the plan later added the cases S1 to S5, and the reading of the first routed layout and its sign-off run (signoff-reva-1) added L1 to L11.
+The cases E1 to E8 come from a reading of release 1.1's specification text and ECO plan by a reviewer who had no part in the change (Release 1.1 below).
 
 .. list-table::
    :header-rows: 1
@@ -150,3 +151,61 @@ A second reading of the plan later added the cases S1 to S5, and the reading of 
      - medium
      - Routed-wire cases in the floorplan self-test; ``make signoff-reva`` to be run from a clean checkout once the flow is settled.
      - ``make test-floorplan``, runs/checks-1.rst; ``make signoff-reva`` on a clean checkout ends in SIGNOFF PASS (runs/reva-route-8.rst); ``make signoff`` stops at revision B, which is not routed
+
+Release 1.1
+-----------
+
+The specification's new text for the round count, the ECO plan (eco/README.rst), the RTL patch and the netlist patch were worked through for the rounds before, at and after the count's repeat, a core reset alone in each of those rounds and in mid-line-symbol, a converter reset alone and both resets across the repeat, the scheduler's comparisons and overrun check, and a synchronizer that catches the repeat code late.
+The cases below failed on the change as first written.
+The cases that passed were checked by exhaustive computation of the code (three periods), simulation of the patched intake and round counter with 80 core releases in each of three seeds and a late-resolving first synchronizer stage, a model of the scheduler's RTL, and a proof of the netlist patch against the patched RTL's next state in every register state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The patch held only the two RTL files, so ``make eco-src`` paired release 1.1's RTL with release 1.0's bench and model, whose ``test=long`` stops at round 1,100. Sign-off of release 1.1 would have passed without reaching the repeat.
+     - high
+     - The patch holds the RTL, bench, model and generator changes (nine files), and ``scripts/eco_src.sh`` reports the count of files patched.
+     - runs/eco-bench-1.rst; the fault ``eco/faults/release_1_0_rtl.patch``, which puts release 1.0's RTL under the patched bench and must fail it in every sign-off run
+   * - E2
+     - The patched round counter used ``next_q`` before its declaration. ``read_slang`` without compatibility options stops there, and with it the four-state reset check of ``make signoff-eco-reva``.
+     - medium
+     - ``fresh_q`` and ``next_q`` are declared above the new assignments.
+     - ``sh scripts/xcheck_reset.sh build/eco/src/rtl`` (CI step ``eco_xcheck_reset``)
+   * - E3
+     - The first value after a core reset could be anywhere up to 32,767, and the scheduler passes over lost windows one a pass. With a first value of 32,767 the first line-symbol came 23,147 cycles after the release, and 16 windows that completed after the release were overrun before the pass reached them, without a report. About two in five core resets after the first 119 ms would have lost such windows.
+     - medium
+     - The first value is ``b`` below 128 and ``128 + (b - 128) mod 2,176`` above, so at most 34 passes follow a reset. 2,176 rounds are 32 symbols and 17 ring cycles, so boundaries, symbol numbers and ring words are kept.
+     - ``test=long``'s core resets at converter counts 49,000, 65,407, 128, 129 and 65,380 (runs/eco-bench-1.rst); the faults ``first_span_16`` and ``first_span_low``
+   * - E4
+     - The new bench phases held the samples from before each core reset until the pass after it, so neither a pass while the count moves, a release while a code bit changes nor overruns of windows served again were covered, and the overrun count stayed zero only because of the hold.
+     - medium
+     - Core resets with the samples running, released within a few ``clk_adc`` cycles of a round's last write, around the repeat and at a high count.
+     - ``test=long`` (runs/eco-bench-1.rst)
+   * - E5
+     - The text said that ``round_count`` is always the round number less a multiple of the shift, but without a core reset the count runs modulo 2\ :sup:`16`, so in round 70,000 it is 4,464.
+     - low
+     - The text says modulo 2\ :sup:`16`, and that the shift is zero until the first core reset after the converter reset.
+     - intake section, round count; the model's self-test
+   * - E6
+     - The text said that a first value of 128 or more comes only with a shift, which a core reset in round 5,000 contradicts, and called the shift an offset beside the lines' ``offset[L]``.
+     - low
+     - The text says that a shift comes only with a first value of 128 or more, and calls it the shift.
+     - intake section, round count
+   * - E7
+     - The ECO plan's description said that the plan stops if ``fresh_q`` keeps a flip-flop of its own, which the plan does not check.
+     - low
+     - The description says that the patch only reads ``fresh_q``.
+     - eco/README.rst
+   * - E8
+     - The README still listed release 1.0's erratum as a known weakness, and the integration notes did not cover the pass after a core reset.
+     - low
+     - Release notes for 1.1, the README's weaknesses and the integration notes updated with the release.
+     - doc/release-1.1.rst, README.rst, doc/integration.rst
+

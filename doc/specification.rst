@@ -247,7 +247,7 @@ The top level holds the reset synchronizers, the reset-state synchronizers and t
      - one ring word of a line, held request, one-cycle ``ack`` with the data
    * - ``round_count[15:0]``, ``round_count_valid``
      - line scheduler, trainer
-     - rounds completed since the intake's restart less a multiple of 32,640, modulo 2\ :sup:`16` (intake section, round count), valid while the converter domain is out of reset
+     - rounds completed since the intake's restart less a multiple of 2,176, modulo 2\ :sup:`16` (intake section, round count), valid while the converter domain is out of reset
    * - ``trn_tap_*``
      - trainer, tap arbiter
      - trainer words 192 to 255, and words 0 to 191 during a commit, held request, one-cycle ``ack``

@@ -27,7 +27,7 @@ RTL change
 
 The converter's count ``b`` runs from 0 to 65,407 and continues at 128, so it repeats every 65,280 rounds, and its Gray code changes in one bit in every round, the repeat included.
 The core keeps ``next_q`` as the converter's next count (128 after 65,407) and steps ``round_count`` by one on each new code.
-Its first value after a reset is ``b``, or ``b - 32,640`` from 32,768 up.
+Its first value after a reset is ``b`` below 128 and ``128 + (b - 128) mod 2,176`` from 128 up.
 Two modules change, ``intake`` and ``round_counter``, and no register is added, removed or renamed.
 
 Netlist change
@@ -55,14 +55,14 @@ The patch equals the patched RTL in every state, reachable or not, so that the E
      - one gate after release 1.0's next state clears the bits
    * - ``u_front.u_round_counter.round_count[15:0]``
      - ``next_q`` on a new code, the code when fresh
-     - ``round_count + 1`` on a new code, the code less 32,640 from 32,768 up when fresh
+     - ``round_count + 1`` on a new code, the code reduced to 128 to 2,303 when fresh
      - its own count and first value, and release 1.0's next state where that holds or clears the count
 
 Release 1.0 converts the synchronized code to binary through a ripple of 15 XOR gates, so its round counter's next states arrive late in the period (7.7 ns of 8.5 at the slow corner in placement estimates).
 The patch therefore forms its selects from registers alone, compares the code with ``next_q`` in Gray code, converts the code in four XOR levels of its own, and passes each of release 1.0's late next states through one gate at the end.
 A first version that derived its selects from release 1.0's next states missed setup by 2.1 ns in the same estimate.
 
-Synthesis keeps one flip-flop for ``round_q[15]`` and ``round_gray[15]``, and one for ``fresh_q`` and the first line group's converter reset copy, and the plan stops if the first pair differs.
+Synthesis keeps one flip-flop for ``round_q[15]`` and ``round_gray[15]``, and the plan stops if that differs. It keeps one for ``fresh_q`` and the first line group's converter reset copy too, which the patch only reads.
 Where a flip-flop keeps the inverse of its register (``next_q[0]``, ``fresh_q``), the plan takes the register from the inverted output and would put an inverter before a D pin that it reads or drives.
 
 Layout change

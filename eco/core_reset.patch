@@ -39,7 +39,7 @@ diff -ruN a/model/intake.py b/model/intake.py
  FRAMING_BITS = 8
  COUNT_BITS = 16
  
-@@ -20,6 +23,22 @@
+@@ -20,6 +23,26 @@
      return value
  
  
@@ -54,15 +54,19 @@ diff -ruN a/model/intake.py b/model/intake.py
 +    return ROUND_REPEAT if count == ROUND_LAST else (count + 1) % (1 << ROUND_BITS)
 +
 +
++# 32 symbols of 68 rounds and 17 ring cycles of 128
++FIRST_SPAN = 2176
++
++
 +def first_count(count):
-+    """round_count loaded from the converter's count after a reset, always below 32,768."""
-+    return count - ROUND_PERIOD // 2 if count >= 1 << (COUNT_BITS - 1) else count
++    """round_count loaded from the converter's count after a reset: the count in its first 128 rounds, then 128 to 2,303."""
++    return count if count < ROUND_REPEAT else ROUND_REPEAT + (count - ROUND_REPEAT) % FIRST_SPAN
 +
 +
  def ring_location(line, sample):
      """Ring, word and half (0 for bits 15:0, 1 for bits 31:16) that hold a sample."""
      word = 64 * (line % 8) + (sample % 128) // 2
-@@ -56,7 +75,7 @@
+@@ -56,7 +79,7 @@
  
      @property
      def round_gray(self):
@@ -71,7 +75,7 @@ diff -ruN a/model/intake.py b/model/intake.py
  
      @property
      def framing_gray(self):
-@@ -102,19 +121,24 @@
+@@ -102,19 +125,24 @@
  
  
  class RoundCount:
@@ -111,7 +115,7 @@ diff -ruN a/model/teq_model.py b/model/teq_model.py
  import echo
  import equalizer
  import fft
-@@ -120,3 +122,40 @@
+@@ -120,3 +122,41 @@
                  converter.sample(line, sample_of(line, round_number) if line < LINES else 0)
          for line, k, first in scheduler.due(converter.rounds):
              yield line, k, converter.window(line, first)
@@ -135,7 +139,8 @@ diff -ruN a/model/teq_model.py b/model/teq_model.py
 +        count = intake.RoundCount()
 +        start = count.step(codes[n], False)
 +        shift = n - start
-+        if not 0 <= start < 1 << 15 or shift % (intake.ROUND_PERIOD // 2):
++        if shift % intake.FIRST_SPAN or not (start < intake.ROUND_REPEAT + intake.FIRST_SPAN) \
++                or (shift and start < intake.ROUND_REPEAT):
 +            raise AssertionError(f"round_count {start} loaded in round {n}")
 +        for step in range(1, 4):
 +            if count.step(codes[n + step], False) != (start + step) % (1 << intake.COUNT_BITS):
@@ -173,7 +178,7 @@ diff -ruN a/rtl/intake.sv b/rtl/intake.sv
 diff -ruN a/rtl/round_counter.sv b/rtl/round_counter.sv
 --- a/rtl/round_counter.sv
 +++ b/rtl/round_counter.sv
-@@ -29,12 +29,29 @@
+@@ -29,12 +29,33 @@
          end
      end
  
@@ -181,24 +186,28 @@ diff -ruN a/rtl/round_counter.sv b/rtl/round_counter.sv
 -    // the first value is loaded once adc_reset_seen has fallen, because both synchronizers restart together
 -    // the next value is kept in a register, so no increment lies between the count and its compare
 +    // The converter's count runs from 0 to 65,407 and then continues at 128 (intake). The core's count is
-+    // the round number less a multiple of 32,640 rounds (480 symbols of 68 rounds, 255 ring cycles of 128),
-+    // so symbol boundaries, symbol numbers modulo 16 and ring words follow from it as from the round number.
-+    // The first value is the converter's count, less 32,640 from 32,768 up, so that it lies below 32,768 and
-+    // the line scheduler passes over the lost windows from its first base as after a converter reset.
++    // the round number less a multiple of 2,176 rounds (32 symbols of 68 rounds, 17 ring cycles of 128),
++    // modulo 2^16, so symbol boundaries, symbol numbers modulo 16 and ring words follow from it as from
++    // the round number. The first value is the converter's count in its first 128 rounds and 128 to 2,303
++    // after them, so that the line scheduler passes over at most 34 lost windows of each line.
 +    localparam logic [15:0] CODE_LAST   = 16'd65407;
 +    localparam logic [15:0] CODE_REPEAT = 16'd128;
-+    localparam logic [15:0] HALF_CYCLE  = 16'd32640;
++    localparam logic [8:0]  SPAN_CYCLES = 9'd17;
 +
      logic        fresh_q;
      logic [15:0] next_q;
  
 +    logic [15:0] seen_after;
 +    logic [15:0] next_after;
++    logic [8:0]  ring_cycle;
++    logic [4:0]  span_cycle;
 +    logic [15:0] first_count;
 +
 +    assign seen_after  = (seen == CODE_LAST) ? CODE_REPEAT : seen + 16'd1;
 +    assign next_after  = (next_q == CODE_LAST) ? CODE_REPEAT : next_q + 16'd1;
-+    assign first_count = seen[15] ? seen - HALF_CYCLE : seen;
++    assign ring_cycle  = seen[15:7] - 9'd1;
++    assign span_cycle  = 5'(ring_cycle % SPAN_CYCLES);
++    assign first_count = (seen < CODE_REPEAT) ? seen : {4'd0, span_cycle + 5'd1, seen[6:0]};
 +
 +    // steps of one only, so a code caught during a converter reset moves the count by one at most
 +    // the first value is loaded once adc_reset_seen has fallen, because both synchronizers restart together
@@ -206,7 +215,7 @@ diff -ruN a/rtl/round_counter.sv b/rtl/round_counter.sv
      always_ff @(posedge clk_core or negedge core_rst_sync_n) begin
          if (!core_rst_sync_n) begin
              fresh_q           <= 1'b1;
-@@ -49,11 +66,11 @@
+@@ -49,11 +70,11 @@
                  next_q      <= 16'd1;
              end else if (fresh_q) begin
                  fresh_q     <= 1'b0;

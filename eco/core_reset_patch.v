@@ -23,7 +23,7 @@ module eco_intake (
 
 endmodule
 
-// round counter: the core's count steps by one, and its first value lies below 32,768
+// round counter: the core's count steps by one, and its first value lies below 2,304
 // Release 1.0 converts the synchronized code through a ripple of XOR gates, and its next
 // states arrive late in the period. The patch forms its own selects from the registers, with
 // the code compared in Gray, and passes each late next state through one gate at the end.
@@ -67,7 +67,8 @@ module eco_round_counter (
     logic [15:0] count_other;
 
     assign count_step  = count_q + 16'd1;
-    assign count_first = seen[15] ? seen - 16'd32640 : seen;
+    // the count in its first 128 rounds, then 128 to 2,303: the count less a multiple of 2,176
+    assign count_first = (seen < 16'd128) ? seen : {4'd0, 5'(((seen[15:7] - 9'd1) % 9'd17) + 9'd1), seen[6:0]};
     assign count_other = ({16{step}} & count_step) | ({16{load}} & count_first);
 
     // count_d is release 1.0's hold or zero here

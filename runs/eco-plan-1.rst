@@ -24,9 +24,9 @@ Proofs
    * - release 1.0, placed
      - FAIL, 33 registers, 63 s
      - not run
-   * - release 1.0, placed, with the patch's 244 cells
-     - PASS, 6 of 6 items, 40 s
-     - PASS, 6 of 6 items, 179 s
+   * - release 1.0, placed, with the patch's 325 cells
+     - PASS, 6 of 6 items, 44 s
+     - PASS, 6 of 6 items, 296 s
 
 Timing estimate
 ---------------
@@ -45,9 +45,12 @@ Placement parasitics at the slow corner, with ideal clocks and the new cells unp
    * - first patch, selects from release 1.0's next states
      - -2.10 ns (``round_count[3]``)
      - the same, then the patch's compare of ``next_d`` with ``next_q`` and a select that drives 16 loads
-   * - patch as committed
+   * - patch with the first value below 32,768
      - -0.40 ns (``round_count[3]``)
      - release 1.0's path, then one ``sg13g2_a21o_1``
+   * - patch as committed, first value 128 to 2,303 (design review E3)
+     - -0.35 ns (``round_count[3]``)
+     - the same
 
 The clock-domain paths of the intake have 7.96 ns of setup slack, and every hold slack is above +0.20 ns.
 The remaining miss is release 1.0's own late path plus one gate, which the routed database's sizing and, where needed, the closure ECO's rounds address.

@@ -19,19 +19,24 @@ except = ["FILLER_*"]
 reason = "the ECO's edit session (flow/route_repair.tcl) takes the fill out and places it again around the new cells; no logic cell is replaced"
 
 # From the patch's synthesised size (make eco-patch, then make eco-plan on release 1.0's
-# revision A netlist): 244 cells of eco/core_reset_patch.v, 220 of them in the round counter,
-# on 344 nets (244 new, 100 that gain or lose a pin). The margins allow for buffers and hold
+# revision A netlist): 325 cells of eco/core_reset_patch.v, 301 of them in the round counter,
+# on 425 nets (325 new, 100 that gain or lose a pin). The margins allow for buffers and hold
 # cells of a closure round and for the router's clean-up rounds, which route the nets round a
 # violation again.
 [[goal]]
 figure = "cells_added"
-max = 330
+max = 440
 
 [[goal]]
 figure = "nets_rerouted"
-max = 560
+max = 690
 
-# mutants of the patched RTL's changed lines (runs/eco-bench-1.rst), each caught by the long run's core resets past the repeat
+# release 1.0's RTL under the patched bench, and mutants of the changed lines (runs/eco-bench-1.rst),
+# each caught by the long run's core resets past the repeat
+
+[[fault]]
+patch = "eco/faults/release_1_0_rtl.patch"
+fails = "bench"
 
 [[fault]]
 patch = "eco/faults/intake_repeat_zero.patch"
@@ -42,11 +47,11 @@ patch = "eco/faults/intake_last_early.patch"
 fails = "bench"
 
 [[fault]]
-patch = "eco/faults/first_offset_power.patch"
+patch = "eco/faults/first_span_16.patch"
 fails = "bench"
 
 [[fault]]
-patch = "eco/faults/first_select_bit14.patch"
+patch = "eco/faults/first_span_low.patch"
 fails = "bench"
 
 [[fault]]

@@ -203,8 +203,8 @@ Resets
    * - ``rst_core_n`` alone
      - Every line returns to ``k = 0`` in its first-window state, the choice is cleared and the equalizer and the arbiters become idle.
        The scan then passes over the windows that were lost, one a pass for each line, without reporting them, until it reaches the first window that is not overrun.
-       The comparisons are made modulo 2\ :sup:`16`. ``round_count`` starts below 32,768 after the reset, as the round number less a multiple of 32,640 rounds (intake section, round count), so the pass over lost windows takes at most 482 passes for each line and the symbol boundaries keep following ``68k + offset[L]`` from the converter's restart, at any time after it.
-       (Release 1.0 loaded the converter's count modulo 2\ :sup:`16` as it was, so that after a core reset alone later than 32,768 rounds after the converter's release the boundaries no longer followed ``68k + offset[L]``.)
+       The comparisons are made modulo 2\ :sup:`16`. ``round_count`` starts below 2,304 after the reset, as the round number less a multiple of 2,176 rounds (intake section, round count), so the pass over lost windows takes at most 34 passes for each line and the symbol boundaries keep following ``68k + offset[L]`` from the converter's restart, at any time after it.
+       (Release 1.0 loaded the converter's count modulo 2\ :sup:`16` as it was, so that after a core reset alone later than 32,768 rounds after the converter's release the boundaries no longer followed ``68k + offset[L]``, and a first value near 32,767 took 482 passes, in which windows completed after the release could be overrun unreported.)
        The memory contents are kept.
      - ``eq_valid``, ``eq_done``, ``eq_symbol_pulse``, ``overrun_pulse``, ``trn_tap_ack``, ``trn_commit_grant`` and ``win_ack`` are low.
    * - ``rst_adc_n`` alone

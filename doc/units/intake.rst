@@ -67,11 +67,12 @@ Each bit crosses to ``clk_core`` through its own ``sync_bit``.
 
 The core converts the code back to binary, the converter's count ``b``, and keeps the count that the converter will show next in a register (``b + 1``, or 128 after 65,407).
 It takes a new code only when it equals that register, and then adds one to ``round_count[15:0]``, which counts modulo 2\ :sup:`16`.
-The first value after a core reset or a converter reset is loaded in the cycle after ``adc_reset_seen`` is first seen low, when the synchronizers of both have settled: ``round_count`` is ``b`` below 32,768 and ``b - 32,640`` from 32,768 up.
-``round_count`` is therefore always the round number less a multiple of 32,640 rounds (0 when the core has not been reset since the converter reset and the round number is below 32,768).
-32,640 rounds are 480 symbols of 68 rounds, a multiple of 16 symbols, and 255 cycles of the ring's 128 samples, so every symbol boundary ``68k + offset[L]``, every symbol number modulo 16 and every ring word that the core derives from ``round_count`` is the one that it derives from the round number.
-The first value lies below 32,768, so the line scheduler passes over the windows lost in a core reset from its first base as after a converter reset (equalizer section, resets).
-A first value of 128 or more comes with an offset of more than zero only, so the scheduler's rule that windows before round 0 are never served only acts on windows that are overrun already.
+The first value after a core reset or a converter reset is loaded in the cycle after ``adc_reset_seen`` is first seen low, when the synchronizers of both have settled.
+It is ``b`` itself below 128, and ``128 + (b - 128) mod 2,176`` from 128 up, a value from 128 to 2,303.
+``round_count`` is therefore always the round number less a shift, modulo 2\ :sup:`16`, where the shift is a multiple of 2,176 rounds, zero until the first core reset after the converter reset.
+2,176 rounds are 32 symbols of 68 rounds, a multiple of 16 symbols, and 17 cycles of the ring's 128 samples, so every symbol boundary ``68k + offset[L]``, every symbol number modulo 16 and every ring word that the core derives from ``round_count`` is the one that it derives from the round number.
+The first value lies below 2,304, so the line scheduler passes over at most 34 lost windows of each line from its first base, as after a converter reset (equalizer section, resets), and reaches the windows that are still due within about 1,600 cycles.
+A shift other than zero comes only with a first value of 128 or more, so the scheduler's rule that windows before round 0 are never served acts only on windows that are overrun already.
 A core reset alone therefore keeps the symbol boundaries, symbol numbers and ring words of every line, at any time after the converter reset.
 While ``adc_reset_seen`` is high the count is held at zero.
 ``round_count_valid`` is a register that follows ``~adc_reset_seen``.
@@ -155,7 +156,7 @@ Resets
    * - ``rst_core_n`` alone
      - The intake keeps writing the rings.
        The ring arbiters, the window request stage, the ring stage and the round count extension are cleared.
-       After the release ``round_count`` is loaded from the synchronized count as set out under round count, so it is the round number less a multiple of 32,640 and the symbol boundaries are unchanged.
+       After the release ``round_count`` is loaded from the synchronized count as set out under round count, so it is the round number less a multiple of 2,176, modulo 2\ :sup:`16`, and the symbol boundaries are unchanged.
      - ``trn_ring_ack`` and ``win_ack`` are low, ``round_count`` is zero and ``round_count_valid`` is low.
    * - both
      - Both sets of actions, and the count restarts at zero with the intake.

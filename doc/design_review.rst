@@ -186,8 +186,8 @@ The cases that passed were checked by exhaustive computation of the code (three 
    * - E4
      - The new bench phases held the samples from before each core reset until the pass after it, so neither a pass while the count moves, a release while a code bit changes nor overruns of windows served again were covered, and the overrun count stayed zero only because of the hold.
      - medium
-     - Core resets with the samples running, released within a few ``clk_adc`` cycles of a round's last write, around the repeat and at a high count.
-     - ``test=long`` (runs/eco-bench-1.rst)
+     - Core resets with the samples running, released a few ``clk_adc`` cycles before a round's last write, at converter counts 65,300 and 65,407 in the third cycle, with the first request within 34 passes and each window due before the release either served again or counted as an overrun. No running release loads code 128 as its first value (runs/eco-bench-1.rst).
+     - ``test=long``, phase ``long_repeat`` (runs/eco-bench-1.rst)
    * - E5
      - The text said that ``round_count`` is always the round number less a multiple of the shift, but without a core reset the count runs modulo 2\ :sup:`16`, so in round 70,000 it is 4,464.
      - low

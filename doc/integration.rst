@@ -222,6 +222,10 @@ The specification sets no release order.
 Each domain sees the reset state of the others through a synchronizer of its own and acts as the resets section of the specification describes, so the three resets may be released in any order.
 The memories keep their contents through every reset and are not initialized by the block, so after power-up software must write the taps, echo weights and previous tones through the memory windows before it relies on the output.
 
+In release 1.1 a core reset alone keeps every line's symbol boundaries, symbol numbers and ring words at any time after the converter reset, so software need not reset the converter domain with it.
+Line-symbols whose windows were overrun while the core was in reset are passed over without a count, in at most 34 passes of 48 cycles after the release, about 1,600 cycles.
+In release 1.0 a core reset alone later than 32,768 rounds (119 ms) after the converter's release lost the symbol frame of every line until the converter domain was reset too.
+
 In ``test_mode`` the synchronizers are bypassed and the reset pins act directly on the registers.
 For that case each reset pin is timed against its own clock and reaches every register of its domain within one period.
 

@@ -308,7 +308,54 @@ diff -ruN a/tb/sample_source.sv b/tb/sample_source.sv
 diff -ruN a/tb/tone_checker.sv b/tb/tone_checker.sv
 --- a/tb/tone_checker.sv
 +++ b/tb/tone_checker.sv
-@@ -212,6 +212,12 @@
+@@ -25,6 +25,7 @@
+ 
+     // set by the test
+     bit allow_skip;
++    int pass_limit;
+     int ready_percent;
+     longint ready_low_from;
+     longint ready_low_until;
+@@ -41,6 +42,7 @@
+     int checked_tones;
+     int mismatches;
+     int skipped;
++    int passed_over;
+     int last_skipped_line;
+     int last_entry;
+     int unchecked;
+@@ -79,6 +81,7 @@
+     initial begin
+         trace = $test$plusargs("trace");
+         allow_skip = 0;
++        pass_limit = -1;
+         ready_percent = 100;
+         ready_low_from = -1;
+         ready_low_until = -1;
+@@ -93,6 +96,7 @@
+         checked_tones = 0;
+         mismatches = 0;
+         skipped = 0;
++        passed_over = 0;
+         last_skipped_line = -1;
+         unchecked = 0;
+         requests = 0;
+@@ -161,6 +165,14 @@
+         return expected[65 + 65 * entry + (alternative ? 32 : 0) + tone][35:0];
+     endfunction
+ 
++    // entries that may be passed over, those due by pass_limit
++    function automatic bit passable(int from, int to);
++        for (int entry = from; entry < to; entry++)
++            if (entry_due(entry) > pass_limit)
++                return 0;
++        return 1;
++    endfunction
++
+     function automatic bit done();
+         return position >= entries && current < 0;
+     endfunction
+@@ -212,6 +224,12 @@
          beyond = 0;
      endtask
  
@@ -321,6 +368,28 @@ diff -ruN a/tb/tone_checker.sv b/tb/tone_checker.sv
      // a line whose weights may have adapted outside the model is no longer compared
      task automatic taint(input int line);
          tainted[line] = 1;
+@@ -298,7 +316,7 @@
+             mismatches++;
+             return;
+         end
+-        if (found != request_position && !allow_skip) begin
++        if (found != request_position && !allow_skip && !passable(request_position, found)) begin
+             $error("transmit request for line %0d passes over line %0d", tx_req_line, entry_line(request_position));
+             mismatches++;
+         end
+@@ -343,9 +361,11 @@
+                 current = -1;
+                 return;
+             end else begin
+-                if (found != position && !allow_skip) begin
++                if (found != position && !allow_skip && !passable(position, found)) begin
+                     $error("line %0d comes before line %0d symbol %0d", line, entry_line(position), entry_symbol(position));
+                     mismatches++;
++                end else if (!allow_skip) begin
++                    passed_over += found - position;
+                 end
+                 skipped += found - position;
+                 last_skipped_line = found > position ? entry_line(found - 1) : last_skipped_line;
 diff -ruN a/tb/unukalhai_tb.sv b/tb/unukalhai_tb.sv
 --- a/tb/unukalhai_tb.sv
 +++ b/tb/unukalhai_tb.sv
@@ -334,7 +403,7 @@ diff -ruN a/tb/unukalhai_tb.sv b/tb/unukalhai_tb.sv
      task automatic run_long();
          int seen;
          int ring_idle;
-@@ -1232,6 +1233,105 @@
+@@ -1232,6 +1233,155 @@
          wait_stream_done(60_000);
          expect_register(STATUS, 32'h1, 32'h0);
          final_counts(0);
@@ -347,6 +416,7 @@ diff -ruN a/tb/unukalhai_tb.sv b/tb/unukalhai_tb.sv
 +        long_phase("long_count");
 +        long_phase("long_wrap");
 +        long_phase("long_again");
++        long_phase("long_repeat");
 +    endtask
 +
 +    // stream rounds count from the phase's base
@@ -402,6 +472,51 @@ diff -ruN a/tb/unukalhai_tb.sv b/tb/unukalhai_tb.sv
 +        u_samples.paused = 0;
 +    endtask
 +
++    // clk_adc edge of a round at the line rate, with the last sample driven at edge 125
++    localparam int LAST_DRIVE = 125;
++
++    task automatic wait_adc_edge(input int round, input int number);
++        wait (u_samples.round == round + (number > LAST_DRIVE ? 1 : 0) && u_samples.cycle == number && !u_samples.fast);
++        @(posedge clk_adc);
++        #(0.1);
++    endtask
++
++    // core reset alone with the samples running, released slip clk_adc cycles from the drive of line 47
++    // The scan passes over the windows overrun by the decided round. The others that completed before the
++    // release are served again oldest first, and one that is overrun before its turn is reported, so each of
++    // them that does not come out counts one overrun. Every window that completes after the release comes out.
++    task automatic long_running_reset(input int round, input int slip, input int decided);
++        automatic int release_edge = LAST_DRIVE + slip;
++        automatic int requests;
++        automatic longint released;
++        automatic longint latency;
++        wait_adc_edge(round, release_edge - 22);
++        rst_core_n = 0;
++        core_reset_started();
++        u_tones.predicted_tx_errors = 0;
++        wait_adc_edge(round, release_edge);
++        rst_core_n = 1;
++        released = core_cycle;
++        requests = u_tones.requests;
++        u_tones.core_reset_seen(decided - phase_base);
++        u_tones.pass_limit = round - phase_base;
++        u_tones.passed_over = 0;
++
++        // first transmit request within the synchronizers, 34 passes of the scan, a pass to choose and the
++        // 529 cycles to eq_done, since a line-symbol is requested only once it is equalized
++        while (u_tones.requests == requests && core_cycle < released + 4000)
++            @(posedge clk_core);
++        latency = core_cycle - released;
++        $display("core reset in round %0d released %0d clk_adc cycles from its last sample, first request after %0d cycles",
++                 round, slip, latency);
++        if (latency > 16 + 34 * 48 + 48 + 529 + 8)
++            fail($sformatf("first line-symbol %0d cycles after the core reset in round %0d", latency, round));
++
++        wait_served(round + 30, 0, 60_000);
++        expect_register(OVERRUN_COUNT, 32'hffff, 32'(u_tones.passed_over));
++        $display("core reset in round %0d: windows before the release not served again %0d", round, u_tones.passed_over);
++    endtask
++
 +    // skim, fill and traffic of a phase
 +    // After a reset between the first and the last of a phase the samples resume as soon as line-symbols come
 +    // out again, so that the next reset meets one in flight.
@@ -429,18 +544,22 @@ diff -ruN a/tb/unukalhai_tb.sv b/tb/unukalhai_tb.sv
 +
 +        for (int index = 0; index < resets; index++)
 +            long_core_reset(int'(u_tones.expected[10 + index]), index == 0 || index == resets - 1);
++        for (int index = 13; index < 16 && u_tones.expected[index] != 0; index++)
++            long_running_reset(int'(u_tones.expected[index][31:0]), int'(u_tones.expected[index][39:32]) - 16,
++                               int'(u_tones.expected[index][63:40]));
 +
 +        wait (u_samples.round == stop_round && u_samples.line == 2);
 +        u_samples.paused = 1;
 +        wait_stream_done(60_000);
 +        write_register(CONTROL, 32'h2);
-+        final_counts(0);
++        final_counts(u_tones.pass_limit >= 0 ? u_tones.passed_over : 0);
++        u_tones.pass_limit = -1;
 +        $display("%s: line-symbols checked %0d up to round %0d", name, u_tones.checked_symbols, stop_round);
 +        u_samples.paused = 0;
      endtask
  
      task automatic report();
-@@ -1264,9 +1364,9 @@
+@@ -1264,9 +1414,9 @@
          report();
      end
  
@@ -448,7 +567,7 @@ diff -ruN a/tb/unukalhai_tb.sv b/tb/unukalhai_tb.sv
 +    // watchdog, in simulated time, longer for the skims of the long run
      initial begin
 -        #(3_000_000.0);
-+        #($test$plusargs("test=long") ? 16_000_000.0 : 3_000_000.0);
++        #($test$plusargs("test=long") ? 24_000_000.0 : 3_000_000.0);
          fail("watchdog: the run did not finish");
          report();
      end
@@ -470,7 +589,7 @@ diff -ruN a/tests/cases/gen_cases.py b/tests/cases/gen_cases.py
  import teq_model  # noqa: E402
  import trainer  # noqa: E402
  
-@@ -34,6 +35,19 @@
+@@ -34,6 +35,36 @@
  LONG_RESET_ROUND = 1061
  LONG_ROUNDS = 1100
  
@@ -485,12 +604,29 @@ diff -ruN a/tests/cases/gen_cases.py b/tests/cases/gen_cases.py
 +LONG_LEAD = 37
 +LONG_FILL = 100
 +
++# Phases after those with core resets alone whose samples run on through the reset and the scan after
++# it. Each reset is released slip clk_adc cycles after the edge that drives line 47 of its round.
++LONG_RUNNING_PHASES = [
++    ("long_repeat", ((195860, -2), (195967, -5)), 196060),
++]
++ADC_PERIOD = 28.3061
++CORE_PERIOD = 8.5106
++LAST_DRIVE = 125
++
++# cycles from the release to the first load of round_count and to the first scan pass, and the
++# clk_adc and clk_core cycles from the drive of a round's last sample to the new count in the core
++RELEASE_LATENCY = (2, 16)
++TICK_ADC = (1, 2)
++TICK_CORE = (2, 5)
++PASS = 48
++PASS_SLACK = 60
++
 +OUT = HERE
 +
  
  def signed(value, bits):
      value &= (1 << bits) - 1
-@@ -42,7 +56,7 @@
+@@ -42,7 +73,7 @@
  
  def write_hex(name, words, width):
      digits = (width + 3) // 4
@@ -499,10 +635,61 @@ diff -ruN a/tests/cases/gen_cases.py b/tests/cases/gen_cases.py
          handle.write(f"// {NOTE}\n")
          for word in words:
              handle.write(f"{word & ((1 << width) - 1):0{digits}x}\n")
-@@ -267,7 +281,64 @@
+@@ -267,7 +298,121 @@
      return faults
  
  
++def ticks_after_release(round_number, slip):
++    """Earliest and latest core cycle, from the release, at which round_count steps for each round after it."""
++    ratio = ADC_PERIOD / CORE_PERIOD
++    span = 128 * ratio
++    early = (LAST_DRIVE + TICK_ADC[0] - (LAST_DRIVE + slip)) * ratio + TICK_CORE[0] - 1
++    late = (LAST_DRIVE + TICK_ADC[1] - (LAST_DRIVE + slip)) * ratio + TICK_CORE[1] + 1
++    return [(round_number + 1 + step, early + step * span, late + step * span) for step in range(8)]
++
++
++def round_span(ticks, round_number, start, end):
++    """Lowest and highest round number that the count can follow over a span of core cycles."""
++    low = max([after for after, early, late in ticks if late < start], default=round_number)
++    high = max([after for after, early, late in ticks if early <= end], default=round_number)
++    return low, high
++
++
++def running_restart(offsets, round_number, slip):
++    """Round by which the scan after a running core reset finds every line's windows overrun, and the shift of its count.
++
++    The load and each pass are placed with the latencies above. Completion and overrun change only
++    on even counts, so a count that may step from an even to an odd value within a span decides as
++    one value; a possible step to an even value where a line is decided fails the phase.
++    """
++    ticks = ticks_after_release(round_number, slip)
++    low, high = round_span(ticks, round_number, RELEASE_LATENCY[0], RELEASE_LATENCY[1] + 2)
++    shifts = {loaded - intake.first_count(intake.converter_count(loaded)) for loaded in range(low, high + 1)}
++    if len(shifts) != 1:
++        raise ValueError(f"the first load after the release in round {round_number} may see either count")
++    shift = shifts.pop()
++    bounds = []
++    for line, offset in enumerate(offsets):
++        k = 0
++        while True:
++            low, high = round_span(ticks, round_number, RELEASE_LATENCY[0] + PASS * k, RELEASE_LATENCY[1] + PASS * k + PASS_SLACK)
++            first = equalizer.window_bounds(k, offset)[0] % equalizer.COUNT_MODULO
++            kept = {not (k == 0 and offset < 27) and not equalizer.count_at_least((now - shift) % equalizer.COUNT_MODULO, (first & ~1) + 128)
++                    for now in (low, high)}
++            if len(kept) != 1:
++                raise ValueError(f"line {line} is decided near a step of the count after the reset in round {round_number}")
++            if kept.pop():
++                break
++            k += 1
++        bound = ((equalizer.SYMBOL * k + offset - 27) & ~1) + 128 + shift
++        bounds.append((bound - 2 * (equalizer.SYMBOL // 2), bound))
++    # one round for all lines: every window overrun by it is passed over, every later one is kept
++    decided = max(lost for lost, kept in bounds)
++    if decided >= min(kept for lost, kept in bounds):
++        raise ValueError(f"lines are decided at different counts after the reset in round {round_number}")
++    return decided, shift
++
++
 +def long_phases(data):
 +    """Streams of the phases of test=long past the round count's repeats, from one converter."""
 +    offsets = teq_model.default_offsets()
@@ -510,8 +697,10 @@ diff -ruN a/tests/cases/gen_cases.py b/tests/cases/gen_cases.py
 +    path.load_echo(data.weights, data.previous)
 +    converter = teq_model.Converter()
 +    counts = {}
-+    for name, resets, stop in LONG_PHASES:
-+        run = (resets[0] - LONG_LEAD) | 1
++    phases = [(name, resets, (), stop) for name, resets, stop in LONG_PHASES]
++    phases += [(name, (), running, stop) for name, running, stop in LONG_RUNNING_PHASES]
++    for name, resets, running, stop in phases:
++        run = ((resets[0] if resets else running[0][0]) - LONG_LEAD) | 1
 +        fill = run - LONG_FILL
 +        while converter.rounds < fill:
 +            converter.sample(0, data.sample_of(0, converter.rounds))
@@ -553,6 +742,10 @@ diff -ruN a/tests/cases/gen_cases.py b/tests/cases/gen_cases.py
 +                    raise ValueError(f"{name}: line {line} restarts at symbol {kept} after the reset in round {reset}")
 +
 +        extra = [equalizer.SYMBOL * base_symbol, fill, run, stop] + list(resets) + [0] * (3 - len(resets))
++        for reset, slip in running:
++            decided, shift = running_restart(offsets, reset, slip)
++            print(f"{name}: running reset in round {reset}, slip {slip}: shift {shift}, windows overrun at round {decided}")
++            extra.append(reset | (slip + 16) << 32 | decided << 40)
 +        counts[name] = stream.write(f"expected_{name}.hex", extra)
 +    return counts
 +
@@ -564,7 +757,7 @@ diff -ruN a/tests/cases/gen_cases.py b/tests/cases/gen_cases.py
      data = Data()
      data.write()
      defaults = teq_model.default_offsets()
-@@ -304,6 +375,7 @@
+@@ -304,6 +449,7 @@
      build(data, stream, [(LONG_ROUNDS, None)])
      stream.entries = [entry for entry in stream.entries if equalizer.due_count(entry[1], defaults[entry[0]]) > LONG_RUN_ROUND]
      counts["long"] = stream.write("expected_long.hex", [LONG_RUN_ROUND, LONG_RESET_ROUND])

@@ -73,7 +73,7 @@ module eco_round_counter (
 
     // count_d is release 1.0's hold or zero here
     for (genvar index = 0; index < 16; index++) begin : g_count
-        sg13g2_a21o_1 u_count (
+        sg13g2_a21o_2 u_count (
             .A1 (count_d[index]),
             .A2 (keep),
             .B1 (count_other[index]),
@@ -82,7 +82,7 @@ module eco_round_counter (
     end
 
     for (genvar index = 8; index < 16; index++) begin : g_next
-        sg13g2_nor2b_1 u_next (
+        sg13g2_nor2b_2 u_next (
             .A   (repeat_code),
             .B_N (next_d[index]),
             .Y   (next_new[index])

@@ -19,3 +19,20 @@ Ports, the register map, the other resets and the throughput are unchanged.
 Only two modules change, ``intake`` and ``round_counter``, and no register is added, removed or renamed.
 The RTL, bench and model changes are the patch ``eco/core_reset.patch``, which ``make eco-src`` applies to a copy in ``build/eco/src``.
 The netlist change is written from the patch in ``eco/core_reset_patch.v`` and laid into release 1.0's databases as eco/README.rst describes.
+
+Findings of release 1.0's review
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - finding
+     - change
+   * - G2: ``make -j2 signoff`` stopped within a second with "No rule to make target ... 2_1_floorplan.sdc", because the flow's make inherited the job server.
+     - The flow's make now runs without the job server (``MAKEFLAGS=`` in ``ORFS``), and the shared steps take locks: the flow of a revision, the views' README table, and the four-state reset check and scan shift simulation write to folders of their own revision. In a clean clone, ``make -j2 signoff`` ran both revisions through synthesis and the floorplan into global placement side by side, where the same clone at f286e39 stopped at once (runs/release-1.1.rst).
+   * - G3: the released databases were built on seven threads, and the Makefile defaulted to eight.
+     - ``RELEASE_CORES := 7`` in the Makefile sets the flow's and the ECO's threads in ``make signoff`` and its targets; ``NUM_CORES`` sets the sign-off command's. The README says so.
+   * - G7: revision B's rebuild can outlast a session.
+     - The README gives the rebuild times and says to keep release 1.0's databases under ``build/`` and to start a rebuild at the beginning of a session.
+   * - G8: after a clean build, ``make views`` left both manifests and views/README.rst modified, because the GDS and SPEF carry the run's date and the table the checkout's commit.
+     - The views step writes the delivered GDS (``build/views/NAME/unukalhai.gds``) as the flow's GDS with every date field of its library and cell headers set to zero, fixes each SPEF file's ``*DATE`` line, and gives as commit the last one that changed the views' inputs. Release 1.0's manifests were written again once with these rules (runs/release-1.1.rst); their models, abstracts and SDC files did not change.

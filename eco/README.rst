@@ -59,7 +59,8 @@ The patch equals the patched RTL in every state, reachable or not, so that the E
      - its own count and first value, and release 1.0's next state where that holds or clears the count
 
 Release 1.0 converts the synchronized code to binary through a ripple of 15 XOR gates, so its round counter's next states arrive late in the period (7.7 ns of 8.5 at the slow corner in placement estimates).
-The patch therefore forms its selects from registers alone, compares the code with ``next_q`` in Gray code, converts the code in four XOR levels of its own, and passes each of release 1.0's late next states through one gate at the end.
+The patch therefore forms its selects from registers alone, compares the code with ``next_q`` in Gray code, converts the code in four XOR levels of its own, reduces the ring cycle modulo 17 from its digits (256 is 1 and 16 is -1 modulo 17), and passes each of release 1.0's late next states through one gate at the end.
+Its cells are placed at double drive where the kit has one.
 A first version that derived its selects from release 1.0's next states missed setup by 2.1 ns in the same estimate.
 
 Synthesis keeps one flip-flop for ``round_q[15]`` and ``round_gray[15]``, and the plan stops if that differs. It keeps one for ``fresh_q`` and the first line group's converter reset copy too, which the patch only reads.

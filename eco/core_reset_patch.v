@@ -68,7 +68,14 @@ module eco_round_counter (
 
     assign count_step  = count_q + 16'd1;
     // the count in its first 128 rounds, then 128 to 2,303: the count less a multiple of 2,176
-    assign count_first = (seen < 16'd128) ? seen : {4'd0, 5'(((seen[15:7] - 9'd1) % 9'd17) + 9'd1), seen[6:0]};
+    // The ring cycle seen[15:7] less one is reduced modulo 17 from its digits, since 256 is 1 and
+    // 16 is -1 modulo 17, which is far shallower than a divider.
+    logic [5:0] span_sum;
+    logic [4:0] span_cycle;
+
+    assign span_sum    = {2'd0, seen[10:7]} + {5'd0, seen[15]} - {2'd0, seen[14:11]};
+    assign span_cycle  = $signed(span_sum) > 6'sd0 ? span_sum[4:0] : 5'(span_sum + 6'd17);
+    assign count_first = (seen[15:7] == 9'd0) ? seen : {4'd0, span_cycle, seen[6:0]};
     assign count_other = ({16{step}} & count_step) | ({16{load}} & count_first);
 
     // count_d is release 1.0's hold or zero here

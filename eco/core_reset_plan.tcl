@@ -221,11 +221,16 @@ foreach module {eco_intake eco_round_counter} {
         }
     }
 
-    # cells of the patch
+    # cells of the patch, at double drive where the kit has it
+    # The cells start at one point and legalisation spreads them over about 100 um, where single
+    # drive left the round counter's first value 14.6 ns late at the slow corner (runs/eco-reva-1.rst).
     dict for {cell_name cell} [dict get $body cells] {
         set master [dict get $cell type]
         if {[[ord::get_db] findMaster $master] eq "NULL"} {
             stop "$module cell $cell_name is a $master, which the kit does not have"
+        }
+        if {[regexp {^(sg13g2_\w+)_1$} $master -> family] && [[ord::get_db] findMaster ${family}_2] ne "NULL"} {
+            set master ${family}_2
         }
         set inst [new_cell $master $x $y]
         dict for {pin bits} [dict get $cell connections] {

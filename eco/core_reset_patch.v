@@ -39,13 +39,24 @@ module eco_round_counter (
     output logic [15:8] next_new
 );
 
+    // The synchronizer outputs also start release 1.0's conversion, so the patch takes them
+    // through a buffer each and loads them with one input only.
+    logic [15:0] gray;
+
+    for (genvar index = 0; index < 16; index++) begin : g_gray
+        sg13g2_buf_2 u_gray (
+            .A (gray_seen[index]),
+            .X (gray[index])
+        );
+    end
+
     // binary code by halving steps
     logic [15:0] seen_1;
     logic [15:0] seen_2;
     logic [15:0] seen_4;
     logic [15:0] seen;
 
-    assign seen_1 = gray_seen ^ (gray_seen >> 1);
+    assign seen_1 = gray ^ (gray >> 1);
     assign seen_2 = seen_1 ^ (seen_1 >> 2);
     assign seen_4 = seen_2 ^ (seen_2 >> 4);
     assign seen   = seen_4 ^ (seen_4 >> 8);
@@ -57,7 +68,7 @@ module eco_round_counter (
     logic keep;
     logic repeat_code;
 
-    assign step        = valid_d & ~fresh_q & (gray_seen == (next_q ^ (next_q >> 1)));
+    assign step        = valid_d & ~fresh_q & (gray == (next_q ^ (next_q >> 1)));
     assign load        = valid_d & fresh_q;
     assign keep        = ~step & ~load;
     assign repeat_code = (load & (seen == 16'd65407)) | (step & (next_q == 16'd65407));

@@ -221,6 +221,21 @@ foreach module {eco_intake eco_round_counter} {
         }
     }
 
+    # a cell that drives a D pin stands at its flip-flop, so that release 1.0's late next state
+    # keeps its route to the pin
+    set cell_place [dict create]
+    dict for {cell_name cell} [dict get $body cells] {
+        dict for {pin bits} [dict get $cell connections] {
+            if {[dict get $cell port_directions $pin] ne "output"} continue
+            dict for {port info} $ports {
+                set index [lsearch -exact [dict get $info bits] [lindex $bits 0]]
+                if {$index < 0 || [lindex [dict get $hooks $module $port $index] 0] ne "new"} continue
+                lassign [register_flop [lindex [dict get $hooks $module $port $index] 1]] flop
+                dict set cell_place $cell_name [$flop getLocation]
+            }
+        }
+    }
+
     # cells of the patch, at double drive where the kit has it
     # The cells start at one point and legalisation spreads them over about 100 um, where single
     # drive left the round counter's first value 14.6 ns late at the slow corner (runs/eco-reva-1.rst).
@@ -232,7 +247,11 @@ foreach module {eco_intake eco_round_counter} {
         if {[regexp {^(sg13g2_\w+)_1$} $master -> family] && [[ord::get_db] findMaster ${family}_2] ne "NULL"} {
             set master ${family}_2
         }
-        set inst [new_cell $master $x $y]
+        if {[dict exists $cell_place $cell_name]} {
+            set inst [new_cell $master {*}[dict get $cell_place $cell_name]]
+        } else {
+            set inst [new_cell $master $x $y]
+        }
         dict for {pin bits} [dict get $cell connections] {
             set bit [lindex $bits 0]
             if {![string is integer $bit]} {

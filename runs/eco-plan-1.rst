@@ -24,9 +24,12 @@ Proofs
    * - release 1.0, placed
      - FAIL, 33 registers, 63 s
      - not run
-   * - release 1.0, placed, with the patch's 325 cells
+   * - release 1.0, placed, with the patch's 325 cells (reduction as a divider)
      - PASS, 6 of 6 items, 44 s
      - PASS, 6 of 6 items, 296 s
+   * - release 1.0, placed, with the patch's 255 cells (reduction from digits, commit d6536a0)
+     - PASS, 6 of 6 items, 38 s
+     - PASS, 6 of 6 items, 370 s
 
 Timing estimate
 ---------------
@@ -54,3 +57,5 @@ Placement parasitics at the slow corner, with ideal clocks and the new cells unp
 
 The clock-domain paths of the intake have 7.96 ns of setup slack, and every hold slack is above +0.20 ns.
 The remaining miss is release 1.0's own late path plus one gate, which the routed database's sizing and, where needed, the closure ECO's rounds address.
+
+These estimates stack the new cells on one point, so they leave out the wires that legalisation adds. The first routed run, eco-reva-1, found the first value's path 14.6 ns late, where this estimate had not ranked it among the worst.

@@ -1,0 +1,38 @@
+eco-reva-1: release 1.1's first ECO run on revision A
+=====================================================
+
+The first run of ``make signoff-eco-reva`` started in the clean checkout that had just rebuilt release 1.0 (commit f286e39, fast-forwarded to 199ac63).
+Its start database, ``build/reva/results/6_final.odb``, is byte for byte the released one (sha256 17884c66..., as in ``views/reva/MANIFEST``).
+
+The plan placed the patch's 325 cells at the centres of the registers they serve, (63.7, 831.3) um for the intake and (134.8, 818.4) um for the round counter, and re-fed 33 flip-flops.
+The edit session legalised them with every other cell locked (maximum displacement 97.7 um), routed 425 nets again without a router violation, and repaired one antenna on the way.
+
+.. code-block:: text
+
+   made: 750 edits, 325 cells new or resized, 425 nets routed again
+   before  slow setup WNS -14.569 TNS  -103.810  hold WNS   0.100 TNS    0.000
+   before  fast setup WNS   0.411 TNS     0.000  hold WNS   0.046 TNS    0.000
+   before  slew violations 0, capacitance violations 0
+
+Hold, slew and load were met, but 25 endpoints of the round counter missed setup at the slow corner.
+The worst path ran from the synchronizer's bit 15 through the patch's Gray conversion and the first value's reduction modulo 17, which the mapping had built as a divider of 27 single-drive cells, each driving tens of micrometres of wire with slews up to 1.36 ns, to ``round_count[10]`` at 25.42 ns against 10.85 ns.
+The placement estimate of eco-plan-1 had stacked the new cells on one point and did not show it.
+The closure ECO's first round sized 39 cells, most of them the patch's, and was stopped: a sizing round could not recover 14.6 ns.
+
+The next patch reduces the ring cycle modulo 17 from its digits (256 is 1 and 16 is -1 modulo 17), 13 cell levels instead of 27, and the plan places every cell of the patch at double drive where the kit has one (commit d6536a0).
+
+eco-reva-2
+----------
+
+The second run (commit d6536a0) placed 255 cells, routed 355 nets again without a router violation, and measured:
+
+.. code-block:: text
+
+   made: 610 edits, 255 cells new or resized, 355 nets routed again
+   after   slow setup WNS  -1.227 TNS    -9.490  hold WNS   0.100 TNS    0.000
+   after   fast setup WNS   3.048 TNS     0.000  hold WNS   0.046 TNS    0.000
+   after   slew violations 0, capacitance violations 0
+
+The first value's path now met its period, and the worst path was release 1.0's own: the synchronizer's bit 15, whose output now drove 19 pins (1.02 ns), the ripple of 15 XOR gates, the select, and a route from release 1.0's last gate to the patch's final gate at the centre of the counter and on to ``round_count[3]`` (0.65 and 0.62 ns), 12.02 ns against 10.80 ns.
+The run was stopped in the closure ECO's first round.
+The third patch takes the synchronizer outputs through a buffer each and starts each final gate at its flip-flop (commit of this record).

@@ -136,7 +136,47 @@ proc new_net {} {
     return $name
 }
 
-# each module's cells start at the centre of the registers it serves; legalisation takes
+# free row area in tiles of 60 um, fill counted as free
+set tile [expr {60 * [$block getDbUnitsPerMicron]}]
+set free_area [dict create]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    for {set x [$box xMin]} {$x < [$box xMax]} {incr x $tile} {
+        set width [expr {min($tile, [$box xMax] - $x)}]
+        set key [list [expr {$x / $tile}] [expr {[$box yMin] / $tile}]]
+        dict incr free_area $key [expr {$width * ([$box yMax] - [$box yMin])}]
+    }
+}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match sg13g2_fill* [$master getName]]} continue
+    lassign [$inst getLocation] x y
+    set key [list [expr {$x / $tile}] [expr {$y / $tile}]]
+    if {[dict exists $free_area $key]} {
+        dict incr free_area $key [expr {-[$master getWidth] * [$master getHeight]}]
+    }
+}
+
+# centre of the tile with the most free area within 150 um of a point
+proc free_tile {x y} {
+    set reach [expr {150 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+    set best ""
+    dict for {key area} $::free_area {
+        lassign $key column row
+        set centre_x [expr {($column + 0.5) * $::tile}]
+        set centre_y [expr {($row + 0.5) * $::tile}]
+        if {abs($centre_x - $x) + abs($centre_y - $y) > $reach} continue
+        if {$best eq "" || $area > [lindex $best 0]} {
+            set best [list $area [expr {round($centre_x)}] [expr {round($centre_y)}]]
+        }
+    }
+    if {$best eq ""} {
+        stop "no row within 150 um of ([expr {$x / 1000.0}], [expr {$y / 1000.0}]) um"
+    }
+    return [lrange $best 1 2]
+}
+
+# each module's cells start at a free tile beside the registers it serves; legalisation takes
 # them to the nearest free sites
 foreach module {eco_intake eco_round_counter} {
     if {![dict exists $patch modules $module]} {
@@ -155,7 +195,11 @@ foreach module {eco_intake eco_round_counter} {
     }
     set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
     set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-    puts $report "$module: cells placed from ([format %.1f [expr {$x / 1000.0}]], [format %.1f [expr {$y / 1000.0}]]) um"
+
+    # The round counter's registers sit where the cells fill 95% of the area, and its cells spread
+    # 330 um from there (runs/eco-reva-1.rst), so each module starts at the emptiest tile nearby.
+    lassign [free_tile $x $y] x y
+    puts $report "$module: registers' centre ([format %.1f [expr {[tcl::mathop::+ {*}$xs] / 1000.0 / [llength $xs]}]], [format %.1f [expr {[tcl::mathop::+ {*}$ys] / 1000.0 / [llength $ys]}]]) um, cells placed from ([format %.1f [expr {$x / 1000.0}]], [format %.1f [expr {$y / 1000.0}]]) um"
 
     # bits that the patch's cells read or drive; an input bit that none reads gets no hook
     set used [dict create]

@@ -36,3 +36,19 @@ The second run (commit d6536a0) placed 255 cells, routed 355 nets again without 
 The first value's path now met its period, and the worst path was release 1.0's own: the synchronizer's bit 15, whose output now drove 19 pins (1.02 ns), the ripple of 15 XOR gates, the select, and a route from release 1.0's last gate to the patch's final gate at the centre of the counter and on to ``round_count[3]`` (0.65 and 0.62 ns), 12.02 ns against 10.80 ns.
 The run was stopped in the closure ECO's first round.
 The third patch takes the synchronizer outputs through a buffer each and starts each final gate at its flip-flop (commit of this record).
+
+eco-reva-3
+----------
+
+The third run (commit a54a4fe) placed 271 cells and routed 371 nets again without a router violation:
+
+.. code-block:: text
+
+   made: 642 edits, 271 cells new or resized, 371 nets routed again
+   after   slow setup WNS  -0.938 TNS    -2.587  hold WNS   0.100 TNS    0.000
+   after   fast setup WNS   3.047 TNS     0.000  hold WNS   0.046 TNS    0.000
+
+Release 1.0's own path met its period again, and six endpoints of the first value missed, ``round_count[7]`` to ``[15]``, the worst by 0.938 ns through 14 cells.
+Their single-drive XOR gates drove 0.03 to 0.07 pF each, because the round counter's registers sit where the cells fill 95% of a 120 um square and legalisation spread the patch's cells from x 10 to 340 um and y 737 to 869 um.
+The run was stopped in the closure ECO's first round, which had sized one of the patch's buffers.
+The fourth plan starts the round counter's cells at the emptiest 60 um tile within 150 um of its registers, (210, 810) um, with 1,372 um2 free, instead of at their centre.

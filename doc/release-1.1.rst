@@ -6,6 +6,34 @@ A line card's converter domain runs for months, so nearly every core reset in th
 In release 1.1 a core reset alone keeps every line's symbol boundaries, symbol numbers and ring words at any time after the converter reset.
 The change is an ECO on release 1.0's routed databases of both revisions, which stay buildable as released.
 
+Status
+------
+
+Release 1.1 is not signed off yet.
+The patched RTL, its bench and model, the netlist patch and its proofs are complete (runs/eco-bench-1.rst, runs/eco-plan-1.rst), and a reviewer who had no part in the change worked the cases through it (design review, release 1.1; runs/eco-review-1.rst).
+Release 1.0 was rebuilt from a clean checkout to byte-identical databases of both revisions (runs/release-1.1.rst).
+The ECO's layout runs on revision A route without a router violation and meet hold, slew and load, but the round counter's first value has not yet met setup at the slow corner (runs/eco-reva-1.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - setup WNS, slow (flow's extracted measure)
+     - hold WNS, slow and fast
+   * - eco-reva-1
+     - first patch
+     - -14.569 ns
+     - +0.100, +0.046 ns
+   * - eco-reva-2
+     - reduction modulo 17 from digits, cells at double drive
+     - -1.227 ns
+     - +0.100, +0.046 ns
+   * - eco-reva-3
+     - synchronizer outputs buffered, final gates at their flip-flops
+     - -0.938 ns
+     - +0.100, +0.046 ns
+
 Change
 ------
 

@@ -33,6 +33,10 @@ The ECO's layout runs on revision A route without a router violation and meet ho
      - synchronizer outputs buffered, final gates at their flip-flops
      - -0.938 ns
      - +0.100, +0.046 ns
+   * - eco-reva-4
+     - the round counter's cells start at the emptiest tile beside its registers
+     - -0.435 ns; the closure ECO's first round planned +0.041 ns
+     - +0.100, +0.046 ns
 
 Change
 ------

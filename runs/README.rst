@@ -551,6 +551,26 @@ Runs up to place-pins-inside use the first netlist (8,062 flip-flops), reva-plac
      - SIGNOFF PASS, 31 checks each, with the record of 18 figures compared; every figure equals the recording run's but the bench's simulation time
      - as above
      - 21 min each on seven threads, side by side
+   * - reva-route-10, revb-route-6
+     - ``make signoff-reva`` and ``make signoff-revb`` on a clean checkout of f286e39, revision A's views and sign-off after a fast-forward to 199ac63 (runs/release-1.1.rst)
+     - as reva-route-9 and revb-route-5: both ``6_final.odb`` byte for byte the released ones
+     - as above
+     - as above
+     - as above
+     - 0
+     - revision A: SIGNOFF PASS, 31 checks, record 18 of 18, every figure as signoff-reva-9
+     - as above
+     - 3 h 22 min (A) and 5 h 13 min (B) to GDS on seven threads each, side by side
+   * - eco-reva-1 to eco-reva-4
+     - release 1.1's ECO on reva-route-10's database in the same checkout (runs/eco-reva-1.rst)
+     - -14.569, -1.227, -0.938, -0.435 ns extracted after the edit session, from the patch's first value
+     - met
+     - met
+     - +0.100 ns slow, +0.046 ns fast
+     - 0
+     - 0 router markers, no slew or load miss
+     - 325, 255, 271 and 271 cells added
+     - about 25 min each for plan, edits, legalisation, routing and antenna repair, on seven threads
 
 ``reva_placed.png`` and ``revb_placed.png`` show the placed revisions (macros blue with their pin edge red, cells green by density, soft blockages light blue, keep-out pink, signal pins black).
 ``scripts/floorplan_picture.py`` draws them from ``3_place.odb`` of reva-plan-2 and revb-place-4.

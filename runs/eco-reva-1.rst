@@ -52,3 +52,18 @@ Release 1.0's own path met its period again, and six endpoints of the first valu
 Their single-drive XOR gates drove 0.03 to 0.07 pF each, because the round counter's registers sit where the cells fill 95% of a 120 um square and legalisation spread the patch's cells from x 10 to 340 um and y 737 to 869 um.
 The run was stopped in the closure ECO's first round, which had sized one of the patch's buffers.
 The fourth plan starts the round counter's cells at the emptiest 60 um tile within 150 um of its registers, (210, 810) um, with 1,372 um2 free, instead of at their centre.
+
+eco-reva-4
+----------
+
+The fourth run (commit d6fe70f) started the round counter's cells at (210, 810) um, the emptiest 60 um tile within 150 um of its registers (1,372 um2 free), and the intake's at (30, 750) um:
+
+.. code-block:: text
+
+   made: 642 edits, 271 cells new or resized, 371 nets routed again
+   after   slow setup WNS  -0.435 TNS    -0.868  hold WNS   0.100 TNS    0.000
+   after   fast setup WNS   3.048 TNS     0.000  hold WNS   0.046 TNS    0.000
+   after   slew violations 0, capacitance violations 0
+
+Three endpoints of the first value missed.
+The closure ECO's first round then planned from this database: it sized three of the patch's input buffers (to -0.407 ns), clocked ``round_count``'s three late registers later through delay cells on their leaf nets (useful skew, planned +0.041 ns), and gave 13 endpoints under 0.050 ns of hold a delay cell, one of them ``round_count[7]``'s scan input, which the skew took to -0.047 ns.

@@ -71,4 +71,5 @@ eco:
 		cp $(ECO_WORK)/results/6_1_eco.odb $(ECO_WORK)/results/6_1_fill.odb; \
 	fi
 	cp $(ECO_WORK)/results/5_1_grt.sdc $(ECO_WORK)/results/6_1_fill.sdc
+	cp $(ECO_WORK)/results/5_1_grt.sdc $(ECO_WORK)/results/6_final.sdc
 	$(ECO_ORFS) do-6_report do-gds

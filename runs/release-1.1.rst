@@ -5,7 +5,7 @@ Release 1.0 rebuilt
 -------------------
 
 A fresh clone of f286e39 ran ``make signoff-reva`` and ``make signoff-revb`` side by side on seven threads each, in an empty environment apart from the tools' paths, with ``build/`` a plain folder.
-After revision A's flow had written its GDS, the clone was fast-forwarded to 199ac63, so that revision A's views and sign-off ran with release 1.1's views step (G8) and the sign-off settings split into ``signoff/unukalhai.common.toml``; no flow script, constraint or setting of release 1.0's flow changed between the two commits.
+After revision A's flow had written its GDS, the clone was fast-forwarded to 199ac63, and later to the ECO's commits, so that both revisions' views and sign-off ran with release 1.1's views step (G8) and the sign-off settings split into ``signoff/unukalhai.common.toml``; no flow script, constraint or setting of release 1.0's flow changed between f286e39 and those commits.
 
 .. list-table::
    :header-rows: 1
@@ -20,8 +20,8 @@ After revision A's flow had written its GDS, the clone was fast-forwarded to 199
      - setup +0.112, +2.046, +3.038 ns, hold +0.100, +0.082, +0.049 ns, 107.73 mW, IR drop 2.73 mV, 84,481 cells, as released
    * - B
      - ``6_final.odb`` sha256 f0f68f01..., equal to ``views/revb/MANIFEST``
-     - (its checks and sign-off ran after the ECO had started, see below)
-     - 
+     - SIGNOFF PASS unukalhai-revb, 31 passed, record 18 of 18
+     - setup +0.072, +2.015, +3.031 ns, hold +0.096, +0.072, +0.037 ns, 107.65 mW, IR drop 1.84 mV, 84,045 cells, as released
 
 Revision A's flow took 3 h 22 min from synthesis to GDS (23:38 to 02:59) and its checks, views and sign-off 47 min more, and revision B's flow 5 h 13 min (23:38 to 04:51), both on seven threads side by side on a machine that also ran this session's checks and bench runs.
 Revision B's rebuild alone therefore takes most of a session: the release 1.0 databases are kept under ``build/``, and a rebuild is started at the beginning of a session (README, building).

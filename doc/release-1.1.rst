@@ -35,8 +35,12 @@ The ECO's layout runs on revision A route without a router violation and meet ho
      - +0.100, +0.046 ns
    * - eco-reva-4
      - the round counter's cells start at the emptiest tile beside its registers
-     - -0.435 ns; the closure ECO's first round planned +0.041 ns
-     - +0.100, +0.046 ns
+     - -0.435 ns, +0.053 ns after the closure ECO's first round
+     - +0.100, +0.048 ns
+
+The sign-off run on eco-reva-4 (signoff-eco-reva-1) passed 29 checks and failed on fanout: 18 pins of the patch drive more than 8 pins, because each of the round counter's selects drives its 16 final gates.
+Setup (+0.053, +2.046, +3.039 ns), hold (+0.100, +0.082, +0.048 ns), equiv, rtl, frozen placement, DRC, LVS, gate-level simulation and the faults passed; 289 cells were added and 575 nets routed again, within the goals of 440 and 690; power is 107.83 mW and IR drop 2.74 mV.
+Revision B's first ECO run (eco-revb-1) missed setup by 1.724 ns after its edits and was stopped (runs/eco-revb-1.rst).
 
 Change
 ------

@@ -67,3 +67,50 @@ The fourth run (commit d6fe70f) started the round counter's cells at (210, 810) 
 
 Three endpoints of the first value missed.
 The closure ECO's first round then planned from this database: it sized three of the patch's input buffers (to -0.407 ns), clocked ``round_count``'s three late registers later through delay cells on their leaf nets (useful skew, planned +0.041 ns), and gave 13 endpoints under 0.050 ns of hold a delay cell, one of them ``round_count[7]``'s scan input, which the skew took to -0.047 ns.
+
+The first round's edits were made and measured as planned, and the second round found nothing to size:
+
+.. code-block:: text
+
+   eco round 1 from 6_1_eco.odb
+   after   slow setup WNS   0.053 TNS     0.000  hold WNS   0.100 TNS    0.000
+   after   fast setup WNS   3.048 TNS     0.000  hold WNS   0.048 TNS    0.000
+   after   slew violations 0, capacitance violations 0
+   after   clock misses 0
+   eco round 2 from 5_2_route_eco_1.odb
+   eco: 0 cells sized, worst setup 0.053 ns at the slow corner
+   kept: the database of eco round 1
+
+On the final database the floorplan and pin check passed 240 of 240 items, the four-state reset check passed on the patched RTL, and the scan shift simulation passed with 10,152 scan flip-flops on chains.
+The target then stopped at the clock tree check for want of ``6_final.sdc``, which the ECO stage had not written.
+The stage now writes it (commit 2e13115); the file was written as the stage writes it, and the target's remaining commands, the clock tree check, the views and the sign-off run, ran by hand in the same checkout at that commit.
+The clock tree check passed.
+
+signoff-eco-reva-1
+------------------
+
+``signoff run signoff/unukalhai-eco.toml -D variant=reva -j 7 --record`` on eco-reva-4's database, views and the patched copy ended in ``SIGNOFF FAIL unukalhai-eco-reva``: 29 checks passed, three failed, and ``levels`` and ``record`` were not applicable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slack
+     - setup +0.053, +2.046, +3.039 ns and hold +0.100, +0.082, +0.048 ns at the slow, typical and fast corners; the check failed only because the pending row for the earlier setup miss had nothing left under it, and the row is removed
+   * - frozen
+     - ports, pins, pin order, outline and placement unchanged, 289 cells added, none removed, resized or moved, 575 nets routed again (goals 440 and 690); the check failed only because ``except = ["FILLER_*"]`` matched no change, since the check leaves fill out of placement itself, and the entry is removed
+   * - electrical
+     - 18 pins of the patch over the Liberty fanout limit of 8, the worst ``eco_core_reset_84/X`` with 17 and ``eco_core_reset_230/Y`` with 16: the patch's selects each drive the round counter's 16 final gates. This stands in ``signoff/pending`` until the netlist patch buffers its selects and the ECO runs again
+   * - equiv, rtl
+     - PASS against the resynthesised patched RTL and the patched RTL
+   * - bench, gatesim, coverage, mutants, faults
+     - PASS (faults 7 of 7)
+   * - routing, antenna, drc, lvs, placement, grid, macros
+     - PASS
+   * - power, ir
+     - 107.83 mW (release 1.0: 107.73 mW), IR drop 2.74 mV (0.228%)
+   * - goals, rebuilt, crossings, structure, clocks, sdc, constrained, exceptions, corners, parasitics, size, design, lock
+     - PASS
+
+The views of release 1.1 for revision A (``views/reva-1.1``) come from this database; ``rebuilt`` passed on them.

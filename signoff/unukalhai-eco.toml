@@ -12,11 +12,12 @@ odb = "build/eco/$variant/results/6_final.odb"
 gds = "build/eco/$variant/results/6_final.gds"
 
 # release 1.0's routed database, as make signoff-reva and make signoff-revb build it
+# The edit session (flow/route_repair.tcl) takes the fill out and places it again around the new
+# cells, and the patch replaces no cell. The check leaves fill out of placement itself, so nothing
+# stands under except (FILLER_* there failed as matching no change in eco-reva-4).
 [frozen]
 start = "build/$variant/results/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "the ECO's edit session (flow/route_repair.tcl) takes the fill out and places it again around the new cells; no logic cell is replaced"
 
 # From the patch's synthesised size (make eco-patch, then make eco-plan on release 1.0's
 # revision A netlist): 325 cells of eco/core_reset_patch.v, 301 of them in the round counter,

@@ -60,7 +60,8 @@ The patch equals the patched RTL in every state, reachable or not, so that the E
 
 Release 1.0 converts the synchronized code to binary through a ripple of 15 XOR gates, so its round counter's next states arrive late in the period (7.7 ns of 8.5 at the slow corner in placement estimates).
 The patch therefore forms its selects from registers alone, compares the code with ``next_q`` in Gray code, converts the code in four XOR levels of its own, reduces the ring cycle modulo 17 from its digits (256 is 1 and 16 is -1 modulo 17), and passes each of release 1.0's late next states through one gate at the end.
-Its cells are placed at double drive where the kit has one, the synchronizer outputs reach it through a buffer each, so that release 1.0's conversion keeps its load, and each cell that drives a D pin starts at its flip-flop, so that release 1.0's late next state keeps its route to the pin.
+The synchronizer outputs reach it through two buffers each (one for its own conversion, one for the comparison), so that release 1.0's conversion keeps its load, and it reads ``round_count`` and ``next_q`` at their flip-flops' inverted outputs, which release 1.0 leaves free but for two bits, since their true outputs already drive up to eight inputs, the kit's fanout limit.
+Each cell that drives a D pin stands at its flip-flop, so that release 1.0's late next state keeps its route to the pin.
 A first version that derived its selects from release 1.0's next states missed setup by 2.1 ns in the same estimate.
 
 Synthesis keeps one flip-flop for ``round_q[15]`` and ``round_gray[15]``, and the plan stops if that differs. It keeps one for ``fresh_q`` and the first line group's converter reset copy too, which the patch only reads.
@@ -71,8 +72,8 @@ Layout change
 
 ``make eco VARIANT=reva`` (and ``revb``) starts from ``build/VARIANT/results/6_final.odb``, release 1.0's database, and works in ``build/eco/VARIANT``:
 
-#. ``core_reset_plan.tcl`` places each module's cells at the centre of the registers that it serves, and each cell that drives a D pin at its flip-flop, and writes the edit list.
-#. The flow's edit session (``flow/route_repair.tcl``) takes the fill out, adds the cells and nets, legalises the new cells with every other cell locked, routes the changed nets again with an incremental global route, repairs antennas and places the fill.
+#. ``core_reset_plan.tcl`` maps the patch's cells and nets onto the database and writes the edit list. No net gets more than eight inputs: a new net over the limit keeps seven or fewer and passes the rest through buffers, and a gate that the kit has in one strength only (XOR, XNOR, OAI, NAND3, NAND4) drives a buffer where it has four inputs or more. A net of release 1.0 that would go over the limit stops the plan. The plan places the cells itself: each free cell goes to the mean of the centres of the nets it is on, and the cells are legalised on the plan's own copy of the database, those at D pins first, then one at a time in three batches of falling chain length (the gates on the longest chain through the cell), each placed again after its predecessors have legal sites.
+#. The flow's edit session (``flow/route_repair.tcl``) takes the fill out, adds the cells and nets, legalises the new cells with every other cell locked (they stand on legal sites already), routes the changed nets again with an incremental global route, repairs antennas and places the fill.
 #. The flow's measurement session (``flow/route_repair_plan.tcl``) extracts the result and reports setup, hold, slew and load.
 #. Where timing misses, the closure ECO's rounds follow as in release 1.0's flow.
 #. The flow's final report and GDS steps write ``6_final.odb`` and ``6_final.gds``.

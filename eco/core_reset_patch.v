@@ -27,11 +27,14 @@ endmodule
 // Release 1.0 converts the synchronized code through a ripple of XOR gates, and its next
 // states arrive late in the period. The patch forms its own selects from the registers, with
 // the code compared in Gray, and passes each late next state through one gate at the end.
+// It reads round_count and next_q at their flip-flops' inverted outputs (count_qn, next_qn),
+// which release 1.0 leaves free but for two bits, since their true outputs already drive up
+// to eight pins, the kit's fanout limit.
 module eco_round_counter (
     input  logic [15:0] gray_seen,
-    input  logic [15:0] count_q,
+    input  logic [15:0] count_qn,
     input  logic [15:0] count_d,
-    input  logic [15:0] next_q,
+    input  logic [15:0] next_qn,
     input  logic [15:0] next_d,
     input  logic        fresh_q,
     input  logic        valid_d,
@@ -39,14 +42,26 @@ module eco_round_counter (
     output logic [15:8] next_new
 );
 
+    logic [15:0] count_q;
+    logic [15:0] next_q;
+
+    assign count_q = ~count_qn;
+    assign next_q  = ~next_qn;
+
     // The synchronizer outputs also start release 1.0's conversion, so the patch takes them
-    // through a buffer each and loads them with one input only.
+    // through two buffers each, one for its own conversion and one for the comparison, and
+    // loads each output with two inputs only.
     logic [15:0] gray;
+    logic [15:0] gray_match;
 
     for (genvar index = 0; index < 16; index++) begin : g_gray
         sg13g2_buf_2 u_gray (
             .A (gray_seen[index]),
             .X (gray[index])
+        );
+        sg13g2_buf_2 u_gray_match (
+            .A (gray_seen[index]),
+            .X (gray_match[index])
         );
     end
 
@@ -68,7 +83,7 @@ module eco_round_counter (
     logic keep;
     logic repeat_code;
 
-    assign step        = valid_d & ~fresh_q & (gray == (next_q ^ (next_q >> 1)));
+    assign step        = valid_d & ~fresh_q & (gray_match == (next_q ^ (next_q >> 1)));
     assign load        = valid_d & fresh_q;
     assign keep        = ~step & ~load;
     assign repeat_code = (load & (seen == 16'd65407)) | (step & (next_q == 16'd65407));

@@ -59,12 +59,16 @@ eco:
 	cat $(ECO_WORK)/reports/eco_core_reset_plan.rpt $(ECO_WORK)/reports/5_2_route_repair.rpt
 	cp $(ECO_WORK)/reports/5_2_route_repair.rpt $(ECO_WORK)/reports/eco_core_reset_make.rpt
 	# where the patch misses setup, hold, slew or load, the closure ECO's rounds follow, as in
-	# release 1.0's fill stage, from the patched database (flow/pre_fill.tcl)
+	# release 1.0's fill stage, from the patched database (flow/pre_fill.tcl), with no setup or
+	# hold margin: they mend misses only, so that release 1.0's cells stay as released where the
+	# patch meets timing (in eco-revb-4 a round run for a slew miss at the 0.1 ns setup margin
+	# resized and moved two of release 1.0's buffers, which the frozen placement check failed)
 	if awk '/^after .* setup WNS/ { if ($$5 < 0 || $$10 < 0) miss = 1 } \
 		/^after .*slew violations/ { if ($$4 + 0 > 0 || $$7 + 0 > 0) miss = 1 } \
 		/^after .*clock misses/ { if ($$4 > 0) miss = 1 } END { exit !miss }' $(ECO_WORK)/reports/eco_core_reset_make.rpt; then \
 		ln -sf 6_1_eco.odb $(ECO_WORK)/results/5_2_route.odb && \
-		$(ECO_ORFS) do-5_3_fillcell ROUTE_REPAIR_INPUT=6_1_eco.odb ROUTE_REPAIR_PASSES=0 ROUTE_ECO_ROUNDS=$(ECO_CLOSURE_ROUNDS) && \
+		$(ECO_ORFS) do-5_3_fillcell ROUTE_REPAIR_INPUT=6_1_eco.odb ROUTE_REPAIR_PASSES=0 ROUTE_ECO_ROUNDS=$(ECO_CLOSURE_ROUNDS) \
+			ROUTE_ECO_SETUP_MARGIN=0 ROUTE_REPAIR_HOLD_MARGIN=0 && \
 		cat $(ECO_WORK)/reports/5_2_route_repair.rpt && \
 		cp $(ECO_WORK)/results/5_3_fillcell.odb $(ECO_WORK)/results/6_1_fill.odb; \
 	else \

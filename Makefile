@@ -119,9 +119,10 @@ cases:
 xcheck:
 	sh scripts/xcheck_reset.sh
 
-# the table of the views and their checksums in the release notes (generated, checked in CI)
+# the tables of the views and their checksums in the release notes (generated, checked in CI)
 release-views:
-	python3 scripts/release_views.py --out doc/release_views.rst
+	python3 scripts/release_views.py --release 1.0 --out doc/release_views.rst
+	python3 scripts/release_views.py --release 1.1 --out doc/release_views_1.1.rst
 
 # Release 1.0's databases were built on seven threads (runs/release-1.rst), and release 1.1's
 # ECO starts from them, so the flow and the ECO run on that count whatever NUM_CORES says.

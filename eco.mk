@@ -8,7 +8,7 @@ ECO_TYP_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C
 ECO_ORFS = $(ORFS) WORK_HOME=$(ECO_WORK) RESULTS_DIR=$(ECO_WORK)/results LOG_DIR=$(ECO_WORK)/logs \
 	REPORTS_DIR=$(ECO_WORK)/reports OBJECTS_DIR=$(ECO_WORK)/objects
 
-.PHONY: eco-src eco-synth eco-patch eco eco-plan
+.PHONY: eco-src eco-synth eco-patch eco eco-plan eco-picture
 
 eco-src:
 	bash scripts/eco_src.sh $(ECO_SRC)
@@ -77,3 +77,7 @@ eco:
 	cp $(ECO_WORK)/results/5_1_grt.sdc $(ECO_WORK)/results/6_1_fill.sdc
 	cp $(ECO_WORK)/results/5_1_grt.sdc $(ECO_WORK)/results/6_final.sdc
 	$(ECO_ORFS) do-6_report do-gds
+
+# the patch's cells round the registers they serve, on the ECO's final database (runs/eco_VARIANT.png)
+eco-picture:
+	openroad -python scripts/eco_picture.py $(ECO_WORK)/results/6_final.odb $(ECO_WORK)/reports/eco.png 900

@@ -9,6 +9,36 @@ The document Hand-off views describes how the views are written and what the tim
 
 Revision A's figures come from run reva-route-9 and its sign-off run signoff-reva-9, the clean-checkout run of ``make signoff-reva`` at commit fa6c060 for release 1.0, which ends in SIGNOFF PASS.
 
+Release 1.1
+-----------
+
+Release 1.1 (doc/release-1.1.rst) is an ECO on release 1.0's routed databases: 310 cells added to each revision, none of release 1.0's removed, resized or moved.
+Its views are ``views/reva-1.1`` and ``views/revb-1.1``, with their manifests, beside release 1.0's, which stay as released.
+Ports, pins, pin order and outline are those of release 1.0 (the sign-off command's ``frozen`` check), so the pin and grid tables below hold for both releases; the abstracts and timing models were written again from the ECO's databases.
+For the integrator the change is in the resets: a core reset alone keeps every line's symbol frame (Resets, below).
+The figures of release 1.1 come from signoff-eco-reva-2 and signoff-eco-revb-1, the runs of ``make signoff`` for release 1.1, which end in SIGNOFF PASS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - revision A
+     - revision B
+   * - setup, slow, typical, fast
+     - +0.111, +2.048, +3.039 ns
+     - +0.050, +2.016, +3.032 ns
+   * - hold, slow, typical, fast
+     - +0.100, +0.081, +0.046 ns
+     - +0.096, +0.072, +0.037 ns
+   * - power at the sustained workload (typical corner)
+     - 107.74 mW
+     - 107.66 mW
+   * - static IR drop
+     - 2.73 mV (0.228%) on ``VDD``
+     - 1.84 mV (0.154%) on ``VDD``
+
+Everything else in these notes, unless a figure names its run, describes release 1.0 and holds for release 1.1 as well.
+
 Pins and outline
 ----------------
 

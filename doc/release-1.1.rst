@@ -9,38 +9,87 @@ The change is an ECO on release 1.0's routed databases of both revisions, which 
 Status
 ------
 
-Release 1.1 is not signed off yet.
-The patched RTL, its bench and model, the netlist patch and its proofs are complete (runs/eco-bench-1.rst, runs/eco-plan-1.rst), and a reviewer who had no part in the change worked the cases through it (design review, release 1.1; runs/eco-review-1.rst).
-Release 1.0 was rebuilt from a clean checkout to byte-identical databases of both revisions (runs/release-1.1.rst).
-The ECO's layout runs on revision A route without a router violation and meet hold, slew and load, but the round counter's first value has not yet met setup at the slow corner (runs/eco-reva-1.rst):
+Release 1.1 is signed off on both revisions.
+``make -j2 signoff SIGNOFF_ARGS=--record`` ran to its end in one clean checkout that had rebuilt release 1.0 from commit f286e39 (runs/release-1.1.rst), at commit 413c238 with the ECO stage of 6d145ac: release 1.0's two sign-off runs passed again with every figure as released, and the ECO on each revision ended in ``SIGNOFF PASS unukalhai-eco-reva`` and ``SIGNOFF PASS unukalhai-eco-revb``, with ``signoff/pending`` empty and the figures recorded in ``runs/signoff.csv``.
+The release runs (``signoff run signoff/unukalhai-eco.toml -D variant=reva --release`` and the same for ``revb``) run on the commit that adds the views and the record that those runs wrote (runs/release-1.1.rst).
+
+.. list-table:: Release 1.1 sign-off (signoff-eco-reva-2, signoff-eco-revb-1)
+   :header-rows: 1
+
+   * - figure
+     - revision A
+     - revision B
+   * - setup slack, slow, typical, fast
+     - +0.111, +2.048, +3.039 ns
+     - +0.050, +2.016, +3.032 ns
+   * - hold slack, slow, typical, fast
+     - +0.100, +0.081, +0.046 ns
+     - +0.096, +0.072, +0.037 ns
+   * - cells added, removed, resized, moved (``frozen``; goal 440 added)
+     - 310, 0, 0, 0
+     - 310, 0, 0, 0
+   * - nets routed again (goal 690)
+     - 573
+     - 636
+   * - ports, pins, pin order, outline, placement of release 1.0's cells
+     - unchanged
+     - unchanged
+   * - power (workload, typical corner), IR drop
+     - 107.74 mW (release 1.0: 107.73 mW), 2.73 mV (0.228%)
+     - 107.66 mW (release 1.0: 107.65 mW), 1.84 mV (0.154%)
+   * - equiv (against the resynthesised patched RTL), rtl (against the patched RTL)
+     - PASS
+     - PASS
+   * - bench, gatesim, coverage, mutants, faults
+     - 12 runs and 17 of 17 items, 24 of 24, 99.70% lines and 97.42% branches, 28 of 30 and 18 of 20 control mutants caught, 7 of 7
+     - the same
+   * - DRC, LVS, antenna, routing, electrical
+     - PASS
+     - PASS
+
+The patched RTL, its bench and model, the netlist patch and its proofs are described in runs/eco-bench-1.rst and runs/eco-plan-1.rst, and a reviewer who had no part in the change worked the cases through it (design review, release 1.1; runs/eco-review-1.rst).
+
+ECO runs
+~~~~~~~~
+
+The netlist patch is laid into release 1.0's routed database of each revision by ``make eco`` (eco/README.rst).
+The flow's extracted measure at the slow corner after the edit session:
 
 .. list-table::
    :header-rows: 1
 
    * - run
      - change
-     - setup WNS, slow (flow's extracted measure)
-     - hold WNS, slow and fast
+     - setup WNS
+     - result
    * - eco-reva-1
-     - first patch
+     - first patch, all cells started at the registers' centre
      - -14.569 ns
-     - +0.100, +0.046 ns
-   * - eco-reva-2
-     - reduction modulo 17 from digits, cells at double drive
-     - -1.227 ns
-     - +0.100, +0.046 ns
-   * - eco-reva-3
-     - synchronizer outputs buffered, final gates at their flip-flops
-     - -0.938 ns
-     - +0.100, +0.046 ns
+     - stopped
+   * - eco-reva-2, -3
+     - reduction modulo 17 from digits, double drive, buffered synchronizer outputs, final gates at their flip-flops
+     - -1.227, -0.938 ns
+     - stopped
    * - eco-reva-4
-     - the round counter's cells start at the emptiest tile beside its registers
-     - -0.435 ns, +0.053 ns after the closure ECO's first round
-     - +0.100, +0.048 ns
-
-The sign-off run on eco-reva-4 (signoff-eco-reva-1) passed 29 checks and failed on fanout: 18 pins of the patch drive more than 8 pins, because each of the round counter's selects drives its 16 final gates.
-Setup (+0.053, +2.046, +3.039 ns), hold (+0.100, +0.082, +0.048 ns), equiv, rtl, frozen placement, DRC, LVS, gate-level simulation and the faults passed; 289 cells were added and 575 nets routed again, within the goals of 440 and 690; power is 107.83 mW and IR drop 2.74 mV.
-Revision B's first ECO run (eco-revb-1) missed setup by 1.724 ns after its edits and was stopped (runs/eco-revb-1.rst).
+     - cells started at the emptiest tile nearby
+     - -0.435 ns, +0.053 ns after a closure round
+     - signoff-eco-reva-1: fanout of 18 pins over 8
+   * - eco-revb-1
+     - as eco-reva-4
+     - -1.724 ns
+     - stopped
+   * - eco-revb-2, -3
+     - inverted register outputs, fanout split, cells legalised by the plan in batches (single, double drive)
+     - -1.656, -1.729 ns
+     - stopped
+   * - eco-reva-5, eco-revb-4
+     - cells legalised one at a time by chain length, one-strength gates with four inputs or more buffered
+     - +0.111 ns; +0.047 ns
+     - frozen placement failed on revision B after a closure round at 0.1 ns margin
+   * - eco-reva-6, eco-revb-5 (``make signoff``)
+     - closure rounds with no margin
+     - +0.111 ns; +0.047 ns, +0.050 ns after the slew round
+     - SIGNOFF PASS
 
 Change
 ------
@@ -72,3 +121,11 @@ Findings of release 1.0's review
      - The README gives the rebuild times and says to keep release 1.0's databases under ``build/`` and to start a rebuild at the beginning of a session.
    * - G8: after a clean build, ``make views`` left both manifests and views/README.rst modified, because the GDS and SPEF carry the run's date and the table the checkout's commit.
      - The views step writes the delivered GDS (``build/views/NAME/unukalhai.gds``) as the flow's GDS with every date field of its library and cell headers set to zero, fixes each SPEF file's ``*DATE`` line, and gives as commit the last one that changed the views' inputs. Release 1.0's manifests were written again once with these rules (runs/release-1.1.rst); their models, abstracts and SDC files did not change.
+
+Views
+-----
+
+The views of release 1.1 were written by ``make signoff-eco-reva`` and ``make signoff-eco-revb`` (``make views VIEWS_SOURCE=build/eco/VARIANT VIEWS_NAME=VARIANT-1.1``) from the ECO's final databases, and stand in ``views/reva-1.1`` and ``views/revb-1.1`` beside release 1.0's, which did not change.
+Files that stay in ``build/`` (netlists, SPEF, GDS with zeroed dates, the database) are listed in each folder's ``MANIFEST`` with their checksums; the table is generated by ``make release-views`` (``scripts/release_views.py``), and CI checks that it is up to date.
+
+.. include:: release_views_1.1.rst

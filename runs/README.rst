@@ -571,6 +571,37 @@ Runs up to place-pins-inside use the first netlist (8,062 flip-flops), reva-plac
      - 0 router markers, no slew or load miss
      - 325, 255, 271 and 271 cells added
      - about 25 min each for plan, edits, legalisation, routing and antenna repair, on seven threads
+   * - eco-revb-1 to eco-revb-3
+     - release 1.1's ECO on revb-route-6's database; eco-revb-2 and -3 in scratch clones with a first version of the new plan (runs/eco-revb-1.rst)
+     - -1.724, -1.656 and -1.729 ns extracted after the edit session
+     - met
+     - met
+     - +0.096 ns slow, +0.037 ns fast
+     - 0
+     - 0 router markers, no slew or load miss
+     - 271, 299 and 299 cells added
+     - about 25 min each for the edit session, on seven threads
+   * - eco-reva-5, eco-revb-4
+     - the plan of 413c238 in scratch clones: cells legalised one at a time, one-strength gates buffered (runs/eco-reva-1.rst, runs/eco-revb-1.rst)
+     - +0.111 and +0.047 ns after the edits; +0.097 ns on revision B after a closure round at 0.1 ns margin
+     - met
+     - met
+     - +0.100 / +0.046 ns (A), +0.096 / +0.050 ns (B)
+     - 0
+     - 0 router markers; nine slew misses on revision B before its closure round
+     - 310 cells added each
+     - 5 min of plan and about 20 min of edit session; revision B's closure round 14 min
+   * - signoff-reva-10, signoff-revb-3, eco-reva-6, eco-revb-5, signoff-eco-reva-2, signoff-eco-revb-1
+     - ``make -j2 signoff NUM_CORES=7 SIGNOFF_ARGS=--record`` in the checkout that rebuilt release 1.0, at 413c238 with the ECO stage of 6d145ac (runs/release-1.1.rst)
+     - release 1.0 as released; release 1.1: +0.111 ns (A) and +0.050 ns (B) at the slow corner
+     - met
+     - met
+     - release 1.1: +0.046 ns (A) and +0.037 ns (B) fast
+     - 0
+     - SIGNOFF PASS on all four: 30 checks each for release 1.0, 32 each for release 1.1; 0 router and DRC markers, LVS clean
+     - release 1.1: 310 cells added each, 573 (A) and 636 (B) nets routed again, none of release 1.0's cells removed, resized or moved
+     - 2 h 29 min from start to the last verdict, on seven threads a revision, side by side
 
 ``reva_placed.png`` and ``revb_placed.png`` show the placed revisions (macros blue with their pin edge red, cells green by density, soft blockages light blue, keep-out pink, signal pins black).
 ``scripts/floorplan_picture.py`` draws them from ``3_place.odb`` of reva-plan-2 and revb-place-4.
+``eco_reva.png`` and ``eco_revb.png`` show release 1.1's patch on the final databases of eco-reva-6 and eco-revb-5 (its gates at D pins red, its other cells orange, the registers it reads or feeds blue, release 1.0's cells grey); ``make eco-picture VARIANT=reva`` (``scripts/eco_picture.py``) draws them.

@@ -59,3 +59,16 @@ The clock-domain paths of the intake have 7.96 ns of setup slack, and every hold
 The remaining miss is release 1.0's own late path plus one gate, which the routed database's sizing and, where needed, the closure ECO's rounds address.
 
 These estimates stack the new cells on one point, so they leave out the wires that legalisation adds. The first routed run, eco-reva-1, found the first value's path 14.6 ns late, where this estimate had not ranked it among the worst.
+
+Fanout check of the plan
+------------------------
+
+From commit 413c238 the plan counts every net's inputs after its edits: a new net over the kit's limit of eight is split through buffers, and a net of release 1.0 over it stops the plan.
+The check was run once on a bad input: the plan of 413c238 with its hooks set back to the true outputs of ``round_count`` and ``next_q`` (as eco-reva-4's patch read them), on revision A's release 1.0 database and the patch mapping of 2e13115.
+It stopped as it should, where signoff-eco-reva-1 had found ``round_count[1]`` and twelve other flip-flop outputs of release 1.0 among its 18 pins over the limit:
+
+.. code-block:: text
+
+   ECO PLAN FAIL: eco_round_counter: release 1.0's net round_count\[1\] would drive 10 inputs
+
+The committed patch reads those registers at their flip-flops' inverted outputs, and its plan passes on both revisions (runs/eco-reva-1.rst, runs/eco-revb-1.rst).

@@ -114,3 +114,59 @@ signoff-eco-reva-1
      - PASS
 
 The views of release 1.1 for revision A (``views/reva-1.1``) come from this database; ``rebuilt`` passed on them.
+
+eco-reva-5
+----------
+
+The patch and plan of commit 413c238 (eco/README.rst), run from a scratch clone before the commit on seven threads, beside eco-revb-4 (runs/eco-revb-1.rst); its edit list equals the committed plan's byte for byte.
+The patch reads ``round_count`` and ``next_q`` at their flip-flops' free inverted outputs, keeps every net at eight inputs or fewer (18 buffers), and the plan legalises the 310 cells itself, those at D pins first and then one at a time by falling chain length:
+
+.. code-block:: text
+
+   batch 0: 33 cells (chains of 0 to 0 gates) in 1 steps, 68 passes, moved by legalisation 6.9 um at the median, 13.4 um at most
+   batch 1: 93 cells (chains of 13 to 19 gates) in 93 steps, 1489 passes, moved by legalisation 16.4 um at the median, 40.7 um at most
+   batch 2: 93 cells (chains of 11 to 13 gates) in 93 steps, 761 passes, moved by legalisation 21.5 um at the median, 58.7 um at most
+   batch 3: 91 cells (chains of 2 to 11 gates) in 91 steps, 331 passes, moved by legalisation 21.6 um at the median, 86.2 um at most
+   made: 720 edits, 310 cells new or resized, 410 nets routed again
+   after   slow setup WNS   0.111 TNS     0.000  hold WNS   0.100 TNS    0.000
+   after   fast setup WNS   3.048 TNS     0.000  hold WNS   0.046 TNS    0.000
+   after   slew violations 0, capacitance violations 0
+   after   clock misses 0
+
+Setup, hold, slew and load were met after the edits, so no closure round ran.
+The sign-off command's ``frozen``, ``equiv``, ``rtl``, ``electrical`` and timing checks were run on this database alone (``--only``, scratch output): all passed but ``electrical``, whose only failing item was the pending row for the fanout miss with nothing left under it (the row is removed in 413c238); setup +0.111 ns and hold +0.046 ns, equal to the flow's measure.
+
+eco-reva-6 and signoff-eco-reva-2
+---------------------------------
+
+``make -j2 signoff NUM_CORES=7 SIGNOFF_ARGS=--record`` in the checkout that rebuilt release 1.0 (runs/release-1.1.rst) ran the ECO at commit 413c238 with the ECO stage of 6d145ac (eco-reva-6).
+Its plan, edits and measure equal eco-reva-5's line for line: 310 cells, 410 nets routed again, +0.111 ns setup and +0.046 ns fast hold after the edits, no slew or load miss, so no closure round ran.
+The floorplan check, the four-state reset check on the patched RTL, the scan shift simulation and the clock tree check passed on the final database (sha256 9263095c...), and the views were written into ``views/reva-1.1``.
+
+``signoff run signoff/unukalhai-eco.toml -D variant=reva -j 7 --record`` (signoff-eco-reva-2) ended in ``SIGNOFF PASS unukalhai-eco-reva: 32 passed; not applicable: levels, record``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slack
+     - setup +0.111, +2.048, +3.039 ns and hold +0.100, +0.081, +0.046 ns at the slow, typical and fast corners
+   * - frozen
+     - ports, pins, pin order, outline and placement unchanged; 310 cells added, 0 removed, resized or moved, 573 nets routed again (goals 440 and 690)
+   * - electrical
+     - no pin over the slew, capacitance or fanout limits (19 of 19)
+   * - equiv, rtl
+     - PASS against the resynthesised patched RTL and the patched RTL
+   * - bench, gatesim, coverage, mutants, faults
+     - 12 runs pass; 24 of 24 gate-level runs; 99.70% of lines, 97.42% of branches; 28 of 30 and 18 of 20 control mutants caught; faults 7 of 7
+   * - routing, antenna, drc, lvs, placement, grid, macros
+     - PASS, 0 router and DRC markers
+   * - power, ir
+     - 107.74 mW (56.12 mW in the clock network), IR drop 2.73 mV (0.228%)
+   * - clocks
+     - worst clock-pin slew 118.8 ps typical, port registers at most 0.408 ns from the mean on ``clk_core``
+   * - record
+     - 16 figures written to ``runs/signoff.csv``, not compared
+
+``runs/eco_reva.png`` (``make eco-picture VARIANT=reva``, ``scripts/eco_picture.py``) shows the patch on this database: its 33 gates at D pins red, its other 277 cells orange, the 96 registers that it reads or feeds blue, release 1.0's cells grey.

@@ -34,3 +34,29 @@ The abstracts, models and SDC files came out byte for byte the committed ones, a
 The manifests changed once: each SPEF file's ``*DATE`` line is now the epoch (one byte shorter, new checksums), the delivered GDS is ``build/views/NAME/unukalhai.gds`` with its dates set to zero (revision A 63e3238e..., revision B 319d3437..., the same sizes as the dated ``6_final.gds``), and the commit column names e3224c3, the last commit that changed the views' inputs.
 Those manifests and the views README were committed from this run, and the release notes' view table (doc/release_views.rst) was generated again from them.
 
+
+make signoff
+------------
+
+The same clone, its by-hand changes of the earlier ECO runs taken back (the record, the views README and revision A's first 1.1 views), was fast-forwarded to commit 413c238 and ran ``make -j2 signoff NUM_CORES=7 SIGNOFF_ARGS=--record`` in an empty environment apart from the tools' paths, from 08:36.
+Before its ECO steps began, it was fast-forwarded to 6d145ac, which changes only the ECO stage's closure margins in ``eco.mk``; the targets' own commands are the same in both commits, and release 1.0's steps do not read ``eco.mk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - release 1.0's flow (``make final``) of both revisions
+     - up to date but for the GDS merge, which ran again because the technology file of the build area was newer; both ``6_final.odb`` unchanged (17884c66..., f0f68f01...)
+   * - release 1.0's checks, views and sign-off (signoff-reva-10, signoff-revb-3)
+     - floorplan check, four-state reset check, scan shift and clock tree check pass; the views came out byte for byte the committed ones (the tree stayed clean); ``SIGNOFF PASS unukalhai-reva`` and ``unukalhai-revb``, 30 checks each (frozen, levels, faults and record not applicable), setup +0.112 and +0.072 ns, hold +0.049 and +0.037 ns, 107.73 and 107.65 mW, as released; the record's rows came out unchanged
+   * - release 1.1's sources, synthesis and patch mapping
+     - ``make eco-src``, ``eco-synth``, ``eco-patch``
+   * - ECO of revision A (eco-reva-6)
+     - as eco-reva-5: 310 cells, 410 nets routed again, +0.111 ns setup and +0.046 ns fast hold after the edits, no closure round (runs/eco-reva-1.rst)
+   * - ECO of revision B (eco-revb-5)
+     - as eco-revb-4 up to its edits (+0.047 ns, nine slew misses), then one closure round with no margin that sized the intake's ``eco_core_reset_14`` alone: +0.050 ns (runs/eco-revb-1.rst)
+   * - release 1.1's checks, views and sign-off (signoff-eco-reva-2, signoff-eco-revb-1)
+     - floorplan check, four-state reset check on the patched RTL, scan shift and clock tree check pass on both ECO databases; ``SIGNOFF PASS unukalhai-eco-reva`` (32 checks; levels and record not applicable) and ``SIGNOFF PASS unukalhai-eco-revb`` (32 checks; levels and record not applicable)
+
+The run ended at 11:05, 2 h 29 min after its start, with the views of release 1.1 in ``views/reva-1.1`` and ``views/revb-1.1`` and the release 1.1 rows in ``runs/signoff.csv``; those were committed with this record.

@@ -41,7 +41,7 @@ verdict() {
 }
 
 generated_files_unchanged() {
-    make cases && make release-views && git diff --exit-code --stat -- tests/cases rtl/twiddle_rom.sv doc/release_views.rst
+    make cases && make release-views && git diff --exit-code --stat -- tests/cases rtl/twiddle_rom.sv doc/release_views.rst doc/release_views_1.1.rst
 }
 
 step lock signoff lock

@@ -104,4 +104,5 @@ def main():
     write_png(sys.argv[2], pixels, width, height)
 
 
-main()
+if __name__ == "__main__":
+    main()

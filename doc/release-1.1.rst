@@ -9,9 +9,9 @@ The change is an ECO on release 1.0's routed databases of both revisions, which 
 Status
 ------
 
-Release 1.1 is signed off on both revisions.
+Release 1.1 is signed off on both revisions at commit 338785e.
 ``make -j2 signoff SIGNOFF_ARGS=--record`` ran to its end in one clean checkout that had rebuilt release 1.0 from commit f286e39 (runs/release-1.1.rst), at commit 413c238 with the ECO stage of 6d145ac: release 1.0's two sign-off runs passed again with every figure as released, and the ECO on each revision ended in ``SIGNOFF PASS unukalhai-eco-reva`` and ``SIGNOFF PASS unukalhai-eco-revb``, with ``signoff/pending`` empty and the figures recorded in ``runs/signoff.csv``.
-The release runs (``signoff run signoff/unukalhai-eco.toml -D variant=reva --release`` and the same for ``revb``) run on the commit that adds the views and the record that those runs wrote (runs/release-1.1.rst).
+The release runs (``signoff run signoff/unukalhai-eco.toml -D variant=reva --release`` and the same for ``revb``, release-eco-reva-1 and release-eco-revb-1) then passed on commit 338785e, which adds the views and the record that those runs wrote: SIGNOFF PASS, 33 checks each, with the record of 18 figures compared (runs/release-1.1.rst).
 
 .. list-table:: Release 1.1 sign-off (signoff-eco-reva-2, signoff-eco-revb-1)
    :header-rows: 1

@@ -75,7 +75,7 @@ Layout change
 #. ``core_reset_plan.tcl`` maps the patch's cells and nets onto the database and writes the edit list. No net gets more than eight inputs: a new net over the limit keeps seven or fewer and passes the rest through buffers, and a gate that the kit has in one strength only (XOR, XNOR, OAI, NAND3, NAND4) drives a buffer where it has four inputs or more. A net of release 1.0 that would go over the limit stops the plan. The plan places the cells itself: each free cell goes to the mean of the centres of the nets it is on, and the cells are legalised on the plan's own copy of the database, those at D pins first, then one at a time in three batches of falling chain length (the gates on the longest chain through the cell), each placed again after its predecessors have legal sites.
 #. The flow's edit session (``flow/route_repair.tcl``) takes the fill out, adds the cells and nets, legalises the new cells with every other cell locked (they stand on legal sites already), routes the changed nets again with an incremental global route, repairs antennas and places the fill.
 #. The flow's measurement session (``flow/route_repair_plan.tcl``) extracts the result and reports setup, hold, slew and load.
-#. Where timing misses, the closure ECO's rounds follow as in release 1.0's flow.
+#. Where setup, hold, slew or load misses, the closure ECO's rounds follow as in release 1.0's flow, but with no setup or hold margin (``ROUTE_ECO_SETUP_MARGIN=0``, ``ROUTE_REPAIR_HOLD_MARGIN=0``), so that they mend misses only and leave release 1.0's cells as released where the patch meets timing. On revision B one round sizes the intake's ``eco_core_reset_14`` for a slew miss (runs/eco-revb-1.rst); on revision A none runs.
 #. The flow's final report and GDS steps write ``6_final.odb`` and ``6_final.gds``.
 
 The plan reports the cells added and the flip-flops re-fed, the edit session the nets routed again, and the sign-off run's ``frozen`` check counts both against the start database.

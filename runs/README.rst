@@ -601,6 +601,16 @@ Runs up to place-pins-inside use the first netlist (8,062 flip-flops), reva-plac
      - SIGNOFF PASS on all four: 30 checks each for release 1.0, 32 each for release 1.1; 0 router and DRC markers, LVS clean
      - release 1.1: 310 cells added each, 573 (A) and 636 (B) nets routed again, none of release 1.0's cells removed, resized or moved
      - 2 h 29 min from start to the last verdict, on seven threads a revision, side by side
+   * - release-eco-reva-1, release-eco-revb-1
+     - ``signoff run signoff/unukalhai-eco.toml -D variant=... --release`` on commit 338785e, over the databases and views of eco-reva-6 and eco-revb-5 (runs/release-1.1.rst)
+     - as signoff-eco-reva-2 and signoff-eco-revb-1
+     - as above
+     - as above
+     - as above
+     - 0
+     - SIGNOFF PASS, 33 checks each, with the record of 18 figures compared
+     - as above
+     - about 39 min each on seven threads, side by side
 
 ``reva_placed.png`` and ``revb_placed.png`` show the placed revisions (macros blue with their pin edge red, cells green by density, soft blockages light blue, keep-out pink, signal pins black).
 ``scripts/floorplan_picture.py`` draws them from ``3_place.odb`` of reva-plan-2 and revb-place-4.

@@ -60,3 +60,17 @@ Before its ECO steps began, it was fast-forwarded to 6d145ac, which changes only
      - floorplan check, four-state reset check on the patched RTL, scan shift and clock tree check pass on both ECO databases; ``SIGNOFF PASS unukalhai-eco-reva`` (32 checks; levels and record not applicable) and ``SIGNOFF PASS unukalhai-eco-revb`` (32 checks; levels and record not applicable)
 
 The run ended at 11:05, 2 h 29 min after its start, with the views of release 1.1 in ``views/reva-1.1`` and ``views/revb-1.1`` and the release 1.1 rows in ``runs/signoff.csv``; those were committed with this record.
+
+Release runs
+------------
+
+The same checkout, its working files taken back to the commit, was fast-forwarded to 338785e, which adds the views of release 1.1, the record and the documents of the run above, and ran ``signoff run signoff/unukalhai-eco.toml -D variant=reva --release -j 7`` and the same for ``revb`` side by side, in an empty environment apart from the tools' paths (release-eco-reva-1, release-eco-revb-1):
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS unukalhai-eco-reva: 33 passed; not applicable: levels
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS unukalhai-eco-revb: 33 passed; not applicable: levels
+
+Every recorded figure was within its bar of the record, and the runs took about 39 min each.

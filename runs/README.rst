@@ -610,7 +610,7 @@ Runs up to place-pins-inside use the first netlist (8,062 flip-flops), reva-plac
      - 0
      - SIGNOFF PASS, 33 checks each, with the record of 18 figures compared
      - as above
-     - about 39 min each on seven threads, side by side
+     - 37 min (A) and 36 min (B) on seven threads each, side by side
 
 ``reva_placed.png`` and ``revb_placed.png`` show the placed revisions (macros blue with their pin edge red, cells green by density, soft blockages light blue, keep-out pink, signal pins black).
 ``scripts/floorplan_picture.py`` draws them from ``3_place.odb`` of reva-plan-2 and revb-place-4.

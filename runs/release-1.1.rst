@@ -73,4 +73,4 @@ The same checkout, its working files taken back to the commit, was fast-forwarde
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS unukalhai-eco-revb: 33 passed; not applicable: levels
 
-Every recorded figure was within its bar of the record, and the runs took about 39 min each.
+Every recorded figure was within its bar of the record; the runs took 36 min (B) and 37 min (A).

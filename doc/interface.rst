@@ -623,13 +623,14 @@ The register keeps its value.
      - the trainer runs
    * - 1
      - ``DONE``
-     - the last run finished and its taps are committed
+     - the last run finished and its taps are committed, cleared when ``START`` is accepted
    * - 2
      - ``ERROR``
-     - the last run stopped without a commit, because a block was overwritten before it was read, the converter domain restarted, or ``LINE`` was above 47
+     - the last run stopped without a commit, because a block was overwritten before it was read, the converter domain restarted, or ``LINE`` was above 47.
+       Cleared when ``START`` is accepted, or set at that edge for a ``LINE`` above 47.
    * - 15 to 8
      - ``ITERATION``
-     - gradient steps done in the current or last run
+     - gradient steps done in the current or last run, cleared when ``START`` is accepted
 
 The trainer's steps and number formats are given in the tap trainer section of the specification.
 

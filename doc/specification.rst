@@ -100,6 +100,7 @@ That covers 14 cycles of ``clk_adc``, the slowest clock, so each reset chain, ea
        ``tx_ready`` and ``rx_valid`` are low during the reset.
        The memory contents are kept.
        After the release every line's symbol boundaries follow ``68k + offset[L]`` from the converter's restart, with the symbol numbers and ring words they would have had without the reset, at any time after the converter reset (since release 1.1).
+       Every window that is not yet overrun is then served, including one already served in full before the reset, whose 32 tones then leave a second time and whose transmit tones are requested again.
      - The intake keeps writing the rings.
        The registers answer every memory window access and every access to a register kept in ``clk_core`` with SLVERR while the core is in reset, and a pending window request is dropped.
    * - ``rst_ctrl_n``
@@ -114,7 +115,8 @@ Line schedule
 -------------
 
 The converter interface delivers one sample of every line in each round, in line order 0 to 47.
-A round lasts 1/276,000 s, about 425.7 ``clk_core`` cycles.
+A round lasts 1/276,000 s, about 425.7 ``clk_core`` cycles, and the converter may place its 48 samples anywhere within that period.
+The block keeps its rules in rounds, and the cycle figures given for a number of rounds hold for evenly spaced samples.
 Rounds are counted from the first round that the intake completes after its reset (round 0).
 Sample ``n`` of a line is the one delivered in round ``n``.
 

@@ -36,8 +36,12 @@ A registered transmit path that still presents a beat of the old line in the fir
 
 The timeout is counted in cycles with ``tx_ready`` high and no accepted beat.
 The count restarts when a request opens and at each accepted beat.
-When it reaches ``16*cfg_tx_timeout`` cycles, the remaining tones of the line-symbol are given up at that edge and the request closes.
+When it reaches ``16*(cfg_tx_timeout + 1)`` cycles, the remaining tones of the line-symbol are given up at that edge and the request closes.
 ``cfg_tx_timeout`` = 0 disables the timeout.
+The count is 12 bits wide and is compared with the limit for equality.
+A ``TX_TIMEOUT`` written while a request waits therefore applies at once if the count has not yet reached the new limit.
+If the count has passed it, the tones are given up only after the count wraps and reaches it again, up to 4,096 cycles later.
+A write of 0 stops the give-up until another value is written.
 A given-up line-symbol leaves an end mark in the FIFO, and every tone after the last accepted one is treated as missing.
 An accepted beat at the edge that would give up takes precedence.
 
@@ -116,6 +120,8 @@ The special cases are:
      - ``T``
 
 ``cfg_cancel`` and ``cfg_adapt`` are sampled per tone as it enters the echo canceller.
+A write to ``MU_SHIFT`` applies to the tones that enter after it.
+A tone that is in the canceller at the write may update ``Wc`` and ``Wp`` with the old or the new value each, because the two updates read ``cfg_mu_shift`` separately.
 The transmit tones are pulled and stored as previous tones whether or not cancellation is on, so the tags stay valid while ``cfg_cancel`` is low.
 
 Products

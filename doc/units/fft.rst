@@ -109,7 +109,8 @@ The tone is ``X2`` divided by 16 (``X/8``), rounded half up and saturated to 18 
 ``sat18`` clips to -131072 and 131071.
 The scaling by 1/8 makes the transform unitary, so a tone has the RMS value of the time-domain samples.
 A full-scale sinusoid on one tone reaches the limit.
-The result stays within 2 LSB of the exact transform of the same input.
+Each part of a tone is within 7.1 LSB of ``X/8`` of the same input whenever that exact value lies within the 18-bit range.
+The bound is the sum of three worst cases: the 14-bit twiddles at full-scale input (5.7 LSB), the roundings of the rotations carried to the tone (0.9 LSB) and the final rounding (0.5 LSB).
 
 .. list-table::
    :header-rows: 1
@@ -190,7 +191,7 @@ Resets
 
 The back end takes the core reset whose assertion is synchronous, so no macro request changes near a clock edge.
 A core reset alone empties the fill stage, frees both buffers, points the fill pointer at buffer 0, and stops the transform and the split step.
-The line-symbols in the back end are lost, and their tones are never delivered.
+The line-symbols in the back end are abandoned, and their tones are delivered in full only if their windows are served again after the release.
 The buffer contents are kept.
 
 Clock gates

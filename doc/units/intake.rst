@@ -134,6 +134,7 @@ Window writes to a ring go through port B, with the same hold-off, so they never
 The ring wrapper has no byte mask on port B, so ``win_strb`` is ignored and all 32 bits are written.
 A sample written by software in this way is overwritten by the intake when its round comes again.
 Software that loads test data into the rings therefore holds the converter domain in reset.
+A window write to a word that a line-symbol in service reads gives that line-symbol an undefined mix of old and new samples.
 
 The window bridge sits far from the rings, so the window request (``win_req``, ``win_write``, ``win_addr`` and ``win_wdata``) is registered beside them and reaches the arbiter one cycle after ``win_req``.
 The registered request falls with ``win_ack``, one cycle before the bridge drops ``win_req``, so an answered access is never issued twice.

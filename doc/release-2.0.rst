@@ -76,6 +76,7 @@ It is not a sign-off figure: the release's figure will be the sign-off power che
 Open
 ----
 
+* Utilization misses its target on both revisions, 48.91% against 50% on revision A and 53.87% against 55% on revision B, with a tolerance of 1% (global placement, run cts-gates-1). The outlines and pins are release 1.1's, and the gated netlist has less cell area than the netlist that sized them. The floorplan check fails on this item, which stands in ``signoff/pending``.
 * Global routing of revision B's gated netlist: its trial route was stopped with 764 grid cells over after 25 extra iterations, where release 1.0's placement routed clean; revision A converges with revision B's layer reductions (runs/cts-gates-1.rst).
 * Layout of both revisions to sign-off, from one clean-checkout ``make signoff``.
 * ``make port-registers`` on both revisions' final databases (H3), and revision B's band density after routing (H4).

@@ -19,10 +19,7 @@ WORK = os.path.join(ROOT, "build", "checks", "floorplan")
 
 UTILIZATION = {"reva": 50.0, "revb": 55.0}
 UTILIZATION_TOLERANCE = 1.0
-# Release 1.0's netlist sized these outlines for the utilizations above, and they are frozen
-# (flow/outline.tcl). A later netlist with less cell area may stand below its target on them,
-# never above it.
-FROZEN_DIE = {"reva": (2753.76, 1719.90), "revb": (2753.76, 1632.96)}
+PENDING = os.path.join(ROOT, "signoff", "pending")
 PIN_HEIGHT_SHARE = 0.85
 MIN_CHANNEL = 80.0
 SCAN_CHAINS = 8
@@ -218,6 +215,10 @@ def check_macros(block, check, die):
                    f"less than {MIN_CHANNEL} um in front of its pins ({blocked or 'core edge'})")
 
 
+def utilization_ok(utilization, target):
+    return abs(utilization - target) <= UTILIZATION_TOLERANCE
+
+
 def check_utilization(block, check, variant, keepout):
     core = box_um(block, block.getCoreArea())
     cells = 0.0
@@ -233,14 +234,8 @@ def check_utilization(block, check, variant, keepout):
     free = area(core) - macros - blocked
     utilization = 100.0 * cells / free if free > 0 else 0.0
     target = UTILIZATION[variant]
-    die = box_um(block, block.getDieArea())
-    frozen = all(abs(size - frozen_size) < 0.01 for size, frozen_size in zip((die[2], die[3]), FROZEN_DIE[variant]))
-    if frozen:
-        check.item(utilization <= target + UTILIZATION_TOLERANCE, "utilization",
-                   f"{utilization:.2f}% over {target:.0f}% on the frozen outline (cells {cells:.0f} um2, free {free:.0f} um2)")
-    else:
-        check.item(abs(utilization - target) <= UTILIZATION_TOLERANCE, "utilization",
-                   f"{utilization:.2f}% against {target:.0f}% (cells {cells:.0f} um2, free {free:.0f} um2)")
+    check.item(utilization_ok(utilization, target), "utilization",
+               f"{utilization:.2f}% against {target:.0f}% (cells {cells:.0f} um2, free {free:.0f} um2)")
     return utilization, cells
 
 
@@ -453,6 +448,43 @@ def run(variant, paths, die_height_a, config, scan, sized=None, reference=None, 
     return check.failed
 
 
+def pending_rows(path, variant):
+    rows = {}
+    if not os.path.exists(path):
+        return rows
+    with open(path) as stream:
+        for line in stream:
+            fields = line.split(None, 1)
+            if not fields or fields[0].startswith("#"):
+                continue
+            name, _, item = fields[0].partition(":")
+            if name in ("floorplan", f"floorplan-{variant}") and item:
+                rows[item] = fields[1].strip() if len(fields) > 1 else ""
+    return rows
+
+
+# a failure listed in signoff/pending leaves the check open; a row with nothing failing under it fails
+def judge(failed, rows):
+    names = [entry.split(":", 1)[0] for entry in failed]
+    unlisted = [entry for entry, name in zip(failed, names) if name not in rows]
+    listed = [entry for entry, name in zip(failed, names) if name in rows]
+    stale = [item for item in rows if item not in names]
+    return unlisted, listed, stale
+
+
+def verdict(failed, rows):
+    unlisted, listed, stale = judge(failed, rows)
+    for entry in listed:
+        print(f"LISTED {entry} (signoff/pending: {rows[entry.split(':', 1)[0]]})")
+    for item in stale:
+        print(f"FAIL pending row floorplan:{item}: nothing under it fails, so the row must go")
+    if unlisted or stale:
+        print(f"FLOORPLAN FAIL: {len(unlisted)} unlisted failures, {len(stale)} stale pending rows")
+        return False
+    print(f"FLOORPLAN OPEN: {len(listed)} failures, each listed in signoff/pending" if listed else "FLOORPLAN PASS")
+    return True
+
+
 def case_lefs():
     pdk = os.environ["PDK_ROOT"]
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2", "lef")
@@ -483,6 +515,22 @@ def self_test():
             if any(f.startswith(kept) for f in failed):
                 print(f"MISS {case['def']}: the check reported '{kept}' on a copy that keeps it")
                 missed += 1
+    for utilization, target, expected in ((48.91, 50.0, False), (53.87, 55.0, False), (50.04, 50.0, True),
+                                          (55.11, 55.0, True), (56.2, 55.0, False)):
+        if utilization_ok(utilization, target) != expected:
+            print(f"MISS utilization {utilization}% against {target}%: expected {'pass' if expected else 'fail'}")
+            missed += 1
+    verdicts = [
+        (["utilization: 48.91% against 50%"], {}, False),
+        (["utilization: 48.91% against 50%"], {"utilization": "reason"}, True),
+        (["utilization: 48.91% against 50%", "aspect ratio: x"], {"utilization": "reason"}, False),
+        ([], {"utilization": "reason"}, False),
+        ([], {}, True),
+    ]
+    for failed, rows, expected in verdicts:
+        if verdict(failed, rows) != expected:
+            print(f"MISS pending rows {rows} with failures {failed}: expected {'open or pass' if expected else 'fail'}")
+            missed += 1
     print("self-test " + ("passed" if not missed else f"missed {missed}"))
     return missed == 0
 
@@ -515,8 +563,9 @@ def main():
     failed = run(args.variant, [latest], outline["die_height_a_um"], os.path.join(ROOT, "flow", "config.mk"),
                  scan=True, sized=[global_placed], reference=reference,
                  table=os.path.join(args.work, "reports", "pin_compare.txt"))
+    passed = verdict(failed, pending_rows(PENDING, args.variant))
     sys.stdout.flush()
-    os._exit(1 if failed else 0)
+    os._exit(0 if passed else 1)
 
 
 if __name__ == "__main__":

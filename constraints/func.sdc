@@ -51,7 +51,9 @@ if {![info exists ::env(SIGNOFF_MODE)]} {
 # crossings from clk_adc
 # Only the Gray-coded round and framing counts and the reset state cross, each into a
 # two-flop synchronizer. The bound of one receiving period keeps the bits of a count
-# within one sample of each other, and hold does not apply between asynchronous clocks.
+# within one sample of each other, and it brings the reset state into clk_ctrl before a
+# framing code caught during the converter reset is read. Hold does not apply between
+# asynchronous clocks.
 set_max_delay 8.5106 -ignore_clock_latency -from [get_clocks clk_adc] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_adc] -to [get_clocks clk_core]
 set_max_delay 17.0212 -ignore_clock_latency -from [get_clocks clk_adc] -to [get_clocks clk_ctrl]

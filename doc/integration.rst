@@ -256,7 +256,7 @@ Resets
 
 Each domain has its own active-low reset pin, ``rst_core_n`` and ``rst_ctrl_n`` on the south edge and ``rst_adc_n`` on the west edge.
 A reset may be asserted at any time, alone or with the others.
-Its assertion clears the domain's registers that have a reset at once, except the SRAM enables and the request flags of the crossings, which a second two-flop chain of the same pin clears on the next two edges of the domain's clock.
+Its assertion clears the domain's registers that have a reset at once, except the SRAM enables, the request flags of the crossings, the configuration registers and ``STATUS``, which a second two-flop chain of the same pin clears on the next two edges of the domain's clock.
 Every reset must be held low for at least 0.5 us with all three clocks running.
 
 The release is synchronized to the domain's own clock, so the pin may rise at any time.

@@ -41,6 +41,53 @@ What changed
      - ``make power-table`` (power by unit and register group from sign-off runs), ``make power-estimate`` (a tree-stage estimate)
      - the gating plan and its check before routing
 
+Faults repaired
+---------------
+
+Seven faults break a rule of the requirements or of the specification with legal input.
+Each is mended at its cause, and each has a test of the project's own that fails on the RTL before the mend and passes after it (runs/rtl-faults-1.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - mend
+     - test
+     - releases 1.0 and 1.1
+   * - a line whose service skips a multiple of 16 symbols takes tones 17 symbols old as its previous tones
+     - the line scheduler keeps a flag per line that is set when the line's line-symbol finishes the equalizer and cleared by every other change of the line's state; the flag travels with the next line-symbol, and the echo canceller uses the stored tones only when it is set (the 4-bit tags are gone)
+     - ``tb/unit/back/previous_tones_tb.sv``, ``+test=gap``; back-end case ``gap``
+     - both carry it
+   * - after a converter reset, symbol 0 is cancelled with the tones of the last symbol before the reset
+     - the converter reset clears every line's flag, and line-symbols of the old frame still in the back end carry their own
+     - ``previous_tones_tb.sv``, ``+test=converter_reset``
+     - both carry it
+   * - a ring window access hangs the slave while the converter sends no samples
+     - the hold-off of window and trainer accesses lapses once the round count has not changed for 2,048 cycles
+     - front unit bench, ``quiet_ring``
+     - both carry it
+   * - a window that starts before round 0 is served after its offset is lowered
+     - a zero base marks symbol 0 until the round count reaches 2^15 after a reset, so such a window is skipped whatever the line's state
+     - front unit bench, ``late_offset``
+     - both carry it
+   * - the control reset changes the configuration, and the core reset ``STATUS``, at the pin's time
+     - the configuration registers take the control reset whose assertion is synchronous, and the status counters the core's
+     - control unit bench, ``reset_timing``
+     - both carry it
+   * - a converter reset can make the framing count read as one more and set ``FRAMING``
+     - the synchronized count passes one more register and reads 0 while the converter reset is seen in ``clk_ctrl``
+     - control unit bench, ``framing_reset``
+     - both carry it
+   * - the intake's count gate stays closed in reset (clock gating rule 4)
+     - the converter reset opens the gate
+     - front unit bench, ``start_state`` with three start states
+     - neither: release 1.1 has no gate there
+
+The first repair changes what the ports show in one run of the locked bench.
+In ``+test=long`` line 12's first line-symbol of the phase after RUN is held low is symbol 719, whose previous symbol was never served: release 1.1 cancels it with the tones of symbol 14, served 704 symbols earlier, and release 2.0 with none.
+The lockstep comparison lists that run (``tests/lockstep/differences``) and passes it where it first differs, at 4,756,813.425 ns on ``rx_re`` and ``rx_im``; it compares nothing after that point.
+The locked tone checker expects the old behaviour in the same run, so the bench fails there (line 17, symbol 960 after symbol 719) and stands in ``signoff/pending``.
+
 Power
 -----
 

@@ -60,13 +60,13 @@ Only these signals cross from ``clk_adc`` to the other domains:
      - two-flop synchronizer, one bit changes per round, the repeat included
    * - ring words
      - ``clk_core``
-     - read through port B only behind the round count, so a word is never read while it is written
+     - read through port B only behind the round count, so a word is not read while it is written unless the round count has stood still for 2,048 ``clk_core`` cycles (intake section, ring read port)
    * - framing error count, 8-bit Gray code
      - ``clk_ctrl``
-     - two-flop synchronizer
+     - two-flop synchronizer and one more register, read as 0 while the converter reset is seen (registers section, status counters)
    * - converter reset state
-     - ``clk_core``
-     - two-flop synchronizer
+     - ``clk_core``, ``clk_ctrl``
+     - two-flop synchronizer in each
 
 Configuration registers in ``clk_ctrl`` that the converter domain reads (none at present) would have to be static while the converter domain runs.
 
@@ -76,7 +76,8 @@ Resets
 Each domain has its own active-low reset pin.
 A reset is asserted asynchronously and released synchronously to its own clock through a two-flop synchronizer.
 A second two-flop chain of the same pin gives a reset whose assertion is also synchronous.
-That one clears the SRAM enables and the request flags of crossing handshakes, so that none of them changes near a clock edge and no macro sees a partly cleared address.
+That one clears the SRAM enables, the request flags of crossing handshakes, and the registers that ``clk_core`` and ``clk_ctrl`` read from each other as synchronous paths (the configuration registers and ``STATUS``).
+None of them changes near a clock edge of either clock, and no macro sees a partly cleared address.
 The address and data registers of the macros and the payload registers of crossing requests have no reset.
 Each domain's reset state reaches the other domains through its own synchronizer, and the receiving side acts on that flag only.
 In ``test_mode`` the synchronizers are bypassed and the resets come straight from the pins.
@@ -95,6 +96,7 @@ That covers 14 cycles of ``clk_adc``, the slowest clock, so each reset chain, ea
        After the release the intake discards samples until a sample of line 0 starts a new round.
      - The core treats every open window as lost, stops serving windows, and restarts line scheduling from the first round completed after the release.
        Line-symbols already in the equalizer are dropped without counting an overrun.
+       ``FRAMING_COUNT`` reads 0 while the registers see the reset, and ``FRAMING`` is set only if the reset returns the count from 255.
    * - ``rst_core_n``
      - equalizer, transform, echo canceller, trainer, window bridge, tone FIFO.
        ``tx_ready`` and ``rx_valid`` are low during the reset.
@@ -104,7 +106,7 @@ That covers 14 cycles of ``clk_adc``, the slowest clock, so each reset chain, ea
      - The intake keeps writing the rings.
        The registers answer every memory window access and every access to a register kept in ``clk_core`` with SLVERR while the core is in reset, and a pending window request is dropped.
    * - ``rst_ctrl_n``
-     - AXI4-Lite slave, registers (configuration returns to its reset values), counters, interrupt.
+     - AXI4-Lite slave, registers (configuration returns to its reset values at the second ``clk_ctrl`` edge after the pin falls), counters, interrupt.
        No AXI4-Lite handshake is accepted during the reset.
      - The core drops a window request that it has not yet executed, keeps running with the reset values of the configuration, and stops counting events until the release.
 
@@ -124,7 +126,7 @@ Each line has a cyclic prefix offset ``offset[L]`` from 0 to 67 (register ``OFFS
 Symbol ``k`` of line ``L`` has its cyclic prefix in samples ``68k + offset[L]`` to ``68k + offset[L] + 3`` and its 64 data samples in the next 64.
 The equalizer needs the 31 samples before the data as well, so the window of symbol ``k`` is the 95 samples from ``first = 68k + offset[L] - 27`` to ``last = 68k + offset[L] + 67``.
 Windows with ``first`` below 0 are never served.
-The symbol number is carried modulo 16 on ``tx_req_symbol`` and in the previous-tone tags.
+The symbol number is carried modulo 16 on ``eq_symbol`` and ``tx_req_symbol``.
 
 Ring occupancy
 ~~~~~~~~~~~~~~
@@ -301,9 +303,9 @@ The top level holds the reset synchronizers, the reset-state synchronizers and t
    * - ``eq_valid``, ``eq_index[5:0]``, ``eq_data[15:0]``
      - equalizer, FFT
      - one equalizer output ``y[eq_index]`` a cycle, into the buffer that the line-symbol was given
-   * - ``eq_done``, ``eq_line``, ``eq_symbol[3:0]``
+   * - ``eq_done``, ``eq_line``, ``eq_symbol[3:0]``, ``eq_follows``
      - equalizer, FFT
-     - one-cycle pulse after the last output of a line-symbol, with its line and symbol number
+     - one-cycle pulse after the last output of a line-symbol, with its line and symbol number, and whether the line's symbol before reached ``eq_done`` after the last reset
    * - ``eq_buffer_free``
      - FFT, equalizer
      - a buffer is free. The equalizer starts a line-symbol only while it is high, and the buffer stays reserved for it until ``eq_done``

@@ -41,7 +41,7 @@ def memory_location(line, tone):
 
 
 class EchoCanceller:
-    """Weights, previous tones and per-line tags; process() takes one line-symbol."""
+    """Weights, previous tones and each line's last symbol number; process() takes one line-symbol."""
 
     def __init__(self, mu_shift, cancel=True, adapt=True):
         self.mu_shift = mu_shift
@@ -49,11 +49,11 @@ class EchoCanceller:
         self.adapt = adapt
         self.weights = [[((0, 0), (0, 0)) for _ in range(TONES)] for _ in range(LINES)]
         self.previous = [[(0, 0) for _ in range(TONES)] for _ in range(LINES)]
-        self.tags = [None] * LINES
+        self.last_symbol = [None] * LINES
 
     def reset(self):
-        """Core reset: memories keep their contents, every tag is cleared."""
-        self.tags = [None] * LINES
+        """Core or converter reset: memories keep their contents, no line has a previous symbol."""
+        self.last_symbol = [None] * LINES
 
     def load_weights(self, line, tone, current, previous):
         self.weights[line][tone] = (tuple(current), tuple(previous))
@@ -77,7 +77,7 @@ class EchoCanceller:
         self.previous[line][tone] = (signed(word, 16), signed(word >> 16, 16))
 
     def uses_previous(self, line, symbol):
-        return self.tags[line] == (symbol - 1) % 16
+        return self.last_symbol[line] == symbol - 1
 
     def process(self, line, symbol, tones, tx):
         """Output tones of a line-symbol; tx maps tone 6..31 to (re, im) or None."""
@@ -109,5 +109,5 @@ class EchoCanceller:
                             saturate(previous_weight[1] + shift_round(gp[1], self.mu_shift), WEIGHT_BITS))
                     self.weights[line][k] = (current, previous_weight)
             self.previous[line][k] = tuple(t) if t is not None else (0, 0)
-        self.tags[line] = symbol % 16
+        self.last_symbol[line] = symbol
         return out

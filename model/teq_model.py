@@ -94,15 +94,15 @@ class LineSymbolPath:
     def variants(self, line, k, window, transmit, previous_transmit):
         """Output with the previous symbol's tones stored, and without, for frozen weights."""
         tones = self.tones(line, window)
-        saved = (self.canceller.tags[line], list(self.canceller.previous[line]))
+        saved = (self.canceller.last_symbol[line], list(self.canceller.previous[line]))
         for tone in range(FIRST_TONE, TONES):
             value = previous_transmit.get(tone)
             self.canceller.previous[line][tone] = value if value is not None else (0, 0)
-        self.canceller.tags[line] = (k - 1) % 16
+        self.canceller.last_symbol[line] = k - 1
         with_previous = self.canceller.process(line, k, tones, transmit)
-        self.canceller.tags[line] = None
+        self.canceller.last_symbol[line] = None
         without_previous = self.canceller.process(line, k, tones, transmit)
-        self.canceller.tags[line], self.canceller.previous[line] = saved
+        self.canceller.last_symbol[line], self.canceller.previous[line] = saved
         return with_previous, without_previous
 
 

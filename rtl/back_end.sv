@@ -11,6 +11,7 @@ module back_end (
     input  logic        eq_done,
     input  logic [5:0]  eq_line,
     input  logic [3:0]  eq_symbol,
+    input  logic        eq_follows,
     output logic        eq_buffer_free,
 
     // transmit tones in
@@ -107,6 +108,7 @@ module back_end (
     logic [1:0] buffer_state [2];
     logic [5:0] buffer_line [2];
     logic [3:0] buffer_symbol [2];
+    logic       buffer_follows [2];
     logic       buffer_requested [2];
     logic       transform_buffer;
     logic       request_buffer;
@@ -162,7 +164,7 @@ module back_end (
         end
     end
 
-    // line and symbol of each buffer
+    // line, symbol and follows flag of each buffer
     logic label_clk;
 
     clock_gate u_label_gate (
@@ -173,8 +175,9 @@ module back_end (
     );
 
     always_ff @(posedge label_clk) begin
-        buffer_line[fill_buffer]   <= eq_line;
-        buffer_symbol[fill_buffer] <= eq_symbol;
+        buffer_line[fill_buffer]    <= eq_line;
+        buffer_symbol[fill_buffer]  <= eq_symbol;
+        buffer_follows[fill_buffer] <= eq_follows;
     end
 
     // memory windows
@@ -396,7 +399,7 @@ module back_end (
         .cfg_mu_shift      (cfg_mu_shift),
         .start             (engine_start),
         .start_line        (buffer_line[transform_buffer]),
-        .start_symbol      (buffer_symbol[transform_buffer]),
+        .start_follows     (buffer_follows[transform_buffer]),
         .tone_valid        (tone_valid),
         .tone_index        (tone_index),
         .tone_re           (tone_re),

@@ -4,10 +4,10 @@ module control (
     input  logic            ctrl_rst_n,
     input  logic            ctrl_rst_sync_n,
     input  logic            core_reset_seen,
+    input  logic            adc_reset_seen,
 
     // core domain
     input  logic            clk_core,
-    input  logic            core_rst_n,
     input  logic            core_rst_sync_n,
     input  logic            ctrl_reset_seen,
     input  logic            scan_en,
@@ -150,6 +150,8 @@ module control (
     register_file u_registers (
         .clk                (clk_ctrl),
         .rst_n              (ctrl_rst_n),
+        .rst_sync_n         (ctrl_rst_sync_n),
+        .adc_reset_seen     (adc_reset_seen),
         .scan_en            (scan_en),
         .reg_write_taken    (reg_write_taken),
         .reg_write          (reg_write),
@@ -221,9 +223,10 @@ module control (
     // 0x300 and up belong to the trainer
     assign core_rdata = core_addr[8] ? trainer_rdata : status_rdata;
 
+    // STATUS is read on clk_ctrl edges, so the counters take the core reset whose assertion is synchronous
     status_counters u_counters (
         .clk               (clk_core),
-        .rst_n             (core_rst_n),
+        .rst_n             (core_rst_sync_n),
         .ctrl_reset_seen   (ctrl_reset_seen),
         .scan_en           (scan_en),
         .overrun_pulse     (overrun_pulse),

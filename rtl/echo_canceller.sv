@@ -9,7 +9,7 @@ module echo_canceller (
     // line-symbol entering the transform
     input  logic         start,
     input  logic [5:0]   start_line,
-    input  logic [3:0]   start_symbol,
+    input  logic         start_follows,
 
     // tones from the transform
     input  logic         tone_valid,
@@ -151,49 +151,25 @@ module echo_canceller (
         return value;
     endfunction
 
-    // per-line tags of the stored previous tones
-    logic       tag_clk;
-    logic [3:0] tag [48];
-    logic       tag_valid [48];
+    // line-symbol in the transform, and whether the stored tones of its line are its previous tones
+    logic       start_clk;
     logic       use_prev;
     logic [5:0] line;
 
-    clock_gate u_tag_gate (
+    clock_gate u_start_gate (
         .clk         (clk),
         .enable      (start || !rst_n),
         .test_enable (scan_en),
-        .gated_clk   (tag_clk)
+        .gated_clk   (start_clk)
     );
 
-    always_ff @(posedge tag_clk) begin
-        for (int n = 0; n < 48; n++) begin
-            if (start_line == 6'(n)) begin
-                tag[n] <= start_symbol;
-            end
-        end
-    end
-
-    always_ff @(posedge tag_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (int n = 0; n < 48; n++) begin
-                tag_valid[n] <= 1'b0;
-            end
-        end else begin
-            for (int n = 0; n < 48; n++) begin
-                if (start_line == 6'(n)) begin
-                    tag_valid[n] <= 1'b1;
-                end
-            end
-        end
-    end
-
-    always_ff @(posedge tag_clk or negedge rst_n) begin
+    always_ff @(posedge start_clk or negedge rst_n) begin
         if (!rst_n) begin
             line     <= '0;
             use_prev <= 1'b0;
         end else begin
             line     <= start_line;
-            use_prev <= tag_valid[start_line] && tag[start_line] == start_symbol - 4'd1;
+            use_prev <= start_follows;
         end
     end
 

@@ -13,6 +13,7 @@ module equalizer #(
     input  logic [5:0]    choice_line,
     input  logic [15:0]   choice_first,
     input  logic [3:0]    choice_symbol,
+    input  logic          choice_follows,
     output logic          start,
     output logic          idle,
     output logic          overrun,
@@ -42,6 +43,7 @@ module equalizer #(
     output logic          eq_done,
     output logic [5:0]    eq_line,
     output logic [3:0]    eq_symbol,
+    output logic          eq_follows,
     input  logic          eq_buffer_free,
     output logic          eq_symbol_pulse,
     output logic [9:0]    eq_symbol_cycles
@@ -93,6 +95,7 @@ module equalizer #(
         if (start) begin
             eq_line    <= choice_line;
             eq_symbol  <= choice_symbol;
+            eq_follows <= choice_follows;
             tap_memory <= choice_line >= 6'd24;
             tap_line_q <= (choice_line >= 6'd24) ? 5'(choice_line - 6'd24) : choice_line[4:0];
         end

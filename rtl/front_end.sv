@@ -32,6 +32,7 @@ module front_end #(
     output logic            eq_done,
     output logic [5:0]      eq_line,
     output logic [3:0]      eq_symbol,
+    output logic            eq_follows,
     input  logic            eq_buffer_free,
 
     // trainer
@@ -101,6 +102,7 @@ module front_end #(
     logic [5:0]  choice_line;
     logic [15:0] choice_first;
     logic [3:0]  choice_symbol;
+    logic        choice_follows;
     logic        start;
     logic        eq_idle;
     logic        eq_overrun;
@@ -118,8 +120,11 @@ module front_end #(
         .choice_line     (choice_line),
         .choice_first    (choice_first),
         .choice_symbol   (choice_symbol),
+        .choice_follows  (choice_follows),
         .start           (start),
         .eq_idle         (eq_idle),
+        .eq_done         (eq_done),
+        .eq_line         (eq_line),
         .eq_overrun      (eq_overrun),
         .eq_overrun_line (eq_overrun_line),
         .overrun_pulse   (overrun_pulse),
@@ -149,6 +154,7 @@ module front_end #(
         .choice_line      (choice_line),
         .choice_first     (choice_first),
         .choice_symbol    (choice_symbol),
+        .choice_follows   (choice_follows),
         .start            (start),
         .idle             (eq_idle),
         .overrun          (eq_overrun),
@@ -170,6 +176,7 @@ module front_end #(
         .eq_done          (eq_done),
         .eq_line          (eq_line),
         .eq_symbol        (eq_symbol),
+        .eq_follows       (eq_follows),
         .eq_buffer_free   (eq_buffer_free),
         .eq_symbol_pulse  (eq_symbol_pulse),
         .eq_symbol_cycles (eq_symbol_cycles)

@@ -72,14 +72,17 @@ module intake (
         end
     end
 
-    // counts, clocked at the end of a round and at a framing error
-    // Both Gray codes cross to clk_core, so the enable is their exact load condition and the codes
-    // keep their value in every cycle. It comes from the sample ports like the ring write.
+    // counts, clocked at the end of a round, at a framing error and during the reset
+    // Both Gray codes cross to other domains, so outside the reset the enable is their exact load
+    // condition and the codes keep their value in every cycle. It comes from the sample ports like the
+    // ring write. The reset term changes no value, since the reset holds the codes at zero, but a
+    // simulation that starts in reset without a falling edge of adc_rst_sync_n clears them only
+    // through it.
     logic count_clk;
 
     clock_gate u_count_gate (
         .clk         (clk_adc),
-        .enable      (round_done | framing_error),
+        .enable      (round_done | framing_error | ~adc_rst_sync_n),
         .test_enable (scan_en),
         .gated_clk   (count_clk)
     );

@@ -11,8 +11,11 @@ module line_scheduler (
     output logic [5:0]      choice_line,
     output logic [15:0]     choice_first,
     output logic [3:0]      choice_symbol,
+    output logic            choice_follows,
     input  logic            start,
     input  logic            eq_idle,
+    input  logic            eq_done,
+    input  logic [5:0]      eq_line,
 
     input  logic            eq_overrun,
     input  logic [5:0]      eq_overrun_line,
@@ -24,9 +27,11 @@ module line_scheduler (
     localparam int GROUP  = 8;
     localparam int GROUPS = LINES / GROUP;
 
-    // per line: 68k modulo 2^16 without its two zero bits, and the first-window flag
+    // per line: 68k modulo 2^16 without its two zero bits, the first-window flag, and whether the
+    // pending window follows a line-symbol that reached eq_done
     logic [13:0] base_q    [LINES];
     logic        initial_q [LINES];
+    logic        follows_q [LINES];
 
     logic [13:0] choice_base;
 
@@ -68,6 +73,22 @@ module line_scheduler (
     end
 
     assign restart = start_q | adc_reset_q;
+
+    // A line's base returns to zero only 16,384 symbols after a reset, long after round_count has
+    // reached 2^15, so until then a zero base marks symbol 0. Its window lies before the data whenever
+    // the offset is below 27, also after a lower offset is written, and the first-window state cannot
+    // mark that, because it ends at the line's first pass without an overrun.
+    logic early_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            early_q <= 1'b1;
+        end else if (adc_reset_q) begin
+            early_q <= 1'b1;
+        end else if (round_count[15]) begin
+            early_q <= 1'b0;
+        end
+    end
 
     // scan index
     logic [5:0] scan_line_q;
@@ -130,7 +151,7 @@ module line_scheduler (
         s2_line         <= s1_line;
         s2_base         <= s1_base;
         s2_initial      <= s1_initial;
-        s2_before       <= s1_initial & (s1_base == 14'd0) & (s1_offset < 7'd27);
+        s2_before       <= early_q & (s1_base == 14'd0) & (s1_offset < 7'd27);
         s2_first_offset <= s1_first_offset;
         s2_due_offset   <= 8'(s1_offset) + 8'd68 + 8'(s1_offset[0]);
         s2_limit_offset <= {s1_first_offset[7:1], 1'b0} + 8'd128;
@@ -312,7 +333,8 @@ module line_scheduler (
         choice_first <= better ? s4_first : best_first_q;
     end
 
-    assign choice_symbol = choice_base[3:0];
+    assign choice_symbol  = choice_base[3:0];
+    assign choice_follows = follows_q[choice_line];
 
     // line state, one write a cycle
     logic        write;
@@ -361,7 +383,8 @@ module line_scheduler (
 
         assign line_enable = clear_q
                            | (start_q & (started_line_q[5:3] == 3'(group)))
-                           | (touch & (s4_line[5:3] == 3'(group)));
+                           | (touch & (s4_line[5:3] == 3'(group)))
+                           | (eq_done & (eq_line[5:3] == 3'(group)));
 
         clock_gate u_line_gate (
             .clk         (clk),
@@ -373,16 +396,23 @@ module line_scheduler (
         for (genvar member = 0; member < GROUP; member++) begin : g_line
             localparam int LINE = GROUP * group + member;
 
+            // A line's next window completes at least 35 rounds after its start, long after the
+            // line-symbol's eq_done, so a write of the line state never meets that eq_done.
             always_ff @(posedge line_clk or negedge rst_n) begin
                 if (!rst_n) begin
                     base_q[LINE]    <= 14'd0;
                     initial_q[LINE] <= 1'b1;
+                    follows_q[LINE] <= 1'b0;
                 end else if (clear_q) begin
                     base_q[LINE]    <= 14'd0;
                     initial_q[LINE] <= 1'b1;
+                    follows_q[LINE] <= 1'b0;
                 end else if (write && write_line == 6'(LINE)) begin
                     base_q[LINE]    <= write_base;
                     initial_q[LINE] <= write_initial;
+                    follows_q[LINE] <= 1'b0;
+                end else if (eq_done && eq_line == 6'(LINE)) begin
+                    follows_q[LINE] <= 1'b1;
                 end
             end
         end

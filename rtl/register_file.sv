@@ -1,6 +1,8 @@
 module register_file (
     input  logic            clk,
     input  logic            rst_n,
+    input  logic            rst_sync_n,
+    input  logic            adc_reset_seen,
     input  logic            scan_en,
 
     input  logic            reg_write_taken,
@@ -30,6 +32,8 @@ module register_file (
 
     // framing count from clk_adc, without reset so that a control reset leaves it alone
     logic [7:0] framing_gray;
+    logic [7:0] framing_binary;
+    logic [7:0] framing_count_q;
 
     for (genvar b = 0; b < 8; b++) begin : g_framing_sync
         sync_bit u_sync (
@@ -41,8 +45,18 @@ module register_file (
     end
 
     for (genvar b = 0; b < 8; b++) begin : g_framing_binary
-        assign framing_count[b] = ^framing_gray[7:b];
+        assign framing_binary[b] = ^framing_gray[7:b];
     end
+
+    // A converter reset clears all bits of the code at one clk_adc edge and they arrive apart, so a
+    // clk_ctrl edge can catch a code that the count never held. The count passes one more register and
+    // reads as 0 while the converter reset is seen. The reset state leaves clk_adc at the clearing edge
+    // and reaches clk_ctrl within one period, so that flag is high before such a code leaves the register.
+    always_ff @(posedge clk) begin
+        framing_count_q <= framing_binary;
+    end
+
+    assign framing_count = adc_reset_seen ? 8'd0 : framing_count_q;
 
     // decode
     logic       is_offset;
@@ -74,17 +88,19 @@ module register_file (
 
     // The slave's early write opens the gate, because the decoded write is too deep for an enable.
     // The reset opens it as well, so that a simulation that starts in reset still resets the registers.
+    // The registers take the control reset whose assertion is synchronous, because clk_core reads them
+    // as synchronous paths, so they change only at a clk_ctrl edge.
     logic write_clk;
 
     clock_gate u_write_gate (
         .clk         (clk),
-        .enable      (reg_write_taken | ~rst_n),
+        .enable      (reg_write_taken | ~rst_sync_n),
         .test_enable (scan_en),
         .gated_clk   (write_clk)
     );
 
-    always_ff @(posedge write_clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(posedge write_clk or negedge rst_sync_n) begin
+        if (!rst_sync_n) begin
             control_q    <= 3'b111;
             mu_shift_q   <= 5'd12;
             tx_timeout_q <= 8'd32;
@@ -101,8 +117,8 @@ module register_file (
     end
 
     for (genvar line = 0; line < LINES; line++) begin : g_offset
-        always_ff @(posedge write_clk or negedge rst_n) begin
-            if (!rst_n) begin
+        always_ff @(posedge write_clk or negedge rst_sync_n) begin
+            if (!rst_sync_n) begin
                 offset_q[line] <= 7'((68 * line) / 48);
             end else if (write_byte && is_offset && offset_index == 6'(line)) begin
                 offset_q[line] <= reg_wdata[6:0];

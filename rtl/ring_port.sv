@@ -78,6 +78,34 @@ module ring_port (
         end
     end
 
+    // The ring hold-off lapses once round_count has stood still for 2,048 cycles, so that a converter
+    // that sends no samples cannot hold an access, and every access behind it, for good. At the sample
+    // rate round_count moves on within two rounds, or three after a framing error at line 0, wherever
+    // the samples lie in their rounds. It steps by one, so bit 0 changes at every step, and a step
+    // restores the hold-off in its own cycle.
+    logic        count_bit_q;
+    logic [11:0] count_age_q;
+    logic        count_step;
+    logic        count_moving;
+
+    assign count_step = round_count[0] != count_bit_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            count_bit_q <= 1'b0;
+            count_age_q <= '0;
+        end else begin
+            count_bit_q <= round_count[0];
+            if (!round_count_valid || count_step) begin
+                count_age_q <= '0;
+            end else if (!count_age_q[11]) begin
+                count_age_q <= count_age_q + 12'd1;
+            end
+        end
+    end
+
+    assign count_moving = round_count_valid & (~count_age_q[11] | count_step);
+
     // word that the intake may be writing in every line
     logic [2:0] win_ring;
     logic [8:0] win_word;
@@ -89,8 +117,8 @@ module ring_port (
     assign win_ring = {~win_addr_q[13], win_addr_q[12:11]};
     assign win_word = win_addr_q[10:2];
     assign trn_addr = {trn_line[2:0], trn_word};
-    assign win_held = round_count_valid & (win_word[5:0] == round_count[6:1]);
-    assign trn_held = round_count_valid & (trn_word == round_count[6:1]);
+    assign win_held = count_moving & (win_word[5:0] == round_count[6:1]);
+    assign trn_held = count_moving & (trn_word == round_count[6:1]);
 
     // one access of each client at a time
     logic win_busy_q;

@@ -50,17 +50,15 @@ module status_counters (
         eq_symbol_cycles_q <= eq_symbol_cycles;
     end
 
-    // framing count from clk_ctrl and its copy one cycle older, without reset because they only track
-    logic [7:0] framing_q;
+    // copy of the framing count one cycle older, without reset because it only tracks
     logic [7:0] framing_previous_q;
     logic       framing_step;
 
     always_ff @(posedge clk) begin
-        framing_q          <= framing_count;
-        framing_previous_q <= framing_q;
+        framing_previous_q <= framing_count;
     end
 
-    assign framing_step = framing_q == framing_previous_q + 8'd1;
+    assign framing_step = framing_count == framing_previous_q + 8'd1;
 
     // register writes
     logic write;
@@ -97,14 +95,14 @@ module status_counters (
     // an event in the clearing cycle is kept
     assign cycles_base = clear_cycles ? 10'd0 : cycles_max_q;
 
-    // A framing step needs an increment and a compare, so the gate opens whenever the two framing
-    // copies differ. The clear while ctrl_reset_seen is high must open it, and the reset opens it so
-    // that a simulation that starts in reset still resets the counters.
+    // A framing step needs an increment and a compare, so the gate opens whenever the framing count
+    // differs from its copy. The clear while ctrl_reset_seen is high must open it, and the reset opens
+    // it so that a simulation that starts in reset still resets the counters.
     logic count_enable;
     logic count_clk;
 
     assign count_enable = overrun_q | tx_error_q | eq_symbol_q | tone_symbol_q | trainer_stop
-                        | (framing_q != framing_previous_q) | write | ctrl_reset_seen | ~rst_n;
+                        | (framing_count != framing_previous_q) | write | ctrl_reset_seen | ~rst_n;
 
     clock_gate u_count_gate (
         .clk         (clk),

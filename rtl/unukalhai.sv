@@ -100,6 +100,7 @@ module unukalhai #(
 
     // reset state of each domain as seen by the others
     logic adc_reset_seen_core;
+    logic adc_reset_seen_ctrl;
     logic ctrl_reset_seen_core;
     logic core_reset_seen_ctrl;
 
@@ -108,6 +109,14 @@ module unukalhai #(
         .rst_n (core_rst_n),
         .d     (~adc_rst_sync_n),
         .q     (adc_reset_seen_core)
+    );
+
+    // without reset, like the framing count's synchronizers that it guards
+    sync_bit u_adc_reset_to_ctrl (
+        .clk   (clk_ctrl),
+        .rst_n (1'b1),
+        .d     (~adc_rst_sync_n),
+        .q     (adc_reset_seen_ctrl)
     );
 
     sync_bit #(.RESET_VALUE(1'b1)) u_ctrl_reset_to_core (
@@ -148,6 +157,7 @@ module unukalhai #(
     logic              eq_done;
     logic [5:0]        eq_line;
     logic [3:0]        eq_symbol;
+    logic              eq_follows;
     logic              eq_buffer_free;
 
     // trainer ports into the front end
@@ -211,6 +221,7 @@ module unukalhai #(
         .eq_done            (eq_done),
         .eq_line            (eq_line),
         .eq_symbol          (eq_symbol),
+        .eq_follows         (eq_follows),
         .eq_buffer_free     (eq_buffer_free),
         .trn_ring_req       (trn_ring_req),
         .trn_ring_line      (trn_ring_line),
@@ -247,6 +258,7 @@ module unukalhai #(
         .eq_done           (eq_done),
         .eq_line           (eq_line),
         .eq_symbol         (eq_symbol),
+        .eq_follows        (eq_follows),
         .eq_buffer_free    (eq_buffer_free),
         .tx_valid          (tx_valid),
         .tx_ready          (tx_ready),
@@ -283,8 +295,8 @@ module unukalhai #(
         .ctrl_rst_n         (ctrl_rst_n),
         .ctrl_rst_sync_n    (ctrl_rst_sync_n),
         .core_reset_seen    (core_reset_seen_ctrl),
+        .adc_reset_seen     (adc_reset_seen_ctrl),
         .clk_core           (clk_core),
-        .core_rst_n         (core_rst_n),
         .core_rst_sync_n    (core_rst_sync_n),
         .ctrl_reset_seen    (ctrl_reset_seen_core),
         .scan_en            (scan_en),

@@ -1,5 +1,5 @@
 #!/bin/sh
-# usage: sh scripts/lockstep.sh [--rtl DIR] [--out DIR] [--runs all|short] [--self-test]
+# usage: sh scripts/lockstep.sh [--rtl DIR] [--out DIR] [--runs all|short] [--differences FILE] [--self-test]
 set -u
 
 fail() {
@@ -13,10 +13,11 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 rtl=$root/rtl
 out=$root/build/lockstep
 runs=all
+differences=$root/tests/lockstep/differences
 self_test=0
 while [ $# -gt 0 ]; do
     case "$1" in
-        --rtl|--out|--runs)
+        --rtl|--out|--runs|--differences)
             [ $# -ge 2 ] || fail "$1 needs a value"
             case "$2" in
                 /*) path=$2 ;;
@@ -26,10 +27,11 @@ while [ $# -gt 0 ]; do
                 --rtl) rtl=$(cd "$path" && pwd) || fail "no folder $2" ;;
                 --out) mkdir -p "$path" && out=$(cd "$path" && pwd) || fail "cannot make $2" ;;
                 --runs) runs=$2 ;;
+                --differences) differences=$path ;;
             esac
             shift 2 ;;
         --self-test) self_test=1; shift ;;
-        *) fail "usage: sh scripts/lockstep.sh [--rtl DIR] [--out DIR] [--runs all|short] [--self-test]" ;;
+        *) fail "usage: sh scripts/lockstep.sh [--rtl DIR] [--out DIR] [--runs all|short] [--differences FILE] [--self-test]" ;;
     esac
 done
 case "$runs" in
@@ -57,13 +59,24 @@ if [ "$self_test" = 1 ]; then
     sh scripts/lockstep.sh --rtl "$copy/rtl" --out "$out/self_test/run" --runs short > "$out/self_test/lockstep.log" 2>&1
     status=$?
     cat "$out/self_test/lockstep.log"
-    if [ $status -ne 0 ] && [ "$(tail -n 1 "$out/self_test/lockstep.log")" = "LOCKSTEP FAIL" ] \
-        && grep -q "LOCKSTEP MISMATCH" "$out/self_test/lockstep.log"; then
-        echo "SELF-TEST PASS: the wrong enable ends in LOCKSTEP FAIL on a mismatch"
-        exit 0
+    if [ $status -eq 0 ] || [ "$(tail -n 1 "$out/self_test/lockstep.log")" != "LOCKSTEP FAIL" ] \
+        || ! grep -q "LOCKSTEP MISMATCH" "$out/self_test/lockstep.log"; then
+        echo "SELF-TEST FAIL: no mismatch was reported for the wrong enable"
+        exit 1
     fi
-    echo "SELF-TEST FAIL: no mismatch was reported for the wrong enable"
-    exit 1
+
+    # a listed difference that does not occur
+    printf 'test=workload 1000.000 rx_re listed for the self-test\n' > "$out/self_test/differences"
+    sh scripts/lockstep.sh --rtl "$rtl" --out "$out/self_test/listed" --runs short \
+        --differences "$out/self_test/differences" > "$out/self_test/listed.log" 2>&1
+    status=$?
+    cat "$out/self_test/listed.log"
+    if [ $status -eq 0 ] || ! grep -q "^LOCKSTEP RUN test=workload: FAIL, listed to differ" "$out/self_test/listed.log"; then
+        echo "SELF-TEST FAIL: a listed difference that did not occur passed"
+        exit 1
+    fi
+    echo "SELF-TEST PASS: the wrong enable ends in LOCKSTEP FAIL on a mismatch, and an unmet listed difference fails"
+    exit 0
 fi
 
 start=$(date +%s)
@@ -169,6 +182,9 @@ wait $first $second
 finished=$(date +%s)
 
 # verdict of each run: the comparison and the bench
+# A run listed in tests/lockstep/differences must first differ exactly at the listed time on the
+# listed ports; after that the two designs have diverged and nothing more is compared.
+[ -f "$differences" ] || fail "missing $differences"
 verdict=PASS
 while read -r args; do
     name=$(echo "$args" | sed 's/^+//; s/ +/,/g')
@@ -178,8 +194,23 @@ while read -r args; do
     counts=$(sed -n 's/^LOCKSTEP SAMPLES \([0-9]*\) MISMATCHES \([0-9]*\)$/\1 \2/p' "$log" | tail -n 1)
     bench=$(grep "^BENCH \(PASS\|FAIL\)" "$log" | tail -n 1)
     mismatch=$(grep -m 1 "^LOCKSTEP MISMATCH" "$log")
-    if [ "$status" = 124 ]; then
+    listed=$(awk -v run="$name" '$1 == run { print $2, $3 }' "$differences")
+    first=""
+    if [ -n "$mismatch" ]; then
+        at=$(echo "$mismatch" | sed -n 's/.* at \([0-9.]*\) ns$/\1/p')
+        ports=$(grep "^LOCKSTEP MISMATCH .* at $at ns$" "$log" | sed 's/^LOCKSTEP MISMATCH \([^:]*\):.*/\1/' | sort | paste -sd, -)
+        first="$at $ports"
+    fi
+    if [ "$status" = 124 ] && [ -z "$first" ]; then
         result="FAIL, no verdict after 600 s"
+    elif [ -n "$listed" ]; then
+        if [ "$first" = "$listed" ]; then
+            result="PASS, differs as listed from $listed ns on, equal before"
+        elif [ -z "$first" ]; then
+            result="FAIL, listed to differ at $listed but no output differed"
+        else
+            result="FAIL, listed to differ at $listed but first differed at $first"
+        fi
     elif [ -n "$mismatch" ]; then
         result="FAIL, $mismatch"
     elif [ "$bench" != "BENCH PASS" ] || grep -q "BENCH FAIL\|%Error\|%Fatal" "$log" || [ "$status" != 0 ]; then

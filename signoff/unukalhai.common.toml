@@ -91,9 +91,9 @@ reason = "each reset pin enters its domain through reset_sync: asynchronous asse
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_front.u_intake.framing_count_gray", "u_front.u_intake.round_gray"]
-reason = "Gray-coded round and framing counts of the converter domain, read in the core domain through two-flop synchronizers"
+reason = "Gray-coded round and framing counts of the converter domain, read in the core domain (round) and the control domain (framing) through two-flop synchronizers"
 
 [[crossing]]
 scheme = "reset"
 from = ["u_adc_reset.hold_q"]
-reason = "the converter domain's reset state reaches the core domain through its own two-flop synchronizer, and the core acts on that flag only (specification, resets)"
+reason = "the converter domain's reset state reaches the core and control domains through a two-flop synchronizer in each, and each acts on that flag only (specification, resets)"

@@ -51,9 +51,10 @@ Cancellation
 A tone ``k`` of line ``L`` and symbol ``s`` enters the echo canceller when its transmit tone is at the head of the FIFO, is known to be missing (the head holds a later tone or the end mark), or ``k`` < 6.
 A missing tone is a zero tone that is neither cancelled nor learnt from.
 
-Each line has a 4-bit tag, the symbol number of its stored previous tones, and a valid flag.
-The previous tones are used (``use_prev``) when the tag is valid and equals ``(s-1) mod 16``, and are otherwise taken as zero.
-When the transform of a line-symbol starts, ``use_prev`` is fixed for it, the tag becomes ``s`` and the flag is set.
+The stored transmit tones of a line are those of the last line-symbol of the line that entered the echo canceller.
+They are the previous tones of symbol ``s`` only if symbol ``s-1`` of the line was served, which the line scheduler records for each line and the line-symbol carries as ``eq_follows`` (Line scheduler and equalizer, Scheduler).
+The previous tones are used (``use_prev``) when ``eq_follows`` is set, and are otherwise taken as zero.
+``use_prev`` is fixed for a line-symbol when its transform starts.
 
 For a tone 6 to 31 with transmit tone ``T``, stored previous tone ``Tp``, and weights ``Wc``, ``Wp`` read from the memories:
 
@@ -122,7 +123,7 @@ The special cases are:
 ``cfg_cancel`` and ``cfg_adapt`` are sampled per tone as it enters the echo canceller.
 A write to ``MU_SHIFT`` applies to the tones that enter after it.
 A tone that is in the canceller at the write may update ``Wc`` and ``Wp`` with the old or the new value each, because the two updates read ``cfg_mu_shift`` separately.
-The transmit tones are pulled and stored as previous tones whether or not cancellation is on, so the tags stay valid while ``cfg_cancel`` is low.
+The transmit tones are pulled and stored as previous tones whether or not cancellation is on, so the line-symbol after one that was not cancelled still has its previous tones.
 
 Products
 ^^^^^^^^
@@ -221,10 +222,13 @@ A window read returns the memory word half in ``win_rdata`` with ``win_ack``.
 Resets
 ^^^^^^
 
-A core reset alone (the synchronously asserted one, as for the FFT) empties the tone FIFO, closes the request, clears every tag's valid flag and stops the echo canceller and the output register.
+A core reset alone (the synchronously asserted one, as for the FFT) empties the tone FIFO, closes the request and stops the echo canceller and the output register.
 ``tx_ready``, ``rx_valid``, ``tx_error_pulse`` and ``tone_symbol_pulse`` are low during the reset.
 A window access that has not been acknowledged is dropped.
-The weights and previous tones are kept, and the first symbol of each line after the reset is cancelled without previous tones.
+The weights and previous tones are kept.
+
+The core reset and the converter reset both clear the line scheduler's record of served symbols, so the first symbol of each line after either reset is cancelled without previous tones.
+Line-symbols of the old frame that are in the back end when the converter reset comes are finished with the ``eq_follows`` that they carry, and no symbol of the new frame uses their tones.
 
 Clock gates
 ^^^^^^^^^^^
@@ -258,8 +262,8 @@ All other enables are the group's own load condition, or a broader one under whi
      - write and read pointer, count (7)
      - ``push``, ``pop`` or the reset
      - own load condition
-   * - ``u_tag_gate``
-     - ``tag``, ``tag_valid`` (240), ``line``, ``use_prev`` (7)
+   * - ``u_start_gate``
+     - ``line``, ``use_prev`` (7)
      - ``start`` or the reset
      - own load condition
    * - ``u_fetch_gate``

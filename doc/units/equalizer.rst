@@ -8,10 +8,15 @@ Both run on ``clk_core``, together with the arbiters of the two tap memories.
 Scheduler
 ^^^^^^^^^
 
-For each line the scheduler keeps the symbol number ``k`` of its pending window as ``68k`` modulo 2\ :sup:`16`, together with a flag that marks the line's first window after a restart.
+For each line the scheduler keeps the symbol number ``k`` of its pending window as ``68k`` modulo 2\ :sup:`16`, together with a flag that marks the line's first window after a restart (``initial_q``).
 ``eq_symbol`` is ``k`` modulo 16.
-After a core reset, and while ``adc_reset_seen`` is high, every line is set back to ``k = 0`` with the flag set.
+After a core reset, and while ``adc_reset_seen`` is high, every line is set back to ``k = 0`` with ``initial_q`` set.
 The scheduler and the equalizer take ``adc_reset_seen`` through registers of their own, so they act on it one cycle after it changes, and each group of eight lines is cleared from its own register.
+
+A second flag of each line, ``follows_q``, is set at the line's ``eq_done`` and cleared at every write of the line's state (a start, skip, drop or settle of the line), at a core reset and while ``adc_reset_seen`` is high.
+The equalizer takes the flag of the chosen line with the window at its start and gives it out with ``eq_done`` as ``eq_follows``.
+``eq_follows`` is therefore set exactly when symbol ``k-1`` of the line reached ``eq_done`` after the last reset, so the echo canceller uses the stored tones only as those of the symbol before.
+A line's next window completes at least 35 rounds after a start, so a skip or drop of that window never comes before the line-symbol's ``eq_done``.
 
 The scheduler scans the lines in the background, one line a cycle in line order, so a pass takes 48 cycles.
 For the pending window of each line it forms ``first`` and ``last`` from the line's offset as read from ``cfg_offsets`` in that pass, and compares them with the value that ``round_count`` had when the pass began.
@@ -28,9 +33,11 @@ All sums and comparisons are made modulo 2\ :sup:`16`, and ``a >= b`` means that
    * - overrun
      - ``round_count >= (first & ~1) + 128``
    * - before the data
-     - ``k = 0`` in the line's first-window state with an offset below 27, so ``first < 0``
+     - ``k = 0`` since the last core or converter reset, with an offset below 27 in this pass, so ``first < 0``
 
 A line enters its first-window state at a restart and leaves it at the first pass that finds its pending window not overrun, or when its window is started.
+Whether a window is before the data does not depend on that state.
+The scheduler takes a zero ``68k`` for ``k = 0`` until ``round_count`` reaches 2\ :sup:`15` after that reset (``early_q``), since a line returns to a zero ``68k`` only 16,384 symbols later.
 The pass takes at most one action for each line.
 
 .. list-table::
@@ -59,6 +66,7 @@ The scheduler applies a start to the line state in the following cycle, from reg
 A window that completes while the equalizer is idle is started within two passes, 106 cycles.
 
 A changed offset applies to the line's pending window from the next pass, and a window that has been started keeps the bounds that it had.
+An offset lowered below 27 while symbol 0 of the line is pending puts that window before the data, so it is skipped and the line's first line-symbol is symbol 1.
 While ``cfg_run`` is low, windows are skipped as they complete, and a line-symbol in service is finished.
 A window that completes less than one pass before ``cfg_run`` rises can still be served.
 
@@ -125,7 +133,7 @@ The next line-symbol can start in the cycle after ``eq_done``, so at ``LANES`` =
 The ring and tap requests leave the equalizer from registers, a cycle after the sequencer decides them, and that cycle is included in these figures.
 
 ``eq_valid``, ``eq_index`` and ``eq_data`` carry one output a cycle, in index order.
-``eq_done`` is high for the cycle after ``y[63]``, with ``eq_line`` and ``eq_symbol``.
+``eq_done`` is high for the cycle after ``y[63]``, with ``eq_line``, ``eq_symbol`` and ``eq_follows``.
 ``eq_symbol_pulse`` is high in the same cycle, with ``eq_symbol_cycles`` holding the number of cycles from the start to ``eq_done``.
 Between outputs ``eq_index`` and ``eq_data`` keep their last values.
 
@@ -199,14 +207,14 @@ Resets
      - scheduler, equalizer and tap memories
      - ports
    * - ``rst_core_n`` alone
-     - Every line returns to ``k = 0`` in its first-window state, the choice is cleared and the equalizer and the arbiters become idle.
+     - Every line returns to ``k = 0`` in its first-window state with ``follows_q`` clear, the choice is cleared and the equalizer and the arbiters become idle.
        The scan then passes over the windows that were lost, one a pass for each line, without reporting them, until it reaches the first window that is not overrun.
        The comparisons are made modulo 2\ :sup:`16`. ``round_count`` starts below 2,304 after the reset, as the round number less a multiple of 2,176 rounds (intake section, round count), so the pass over lost windows takes at most 34 passes for each line and the symbol boundaries keep following ``68k + offset[L]`` from the converter's restart, at any time after it.
        (Release 1.0 loaded the converter's count modulo 2\ :sup:`16` as it was, so that after a core reset alone later than 32,768 rounds after the converter's release the boundaries no longer followed ``68k + offset[L]``, and a first value near 32,767 took 482 passes, in which windows completed after the release could be overrun unreported.)
        The memory contents are kept.
      - ``eq_valid``, ``eq_done``, ``eq_symbol_pulse``, ``overrun_pulse``, ``trn_tap_ack``, ``trn_commit_grant`` and ``win_ack`` are low.
    * - ``rst_adc_n`` alone
-     - While ``adc_reset_seen`` is high, a line-symbol in service is dropped without ``overrun_pulse`` and without ``eq_done``, every line returns to ``k = 0`` and no line-symbol starts.
+     - While ``adc_reset_seen`` is high, a line-symbol in service is dropped without ``overrun_pulse`` and without ``eq_done``, every line returns to ``k = 0`` with ``follows_q`` clear and no line-symbol starts.
        Tap accesses of the trainer and the window go on.
        Scheduling resumes with round 0 of the intake.
      - ``eq_valid`` and ``eq_done`` are low.
@@ -232,9 +240,9 @@ Where the enable is wider, the gate also opens in cycles without a load, and the
      - enable
      - covers every load because
    * - ``g_group[g].u_line_gate``, one for each group of eight lines
-     - ``base_q`` and ``initial_q`` of lines ``8g`` to ``8g+7``, 120 bits
-     - ``clear_q`` of the group, or ``start_q`` with ``started_line_q[5:3] = g``, or ``s4_valid`` with ``s4_line[5:3] = g`` and one of ``s4_before``, ``s4_initial``, ``s4_overrun`` and ``s4_complete & ~cfg_run``
-     - A line's state is written at the clear, at a start, and at a skip, drop or settle of the line in stage 4, each of which needs one of these four conditions.
+     - ``base_q``, ``initial_q`` and ``follows_q`` of lines ``8g`` to ``8g+7``, 128 bits
+     - ``clear_q`` of the group, or ``start_q`` with ``started_line_q[5:3] = g``, or ``s4_valid`` with ``s4_line[5:3] = g`` and one of ``s4_before``, ``s4_initial``, ``s4_overrun`` and ``s4_complete & ~cfg_run``, or ``eq_done`` with ``eq_line[5:3] = g``
+     - A line's state is written at the clear, at a start, and at a skip, drop or settle of the line in stage 4, each of which needs one of the first four conditions, and ``follows_q`` is set only at the line's ``eq_done``.
    * - ``u_started_gate``
      - ``started_line_q``, ``started_next_q``, 20 bits
      - ``choice_valid`` while the equalizer is idle
@@ -268,7 +276,7 @@ Where the enable is wider, the gate also opens in cycles without a load, and the
      - ``busy_q``
      - Lane values are used only while a line-symbol is in service, from the cycle after its start to its ``eq_done`` or drop.
    * - ``u_start_gate``
-     - ``eq_line``, ``eq_symbol``, ``tap_memory``, ``tap_line_q``, ``limit_q``, 32 bits
+     - ``eq_line``, ``eq_symbol``, ``eq_follows``, ``tap_memory``, ``tap_line_q``, ``limit_q``, 33 bits
      - ``choice_valid`` while the equalizer is idle
      - A start needs both.
    * - ``u_stream_gate``
@@ -311,4 +319,4 @@ The start gates leave out ``eq_buffer_free``, which comes from the back end, and
 A window access to the taps opens ``u_window_gate`` when its data is loaded.
 The pipeline of the scan, the sequencer, the lane controls and the cycle count load in every cycle and are not gated.
 The arbiters' registers of the memory, the half and the busy state are not gated either, since the request that loads them comes from the window bridge or the trainer in the same cycle.
-The scheduler's and the equalizer's copies of ``adc_reset_seen`` are reset logic and are never gated.
+The scheduler's and the equalizer's copies of ``adc_reset_seen`` are reset logic and are never gated, and neither is the one bit of ``early_q``.

@@ -220,7 +220,7 @@ Each of them is read only in the cycle after a load under its enable, so the ton
      - ``eq_done``, ``full_q``, ``engine_start``, the buffer's release, ``request_done`` or the reset
      - the manager changes only at these events
    * - ``u_label_gate``
-     - ``buffer_line``, ``buffer_symbol`` (20)
+     - ``buffer_line``, ``buffer_symbol``, ``buffer_follows`` (22)
      - ``eq_done``
      - own load condition
    * - ``u_window.u_address_gate``

@@ -124,17 +124,24 @@ Each ring's read data passes from the wrapper's output register into a second re
      - ring ``(win_addr - 0xA000)/0x800``, word ``win_addr[10:2]``
      - ``win_ack`` for one cycle, 5 cycles after the request is issued, with ``win_rdata`` for a read
 
-A trainer or window access to a ring word is held off while ``round_count_valid`` is high and the word's index within its line (word mod 64) equals ``round_count[6:1]``.
+A trainer or window access to a ring word is held off while ``round_count_valid`` is high, ``round_count`` has changed within the last 2,048 cycles, and the word's index within its line (word mod 64) equals ``round_count[6:1]``.
 That is the word which the intake may be writing for every line of the ring.
 The hold-off lasts until ``round_count`` has moved on by at most two rounds (852 cycles), after which the access is issued like any other.
+At the sample rate two changes of ``round_count`` lie less than three rounds (1,280 cycles) apart, wherever the converter places the samples in their rounds and also when a framing error at the expected line 0 costs a round, so the age of ``round_count`` never ends the hold-off while samples arrive.
+When no round is completed, the hold-off ends at most 2,049 cycles after ``round_count`` last changed or ``round_count_valid`` rose, and it applies again from the cycle in which ``round_count`` changes.
+Whatever the converter sends, an access is therefore held off for at most 4,098 cycles, and ``win_ack`` comes at most 4,106 cycles after ``win_req`` rises.
 A trainer that reads only samples below ``round_count & ~1`` is never held off.
 While the converter domain is in reset there is no hold-off.
 
-Window writes to a ring go through port B, with the same hold-off, so they never meet an intake write in the same cycle.
+Window writes to a ring go through port B with the same hold-off.
 The ring wrapper has no byte mask on port B, so ``win_strb`` is ignored and all 32 bits are written.
 A sample written by software in this way is overwritten by the intake when its round comes again.
 Software that loads test data into the rings therefore holds the converter domain in reset.
 A window write to a word that a line-symbol in service reads gives that line-symbol an undefined mix of old and new samples.
+
+Once the hold-off has ended because ``round_count`` stood still, an access to the word of the round in progress can meet an intake write of that word in one cycle, if samples resume before ``round_count`` next changes.
+The macro does not resolve the two, so a read then returns an undefined word and a write leaves the word undefined.
+This needs more than 2,048 cycles between two completed rounds, which a converter that keeps the sample rate never takes.
 
 The window bridge sits far from the rings, so the window request (``win_req``, ``win_write``, ``win_addr`` and ``win_wdata``) is registered beside them and reaches the arbiter one cycle after ``win_req``.
 The registered request falls with ``win_ack``, one cycle before the bridge drops ``win_req``, so an answered access is never issued twice.
@@ -181,8 +188,8 @@ Each enable is the group's load condition or a wider condition built from regist
      - covers every load because
    * - ``u_intake.u_count_gate``
      - ``round_q``, ``round_gray``, ``framing_q``, ``framing_count_gray``, 48 bits
-     - the sample that completes a round, or a framing error
-     - It is the load condition.
+     - the sample that completes a round, a framing error, or ``adc_rst_sync_n`` low
+     - Outside the reset it is the load condition, and the reset holds the registers at zero.
    * - ``u_ring_N.u_sample_gate``
      - ``a_addr_q``, ``a_din_q``, ``a_mask_q``, 73 bits
      - ``write_valid``
@@ -215,11 +222,14 @@ No client reads the stage in those cycles, since every client takes a ring's sta
 
 The two enables on ``clk_adc`` are formed from the sample ports through the framing comparison in a few gates.
 The ports arrive 12.7 ns into the 28.3 ns period, so the enables still reach their latches well ahead of the next edge.
-The Gray codes of the round and framing counts cross to ``clk_core``, so their enable is exactly their load condition and the codes keep their value in every cycle.
+The Gray codes of the round and framing counts cross to ``clk_core`` and ``clk_ctrl``, so outside the converter reset their enable is exactly their load condition and the codes keep their value in every cycle.
+The reset term opens the gate while the reset holds the counts and codes at zero, so that a simulation that starts in reset without a falling edge of ``adc_rst_sync_n`` clears them as well (clock gating rule 4).
+``adc_rst_sync_n`` is the reset whose assertion is synchronous, so the term changes only at ``clk_adc`` edges.
 In the cycle after the converter reset is released ``smp_ready`` is still low, so no sample and no count loads, as in release 1.1.
 A window access opens the ring port's window gate from its issue to its answer, the data gate of a written ring, and the read and stage gates of a read ring.
 
 The window request stage and the address register of port B are not gated.
 The window request comes from the window bridge, far from the rings, and the address loads in the cycle of a trainer's or window request, after the hold-off comparison, so neither has a short enable from registers near the rings.
 The arbiters' busy and tag registers, ``trn_ring_q`` and the enables of both ports load in every cycle or are narrower than four bits.
+The age of ``round_count`` (``count_age_q`` and ``count_bit_q``, 13 bits) changes in nearly every cycle and is not gated either.
 The synchronizers of the Gray codes are in ``clk_core`` and are never gated.

@@ -39,6 +39,8 @@ Configuration outputs
 ^^^^^^^^^^^^^^^^^^^^^
 
 The ``cfg_*`` outputs come straight from the register flip-flops in ``clk_ctrl`` and are read on ``clk_core`` edges as synchronous paths.
+The registers therefore take the control reset whose assertion is synchronous.
+They change only at ``clk_ctrl`` edges, and a control reset returns them to their reset values at the second edge after ``rst_ctrl_n`` falls.
 
 .. list-table::
    :header-rows: 1
@@ -64,6 +66,7 @@ Status counters
 The status pulses of the units are single ``clk_core`` cycles, so they are counted in ``clk_core``.
 Each pulse is registered where it enters the unit, together with ``overrun_line`` and ``eq_symbol_cycles``, because it comes from across the die.
 The registered pulse increments its 16-bit counter and sets its ``STATUS`` bit one cycle after the unit gives it.
+``irq`` samples ``STATUS`` on ``clk_ctrl`` edges as a synchronous path, so the counters and ``STATUS`` take the core reset whose assertion is synchronous and change only at ``clk_core`` edges.
 
 .. list-table::
    :header-rows: 1
@@ -88,11 +91,16 @@ The registered pulse increments its 16-bit counter and sets its ``STATUS`` bit o
      - ``TRAINER_DONE``
 
 The framing error count arrives as an 8-bit Gray code from ``clk_adc``.
-Each bit passes through its own ``sync_bit`` into ``clk_ctrl``, and because one bit changes per step the synchronized code is always a value that the count held.
-The synchronizer has no reset, so a control reset does not disturb it.
-``FRAMING_COUNT`` is its binary value.
-The core registers that value on entry, keeps a copy one cycle older, and sets ``FRAMING`` when the registered value is the copy plus one.
-A converter reset that returns the count from 255 to 0 sets ``FRAMING`` as well, and every other return to 0 does not.
+Each bit passes through its own ``sync_bit`` into ``clk_ctrl``, and the binary value of the code takes one more register, ``framing_count_q``.
+Because one bit changes per count, the synchronized code is a value that the count held, except while a converter reset clears the count.
+The reset clears all bits at one ``clk_adc`` edge, and they arrive apart, so one ``clk_ctrl`` edge can catch a partly cleared code.
+The converter reset state reaches ``clk_ctrl`` through a two-flop synchronizer of its own (``adc_reset_seen``), and ``FRAMING_COUNT`` is ``framing_count_q``, or 0 while ``adc_reset_seen`` is high.
+The reset state leaves ``clk_adc`` at the edge that clears the code, and the constraints bound its path to one ``clk_ctrl`` period, so ``adc_reset_seen`` is high by the edge at which a partly cleared code enters ``framing_count_q``.
+Every value of ``FRAMING_COUNT`` is therefore one that the count held.
+The synchronizers and ``framing_count_q`` have no reset, so a control reset does not disturb them.
+
+The core keeps a copy of ``FRAMING_COUNT`` one ``clk_core`` cycle older and sets ``FRAMING`` when ``FRAMING_COUNT`` is the copy plus one.
+A converter reset moves ``FRAMING_COUNT`` from its last value straight to 0, so it sets ``FRAMING`` only when it returns the count from 255.
 
 ``irq`` is registered in ``clk_ctrl`` from ``STATUS`` and ``INT_ENABLE``.
 
@@ -126,16 +134,16 @@ Registers that load only on an access or an event are clocked through a ``clock_
      - the read data loads only when an access is acknowledged
    * - ``u_counters.u_count_gate`` (``clk_core``)
      - ``STATUS``, the four counters, ``OVERRUN_LINE`` and ``LINE_CYCLES_MAX`` (84 flip-flops)
-     - a registered status pulse, the trainer's stop, two framing copies that differ, a core register write, ``ctrl_reset_seen``, or the core reset
+     - a registered status pulse, the trainer's stop, ``FRAMING_COUNT`` and its copy differing, a core register write, ``ctrl_reset_seen``, or the core reset
      - a counter or status bit changes only on its event, its clearing write or the clear while ``ctrl_reset_seen`` is high
 
 The decoded write ``reg_write`` passes through the address decode and the offset check, so the gate of the configuration registers takes the earlier ``reg_write_taken`` from the engine's flip-flops and the captured address.
-In the same way the counters' gate opens whenever the framing copies differ, since the framing step itself needs an increment and a compare.
+In the same way the counters' gate opens whenever ``FRAMING_COUNT`` differs from its copy, since the framing step itself needs an increment and a compare.
 The bridge's read gate takes the window acknowledges straight from their flip-flops in the front end and the back end, so its enable path is the acknowledge's path into the bridge's flags, shortened by the gate's earlier clock.
 
 The capture registers of the slave are not gated.
 They follow the bus while their ready is high, which is most of the time, and the handshake that ends a capture comes from the valid pins.
-The channel flags, the request flag, the bridge's flags, the entry registers of the status pulses and their data, the framing copies and the synchronizers stay on the free-running clocks, so every crossing between ``clk_ctrl`` and ``clk_core`` keeps its handshake.
+The channel flags, the request flag, the bridge's flags, the entry registers of the status pulses and their data, ``framing_count_q`` and its copy in ``clk_core``, and the synchronizers stay on the free-running clocks, so every crossing between ``clk_ctrl`` and ``clk_core`` keeps its handshake.
 The payload gate's enable includes ``bridge_req`` from ``clk_ctrl``, which is timed as a synchronous path like the payload itself.
 The ``cfg_*`` outputs, ``STATUS``, ``bridge_rdata`` and ``axi_rdata`` keep their values in every cycle.
 
@@ -152,10 +160,11 @@ Resets
    * - reset alone
      - what it does to the unit
    * - ``rst_ctrl_n``
-     - The slave, the configuration registers and ``irq`` return to their reset values, and the request flag of a pending core access is cleared.
+     - The slave and ``irq`` return to their reset values as the pin falls.
+       The configuration registers return to theirs and the request flag of a pending core access is cleared at the second ``clk_ctrl`` edge after it.
        In ``clk_core`` the counters, ``OVERRUN_LINE``, ``LINE_CYCLES_MAX`` and ``STATUS`` are held at zero while ``ctrl_reset_seen`` is high, so no event is counted until the release.
        The window bridge finishes an access that it has already taken and drops it.
        The trainer and its registers keep running.
    * - ``rst_core_n``
-     - The window bridge, the counters, ``OVERRUN_LINE``, ``LINE_CYCLES_MAX``, ``STATUS`` and the trainer return to their reset values.
+     - The window bridge, the counters, ``OVERRUN_LINE``, ``LINE_CYCLES_MAX``, ``STATUS`` and the trainer return to their reset values at the second ``clk_core`` edge after the pin falls.
        The slave answers core accesses with SLVERR, and the ``clk_ctrl`` registers keep their values.

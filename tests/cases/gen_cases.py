@@ -207,6 +207,7 @@ def build(data, stream, epochs, transmit_faults=None, tap_changes=None):
     for number, (rounds, faults) in enumerate(epochs):
         if number:
             converter.reset()
+            path.canceller.reset()
             stream.restart()
         scheduler = teq_model.Scheduler(stream.offsets)
         for line, k, window in teq_model.run_epoch(converter, scheduler, rounds, data.sample_of, faults):

@@ -25,6 +25,7 @@ module back_end_tb;
     logic        eq_done = 1'b0;
     logic [5:0]  eq_line = '0;
     logic [3:0]  eq_symbol = '0;
+    logic        eq_follows = 1'b0;
     logic        eq_buffer_free;
     logic        tx_valid = 1'b0;
     logic        tx_ready;
@@ -66,6 +67,7 @@ module back_end_tb;
         .eq_done           (eq_done),
         .eq_line           (eq_line),
         .eq_symbol         (eq_symbol),
+        .eq_follows        (eq_follows),
         .eq_buffer_free    (eq_buffer_free),
         .tx_valid          (tx_valid),
         .tx_ready          (tx_ready),
@@ -121,6 +123,10 @@ module back_end_tb;
 
     function automatic int record_symbol(int index);
         return int'(words[record(index)][11:8]);
+    endfunction
+
+    function automatic bit record_follows(int index);
+        return words[record(index)][12];
     endfunction
 
     function automatic int record_fault(int index);
@@ -225,6 +231,7 @@ module back_end_tb;
         eq_done   <= 1'b1;
         eq_line   <= 6'(line);
         eq_symbol <= 4'(symbol);
+        eq_follows <= record_follows(index);
         @(posedge clk);
         #0.1;
         eq_done <= 1'b0;

@@ -116,6 +116,7 @@ class Case:
                     tx[k] = None
             elif fault in (WRONG_LINE, WRONG_SYMBOL, EARLIER):
                 errors += 1
+            entry["follows"] = model.uses_previous(entry["line"], entry["symbol"])
             entry["expected"] = model.process(entry["line"], entry["symbol"], tones, tx)
         checks = []
         for line in lines:
@@ -143,8 +144,8 @@ class Case:
             0,
         ]
         for entry in self.symbols:
-            words.append(entry["line"] | (entry["symbol"] << 8) | (entry["fault"] << 16)
-                         | (entry["fault_tone"] << 24) | (entry["delay"] << 32))
+            words.append(entry["line"] | (entry["symbol"] % 16 << 8) | (int(entry["follows"]) << 12)
+                         | (entry["fault"] << 16) | (entry["fault_tone"] << 24) | (entry["delay"] << 32))
             words += [value & 0xFFFF for value in entry["y"]]
             words += [pack_tx(value) for value in entry["tx"]]
             words += [pack_tone(value) for value in entry["expected"]]
@@ -164,9 +165,16 @@ def main():
     # nominal stream across all three memories, two consecutive symbols per line
     case = Case("workload", 1, windows_during_run=True)
     case.spare_line = 40
-    for symbol in (14, 15, 0):
+    for symbol in (14, 15, 16):
         for line in (0, 17, 47, 31):
             case.add(line, symbol)
+    cases.append(case)
+
+    # 16 symbols of a line not served: the symbol number modulo 16 follows the stored one, the tones do not
+    case = Case("gap", 8)
+    for symbol in (1, 2, 19, 20):
+        case.add(29, symbol)
+        case.add(6, symbol + 3)
     cases.append(case)
 
     # transmit faults, each answered as specified

@@ -1,12 +1,12 @@
 #!/bin/sh
-# builds the back-end unit bench and the single-port wrapper's bench in build/back and runs every case;
-# exit status 1 on any miss
+# builds the back-end unit bench, the single-port wrapper's bench and the block's previous-tone bench
+# in build/back and runs every case; exit status 1 on any miss
 set -u
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
 BUILD=${BUILD:-$ROOT/build/back/unit}
 RTL=${RTL:-rtl}
 LIB=$PDK_ROOT/ihp-sg13g2/libs.ref
-TESTS=${*:-"workload faults stall bypass frozen reset ties"}
+TESTS=${*:-"workload gap faults stall bypass frozen reset ties"}
 
 cd "$ROOT" || exit 1
 python3 tb/unit/back/make_cases.py || exit 1
@@ -52,5 +52,26 @@ for size in 64x64 256x64 512x64 512x32; do
         echo "sram $size $test: $last"
         [ "$last" = "BENCH PASS" ] || status=1
     done
+done
+
+# the whole block, for the previous tones after a gap in a line's service and after a converter reset
+files=$(python3 -c "import json, sys; print(' '.join(sys.argv[1] + f[3:] for f in json.load(open('design.json'))['files']))" "$RTL") || exit 1
+models="$LIB/sg13g2_stdcell/verilog/sg13g2_udp.v $LIB/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
+models="$models $LIB/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+models="$models $LIB/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
+for macro in $(python3 -c "import json; print(' '.join(json.load(open('design.json'))['macros']))"); do
+    models="$models $LIB/sg13g2_sram/verilog/$macro.v"
+done
+verilator --binary --timing --timescale 1ns/1ps -j 3 --build-jobs 3 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+    -Wno-TIMESCALEMOD -Wno-ZERODLY +define+FUNCTIONAL -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" \
+    --top-module previous_tones_tb --Mdir "$BUILD/previous_tones" -o previous_tones_tb \
+    $models $files tb/sample_source.sv tb/axi_lite_master.sv tb/unit/back/previous_tones_tb.sv \
+    > "$BUILD/previous_tones.build.log" 2>&1 || { tail -20 "$BUILD/previous_tones.build.log"; exit 1; }
+for test in ${TOP_TESTS:-gap converter_reset}; do
+    "$BUILD/previous_tones/previous_tones_tb" +verilator+quiet +test="$test" > "$BUILD/previous_tones_$test.log" 2>&1
+    last=$(grep -E "^BENCH (PASS|FAIL)" "$BUILD/previous_tones_$test.log" | tail -n 1)
+    grep -E "FIGURE|BENCH MISS" "$BUILD/previous_tones_$test.log" | head -8 | sed "s/^/previous tones $test: /"
+    echo "previous tones $test: $last"
+    [ "$last" = "BENCH PASS" ] || status=1
 done
 exit $status

@@ -89,6 +89,17 @@ module control_tb;
         .q     (core_reset_seen)
     );
 
+    // converter reset state, driven by the tests with the arrival time of its path
+    logic adc_reset_state;
+    logic adc_reset_seen;
+
+    sync_bit u_adc_to_ctrl (
+        .clk   (clk_ctrl),
+        .rst_n (1'b1),
+        .d     (adc_reset_state),
+        .q     (adc_reset_seen)
+    );
+
     // AXI4-Lite
     logic        axi_awvalid;
     logic        axi_awready;
@@ -162,8 +173,8 @@ module control_tb;
         .ctrl_rst_n         (ctrl_rst_n),
         .ctrl_rst_sync_n    (ctrl_rst_sync_n),
         .core_reset_seen    (core_reset_seen),
+        .adc_reset_seen     (adc_reset_seen),
         .clk_core           (clk_core),
-        .core_rst_n         (core_rst_n),
         .core_rst_sync_n    (core_rst_sync_n),
         .ctrl_reset_seen    (ctrl_reset_seen),
         .scan_en            (1'b0),
@@ -602,9 +613,54 @@ module control_tb;
     endtask
 
     logic [7:0] framing_binary;
+    logic       framing_skewed;
 
     always @(posedge clk_adc) begin
-        framing_count_gray <= framing_binary ^ (framing_binary >> 1);
+        if (!framing_skewed) begin
+            framing_count_gray <= framing_binary ^ (framing_binary >> 1);
+        end
+    end
+
+    // each side of the crossings between clk_ctrl and clk_core changes only at an edge of its own clock
+    realtime ctrl_edge_time;
+    realtime core_edge_time;
+    logic    watch_crossings;
+
+    always @(posedge clk_ctrl) begin
+        ctrl_edge_time = $realtime;
+    end
+
+    always @(posedge clk_core) begin
+        core_edge_time = $realtime;
+    end
+
+    always @(cfg_run, cfg_cancel, cfg_adapt, cfg_mu_shift, cfg_tx_timeout, cfg_offsets, dut.bridge_req, dut.framing_count) begin
+        realtime changed;
+        changed = $realtime;
+        #0.001;
+        if (watch_crossings) begin
+            check(changed == ctrl_edge_time, $sformatf("a clk_ctrl signal read in clk_core changed at %0.3f ns, not at a clk_ctrl edge", changed));
+        end
+    end
+
+    always @(dut.status, dut.bridge_busy, dut.bridge_done, dut.bridge_rdata) begin
+        realtime changed;
+        changed = $realtime;
+        #0.001;
+        if (watch_crossings) begin
+            check(changed == core_edge_time, $sformatf("a clk_core signal read in clk_ctrl changed at %0.3f ns, not at a clk_core edge", changed));
+        end
+    end
+
+    // the framing count as both domains read it holds only values that the count held
+    logic       watch_framing;
+    logic [7:0] framing_before;
+
+    always @(negedge clk_core) begin
+        if (watch_framing) begin
+            check(dut.framing_count == framing_before || dut.framing_count == 8'd0,
+                  $sformatf("framing count read as %0d during a converter reset from %0d", dut.framing_count, framing_before));
+        end
     end
 
     // tests
@@ -1117,6 +1173,151 @@ module control_tb;
         expect_read(ENABLE_ADDR, 32'hf);
     endtask
 
+    // configuration away from its reset values, and back
+    localparam int RESET_LINES [4] = '{0, 7, 30, 47};
+
+    task automatic set_configuration();
+        write_ok(CONTROL_ADDR, 32'h0);
+        write_ok(MU_ADDR, 32'd3);
+        write_ok(TIMEOUT_ADDR, 32'd200);
+        write_ok(ENABLE_ADDR, 32'h5);
+        foreach (RESET_LINES[i]) begin
+            write_ok(OFFSET_ADDR + 16'(4 * RESET_LINES[i]), 32'(67 - (68 * RESET_LINES[i]) / 48));
+        end
+        check(!cfg_run && !cfg_cancel && !cfg_adapt && cfg_mu_shift == 5'd3 && cfg_tx_timeout == 8'd200,
+              "configuration written");
+    endtask
+
+    task automatic expect_configuration_reset();
+        check(cfg_run && cfg_cancel && cfg_adapt && cfg_mu_shift == 5'd12 && cfg_tx_timeout == 8'd32,
+              "configuration outputs after the control reset");
+        for (int line = 0; line < 48; line++) begin
+            check(cfg_offsets[7*line +: 7] == 7'((68 * line) / 48), $sformatf("cfg_offsets of line %0d after the control reset", line));
+        end
+        expect_read(ENABLE_ADDR, 32'd0);
+    endtask
+
+    // resets alone at points of a cycle away from the edges of the other domain's clock
+    task automatic test_reset_timing();
+        realtime control_delays [6] = '{0.5, 4.0, 8.0, 8.9, 12.5, 16.5};
+        realtime core_delays [5]    = '{0.3, 2.0, 4.3, 6.5, 8.2};
+
+        for (int i = 0; i <= 6; i++) begin
+            set_configuration();
+            @(posedge clk_ctrl);
+            if (i == 6) begin
+                // on the clk_core edge between two clk_ctrl edges
+                @(posedge clk_core);
+            end else begin
+                #(control_delays[i]);
+            end
+            rst_ctrl_pin = 1'b0;
+            step_ctrl(30);
+            rst_ctrl_pin = 1'b1;
+            step_ctrl(8);
+            expect_configuration_reset();
+        end
+
+        write_ok(ENABLE_ADDR, 32'hf);
+        for (int i = 0; i < 5; i++) begin
+            pulse(tx_error_pulse, 1);
+            pulse(overrun_pulse, 1);
+            step_ctrl(2);
+            check(irq, "interrupt before the core reset");
+            @(posedge clk_core);
+            #(core_delays[i]);
+            rst_core_pin = 1'b0;
+            step_ctrl(30);
+            check(!irq, "interrupt low in the core reset");
+            rst_core_pin = 1'b1;
+            step_ctrl(8);
+            expect_read(STATUS_ADDR, 32'd0);
+            expect_read(ENABLE_ADDR, 32'hf);
+        end
+    endtask
+
+    // A converter reset clears every bit of the framing count's Gray code at one clk_adc edge. Each bit and
+    // the reset state reach clk_ctrl apart, within one clk_ctrl period as the constraints bound them.
+    function automatic realtime arrival(input int order, input int index, input int count);
+        case (order)
+            0: return (index % 2 == 0) ? 0.2 : 16.8;
+            1: return (index % 2 == 0) ? 16.8 : 0.2;
+            2: return 0.2 + 16.6 * index / ((count > 1) ? count - 1 : 1);
+            default: return 16.8 - 16.6 * index / ((count > 1) ? count - 1 : 1);
+        endcase
+    endfunction
+
+    task automatic framing_reset_case(input logic [7:0] count, input realtime phase, input int order, input realtime reset_arrival);
+        logic [7:0] gray;
+        int         set_bits;
+        int         index;
+
+        @(posedge clk_adc);
+        framing_binary <= count;
+        step_ctrl(8);
+        write_ok(STATUS_ADDR, 32'h2);
+        expect_read(FRAMING_ADDR, 32'(count));
+        expect_read(STATUS_ADDR, 32'h0);
+        check(!irq, "interrupt low before the converter reset");
+
+        gray = count ^ (count >> 1);
+        set_bits = $countones(gray);
+        framing_before = count;
+        watch_framing = 1'b1;
+        @(posedge clk_ctrl);
+        #(phase);
+        framing_skewed = 1'b1;
+        framing_binary = 8'd0;
+        index = 0;
+        for (int b = 0; b < 8; b++) begin
+            if (gray[b]) begin
+                fork
+                    automatic int      bit_index = b;
+                    automatic realtime delay = arrival(order, index, set_bits);
+                    begin
+                        #(delay);
+                        framing_count_gray[bit_index] = 1'b0;
+                    end
+                join_none
+                index++;
+            end
+        end
+        fork
+            begin
+                #(reset_arrival);
+                adc_reset_state = 1'b1;
+            end
+        join_none
+        #600;
+        adc_reset_state = 1'b0;
+        step_ctrl(10);
+        watch_framing = 1'b0;
+        framing_skewed = 1'b0;
+
+        // only a return from 255 is a step of one
+        expect_read(FRAMING_ADDR, 32'd0);
+        expect_read(STATUS_ADDR, (count == 8'd255) ? 32'h2 : 32'h0);
+        check(irq == (count == 8'd255), $sformatf("interrupt %0d after a converter reset from %0d", irq, count));
+        write_ok(STATUS_ADDR, 32'h2);
+    endtask
+
+    task automatic test_framing_reset();
+        logic [7:0] counts [5]  = '{8'd2, 8'd5, 8'd6, 8'd131, 8'd255};
+        realtime    phases [3]  = '{1.0, 8.0, 15.5};
+        realtime    resets [2]  = '{0.1, 16.9};
+
+        write_ok(ENABLE_ADDR, 32'h2);
+        foreach (counts[c]) begin
+            foreach (phases[p]) begin
+                for (int order = 0; order < 4; order++) begin
+                    foreach (resets[r]) begin
+                        framing_reset_case(counts[c], phases[p], order, resets[r]);
+                    end
+                end
+            end
+        end
+    endtask
+
     // trainer vectors
     localparam int X_AT       = 8;
     localparam int SAMPLES_AT = 72;
@@ -1345,6 +1546,11 @@ module control_tb;
         grid_line = -1;
         framing_binary = 8'd0;
         framing_count_gray = 8'd0;
+        framing_skewed = 1'b0;
+        framing_before = 8'd0;
+        watch_framing = 1'b0;
+        watch_crossings = 1'b0;
+        adc_reset_state = 1'b0;
         overrun_pulse = 1'b0;
         overrun_line = 6'd0;
         eq_symbol_pulse = 1'b0;
@@ -1366,6 +1572,7 @@ module control_tb;
             test_name = "registers";
         end
         reset_all();
+        watch_crossings = 1'b1;
         case (test_name)
             "registers":     test_registers();
             "transfers":     test_transfers();
@@ -1373,6 +1580,8 @@ module control_tb;
             "counters":      test_counters();
             "trainer":       test_trainer();
             "trainer_error": test_trainer_error();
+            "reset_timing":  test_reset_timing();
+            "framing_reset": test_framing_reset();
             default: check(1'b0, $sformatf("unknown test %s", test_name));
         endcase
         $display("%s: %0d checks, %0d errors", test_name, checks, errors);

@@ -24,14 +24,17 @@ module front_tb;
     localparam int CHECK_EPOCH  = 9;
     localparam int PORT_START   = 10;
     localparam int COMMIT_AT    = 11;
+    localparam int CHANGE_COUNT = 12;
     localparam int OFFSET_BASE  = 16;
     localparam int TAP_BASE     = 64;
+    localparam int CHANGE_BASE  = 1700;
 
     localparam int NO_OVERRUN   = 1;
     localparam int SOME_OVERRUN = 2;
     localparam int ACCOUNT_ALL  = 4;
     localparam int PORT_TRAFFIC = 8;
     localparam int RING_WRITES  = 16;
+    localparam int QUIET_READS  = 32;
 
     // clocks
     logic clk_core = 1'b0;
@@ -90,6 +93,7 @@ module front_tb;
     logic            eq_done;
     logic [5:0]      eq_line;
     logic [3:0]      eq_symbol;
+    logic            eq_follows;
     logic            eq_buffer_free = 1'b1;
     logic            trn_ring_req = 1'b0;
     logic [5:0]      trn_ring_line = '0;
@@ -142,6 +146,7 @@ module front_tb;
         .eq_done            (eq_done),
         .eq_line            (eq_line),
         .eq_symbol          (eq_symbol),
+        .eq_follows         (eq_follows),
         .eq_buffer_free     (eq_buffer_free),
         .trn_ring_req       (trn_ring_req),
         .trn_ring_line      (trn_ring_line),
@@ -238,6 +243,11 @@ module front_tb;
                 rst_adc_pin_n <= 1'b1;
             end
             eq_buffer_free <= !(drive_cycle >= int'(config_words[STALL_START]) && drive_cycle < int'(config_words[STALL_END]));
+            for (int change = 0; change < int'(config_words[CHANGE_COUNT]); change++) begin
+                if (drive_cycle == int'(config_words[CHANGE_BASE + 3 * change])) begin
+                    cfg_offsets[7 * config_words[CHANGE_BASE + 3 * change + 1] +: 7] <= config_words[CHANGE_BASE + 3 * change + 2][6:0];
+                end
+            end
             drive_cycle++;
         end else begin
             smp_valid <= 1'b0;
@@ -256,6 +266,7 @@ module front_tb;
     int last_due = -1;
     int last_line = -1;
     int last_epoch = 0;
+    int last_of_line [48];
     bit granted_idle = 1'b0;
     int core_cycle = 0;
     int count_history [256];
@@ -263,9 +274,13 @@ module front_tb;
     int first_output;
     int oldest;
 
+    // outputs are watched from the cycle after the core reset is first seen, since a run from a
+    // random start state shows that state until the reset synchronizer asserts
+    bit watching = 1'b0;
+
     always @(posedge clk_core) begin
         count_history[core_cycle % 256] = int'(round_count);
-        if (eq_valid) begin
+        if (eq_valid && watching) begin
             if (next_index == 0) begin
                 current = window_of[epoch % 2][eq_line][eq_symbol];
                 if (current < 0) begin
@@ -296,10 +311,10 @@ module front_tb;
             outputs_checked++;
             next_index++;
         end
-        if (eq_symbol_pulse != eq_done) begin
+        if (eq_symbol_pulse != eq_done && watching) begin
             fail("eq_symbol_pulse differs from eq_done");
         end
-        if (eq_done) begin
+        if (eq_done && watching) begin
             if (next_index != 64) begin
                 fail($sformatf("line %0d done after %0d outputs", eq_line, next_index));
             end
@@ -318,12 +333,19 @@ module front_tb;
                 last_due   = window_due(current);
                 last_line  = window_line(current);
                 last_epoch = window_epoch(current);
+
+                // the line-symbol follows the line's last one when that one was the symbol before, in the same epoch
+                if (eq_follows != (last_of_line[eq_line] >= 0 && window_epoch(last_of_line[eq_line]) == window_epoch(current)
+                                   && window_due(current) - window_due(last_of_line[eq_line]) == 68)) begin
+                    fail($sformatf("line %0d due %0d: eq_follows %0d", eq_line, window_due(current), eq_follows));
+                end
+                last_of_line[eq_line] = current;
             end
             served_count++;
             next_index = 0;
             current = -1;
         end
-        if (overrun_pulse) begin
+        if (overrun_pulse && watching) begin
             overrun_count++;
             overruns_of_line[overrun_line]++;
             oldest = -1;
@@ -346,6 +368,9 @@ module front_tb;
         if (adc_reset_seen) begin
             next_index = 0;
             current = -1;
+        end
+        if (!core_rst_sync_n) begin
+            watching = 1'b1;
         end
     end
 
@@ -586,6 +611,105 @@ module front_tb;
         end
     endtask
 
+    // ring reads held off while rounds are slow and after a converter reset that no sample follows
+    int valid_cycle = -1;
+
+    always @(posedge clk_core) begin
+        if (round_count_valid && valid_cycle < 0) begin
+            valid_cycle = core_cycle;
+        end
+        if (!round_count_valid) begin
+            valid_cycle = -1;
+        end
+    end
+
+    // the word of round 20 waits until round 22 has begun, two rounds of about 1,500 cycles
+    task automatic slow_read();
+        logic [31:0] data;
+        int latency;
+        wait (round_count == 16'd20);
+        window_access(1'b0, 16'hA028, '0, 4'b1111, data, latency);
+        port_checks++;
+        $display("FIGURE front_slow_round_latency %0d", latency);
+        if (latency <= 2049 || latency > 4106 || data != ring_word(0, 10)) begin
+            fail($sformatf("read of the word being written in slow rounds %h in %0d cycles, expected %h", data, latency, ring_word(0, 10)));
+        end
+    endtask
+
+    task automatic quiet_reads();
+        logic [31:0] window_data;
+        logic [31:0] trainer_data;
+        int window_latency;
+        int window_answer;
+        int trainer_answer;
+        int waited;
+        wait (adc_reset_seen);
+        wait (!adc_reset_seen && valid_cycle >= 0);
+        repeat (200) @(posedge clk_core);
+        window_access(1'b0, 16'hA014, '0, 4'b1111, window_data, window_latency);
+        port_checks++;
+        if (window_latency > 8 || window_data != ring_word(0, 5)) begin
+            fail($sformatf("ring 0 word 5 read %h in %0d cycles, expected %h", window_data, window_latency, ring_word(0, 5)));
+        end
+
+        // a window read and a trainer read of word 0 at once
+        @(posedge clk_core);
+        #0.1;
+        win_req       <= 1'b1;
+        win_write     <= 1'b0;
+        win_addr      <= 16'hA000;
+        win_strb      <= 4'b1111;
+        trn_ring_req  <= 1'b1;
+        trn_ring_line <= 6'd9;
+        trn_ring_word <= 6'd0;
+        window_answer = -1;
+        trainer_answer = -1;
+        waited = 0;
+        do begin
+            @(posedge clk_core);
+            #0.1;
+            waited++;
+            if (win_ack) begin
+                window_data = win_rdata;
+                window_answer = core_cycle - valid_cycle;
+                win_req <= 1'b0;
+            end
+            if (trn_ring_ack) begin
+                trainer_data = trn_ring_data;
+                trainer_answer = core_cycle - valid_cycle;
+                trn_ring_req <= 1'b0;
+            end
+        end while ((window_answer < 0 || trainer_answer < 0) && waited < 5000);
+        win_req <= 1'b0;
+        trn_ring_req <= 1'b0;
+        port_checks += 2;
+        $display("FIGURE front_quiet_window_answer %0d", window_answer);
+        $display("FIGURE front_quiet_trainer_answer %0d", trainer_answer);
+        if (window_answer < 0 || trainer_answer < 0) begin
+            fail($sformatf("held reads not answered in %0d cycles (window %0d, trainer %0d)", waited, window_answer, trainer_answer));
+        end else begin
+            if (window_data != ring_word(0, 0) || trainer_data != ring_word(9, 0)) begin
+                fail($sformatf("held reads %h and %h, expected %h and %h", window_data, trainer_data, ring_word(0, 0), ring_word(9, 0)));
+            end
+            if (window_answer < 2048 || window_answer > 2058 || trainer_answer < 2048 || trainer_answer > 2058) begin
+                fail($sformatf("held reads answered %0d and %0d cycles after round_count_valid rose", window_answer, trainer_answer));
+            end
+        end
+    endtask
+
+    // The ring reads run in their own process once the taps are loaded. Inlined into the fork of the
+    // main process they make Verilator 5.046 write C++ that does not compile.
+    bit quiet_done = 1'b0;
+
+    initial begin
+        wait (cfg_run);
+        if (flag(QUIET_READS) != 0) begin
+            slow_read();
+            quiet_reads();
+        end
+        quiet_done = 1'b1;
+    end
+
     logic [15:0] expected_gray;
 
     initial begin
@@ -598,6 +722,7 @@ module front_tb;
         end
         for (int line = 0; line < 48; line++) begin
             overruns_of_line[line] = 0;
+            last_of_line[line] = -1;
             for (int slot = 0; slot < 16; slot++) begin
                 window_of[0][line][slot] = -1;
                 window_of[1][line][slot] = -1;
@@ -624,6 +749,10 @@ module front_tb;
         rst_core_pin_n = 1'b1;
         rst_adc_pin_n = 1'b1;
         wait (smp_ready);
+        if (dut.u_intake.round_q != 16'd0 || dut.u_intake.round_gray != 16'd0 || framing_count_gray != 8'd0) begin
+            fail($sformatf("counts after the reset: round %0d, round code %h, framing code %h",
+                           dut.u_intake.round_q, dut.u_intake.round_gray, framing_count_gray));
+        end
         driving = 1'b1;
         load_taps();
         cfg_run = 1'b1;
@@ -640,6 +769,11 @@ module front_tb;
             begin
                 if (flag(RING_WRITES) != 0) begin
                     ring_writes();
+                end
+            end
+            begin
+                if (flag(QUIET_READS) != 0) begin
+                    wait (quiet_done);
                 end
             end
             begin
@@ -691,6 +825,21 @@ module front_tb;
             $display("BENCH FAIL: %0d misses", errors);
         end
         $finish;
+    end
+
+    // In the start state case the converter's reset synchronizer starts in reset and the intake's
+    // counts at values of their own, so the reset reaches the counts without a falling edge. Setting
+    // the synchronizer may give one edge, which is why the counts are set after it.
+    initial begin
+        if ($test$plusargs("test=start_state")) begin
+            u_adc_reset.hold_meta = 1'b0;
+            u_adc_reset.hold_q    = 1'b0;
+            #0.001;
+            dut.u_intake.round_q            = 16'd1000;
+            dut.u_intake.round_gray         = 16'd1000 ^ 16'd500;
+            dut.u_intake.framing_q          = 8'd93;
+            dut.u_intake.framing_count_gray = 8'd93 ^ 8'd46;
+        end
     end
 
     // watchdog

@@ -25,19 +25,32 @@ for lanes in ${LANES_LIST:-4 5 6}; do
         --top-module front_tb -GLANES="$lanes" --Mdir "$build/lanes_$lanes" -o front_tb $sources \
         > "$build/lanes_$lanes.build.log" 2>&1 || { echo "build for LANES $lanes failed, see $build/lanes_$lanes.build.log"; exit 1; }
     if [ "$lanes" = 4 ]; then
-        tests=${TESTS:-stream overrun framing adc_reset}
+        tests=${TESTS:-stream overrun framing adc_reset late_offset quiet_ring start_state}
     else
         tests=${TESTS:-stream}
     fi
     for test in $tests; do
-        log=$build/lanes_${lanes}_$test.log
-        timeout 300 "$build/lanes_$lanes/front_tb" +test="$test" > "$log" 2>&1 || true
-        verdict=$(grep "^BENCH" "$log" | tail -n 1)
-        echo "LANES $lanes $test: $verdict"
-        case "$verdict" in
-            "BENCH PASS") ;;
-            *) status=1; grep -m 20 "MISS\|FAIL\|Error" "$log" || true ;;
-        esac
+        # start_state runs from random start values, one run for each seed
+        seeds=0
+        if [ "$test" = start_state ]; then
+            seeds="1 2 3"
+        fi
+        for seed in $seeds; do
+            name=$test
+            start=""
+            if [ "$seed" != 0 ]; then
+                name="${test}_seed_$seed"
+                start="+verilator+rand+reset+2 +verilator+seed+$seed"
+            fi
+            log=$build/lanes_${lanes}_$name.log
+            timeout 300 "$build/lanes_$lanes/front_tb" +test="$test" $start > "$log" 2>&1 || true
+            verdict=$(grep "^BENCH" "$log" | tail -n 1)
+            echo "LANES $lanes $name: $verdict"
+            case "$verdict" in
+                "BENCH PASS") ;;
+                *) status=1; grep -m 20 "MISS\|FAIL\|Error" "$log" || true ;;
+            esac
+        done
     done
 done
 exit $status

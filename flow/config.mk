@@ -123,8 +123,14 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {600 600}
 # slew. Leaves of sg13g2_buf_4 reached 37 mW but put clock pins at up to 162 ps at the slow
 # corner, over the closure ECO's clock slew limit. CTS_ARGS replaces CTS_CLUSTER_SIZE and
 # CTS_BUF_DISTANCE, so the cluster size of 8 (Liberty's fanout limit) stands in it.
+# No non-default rule: the tree builder's wider rule on its upper nets (489 on revision A,
+# 521 on B) left a trunk net with a buffer at a memory's pin edge that global routing could
+# not place, so it crossed the memory at 300 tracks over in each grid cell and neither
+# revision converged; without the rule both routed with no overflow in 14 extra iterations
+# (runs/grt-ndr-1.rst).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -distance_between_buffers 100 \
-	-buf_list {sg13g2_buf_16 sg13g2_buf_8} -root_buf sg13g2_buf_16 -tree_buf sg13g2_buf_16 -sink_clustering_buffer sg13g2_buf_8
+	-buf_list {sg13g2_buf_16 sg13g2_buf_8} -root_buf sg13g2_buf_16 -tree_buf sg13g2_buf_16 -sink_clustering_buffer sg13g2_buf_8 \
+	-apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl

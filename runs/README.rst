@@ -621,6 +621,16 @@ Runs up to place-pins-inside use the first netlist (8,062 flip-flops), reva-plac
      - not routed
      - 1,263,441 um\ :sup:`2`, 48.91% (A) on the frozen outline
      - 12 min (A) from synthesis to the tree, with a placement done before
+   * - grt-ndr-1 (release 2.0)
+     - global route of the built tree again at 03a4a0d's RTL, five and six threads, then with the tree's non-default rule taken off (runs/grt-ndr-1.rst)
+     - -4.68 ns (A), -4.38 ns (B) before any repair at global route
+     - not read
+     - not read
+     - not read
+     - with the rule: 594 (A) and 1,077 (B), not converging; without: none after 14 extra iterations on either
+     - not routed
+     - as reva-tree-1
+     - about 35 min for both global routes without the rule, side by side on four threads each
 
 ``reva_placed.png`` and ``revb_placed.png`` show the placed revisions (macros blue with their pin edge red, cells green by density, soft blockages light blue, keep-out pink, signal pins black).
 ``scripts/floorplan_picture.py`` draws them from ``3_place.odb`` of reva-plan-2 and revb-place-4.

@@ -46,9 +46,10 @@ module fft_engine (
         return (5'(index) & low_mask(stage)) << (3'd5 - stage);
     endfunction
 
-    function automatic logic signed [17:0] scale_tone(input logic signed [24:0] value);
+    // value holds twice the tone with the rounding constant 8 already added
+    function automatic logic signed [17:0] scale_tone(input logic signed [25:0] value);
         logic signed [25:0] rounded;
-        rounded = (26'(value) + 26'sd8) >>> 4;
+        rounded = value >>> 4;
         if (rounded > 26'sd131071) begin
             return 18'sd131071;
         end
@@ -190,6 +191,7 @@ module fft_engine (
     logic load_b;
     logic form_b;
     logic form_sum;
+    logic form_late;
     logic multiply_read;
     logic multiply_split;
 
@@ -200,6 +202,7 @@ module fft_engine (
             load_b         <= 1'b0;
             form_b         <= 1'b0;
             form_sum       <= 1'b0;
+            form_late      <= 1'b0;
             multiply_read  <= 1'b0;
             multiply_split <= 1'b0;
         end else begin
@@ -207,16 +210,25 @@ module fft_engine (
             load_b         <= (bf_issue && phase == 3'd2) || split_valid[3];
             form_b         <= split_valid[4];
             form_sum       <= split_valid[4];
+            form_late      <= split_valid[5];
             multiply_read  <= bf_issue && phase == 3'd2;
             multiply_split <= split_valid[4];
         end
     end
+
+    // tone 0 flags beside the tone numbers: split_zero equals split_tone[5] == 0 and late_zero
+    // equals split_tone[11] == 0 after every edge, since each loads from the stage that the
+    // tone number itself loads from
+    logic split_zero;
+    logic late_zero;
 
     always_ff @(posedge split_clk) begin
         split_tone[1] <= k;
         for (int n = 2; n <= 11; n++) begin
             split_tone[n] <= split_tone[n-1];
         end
+        split_zero <= split_tone[4] == 5'd0;
+        late_zero  <= split_tone[10] == 5'd0;
     end
 
     // write addresses two periods behind the reads
@@ -337,14 +349,19 @@ module fft_engine (
         end
     end
 
-    // S of each split tone, kept by tone parity until the rotation is done
-    logic signed [23:0] sum_re [2];
-    logic signed [23:0] sum_im [2];
-    logic               split_zero;
-
-    assign split_zero = split_tone[5] == 5'd0;
+    // S of each split tone in two steps. With form_sum: U.re + V.re, and U.im - V.im (U.im + V.im
+    // for tone 0). With form_late: S, or S.re - B.re for tone 0, plus the tone's rounding constant
+    // 8, kept by tone parity until the rotation is done.
+    logic signed [23:0] pair_re;
+    logic signed [23:0] pair_im;
+    logic               pair_zero;
+    logic               pair_parity;
+    logic signed [24:0] sum_re [2];
+    logic signed [24:0] sum_im [2];
+    logic signed [23:0] zero_im;
 
     logic sum_clk;
+    logic late_clk;
 
     clock_gate u_sum_gate (
         .clk         (clk),
@@ -353,9 +370,25 @@ module fft_engine (
         .gated_clk   (sum_clk)
     );
 
+    clock_gate u_late_gate (
+        .clk         (clk),
+        .enable      (form_late),
+        .test_enable (scan_en),
+        .gated_clk   (late_clk)
+    );
+
     always_ff @(posedge sum_clk) begin
-        sum_re[split_tone[5][0]] <= a_re + b_re;
-        sum_im[split_tone[5][0]] <= split_zero ? a_re + b_re - a_im - b_im : a_im - b_im;
+        pair_re     <= a_re + b_re;
+        pair_im     <= split_zero ? a_im + b_im : a_im - b_im;
+        pair_zero   <= split_zero;
+        pair_parity <= split_tone[5][0];
+    end
+
+    assign zero_im = pair_re - pair_im;
+
+    always_ff @(posedge late_clk) begin
+        sum_re[pair_parity] <= 25'(pair_re) + 25'sd8;
+        sum_im[pair_parity] <= (pair_zero ? 25'(zero_im) : 25'(pair_im)) + 25'sd8;
     end
 
     // twiddle W(r) for the butterflies, W(k) for the split step
@@ -513,16 +546,15 @@ module fft_engine (
         bottom_im <= a_im - rotated_im;
     end
 
-    // split sums scaled to tones; tone 0 takes the Nyquist value, which needs no product
-    logic               late_zero;
-    logic signed [24:0] late_re;
-    logic signed [24:0] late_im;
+    // split sums scaled to tones; tone 0 takes the Nyquist value, which needs no product. The sums
+    // carry the rounding constant, and tone 0 is even, so its pair is the one that the parity selects.
+    logic signed [25:0] late_re;
+    logic signed [25:0] late_im;
     logic signed [17:0] split_re;
     logic signed [17:0] split_im;
 
-    assign late_zero = split_tone[11] == 5'd0;
-    assign late_re   = 25'(sum_re[split_tone[11][0]]) + 25'(rotated_re);
-    assign late_im   = late_zero ? 25'(sum_im[0]) : 25'(sum_im[split_tone[11][0]]) + 25'(rotated_im);
+    assign late_re = 26'(sum_re[split_tone[11][0]]) + 26'(rotated_re);
+    assign late_im = 26'(sum_im[split_tone[11][0]]) + (late_zero ? 26'sd0 : 26'(rotated_im));
 
     // loaded for the queue's push in the next cycle only
     logic tone_clk;

@@ -161,7 +161,8 @@ The 80 butterflies and two closing periods take 410 cycles.
 The split step then issues one tone every 3 cycles, reading ``U`` in the first cycle and ``V`` in the second.
 The third cycle is free for a window.
 The three products of a tone take the multiplier in cycles 6, 7 and 8 after its first read, so the multiplier is fully used at one tone every 3 cycles.
-``S`` is kept in one of two registers, chosen by the parity of ``k``, until the rotation is done.
+``S`` is formed in two cycles: in the cycle after the read of ``V``, ``U.re + V.re`` and ``U.im - V.im`` (``U.im + V.im`` for tone 0) are registered, and in the next cycle ``S`` (``S.re - B.re`` as the imaginary part for tone 0) is registered with the final rounding's constant 8 already added.
+It is kept in one of two registers, chosen by the parity of ``k``, until the rotation is done, so the tone's last cycle adds only ``P`` before the shift and the saturation.
 A computed tone is placed in a queue of five entries 13 cycles after its first read, and the split step issues a tone only while the queue can take it.
 The tone at the head of the queue enters the transform's output register at the next edge, at most one tone every 3 cycles.
 For tones 6 to 31 it waits until its transmit tone is in the tone FIFO or has been given up, and until its weights and previous tone have been read.
@@ -232,11 +233,11 @@ Each of them is read only in the cycle after a load under its enable, so the ton
      - ``captured`` without ``decoded``
      - own load condition
    * - ``u_run_gate``
-     - ``state``, ``bf``, ``phase``, the six operand strobes, ``rotation_step`` (24)
+     - ``state``, ``bf``, ``phase``, the seven operand strobes, ``rotation_step`` (25)
      - ``start``, a state other than IDLE, or the reset
      - in IDLE only ``start`` moves the sequence, and the strobes and rotation steps are low before DRAIN ends
    * - ``u_split_gate``
-     - ``k``, ``slot``, ``outstanding``, ``split_valid``, ``split_tone`` (77)
+     - ``k``, ``slot``, ``outstanding``, ``split_valid``, ``split_tone``, the tone 0 flags ``split_zero`` and ``late_zero`` (79)
      - SPLIT, DRAIN, the last butterfly period (``bf`` = 81), or the reset
      - ``k`` and ``slot`` clear in the last butterfly period and move in SPLIT, and tones are issued, queued and taken only in SPLIT and DRAIN
    * - ``u_write_gate``
@@ -252,8 +253,12 @@ Each of them is read only in the cycle after a load under its enable, so the ton
      - ``load_b`` or ``form_b``
      - own load condition
    * - ``u_sum_gate``
-     - ``sum_re``, ``sum_im`` (96)
+     - ``pair_re``, ``pair_im``, ``pair_zero``, ``pair_parity`` (50)
      - ``form_sum``
+     - own load condition
+   * - ``u_late_gate``
+     - ``sum_re``, ``sum_im`` (100)
+     - ``form_late``, one cycle after ``form_sum``
      - own load condition, with the tone's parity selecting the pair that loads
    * - ``u_twiddle_gate``
      - ``w_re``, ``w_difference`` (32)

@@ -424,9 +424,11 @@ module fft_engine (
 
     // One multiplier: x.im*(w.re+w.im), then x.re*(w.im-w.re), then w.re*(x.re+x.im). Each stage
     // below loads only in the steps of a rotation that reach the rotated result, so the stages
-    // hold their last product between rotations.
+    // hold their last product between rotations. x.re + x.im is formed in the second step, since
+    // the operand b loads only with the first step of a rotation.
     logic signed [23:0] multiplicand;
     logic signed [15:0] coefficient;
+    logic signed [23:0] b_sum;
     logic               multiplier_clk;
 
     clock_gate u_multiplier_gate (
@@ -446,8 +448,9 @@ module fft_engine (
         end else if (rotation_step[1]) begin
             multiplicand <= b_re;
             coefficient  <= w_difference;
+            b_sum        <= b_re + b_im;
         end else begin
-            multiplicand <= b_re + b_im;
+            multiplicand <= b_sum;
             coefficient  <= w_re;
         end
     end

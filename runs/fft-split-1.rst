@@ -55,6 +55,7 @@ The split step's arithmetic is spread over the cycles that the schedule leaves f
 ``S`` is formed in two cycles, one two-operand addition each: ``pair_re`` and ``pair_im`` with ``form_sum``, then ``S`` with its rounding constant with ``form_late``.
 ``S`` is read six cycles after ``form_sum`` and the pair of the same parity loads again no earlier than seven cycles after it, since tones are issued at most one every 3 cycles.
 The tone 0 flags are registered beside the tone numbers, so the last cycle is one addition, the shift and the saturation.
-The change adds 57 flip-flops (``pair_re``, ``pair_im`` and their two flags, a sign bit on each of the four sums, the two tone 0 flags and ``form_late``) and one clock gate.
+The third product's multiplicand ``b_re + b_im`` is registered as ``b_sum`` in the rotation's second step, since ``b`` loads only with its first step; on the split-step change of commit abaabb4 revision A's worst path at global route was ``b_re`` to ``multiplicand`` (-1.379 ns, runs/revb-grt-5.rst), and here it was -0.28 ns.
+The change adds 81 flip-flops (``pair_re``, ``pair_im`` and their two flags, a sign bit on each of the four sums, the two tone 0 flags, ``form_late`` and ``b_sum``) and one clock gate.
 
-Checks on the changed RTL: the back end's unit bench passes all 18 cases, the four-state reset check passes 244 checks with no unknown control output, and ``make lockstep`` passes 12 of 12 runs against release 1.1, with every output equal in every cycle apart from the one listed difference of ``+test=long`` (tests/lockstep/differences), the same as before the change.
+Checks on the changed RTL: the back end's unit bench passes all 18 cases, the locked bench 16 of 17 as before (``test=long`` stays failing on the locked tone checker; lane cycles 529, tone latency 6, overruns 0), the four-state reset check passes 244 checks with no unknown control output, and ``make lockstep`` passes 12 of 12 runs against release 1.1, with every output equal in every cycle apart from the one listed difference of ``+test=long`` (tests/lockstep/differences), the same as before the change.

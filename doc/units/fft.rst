@@ -265,7 +265,7 @@ Each of them is read only in the cycle after a load under its enable, so the ton
      - ``first``
      - own load condition
    * - ``u_multiplier_gate``
-     - ``multiplicand``, ``coefficient`` (40)
+     - ``multiplicand``, ``coefficient``, ``b_sum`` (64)
      - ``first``, ``rotation_step[1]`` or ``rotation_step[2]``
      - the three products of a rotation
    * - ``u_partial_gate``

@@ -47,7 +47,7 @@ It keeps release 1.1's ports, pins, pin order, outline and keep-out on both revi
 For the chip's power budget the tree-stage estimate is 43.4 mW on revision A and 43.4 mW on revision B at the sustained workload (runs/cts-gates-1.rst), against release 1.1's 107.7 mW; the budget should carry the goal of at most 86.0 mW until the sign-off power check on the routed databases gives the figure, with IR drop from the same run.
 The block's clock load at its ports does not change: each clock port drives one buffer at its pin.
 
-Clock gates (``sg13g2_slgcp_1``, 133 of them) take ``scan_en`` as their test enable, so every gate is open in scan shift and every chain shifts through its gated flip-flops as before; the chains, their ports and the shift-mode constraints are unchanged.
+Clock gates (``sg13g2_slgcp_1``, 134 of them) take ``scan_en`` as their test enable, so every gate is open in scan shift and every chain shifts through its gated flip-flops as before; the chains, their ports and the shift-mode constraints are unchanged.
 In capture (``scan_en`` low) the gates act on their functional enables, so a capture cycle clocks only the groups whose enables the shifted state sets; ATPG must model the gates from their Liberty cells.
 ``test_mode`` still bypasses the reset synchronizers.
 

@@ -69,10 +69,13 @@ export ROUTE_REPAIR_STRONG_BUFFER = sg13g2_buf_16
 # passes of the repair after routing, each from the best database so far (flow/pre_fill.tcl)
 # A second pass on reva-route-5 planned +0.115 ns and measured -0.190 ns against the
 # first pass's -0.156 ns, and each pass takes about 45 min, most of it in routing.
-export ROUTE_REPAIR_PASSES = 1
+# On release 2.0's netlist (rel20-2) the pass planned -0.157 ns and measured -0.787 ns
+# against -0.585 ns before it, so it was dropped and cost 25 min: revision A now goes
+# straight to the closure ECO as revision B does.
+export ROUTE_REPAIR_PASSES = 0
 # closure ECO after the repair, planned on the extracted values with the wires in place
 # (flow/route_eco.tcl), rounds each from the best database so far (flow/pre_fill.tcl)
-export ROUTE_ECO_ROUNDS = 2
+export ROUTE_ECO_ROUNDS = 3
 # Revision B goes from the router's database straight to the closure ECO. Its repair
 # planned on placement estimates came out 0.79 ns below its plan, and its route took
 # 2 h 25 min (revb-route-2); the ECO, planned on the extracted values, planned +0.106 ns
@@ -86,6 +89,9 @@ endif
 # corner: in signoff-reva-6 u_trainer.u_mac.product_q[51] had 397 ps slow and 326 ps typical
 # (1.22 times), so 150 ps typical is about 183 ps slow, and 160 ps keeps a margin
 export ROUTE_ECO_CLOCK_SLEW = 0.16
+# edge at the output of a gate on a failing path, without a larger size, above which the
+# closure ECO puts a buffer beside it (flow/route_eco.tcl, eco_weak_drivers)
+export ROUTE_ECO_WEAK_SLEW = 0.6
 # port-path registers are kept this far inside sign-off's limit on the offset from the mean
 export ROUTE_ECO_PORT_MARGIN = 0.05
 # setup target of the sizing, against the router's changes to the nets of resized cells

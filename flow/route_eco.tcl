@@ -408,6 +408,36 @@ proc eco_electrical {report hold_floor} {
     return $sized
 }
 
+# a gate that the sizing could not enlarge and that still drives a slow edge on a path under
+# the margin gets the buffer below as well. In rel20-2 (revision A) the worst path after the
+# closure ECO, b_re[0] to multiplicand[17], spent 1.242 ns in an sg13g2_a221oi_1 that drove
+# 73 fF into a wire of 560 um with 1.476 ns of slew, below the slew limit, and the family
+# has no larger size.
+proc eco_weak_drivers {report margin slew} {
+    set ends [find_timing_paths -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin]
+    set found [dict create]
+    foreach end $ends {
+        foreach pin [[$end path] pins] {
+            set inst [$pin instance]
+            if {$inst eq "NULL" || [$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
+            set master [get_property $inst ref_name]
+            if {[regexp {^(sg13g2_(s?df|dl)|RM_)} $master]} break
+            set name [get_full_name $pin]
+            if {[dict exists $found $name] || [llength [eco_larger $master]] > 0} continue
+            set edge [get_property $pin slew_max]
+            if {$edge <= $slew} continue
+            dict set found $name 1
+            if {[lsearch -exact $::eco_unsized $name] < 0} {
+                lappend ::eco_unsized $name
+            }
+            puts $report [format "eco: %s (%s) drives a %.3f ns edge on a path under %.3f ns and has no larger size" \
+                $name $master $edge $margin]
+        }
+    }
+    puts $report "eco: [dict size $found] gates without a larger size to be buffered"
+    return [dict size $found]
+}
+
 # a buffer beside the driver takes every load of a net whose miss no size cleared: a
 # flip-flop has no larger scan twin in the flow, and a memory output none at all
 # (revb-route-2: u_fftbuf_1.din_q[49] drove its memory pin with 0.62 ns of slew against
@@ -646,6 +676,7 @@ proc route_eco {report} {
     # on the first path it walked (an edge table out of range)
     eco_setup $report $::env(ROUTE_ECO_SETUP_MARGIN) $hold_floor
     eco_electrical $report $hold_floor
+    eco_weak_drivers $report $::env(ROUTE_ECO_SETUP_MARGIN) $::env(ROUTE_ECO_WEAK_SLEW)
     # registers that the sizing leaves under the margin, found before the clock edits
     set skew_groups [eco_skew_candidates $report $::env(ROUTE_ECO_SETUP_MARGIN)]
     # the clock edits below move captures by up to 0.3 ns, and the useful skew's

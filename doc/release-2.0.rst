@@ -10,7 +10,9 @@ Status
 ------
 
 Release 2.0 is not signed off.
-Its RTL, the lockstep comparison with release 1.1, the power analysis, the gating plan and its design review are complete, and the layout of both revisions is in progress: both pass the clock tree check after the tree, but no release 2.0 database has been routed yet, so ``signoff/pending`` lists every layout check of the sign-off configuration.
+Its RTL, the lockstep comparison with release 1.1, the power analysis, the gating plan and its design review are complete.
+Revision A has been taken to GDS from the current netlist (runs rel20-2 and rel20-3, runs/rel20-2.rst): its sign-off run signoff-rel20-reva-2 passes setup, hold, power (41 mW against the goal of 86.0 mW), IR drop, DRC, LVS, antenna and the other layout checks, and leaves open only what ``signoff/pending`` lists.
+Revision B was routed from the same netlist and stopped in the closure ECO; it has no final database yet.
 The release's sign-off is to come from one ``make signoff`` with ``--record`` on a clean checkout, both revisions, followed by ``signoff run --release`` on each.
 
 What changed
@@ -28,6 +30,12 @@ What changed
    * - RTL
      - 125 new clock gates (133 in all); 9,266 of 10,162 flip-flops behind a gate, against 1,526 of 10,152; single-port wrappers load address, data and mask on a request and read data after a read
      - power (runs/rtl-gating-1.rst)
+   * - RTL, FFT split step
+     - the split step's sum formed in two cycles, each with one addition, the rounding constant added ahead of the last cycle, the tone 0 flags registered, and the third product's multiplicand registered a cycle early (one more clock gate, 134 in all; 10,065 flip-flops after synthesis); the same cycles and results at every port
+     - timing: at global route 39 of the 42 endpoints below zero were in the split step, worst -1.153 ns (runs/fft-split-1.rst)
+   * - closure ECO
+     - a gate on a failing path that has no larger size and drives an edge over 0.6 ns gets a buffer beside it; revision A goes straight to three ECO rounds
+     - timing: revision A's last two misses, -0.317 ns, ran through an ``sg13g2_a221oi_1`` driving 73 fF over 560 um (runs/rel20-2.rst)
    * - verification
      - lockstep simulation with release 1.1's RTL from its commit (``make lockstep``), unit bench checks of the gates' enables, a wrapper bench
      - function unchanged at every port in every cycle
@@ -119,12 +127,14 @@ Power
 Release 2.0's column is ``make power-estimate STAGE=4_cts`` on revision A's first tree with release 2.0's gates (leaves of ``sg13g2_buf_4``, placement parasitics), before the tree's slew repairs.
 The estimate replays the gates' enable fractions over the workload on the RTL and came within 0.5 to 1.0% of sign-off's total on release 1.0's and 1.1's databases, and exactly on their trees.
 It is not a sign-off figure: the release's figure will be the sign-off power check on the routed databases.
+Revision A's sign-off run on its routed database (signoff-rel20-reva-2, run rel20-3) measured 41.21 mW: 19.76 mW in the clock network, 13.08 mW in the flip-flops, 7.08 mW in the logic and 1.29 mW in the macros, against the goal of 86.0 mW; revision B has not been measured.
 
 Open
 ----
 
-* Utilization misses its target on both revisions, 48.91% against 50% on revision A and 53.87% against 55% on revision B, with a tolerance of 1% (global placement, run cts-gates-1). The outlines and pins are release 1.1's, and the gated netlist has less cell area than the netlist that sized them. The floorplan check fails on this item, which stands in ``signoff/pending``.
-* Global routing of revision B's gated netlist: its trial route was stopped with 764 grid cells over after 25 extra iterations, where release 1.0's placement routed clean; revision A converges with revision B's layer reductions (runs/cts-gates-1.rst).
-* Layout of both revisions to sign-off, from one clean-checkout ``make signoff``.
-* ``make port-registers`` on both revisions' final databases (H3), and revision B's band density after routing (H4).
-* Views of release 2.0 with their manifests, and the README's targets from the sign-off runs.
+* Utilization misses its target on both revisions, 48.59% against 50% on revision A and 53.51% against 55% on revision B, with a tolerance of 1% (global placement, run rel20-2). The outlines and pins are release 1.1's, and the gated netlist has less cell area than the netlist that sized them. The floorplan check fails on this item, which stands in ``signoff/pending``.
+* Revision B's closure: routed without a router violation, -0.840 ns before the closure ECO and -0.834 ns after its first round, without the ECO's weak-driver step (run rel20-2).
+* The clock tree check on every tree pin fails on revision A's final database: 56 tree pins over 150 ps at the typical corner, 20 of them inputs of the ECO's own clock buffers (run rel20-3).
+* The RTL-to-netlist check (``rtl``) finds 6 registers whose next states differ, all through 5 RTL registers that synthesis merged into equal ones and that are neither kept nor listed.
+* The locked bench's ``test=long`` and the coverage, mutant, fault and gate-level checks that depend on it (``signoff/pending``).
+* Layout of both revisions to sign-off from one clean-checkout ``make signoff`` with ``--record``, the views of release 2.0 with their manifests, ``make port-registers`` on both final databases (H3) and revision B's band density after routing (H4).

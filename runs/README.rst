@@ -631,7 +631,36 @@ Runs up to place-pins-inside use the first netlist (8,062 flip-flops), reva-plac
      - not routed
      - as reva-tree-1
      - about 35 min for both global routes without the rule, side by side on four threads each
-
+   * - rel20-1 (release 2.0)
+     - revision A to global route at 1eede3e, seven threads (runs/fft-split-1.rst)
+     - -1.100 ns after the repair at global route, 42 endpoints below zero, 39 in the FFT's split step
+     - not read
+     - not read
+     - +0.050 ns
+     - none after 14 extra iterations
+     - not routed
+     - 48.41% (A), 53.32% (B) on the frozen outlines
+     - about 30 min to global route
+   * - rel20-2 (release 2.0)
+     - both revisions at 2418d39, seven threads each, to the closure ECO (runs/rel20-2.rst)
+     - A: -0.286 ns after the repair at global route, -0.317 ns after the closure ECO; B: -0.249 ns at global route, -0.834 ns after the first ECO round
+     - not read
+     - not read
+     - A: +0.048 ns fast at sign-off (signoff-rel20-reva-1); B: -0.096 ns fast after the first round
+     - none on either (14 and 16 extra iterations)
+     - 0 router violations on both
+     - 48.59% (A), 53.51% (B)
+     - route 1 h 03 min (A), 1 h 48 min (B)
+   * - rel20-3 (release 2.0)
+     - revision A's closure from rel20-2's routed database with the ECO of 6b35ad5, seven threads, and signoff-rel20-reva-2 (runs/rel20-2.rst)
+     - +0.105 ns at sign-off
+     - met
+     - met
+     - +0.050 ns fast
+     - none
+     - 0 router violations, 0 DRC markers, LVS clean
+     - as rel20-2; power 41.22 mW
+     - closure 53 min, sign-off 25 min
 ``reva_placed.png`` and ``revb_placed.png`` show the placed revisions (macros blue with their pin edge red, cells green by density, soft blockages light blue, keep-out pink, signal pins black).
 ``scripts/floorplan_picture.py`` draws them from ``3_place.odb`` of reva-plan-2 and revb-place-4.
 ``eco_reva.png`` and ``eco_revb.png`` show release 1.1's patch on the final databases of eco-reva-6 and eco-revb-5 (its gates at D pins red, its other cells orange, the registers it reads or feeds blue, release 1.0's cells grey); ``make eco-picture VARIANT=reva`` (``scripts/eco_picture.py``) drew them at commit 338785e.

@@ -116,6 +116,192 @@ proc eco_clock_slew {report limit} {
     return $made
 }
 
+# Inputs of the clock tree over the slew limit: make clock-tree judges every pin of the
+# tree at the typical corner against 0.150 ns, and on revision A's final database of
+# run rel20-3 found 56 inputs of leaf buffers and of this ECO's own clock buffers over
+# it (worst 0.393 ns), where register and memory clock pins were at most 0.128 ns. The
+# tree is walked as the check walks it, from each clock port through buffers, inverters
+# and clock gates; every input on a tree net counts except the register and memory
+# clock pins, which eco_clock_slew judges. At the slow corner, which this session
+# reads, the tree pins of run rel20-4's first tree with a typical slew over 0.13 ns
+# were 1.16 to 1.25 times slower than at the typical corner, so the clock limit of the
+# slow corner serves for them too.
+proc eco_sta_pin {iterm} {
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq "NULL" || $pin eq ""} {
+        error "eco: no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    return $pin
+}
+
+proc eco_tree_nets {} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            set bterm [$block findBTerm [get_full_name $source]]
+            if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+                lappend nets [$bterm getNet]
+            }
+        }
+    }
+    set seen [dict create]
+    set tree {}
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        set name [$net getName]
+        if {[dict exists $seen $name]} continue
+        dict set seen $name 1
+        lappend tree $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] && ![$iterm isClocked]} continue
+            set master [[$iterm getInst] getMaster]
+            if {![regexp {^sg13g2_(buf|inv|s?lgcp)} [$master getName]]} continue
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+    }
+    return $tree
+}
+
+# {net {pin ...}} of the tree's inputs over the limit, register and memory clock pins left out
+proc eco_tree_over {limit} {
+    set over [dict create]
+    foreach net [eco_tree_nets] {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {[$master isBlock]} continue
+            if {![regexp {^sg13g2_(buf|inv|s?lgcp)} [$master getName]] && [$iterm isClocked]} continue
+            set pin [eco_sta_pin $iterm]
+            if {[get_property $pin slew_max] > $limit} {
+                dict lappend over [$net getName] $pin
+            }
+        }
+    }
+    return $over
+}
+
+proc eco_tree_misses {} {
+    set count 0
+    dict for {net pins} [eco_tree_over $::env(ROUTE_ECO_CLOCK_SLEW)] {
+        incr count [llength $pins]
+    }
+    return $count
+}
+
+# the driver of a tree net with an input over the limit takes the smallest larger size
+# of its family that brings every input of the net under the limit, or else the size
+# that leaves the worst of them lowest; a swap of master, made before any edit through odb
+proc eco_tree_sizing {report limit} {
+    set sized 0
+    set worst_before 0.0
+    dict for {net_name pins} [eco_tree_over $limit] {
+        set net [[ord::get_db_block] findNet $net_name]
+        set driver [eco_driver $net]
+        if {$driver eq "NULL"} continue
+        set inst [sta::find_instance [[$driver getInst] getName]]
+        set original [get_property $inst ref_name]
+        set slews {}
+        foreach pin $pins {
+            lappend slews [get_property $pin slew_max]
+        }
+        set before [tcl::mathfunc::max {*}$slews]
+        set worst_before [expr {max($worst_before, $before)}]
+        set sizes [eco_larger $original]
+        if {[llength $sizes] == 0} continue
+        set best $original
+        set best_worst $before
+        foreach size $sizes {
+            replace_cell $inst $size
+            set worst 0.0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set pin [eco_sta_pin $iterm]
+                set worst [expr {max($worst, [get_property $pin slew_max])}]
+            }
+            if {$worst < $best_worst - 0.001} {
+                set best $size
+                set best_worst $worst
+            }
+            if {$worst <= $limit} break
+        }
+        replace_cell $inst $best
+        if {$best eq $original} continue
+        puts $report [format "eco: clock net %s, %d inputs up to %.3f ns: driver %s %s to %s, worst input %.3f ns" \
+            $net_name [llength $pins] $before [get_full_name $inst] $original $best $best_worst]
+        incr sized
+    }
+    puts $report [format "eco: %d tree drivers sized for inputs over %.3f ns (worst %.3f ns before)" $sized $limit $worst_before]
+    return $sized
+}
+
+# tree inputs that sizing left over the limit, moved to a buffer of their own halfway
+# from the net's driver to their centre; the list is taken before any edit through odb
+proc eco_tree_split {report over} {
+    set block [ord::get_db_block]
+    set made 0
+    dict for {net_name pins} $over {
+        set net [$block findNet $net_name]
+        set driver [eco_driver $net]
+        if {$driver eq "NULL"} {
+            puts $report "eco: clock net $net_name has no driver, left"
+            continue
+        }
+        set master [[$driver getInst] getMaster]
+        if {![regexp {^sg13g2_buf_} [$master getName]]} {
+            set master [[ord::get_db] findMaster sg13g2_buf_8]
+        }
+        set xs {}
+        set ys {}
+        set iterms {}
+        foreach pin $pins {
+            set iterm [sta::sta_to_db_pin $pin]
+            if {[$iterm getNet] ne $net} continue
+            lappend iterms $iterm
+            set box [[$iterm getInst] getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        if {[llength $iterms] == 0} continue
+        set xs [lsort -integer $xs]
+        set ys [lsort -integer $ys]
+        set x [expr {([lindex $xs 0] + [lindex $xs end]) / 2}]
+        set y [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                incr loads
+            }
+        }
+        # halfway from the driver to their centre, so that the new input sits on the
+        # nearer half of the wire and the far half has a driver of its own
+        lassign [eco_pin_location $driver] dx dy
+        set x [expr {($x + $dx) / 2}]
+        set y [expr {($y + $dy) / 2}]
+        set inst [odb::dbInst_create $block $master [eco_unique inst eco_tree_buffer]]
+        set branch [odb::dbNet_create $block [eco_unique net eco_tree_net]]
+        $branch setSigType CLOCK
+        [$inst findITerm A] connect $net
+        [$inst findITerm X] connect $branch
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $branch
+        }
+        $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+        $inst setPlacementStatus PLACED
+        dict set ::moved_cells [$inst getName] 1
+        puts $report [format "eco: %s drives %d of %d tree inputs of %s from (%.1f, %.1f) um" [$inst getName] \
+            [llength $iterms] $loads $net_name [eco_um [lindex [$inst getLocation] 0]] [eco_um [lindex [$inst getLocation] 1]]]
+        incr made
+    }
+    puts $report "eco: $made tree buffers added for inputs that sizing left over the limit"
+    return $made
+}
+
 # registers on port paths clocked further from their clock's mean than the limit less the
 # margin, at one corner: {instance clock_pin clock offset limit}
 proc eco_port_over {corner margin} {
@@ -150,7 +336,7 @@ proc eco_clock_misses {} {
             incr slews
         }
     }
-    return [expr {$slews + [llength [eco_port_over slow 0.0]]}]
+    return [expr {$slews + [eco_tree_misses] + [llength [eco_port_over slow 0.0]]}]
 }
 
 # a late register on a port path moves to the net above its leaf, where that has room
@@ -677,13 +863,16 @@ proc route_eco {report} {
     eco_setup $report $::env(ROUTE_ECO_SETUP_MARGIN) $hold_floor
     eco_electrical $report $hold_floor
     eco_weak_drivers $report $::env(ROUTE_ECO_SETUP_MARGIN) $::env(ROUTE_ECO_WEAK_SLEW)
+    eco_tree_sizing $report $::env(ROUTE_ECO_CLOCK_SLEW)
     # registers that the sizing leaves under the margin, found before the clock edits
     set skew_groups [eco_skew_candidates $report $::env(ROUTE_ECO_SETUP_MARGIN)]
     # the clock edits below move captures by up to 0.3 ns, and the useful skew's
     # longest chain (sg13g2_dlygate4sd2_1 and a buffer) by about 0.5 ns at the slow corner
     set hold_pins [eco_hold_candidates [expr {$::env(ROUTE_REPAIR_HOLD_MARGIN) + 0.6}]]
+    set tree_over [eco_tree_over $::env(ROUTE_ECO_CLOCK_SLEW)]
     eco_port_skew $report slow $::env(ROUTE_ECO_PORT_MARGIN)
     eco_clock_slew $report $::env(ROUTE_ECO_CLOCK_SLEW)
+    eco_tree_split $report $tree_over
     eco_electrical_buffers $report
     eco_useful_skew $report $skew_groups $::env(ROUTE_ECO_SETUP_MARGIN)
     eco_reestimate $report

@@ -336,7 +336,8 @@ proc eco_clock_misses {} {
             incr slews
         }
     }
-    return [expr {$slews + [eco_tree_misses] + [llength [eco_port_over slow 0.0]]}]
+    set tree [expr {$::env(ROUTE_ECO_TREE) ? [eco_tree_misses] : 0}]
+    return [expr {$slews + $tree + [llength [eco_port_over slow 0.0]]}]
 }
 
 # a late register on a port path moves to the net above its leaf, where that has room
@@ -863,13 +864,15 @@ proc route_eco {report} {
     eco_setup $report $::env(ROUTE_ECO_SETUP_MARGIN) $hold_floor
     eco_electrical $report $hold_floor
     eco_weak_drivers $report $::env(ROUTE_ECO_SETUP_MARGIN) $::env(ROUTE_ECO_WEAK_SLEW)
-    eco_tree_sizing $report $::env(ROUTE_ECO_CLOCK_SLEW)
+    if {$::env(ROUTE_ECO_TREE)} {
+        eco_tree_sizing $report $::env(ROUTE_ECO_CLOCK_SLEW)
+    }
     # registers that the sizing leaves under the margin, found before the clock edits
     set skew_groups [eco_skew_candidates $report $::env(ROUTE_ECO_SETUP_MARGIN)]
     # the clock edits below move captures by up to 0.3 ns, and the useful skew's
     # longest chain (sg13g2_dlygate4sd2_1 and a buffer) by about 0.5 ns at the slow corner
     set hold_pins [eco_hold_candidates [expr {$::env(ROUTE_REPAIR_HOLD_MARGIN) + 0.6}]]
-    set tree_over [eco_tree_over $::env(ROUTE_ECO_CLOCK_SLEW)]
+    set tree_over [expr {$::env(ROUTE_ECO_TREE) ? [eco_tree_over $::env(ROUTE_ECO_CLOCK_SLEW)] : {}}]
     eco_port_skew $report slow $::env(ROUTE_ECO_PORT_MARGIN)
     eco_clock_slew $report $::env(ROUTE_ECO_CLOCK_SLEW)
     eco_tree_split $report $tree_over

@@ -12,7 +12,7 @@ Status
 Release 2.0 is not signed off.
 Its RTL, the lockstep comparison with release 1.1, the power analysis, the gating plan and its design review are complete.
 Revision A has been taken to GDS from the current netlist (runs rel20-2 and rel20-3, runs/rel20-2.rst): its sign-off run signoff-rel20-reva-2 passes setup, hold, power (41 mW against the goal of 86.0 mW), IR drop, DRC, LVS, antenna and the other layout checks, and leaves open only what ``signoff/pending`` lists.
-Revision B was routed from the same netlist and stopped in the closure ECO; it has no final database yet.
+Both revisions were built from the current netlist in one clean clone (run rel20-4, runs/rel20-4.rst). Revision B's closure ECO round measured worse than its routed database and was dropped; its sign-off run signoff-rel20-revb-1 passes DRC, LVS, antenna, IR drop, power (41 mW) and the other layout checks, and misses setup by 0.840 ns, hold by 0.047 ns, the port registers' clock offset, 32 clock pins' slew and 20 slew and load limits.
 The release's sign-off is to come from one ``make signoff`` with ``--record`` on a clean checkout, both revisions, followed by ``signoff run --release`` on each.
 
 What changed
@@ -127,14 +127,14 @@ Power
 Release 2.0's column is ``make power-estimate STAGE=4_cts`` on revision A's first tree with release 2.0's gates (leaves of ``sg13g2_buf_4``, placement parasitics), before the tree's slew repairs.
 The estimate replays the gates' enable fractions over the workload on the RTL and came within 0.5 to 1.0% of sign-off's total on release 1.0's and 1.1's databases, and exactly on their trees.
 It is not a sign-off figure: the release's figure will be the sign-off power check on the routed databases.
-Revision A's sign-off run on its routed database (signoff-rel20-reva-2, run rel20-3) measured 41.21 mW: 19.76 mW in the clock network, 13.08 mW in the flip-flops, 7.08 mW in the logic and 1.29 mW in the macros, against the goal of 86.0 mW; revision B has not been measured.
+Revision A's sign-off run on its routed database (signoff-rel20-reva-2, run rel20-3) measured 41.21 mW: 19.76 mW in the clock network, 13.08 mW in the flip-flops, 7.08 mW in the logic and 1.29 mW in the macros, against the goal of 86.0 mW; revision B's (signoff-rel20-revb-1, run rel20-4) measured 41.22 mW.
 
 Open
 ----
 
 * Utilization misses its target on both revisions, 48.59% against 50% on revision A and 53.51% against 55% on revision B, with a tolerance of 1% (global placement, run rel20-2). The outlines and pins are release 1.1's, and the gated netlist has less cell area than the netlist that sized them. The floorplan check fails on this item, which stands in ``signoff/pending``.
-* Revision B's closure: routed without a router violation, -0.840 ns before the closure ECO and -0.834 ns after its first round, without the ECO's weak-driver step (run rel20-2).
-* The clock tree check on every tree pin fails on revision A's final database: 56 tree pins over 150 ps at the typical corner, 20 of them inputs of the ECO's own clock buffers (run rel20-3).
+* Revision B's closure: routed without a router violation at -0.840 ns; the ECO's first round with its tree edits measured -0.928 ns and -0.460 ns of hold and was dropped (run rel20-4), and the ECO without tree edits has not been run on this database.
+* The clock tree check on every tree pin fails on revision A's final database: 56 tree pins over 150 ps at the typical corner, 20 of them inputs of the ECO's own clock buffers (runs rel20-3 and rel20-4). The ECO's tree edits (``ROUTE_ECO_TREE``) are off: in rel20-4 they cost revision B 0.46 ns of hold once routed, and revision A's routing after them stopped on DRT-1231 at a memory pin.
 * The RTL-to-netlist check (``rtl``) finds 6 registers whose next states differ, all through 5 RTL registers that synthesis merged into equal ones and that are neither kept nor listed.
 * The locked bench's ``test=long`` and the coverage, mutant, fault and gate-level checks that depend on it (``signoff/pending``).
-* Layout of both revisions to sign-off from one clean-checkout ``make signoff`` with ``--record``, the views of release 2.0 with their manifests, ``make port-registers`` on both final databases (H3) and revision B's band density after routing (H4).
+* Both revisions signed off from one clean-checkout ``make signoff`` with ``--record`` (``make signoff-reva`` stops at the clock tree check today), the views of release 2.0 with their manifests, ``make port-registers`` on both final databases (H3) and revision B's band density after routing (H4).

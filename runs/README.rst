@@ -661,6 +661,16 @@ Runs up to place-pins-inside use the first netlist (8,062 flip-flops), reva-plac
      - 0 router violations, 0 DRC markers, LVS clean
      - as rel20-2; power 41.22 mW
      - closure 53 min, sign-off 25 min
+   * - rel20-4 (release 2.0)
+     - both revisions from a clean clone of c4fcf2a, seven threads each, with the ECO's tree edits (3014f48), then revision A's closure again without them (03e8646); signoff-rel20-revb-1 and signoff-rel20-reva-3 (runs/rel20-4.rst)
+     - A: as rel20-2 and rel20-3, +0.105 ns; B: -0.840 ns at sign-off (the ECO round with tree edits measured -0.928 ns and was dropped)
+     - met
+     - met
+     - A: +0.050 ns fast; B: -0.047 ns fast (20 endpoints)
+     - none
+     - 0 router violations on both; B: 0 DRC markers, LVS clean; A's ECO routing with tree edits stopped on DRT-1231
+     - as rel20-2; power 41.22 mW on both
+     - route 1 h 06 min (A), 1 h 44 min (B); B's ECO round 1 h 23 min; A's closure 46 min
 ``reva_placed.png`` and ``revb_placed.png`` show the placed revisions (macros blue with their pin edge red, cells green by density, soft blockages light blue, keep-out pink, signal pins black).
 ``scripts/floorplan_picture.py`` draws them from ``3_place.odb`` of reva-plan-2 and revb-place-4.
 ``eco_reva.png`` and ``eco_revb.png`` show release 1.1's patch on the final databases of eco-reva-6 and eco-revb-5 (its gates at D pins red, its other cells orange, the registers it reads or feeds blue, release 1.0's cells grey); ``make eco-picture VARIANT=reva`` (``scripts/eco_picture.py``) drew them at commit 338785e.

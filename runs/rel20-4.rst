@@ -63,7 +63,13 @@ From the same routed database, with the flow of c4fcf2a's ECO, the rounds repeat
    eco round 3  after  slow setup WNS 0.105  hold WNS 0.087; fast hold  0.050  (6 edits)
    kept: the database of eco round 3
 
-Revision A's sign-off on this database is signoff-rel20-reva-3 (below).
+``make clock-tree`` on this final database fails as on rel20-3's: 56 tree pins over 150 ps at the typical corner (47 on ``clk_core``, 9 on ``clk_adc``), worst 0.393 ns at ``clkbuf_leaf_172_clk_core_regs/A``, 20 of them inputs of the ECO's clock buffers; register and memory clock pins at most 0.128 ns, port registers within 0.365 ns of their clock's mean.
+
+Sign-off of revision A, signoff-rel20-reva-3
+--------------------------------------------
+
+``signoff run signoff/unukalhai.toml -D variant=reva -j 12`` on this final database with ``signoff/pending`` of c4fcf2a, about 22 min: ``SIGNOFF OPEN``, 23 checks passed; open only bench, coverage, mutants, gate-level ``test=long``, ``rtl`` (the 5 merged registers), ``rebuilt`` (no views), faults and ``record`` (release 1.1's), each on its pending row.
+Setup +0.105 ns, hold +0.050 ns (worst of the corners), power 41.215 mW, 0 DRC markers, LVS clean (memories as black boxes), IR drop, antenna, clocks, electrical, crossings and equivalence pass.
 
 Revision B: sign-off of the routed database, signoff-rel20-revb-1
 -----------------------------------------------------------------

@@ -236,22 +236,35 @@ module axi_slave (
     assign bvalid_next  = finish_write | (axi_bvalid & ~axi_bready);
     assign rvalid_next  = finish_read | (axi_rvalid & ~axi_rready);
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    // The captured-request flags and the engine state take the control reset whose assertion is
+    // synchronous, since the configuration registers' write and the crossing request come from them,
+    // so these change only at clk_ctrl edges. The readies and the response flags take the reset at
+    // the pin's time, so no port accepts a transfer from the fall of rst_ctrl_n. A request captured
+    // before the fall can still execute in the cycles before the synchronous reset, at a clk_ctrl
+    // edge; its response is lost with the reset. The two resets release within one cycle of each
+    // other and a ready rises a cycle after its reset's release, so no transfer meets a held flag.
+    always_ff @(posedge clk or negedge rst_sync_n) begin
+        if (!rst_sync_n) begin
             aw_full_q   <= 1'b0;
             w_full_q    <= 1'b0;
             ar_full_q   <= 1'b0;
             waiting_q   <= 1'b0;
+        end else begin
+            aw_full_q   <= aw_full_next;
+            w_full_q    <= w_full_next;
+            ar_full_q   <= ar_full_next;
+            waiting_q   <= start_core | (waiting_q & ~finish);
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             axi_awready <= 1'b0;
             axi_wready  <= 1'b0;
             axi_arready <= 1'b0;
             axi_bvalid  <= 1'b0;
             axi_rvalid  <= 1'b0;
         end else begin
-            aw_full_q   <= aw_full_next;
-            w_full_q    <= w_full_next;
-            ar_full_q   <= ar_full_next;
-            waiting_q   <= start_core | (waiting_q & ~finish);
             axi_awready <= ~aw_full_next & ~bvalid_next;
             axi_wready  <= ~w_full_next & ~bvalid_next;
             axi_arready <= ~ar_full_next & ~rvalid_next;

@@ -360,6 +360,24 @@ module line_scheduler (
         end
     end
 
+    // The line-symbol in service leaves its line's next window pending, which the start writes. The
+    // equalizer serves one line-symbol at a time, so one flag tells whether that line's state is
+    // still the start's when the line-symbol reaches eq_done: a skip or drop of the next window
+    // writes the state before then when a lowered offset completes that window early.
+    logic in_service_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            in_service_q <= 1'b0;
+        end else if (adc_reset_q) begin
+            in_service_q <= 1'b0;
+        end else if (start_q) begin
+            in_service_q <= 1'b1;
+        end else if (eq_done || (write && write_line == started_line_q)) begin
+            in_service_q <= 1'b0;
+        end
+    end
+
     // Every write of a line's state comes from a start or from a stage 4 entry with one of these
     // conditions, so the group enables need not decode skips, drops and settles.
     logic touch;
@@ -396,8 +414,8 @@ module line_scheduler (
         for (genvar member = 0; member < GROUP; member++) begin : g_line
             localparam int LINE = GROUP * group + member;
 
-            // A line's next window completes at least 35 rounds after its start, long after the
-            // line-symbol's eq_done, so a write of the line state never meets that eq_done.
+            // eq_done sets the flag only while the line's state is still the one that the
+            // line-symbol's start wrote, so the pending window is the symbol after it.
             always_ff @(posedge line_clk or negedge rst_n) begin
                 if (!rst_n) begin
                     base_q[LINE]    <= 14'd0;
@@ -411,7 +429,7 @@ module line_scheduler (
                     base_q[LINE]    <= write_base;
                     initial_q[LINE] <= write_initial;
                     follows_q[LINE] <= 1'b0;
-                end else if (eq_done && eq_line == 6'(LINE)) begin
+                end else if (eq_done && in_service_q && eq_line == 6'(LINE)) begin
                     follows_q[LINE] <= 1'b1;
                 end
             end

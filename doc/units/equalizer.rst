@@ -13,10 +13,12 @@ For each line the scheduler keeps the symbol number ``k`` of its pending window 
 After a core reset, and while ``adc_reset_seen`` is high, every line is set back to ``k = 0`` with ``initial_q`` set.
 The scheduler and the equalizer take ``adc_reset_seen`` through registers of their own, so they act on it one cycle after it changes, and each group of eight lines is cleared from its own register.
 
-A second flag of each line, ``follows_q``, is set at the line's ``eq_done`` and cleared at every write of the line's state (a start, skip, drop or settle of the line), at a core reset and while ``adc_reset_seen`` is high.
+A second flag of each line, ``follows_q``, is cleared at every write of the line's state (a start, skip, drop or settle of the line), at a core reset and while ``adc_reset_seen`` is high.
+It is set at the line's ``eq_done`` only while the line's state is still the one that the line-symbol's start wrote, which a single register (``in_service_q``) records, because the equalizer serves one line-symbol at a time.
+The pending window is then the symbol after the finished one.
+An offset lowered after a start can complete the line's next window at once, and a skip or drop of that window then writes the state before the ``eq_done``, which leaves the flag clear.
 The equalizer takes the flag of the chosen line with the window at its start and gives it out with ``eq_done`` as ``eq_follows``.
 ``eq_follows`` is therefore set exactly when symbol ``k-1`` of the line reached ``eq_done`` after the last reset, so the echo canceller uses the stored tones only as those of the symbol before.
-A line's next window completes at least 35 rounds after a start, so a skip or drop of that window never comes before the line-symbol's ``eq_done``.
 
 The scheduler scans the lines in the background, one line a cycle in line order, so a pass takes 48 cycles.
 For the pending window of each line it forms ``first`` and ``last`` from the line's offset as read from ``cfg_offsets`` in that pass, and compares them with the value that ``round_count`` had when the pass began.

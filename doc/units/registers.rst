@@ -39,7 +39,7 @@ Configuration outputs
 ^^^^^^^^^^^^^^^^^^^^^
 
 The ``cfg_*`` outputs come straight from the register flip-flops in ``clk_ctrl`` and are read on ``clk_core`` edges as synchronous paths.
-The registers therefore take the control reset whose assertion is synchronous.
+The registers therefore take the control reset whose assertion is synchronous, and so do the slave's flags from which their gate enable and load condition come (``aw_full_q``, ``w_full_q``, ``ar_full_q`` and ``waiting_q``).
 They change only at ``clk_ctrl`` edges, and a control reset returns them to their reset values at the second edge after ``rst_ctrl_n`` falls.
 
 .. list-table::
@@ -160,8 +160,9 @@ Resets
    * - reset alone
      - what it does to the unit
    * - ``rst_ctrl_n``
-     - The slave and ``irq`` return to their reset values as the pin falls.
-       The configuration registers return to theirs and the request flag of a pending core access is cleared at the second ``clk_ctrl`` edge after it.
+     - The slave's readies and response flags and ``irq`` return to their reset values as the pin falls, so no port accepts a transfer from the fall.
+       The slave's captured-request flags and engine state, the configuration registers and the request flag of a pending core access return to theirs at the second ``clk_ctrl`` edge after it.
+       A write or access captured before the fall can still execute at a ``clk_ctrl`` edge before then, and its response is lost with the reset.
        In ``clk_core`` the counters, ``OVERRUN_LINE``, ``LINE_CYCLES_MAX`` and ``STATUS`` are held at zero while ``ctrl_reset_seen`` is high, so no event is counted until the release.
        The window bridge finishes an access that it has already taken and drops it.
        The trainer and its registers keep running.

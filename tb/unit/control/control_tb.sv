@@ -652,6 +652,17 @@ module control_tb;
         end
     end
 
+    // the configuration registers' load and the crossing payload change only at clk_ctrl edges
+    always @(dut.reg_write_taken, dut.reg_write, dut.reg_addr, dut.reg_wdata, dut.reg_strb,
+             dut.bridge_write, dut.bridge_target, dut.bridge_addr, dut.bridge_wdata, dut.bridge_strb) begin
+        realtime changed;
+        changed = $realtime;
+        #0.001;
+        if (watch_crossings) begin
+            check(changed == ctrl_edge_time, $sformatf("a configuration write or request payload changed at %0.3f ns, not at a clk_ctrl edge", changed));
+        end
+    end
+
     // the framing count as both domains read it holds only values that the count held
     logic       watch_framing;
     logic [7:0] framing_before;
@@ -1236,6 +1247,49 @@ module control_tb;
         end
     endtask
 
+    // A write that executes as rst_ctrl_n falls, with the pin at points of the cycle in which the write
+    // is taken. The ports refuse transfers from the fall until the release.
+    task automatic test_write_at_reset();
+        realtime fall_delays [6] = '{0.5, 4.0, 8.5, 12.5, 16.5, 0.0};
+        logic [15:0] addresses [3] = '{CONTROL_ADDR, TIMEOUT_ADDR, OFFSET_ADDR + 16'(4 * 5)};
+        logic [31:0] values [3]    = '{32'h7, 32'd99, 32'd3};
+
+        foreach (addresses[target]) begin
+            foreach (fall_delays[point]) begin
+                set_configuration();
+                write_ok(OFFSET_ADDR + 16'(4 * 5), 32'd60);
+                step_ctrl();
+                axi_awvalid = 1'b1;
+                axi_awaddr  = addresses[target];
+                axi_wvalid  = 1'b1;
+                axi_wdata   = values[target];
+                axi_wstrb   = 4'hf;
+                @(posedge dut.reg_write_taken);
+                if (fall_delays[point] == 0.0) begin
+                    // on the edge that executes the write
+                    @(posedge clk_ctrl);
+                end else begin
+                    #(fall_delays[point]);
+                end
+                rst_ctrl_pin = 1'b0;
+                #0.001;
+                check(!axi_awready && !axi_wready && !axi_arready,
+                      $sformatf("a ready high at the fall of rst_ctrl_n (register %h, %0.1f ns)", addresses[target], fall_delays[point]));
+                axi_awvalid = 1'b0;
+                axi_wvalid  = 1'b0;
+                repeat (30) begin
+                    @(negedge clk_ctrl);
+                    check(!axi_awready && !axi_wready && !axi_arready && !axi_bvalid && !axi_rvalid,
+                          "a port handshake signal high in the control reset");
+                end
+                step_ctrl();
+                rst_ctrl_pin = 1'b1;
+                step_ctrl(8);
+                expect_configuration_reset();
+            end
+        end
+    endtask
+
     // A converter reset clears every bit of the framing count's Gray code at one clk_adc edge. Each bit and
     // the reset state reach clk_ctrl apart, within one clk_ctrl period as the constraints bound them.
     function automatic realtime arrival(input int order, input int index, input int count);
@@ -1582,6 +1636,7 @@ module control_tb;
             "trainer_error": test_trainer_error();
             "reset_timing":  test_reset_timing();
             "framing_reset": test_framing_reset();
+            "write_at_reset": test_write_at_reset();
             default: check(1'b0, $sformatf("unknown test %s", test_name));
         endcase
         $display("%s: %0d checks, %0d errors", test_name, checks, errors);

@@ -51,7 +51,11 @@ module tone_checker #(
     int tone_latency_any;
     longint last_ready_low;
     longint beat_cycle [48][32];
-    int last_symbol [48];
+    int served_entry [48];
+    int old_served_entry [48];
+    bit old_last_partial [48];
+    bit current_old;
+    int current_choice;
     int requested_entry [48];
     bit last_partial [48];
     bit tainted [48];
@@ -119,8 +123,10 @@ module tone_checker #(
         for (int line = 0; line < 48; line++) begin
             tainted[line] = 0;
             requested_entry[line] = -1;
-            last_symbol[line] = -1;
+            served_entry[line] = -1;
+            old_served_entry[line] = -1;
             last_partial[line] = 0;
+            old_last_partial[line] = 0;
             for (int tone = 0; tone < 32; tone++)
                 beat_cycle[line][tone] = -1;
         end
@@ -139,8 +145,12 @@ module tone_checker #(
         old_until = -1;
         have_request = 0;
         beyond = 0;
-        for (int line = 0; line < 48; line++)
+        // entries of the file before are no line-symbols of this one
+        for (int line = 0; line < 48; line++) begin
             requested_entry[line] = -1;
+            served_entry[line] = -1;
+            old_served_entry[line] = -1;
+        end
     endtask
 
     function automatic int entry_line(int entry);
@@ -177,13 +187,20 @@ module tone_checker #(
         return position >= entries && current < 0;
     endfunction
 
-    // the previous tone of a line is known only after a whole line-symbol of the one before
-    function automatic int variant(int line, int symbol);
-        if (last_partial[line])
+    // The stored tones are the previous tones of symbol s only if symbol s-1 of the line was served since
+    // the last reset of either domain: the line's last whole line-symbol out of the same epoch is the
+    // line's entry just before this one, with the symbol number before. The previous tone of a line is
+    // known only after a whole line-symbol of the one before.
+    function automatic int variant(int line, int entry, bit old);
+        automatic int last = old ? old_served_entry[line] : served_entry[line];
+        if (old ? old_last_partial[line] : last_partial[line])
             return 2;
-        if (last_symbol[line] >= 0 && (last_symbol[line] + 1) % 16 == symbol % 16)
-            return 0;
-        return 1;
+        if (last < 0 || last >= entry || (entry_symbol(last) + 1) % 256 != entry_symbol(entry))
+            return 1;
+        for (int between = last + 1; between < entry; between++)
+            if (entry_line(between) == line)
+                return 1;
+        return 0;
     endfunction
 
     function automatic int stream_start(int at);
@@ -191,7 +208,7 @@ module tone_checker #(
         return (second > 0 && at >= second) ? second : 0;
     endfunction
 
-    // the core restarts every line at k = 0 and clears the previous-tone tags
+    // the core restarts every line at k = 0, and no line has a served symbol before its next one
     // Given the round count at the first scan after the release, the windows lost in the reset
     // (overrun from that count on, 32 rounds after they are due) are not served again.
     task automatic core_reset_seen(input int round = -1);
@@ -205,17 +222,25 @@ module tone_checker #(
         old_until = -1;
         beyond = 0;
         for (int line = 0; line < 48; line++) begin
-            last_symbol[line] = -1;
+            served_entry[line] = -1;
             last_partial[line] = 0;
+            old_served_entry[line] = -1;
+            old_last_partial[line] = 0;
             requested_entry[line] = -1;
         end
     endtask
 
-    // a converter reset: line-symbols past the equalizer still come out, then the next epoch
+    // a converter reset: line-symbols past the equalizer still come out, then the next epoch, whose
+    // line-symbols follow none of the epoch before
     task automatic converter_reset_seen(input bit next_stream);
         automatic int second = int'(expected[4]);
-        for (int line = 0; line < 48; line++)
+        for (int line = 0; line < 48; line++) begin
             requested_entry[line] = -1;
+            old_served_entry[line] = served_entry[line];
+            old_last_partial[line] = last_partial[line];
+            served_entry[line] = -1;
+            last_partial[line] = 0;
+        end
         old_position = position;
         old_request_position = request_position;
         old_until = cycle + 3000;
@@ -224,7 +249,8 @@ module tone_checker #(
         beyond = 0;
     endtask
 
-    // line-symbols out past the end of a stream have set previous-tone tags that were not followed
+    // line-symbols out past the end of a stream are not followed, so the next one of each line may or may
+    // not have them as its symbol before
     task automatic forget_tags();
         for (int line = 0; line < 48; line++)
             last_partial[line] = 1;
@@ -337,13 +363,18 @@ module tone_checker #(
             if (current >= 0) begin
                 $error("line %0d symbol %0d ended after tone %0d", entry_line(current), entry_symbol(current), next_tone - 1);
                 mismatches++;
-                last_partial[entry_line(current)] = 1;
+                if (current_old)
+                    old_last_partial[entry_line(current)] = 1;
+                else
+                    last_partial[entry_line(current)] = 1;
             end
+            current_old = 0;
             if (cycle < old_until && old_position < entries && entry_line(old_position) == line) begin
                 current = old_position;
                 old_position++;
                 next_tone = 0;
                 found = -2;
+                current_old = 1;
             end
             // the transmit request names the symbol, so a dropped line-symbol of the same line is passed over
             if (found == -1 && requested_entry[line] >= position)
@@ -374,6 +405,8 @@ module tone_checker #(
                 next_tone = 0;
             end
         end
+        if (tone == 0 && current >= 0)
+            current_choice = variant(line, current, current_old);
         if (trace && tone == 0)
             $display("%t line-symbol out: line %0d entry %0d symbol %0d", $realtime, line, current, current >= 0 ? entry_symbol(current) : -1);
         if (current < 0) begin
@@ -393,7 +426,7 @@ module tone_checker #(
             unchecked++;
         end else begin
             automatic logic [35:0] value = {rx_re, rx_im};
-            automatic int choice = adapting ? 0 : variant(line, entry_symbol(current));
+            automatic int choice = adapting ? 0 : current_choice;
             automatic bit good;
             if (choice == 2)
                 good = value == entry_tone(current, tone, 0) || value == entry_tone(current, tone, 1);
@@ -427,8 +460,13 @@ module tone_checker #(
                     tone_latency = symbol_latency;
             end
             symbol_latency = 1 << 30;
-            last_symbol[line] = entry_symbol(current);
-            last_partial[line] = 0;
+            if (current_old) begin
+                old_served_entry[line] = current;
+                old_last_partial[line] = 0;
+            end else begin
+                served_entry[line] = current;
+                last_partial[line] = 0;
+            end
             checked_symbols++;
             current = -1;
         end

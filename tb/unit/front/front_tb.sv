@@ -27,6 +27,11 @@ module front_tb;
     localparam int CHANGE_COUNT = 12;
     localparam int OFFSET_BASE  = 16;
     localparam int TAP_BASE     = 64;
+    localparam int PAUSE_LINE   = 1600;
+    localparam int PAUSE_SYMBOL = 1601;
+    localparam int PAUSE_DELAY  = 1602;
+    localparam int PAUSE_OFFSET = 1603;
+    localparam int RESUME_AT    = 1604;
     localparam int CHANGE_BASE  = 1700;
 
     localparam int NO_OVERRUN   = 1;
@@ -35,6 +40,7 @@ module front_tb;
     localparam int PORT_TRAFFIC = 8;
     localparam int RING_WRITES  = 16;
     localparam int QUIET_READS  = 32;
+    localparam int PAUSE        = 64;
 
     // clocks
     logic clk_core = 1'b0;
@@ -205,6 +211,10 @@ module front_tb;
         return int'(window_words[WINDOW_WORDS * window][25:20]);
     endfunction
 
+    function automatic int window_symbol(input int window);
+        return int'(window_words[WINDOW_WORDS * window][19:16]);
+    endfunction
+
     function automatic int window_due(input int window);
         return int'(window_words[WINDOW_WORDS * window][15:0]);
     endfunction
@@ -334,9 +344,12 @@ module front_tb;
                 last_line  = window_line(current);
                 last_epoch = window_epoch(current);
 
-                // the line-symbol follows the line's last one when that one was the symbol before, in the same epoch
+                // the line-symbol follows the line's last one when that one was the symbol before, in the same epoch;
+                // symbols k-1 and k are due 1 to 135 rounds apart whatever the offsets, so the due rounds tell k-1
+                // from k-17
                 if (eq_follows != (last_of_line[eq_line] >= 0 && window_epoch(last_of_line[eq_line]) == window_epoch(current)
-                                   && window_due(current) - window_due(last_of_line[eq_line]) == 68)) begin
+                                   && 4'(window_symbol(current) - window_symbol(last_of_line[eq_line])) == 4'd1
+                                   && window_due(current) - window_due(last_of_line[eq_line]) < 136)) begin
                     fail($sformatf("line %0d due %0d: eq_follows %0d", eq_line, window_due(current), eq_follows));
                 end
                 last_of_line[eq_line] = current;
@@ -611,6 +624,54 @@ module front_tb;
         end
     endtask
 
+    // run low and an offset write while a chosen line-symbol is in the equalizer, run high later
+    int pause_count = -1;
+    int resume_count = -1;
+
+    task automatic pause();
+        bit found;
+        int written;
+        do begin
+            @(posedge clk_core);
+            #0.1;
+            found = eq_valid && eq_index == 6'd0 && eq_line == 6'(config_words[PAUSE_LINE])
+                    && eq_symbol == 4'(config_words[PAUSE_SYMBOL]);
+        end while (!found && drive_cycle < int'(config_words[DRIVE_LENGTH]));
+        if (!found) begin
+            fail($sformatf("line %0d symbol %0d never started", config_words[PAUSE_LINE], config_words[PAUSE_SYMBOL]));
+            return;
+        end
+        repeat (int'(config_words[PAUSE_DELAY])) @(posedge clk_core);
+        #0.1;
+        cfg_run = 1'b0;
+        pause_count = int'(round_count);
+        @(posedge clk_core);
+        #0.1;
+        cfg_offsets[7 * config_words[PAUSE_LINE] +: 7] = config_words[PAUSE_OFFSET][6:0];
+        written = core_cycle;
+        if (current < 0 || window_line(current) != int'(config_words[PAUSE_LINE])) begin
+            fail($sformatf("offset of line %0d written after its eq_done", config_words[PAUSE_LINE]));
+        end else begin
+            do begin
+                @(posedge clk_core);
+                #0.1;
+            end while (!eq_done);
+            $display("FIGURE front_pause_write_to_done %0d", core_cycle - written);
+        end
+
+        wait (drive_cycle >= int'(config_words[RESUME_AT]));
+        @(posedge clk_core);
+        #0.1;
+        cfg_run = 1'b1;
+        resume_count = int'(round_count);
+        $display("FIGURE front_pause_rounds %0d to %0d", pause_count, resume_count);
+    endtask
+
+    // a window complete while run is low may be skipped instead of served
+    function automatic bit skippable(input int window);
+        return resume_count >= 0 && window_due(window) <= resume_count && !overrun_at(window, pause_count);
+    endfunction
+
     // ring reads held off while rounds are slow and after a converter reset that no sample follows
     int valid_cycle = -1;
 
@@ -777,6 +838,11 @@ module front_tb;
                 end
             end
             begin
+                if (flag(PAUSE) != 0) begin
+                    pause();
+                end
+            end
+            begin
                 wait (drive_cycle >= int'(config_words[DRIVE_LENGTH]));
             end
         join
@@ -803,7 +869,8 @@ module front_tb;
                 int missing;
                 missing = 0;
                 for (int window = 0; window < int'(config_words[WINDOW_COUNT]); window++) begin
-                    if (window_line(window) == line && window_epoch(window) >= int'(config_words[CHECK_EPOCH]) && served[window] == 0) begin
+                    if (window_line(window) == line && window_epoch(window) >= int'(config_words[CHECK_EPOCH]) && served[window] == 0
+                        && !skippable(window)) begin
                         missing++;
                     end
                 end

@@ -31,6 +31,11 @@ CHECK_EPOCH = 9
 PORT_START = 10
 COMMIT_AT = 11
 CHANGE_COUNT = 12
+PAUSE_LINE = 1600
+PAUSE_SYMBOL = 1601
+PAUSE_DELAY = 1602
+PAUSE_OFFSET = 1603
+RESUME_AT = 1604
 CHANGE_BASE = 1700
 
 # flags
@@ -40,6 +45,7 @@ ACCOUNT_ALL = 4
 PORT_TRAFFIC = 8
 RING_WRITES = 16
 QUIET_READS = 32
+PAUSE = 64
 
 
 def default_offsets():
@@ -73,7 +79,8 @@ def drive_plan(rounds, rng, round_cycles=ROUND_CYCLES):
 def run_model(plan, offsets, taps, reset_window=None, changes=()):
     """Feeds the plan to the intake model and snapshots every window as it completes.
 
-    changes lists (cycle, line, offset), each written before the line's first window completes.
+    changes lists (cycle, line, offset), each written before the line's first window completes or,
+    for the pause case, while run is low.
     """
     model = intake.Intake()
     offsets = list(offsets)
@@ -247,6 +254,25 @@ def case_start_state(seed=7):
     write_case("start_state", plan, offsets, taps, config, windows)
 
 
+def case_pause_skip(seed=8):
+    # Run falls while line 47's symbol 1 is in the equalizer, then its offset drops from 67 to 0, so
+    # symbol 2's window is complete at once and skipped before symbol 1's eq_done. Symbol 3 must
+    # then not follow. The bench writes that offset a few hundred clk_core cycles after round 204,
+    # and the model takes it at round 206, as no window of the line completes in between.
+    rng = random.Random(seed)
+    rounds = 300
+    offsets = default_offsets()
+    offsets[0] = 30
+    offsets[47] = 67
+    taps = [line_taps(rng, line) for line in range(48)]
+    plan = drive_plan(rounds, rng)
+    model, windows = run_model(plan, offsets, taps, changes=[(206 * ROUND_CYCLES, 47, 0)])
+    config = {DRIVE_LENGTH: len(plan), FINAL_COUNT: model.rounds, FRAMING: model.framing,
+              FLAGS: NO_OVERRUN | ACCOUNT_ALL | PAUSE, PAUSE_LINE: 47, PAUSE_SYMBOL: 1, PAUSE_DELAY: 100,
+              PAUSE_OFFSET: 0, RESUME_AT: 224 * ROUND_CYCLES, STALL_START: 0xFFFFFFFF, STALL_END: 0xFFFFFFFF}
+    write_case("pause_skip", plan, offsets, taps, config, windows)
+
+
 if __name__ == "__main__":
     case_stream()
     case_overrun()
@@ -255,3 +281,4 @@ if __name__ == "__main__":
     case_late_offset()
     case_quiet_ring()
     case_start_state()
+    case_pause_skip()

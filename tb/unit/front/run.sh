@@ -25,9 +25,9 @@ for lanes in ${LANES_LIST:-4 5 6}; do
         --top-module front_tb -GLANES="$lanes" --Mdir "$build/lanes_$lanes" -o front_tb $sources \
         > "$build/lanes_$lanes.build.log" 2>&1 || { echo "build for LANES $lanes failed, see $build/lanes_$lanes.build.log"; exit 1; }
     if [ "$lanes" = 4 ]; then
-        tests=${TESTS:-stream overrun framing adc_reset late_offset quiet_ring start_state}
+        tests=${TESTS:-stream overrun framing adc_reset late_offset quiet_ring start_state pause_skip}
     else
-        tests=${TESTS:-stream}
+        tests=${TESTS:-stream pause_skip}
     fi
     for test in $tests; do
         # start_state runs from random start values, one run for each seed

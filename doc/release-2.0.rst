@@ -52,8 +52,8 @@ What changed
 Faults repaired
 ---------------
 
-Seven faults break a rule of the requirements or of the specification with legal input.
-Each is mended at its cause, and each has a test of the project's own that fails on the RTL before the mend and passes after it (runs/rtl-faults-1.rst).
+Nine faults break a rule of the requirements or of the specification with legal input.
+Each is mended at its cause, and each has a test of the project's own that fails on the RTL before the mend and passes after it (runs/rtl-faults-1.rst for the first seven, runs/rel20-5.rst for the last two).
 
 .. list-table::
    :header-rows: 1
@@ -90,11 +90,19 @@ Each is mended at its cause, and each has a test of the project's own that fails
      - the converter reset opens the gate
      - front unit bench, ``start_state`` with three start states
      - neither: release 1.1 has no gate there
+   * - a skip or drop of a line's next window while its line-symbol is still in the equalizer gives the symbol after that window the tones of the line-symbol as previous tones
+     - the line's flag is set at ``eq_done`` only while the line's state is still the one that the line-symbol's start wrote
+     - front unit bench, ``pause_skip`` at LANES 4, 5 and 6
+     - neither: their 4-bit tags do not take the tones in this case, and the flag is release 2.0's
+   * - a configuration write that executes as ``rst_ctrl_n`` falls changes a configuration register at the pin's time
+     - the slave's captured-request flags and engine state take the control reset whose assertion is synchronous, and the readies and response flags keep the reset at the pin's time
+     - control unit bench, ``write_at_reset``, and a check in every control test that the configuration write and the request payload change only at ``clk_ctrl`` edges
+     - both carry it, within the fifth fault, since their configuration registers take the asynchronously asserted reset
 
 The first repair changes what the ports show in one run of the locked bench.
 In ``+test=long`` line 12's first line-symbol of the phase after RUN is held low is symbol 719, whose previous symbol was never served: release 1.1 cancels it with the tones of symbol 14, served 704 symbols earlier, and release 2.0 with none.
 The lockstep comparison lists that run (``tests/lockstep/differences``) and passes it where it first differs, at 4,756,813.425 ns on ``rx_re`` and ``rx_im``; it compares nothing after that point.
-The locked tone checker expects the old behaviour in the same run, so the bench fails there (line 17, symbol 960 after symbol 719) and stands in ``signoff/pending``.
+The locked bench's tone checker takes a line's stored tones as previous tones only when the line's last whole line-symbol since the last reset of either domain is the symbol before, so the bench passes every run, ``+test=long`` included (17 of 17, lane cycles 529, tone latency 6, overruns 0).
 
 Power
 -----
@@ -136,5 +144,4 @@ Open
 * Revision B's closure: routed without a router violation at -0.840 ns; the ECO's first round with its tree edits measured -0.928 ns and -0.460 ns of hold and was dropped (run rel20-4), and the ECO without tree edits has not been run on this database.
 * The clock tree check on every tree pin fails on revision A's final database: 56 tree pins over 150 ps at the typical corner, 20 of them inputs of the ECO's own clock buffers (runs rel20-3 and rel20-4). The ECO's tree edits (``ROUTE_ECO_TREE``) are off: in rel20-4 they cost revision B 0.46 ns of hold once routed, and revision A's routing after them stopped on DRT-1231 at a memory pin.
 * The RTL-to-netlist check (``rtl``) finds 6 registers whose next states differ, all through 5 RTL registers that synthesis merged into equal ones and that are neither kept nor listed.
-* The locked bench's ``test=long`` and the coverage, mutant, fault and gate-level checks that depend on it (``signoff/pending``).
 * Both revisions signed off from one clean-checkout ``make signoff`` with ``--record`` (``make signoff-reva`` stops at the clock tree check today), the views of release 2.0 with their manifests, ``make port-registers`` on both final databases (H3) and revision B's band density after routing (H4).

@@ -89,11 +89,12 @@ endif
 # corner: in signoff-reva-6 u_trainer.u_mac.product_q[51] had 397 ps slow and 326 ps typical
 # (1.22 times), so 150 ps typical is about 183 ps slow, and 160 ps keeps a margin
 export ROUTE_ECO_CLOCK_SLEW = 0.16
-# The tree edits of the closure ECO (eco_tree_sizing, eco_tree_split) are off: in run rel20-4
-# they took revision B's first round from a planned -0.475 ns to a measured -0.928 ns with
-# -0.460 ns of hold (slow), and revision A's routing after them stopped on DRT-1231 at a
-# memory pin, so make clock-tree's tree-pin slew stays a listed miss (signoff/pending).
-export ROUTE_ECO_TREE = 0
+# Tree edits of the closure ECO: 0 none, sizing the drivers of tree nets with an input over
+# ROUTE_ECO_CLOCK_SLEW (eco_tree_sizing), 1 that and a buffer for the inputs still over
+# (eco_tree_split). With 1, in run rel20-4, revision B's first round went from a planned
+# -0.475 ns to a measured -0.928 ns with -0.460 ns of hold (slow), and revision A's routing
+# stopped on DRT-1231 at a memory pin.
+export ROUTE_ECO_TREE ?= 0
 # edge at the output of a gate on a failing path, without a larger size, above which the
 # closure ECO puts a buffer beside it (flow/route_eco.tcl, eco_weak_drivers)
 export ROUTE_ECO_WEAK_SLEW = 0.6

@@ -336,7 +336,7 @@ proc eco_clock_misses {} {
             incr slews
         }
     }
-    set tree [expr {$::env(ROUTE_ECO_TREE) ? [eco_tree_misses] : 0}]
+    set tree [expr {$::env(ROUTE_ECO_TREE) ne "0" ? [eco_tree_misses] : 0}]
     return [expr {$slews + $tree + [llength [eco_port_over slow 0.0]]}]
 }
 
@@ -864,7 +864,7 @@ proc route_eco {report} {
     eco_setup $report $::env(ROUTE_ECO_SETUP_MARGIN) $hold_floor
     eco_electrical $report $hold_floor
     eco_weak_drivers $report $::env(ROUTE_ECO_SETUP_MARGIN) $::env(ROUTE_ECO_WEAK_SLEW)
-    if {$::env(ROUTE_ECO_TREE)} {
+    if {$::env(ROUTE_ECO_TREE) ne "0"} {
         eco_tree_sizing $report $::env(ROUTE_ECO_CLOCK_SLEW)
     }
     # registers that the sizing leaves under the margin, found before the clock edits
@@ -872,7 +872,7 @@ proc route_eco {report} {
     # the clock edits below move captures by up to 0.3 ns, and the useful skew's
     # longest chain (sg13g2_dlygate4sd2_1 and a buffer) by about 0.5 ns at the slow corner
     set hold_pins [eco_hold_candidates [expr {$::env(ROUTE_REPAIR_HOLD_MARGIN) + 0.6}]]
-    set tree_over [expr {$::env(ROUTE_ECO_TREE) ? [eco_tree_over $::env(ROUTE_ECO_CLOCK_SLEW)] : {}}]
+    set tree_over [expr {$::env(ROUTE_ECO_TREE) eq "1" ? [eco_tree_over $::env(ROUTE_ECO_CLOCK_SLEW)] : {}}]
     eco_port_skew $report slow $::env(ROUTE_ECO_PORT_MARGIN)
     eco_clock_slew $report $::env(ROUTE_ECO_CLOCK_SLEW)
     eco_tree_split $report $tree_over

@@ -191,13 +191,59 @@ proc router_violations {file} {
     return $found
 }
 
+# The router can stop in its pin access step with DRT-1231 on a pin of a net that the ECO
+# did not touch (run rel20-4, u_fftbuf_1's A_DIN[48] after the tree edits). That net loses
+# its wires as well and the route starts again, up to three times.
+proc detailed_route_access {route_args} {
+    set block [ord::get_db_block]
+    for {set attempt 1} {1} {incr attempt} {
+        if {![catch {detailed_route {*}$route_args} message]} {
+            return
+        }
+        # the error carries only its code, so the pin comes from this session's log
+        set logs [lsort -command {apply {{a b} {expr {[file mtime $a] - [file mtime $b]}}}} \
+            [glob -nocomplain $::env(LOG_DIR)/5_2_route_*.log]]
+        set name ""
+        if {$message eq "DRT-1231" && [llength $logs] > 0} {
+            set handle [open [lindex $logs end]]
+            foreach line [split [read $handle] "\n"] {
+                regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> name
+            }
+            close $handle
+        }
+        if {$attempt > 3 || $name eq ""} {
+            error $message
+        }
+        set name [string map {\\ {}} $name]
+        set slash [string last / $name]
+        set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} {
+            error "route_repair: no instance for the pin without access point, $name"
+        }
+        set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "route_repair: no net on the pin without access point, $name"
+        }
+        set net [$iterm getNet]
+        global_route -start_incremental
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        global_route -end_incremental
+        puts "route_repair: $name has no access point; [$net getName] is routed again (attempt $attempt)"
+        set handle [open $::env(REPORTS_DIR)/5_2_route_repair.rpt a]
+        puts $handle "router: DRT-1231 at $name, [$net getName] routed again"
+        close $handle
+    }
+}
+
 # Violations left after the router's last round: the nets named in each, and the signal
 # nets of every cell within 5 um of it, lose their wires and are routed again from their
 # global routes, up to three times.
 proc route_until_clean {route_args drc_file} {
     set block [ord::get_db_block]
     set margin [expr {5 * [$block getDbUnitsPerMicron]}]
-    detailed_route {*}$route_args
+    detailed_route_access $route_args
     for {set round 1} {$round <= 3} {incr round} {
         set violations [router_violations $drc_file]
         if {[llength $violations] == 0} {
@@ -244,7 +290,7 @@ proc route_until_clean {route_args drc_file} {
         set handle [open $::env(REPORTS_DIR)/5_2_route_repair.rpt a]
         puts $handle "router: [llength $violations] violations left, round $round routes $count nets again"
         close $handle
-        detailed_route {*}$route_args
+        detailed_route_access $route_args
     }
 }
 

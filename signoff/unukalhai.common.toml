@@ -97,3 +97,9 @@ reason = "Gray-coded round and framing counts of the converter domain, read in t
 scheme = "reset"
 from = ["u_adc_reset.hold_q"]
 reason = "the converter domain's reset state reaches the core and control domains through a two-flop synchronizer in each, and each acts on that flag only (specification, resets)"
+
+# registers that synthesis folds away: their start states are free, so what they feed is
+# judged by the random runs
+[[retimed]]
+registers = ["u_back.u_echo.product_fourth[139]", "u_back.u_echo.product_fourth[419]", "u_back.u_echo.product_fourth[699]", "u_back.u_echo.product_fourth[979]", "u_control.u_trainer.distance_q[0]"]
+reason = "synthesis merges bit 34 of each echo unit's saved row 3 into bit 33, which loads the same value in every cycle, and removes bit 0 of the trainer's ring distance, which no comparison reads because every bound it is compared with is even; none of these registers has a reset"

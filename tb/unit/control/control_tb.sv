@@ -444,6 +444,8 @@ module control_tb;
     int          grant_wait;
     int          commit_words;
     int          tap_accesses;
+    logic        last_tap_read;
+    logic [8:0]  last_tap_addr;
 
     always @(posedge clk_core or negedge core_rst_sync_n) begin
         if (!core_rst_sync_n) begin
@@ -451,6 +453,7 @@ module control_tb;
             tap_busy         <= 1'b0;
             trn_commit_grant <= 1'b0;
             grant_wait       <= 0;
+            last_tap_read    <= 1'b0;
         end else begin
             trn_tap_ack <= 1'b0;
             if (trn_commit_req && !trn_commit_grant) begin
@@ -488,6 +491,12 @@ module control_tb;
                 tap_write_seen <= trn_tap_write;
                 tap_addr_seen  <= trn_tap_addr;
                 tap_wdata_seen <= trn_tap_wdata;
+                // A word register keeps its word until its operand moves on, and the two operands of a
+                // step lie in different arrays, so the word just read is never fetched again at once.
+                check(!(last_tap_read && !trn_tap_write && trn_tap_addr == last_tap_addr),
+                      $sformatf("trainer fetched word %h again while its register holds it", trn_tap_addr));
+                last_tap_read  <= !trn_tap_write;
+                last_tap_addr  <= trn_tap_addr;
                 if (trn_tap_addr[7:0] < 8'd192) begin
                     check(trn_commit_req && trn_commit_grant, $sformatf("trainer reached line word %h outside a commit", trn_tap_addr));
                     commit_words <= commit_words + 1;
@@ -1290,6 +1299,51 @@ module control_tb;
         end
     endtask
 
+    // A core register or window read still pending as rst_ctrl_n falls. The reset clears its request and
+    // no response is given for it, so after the release the read port is free and the next read answers for itself.
+    task automatic test_read_at_reset();
+        realtime fall_delays [7] = '{0.5, 4.0, 8.5, 12.5, 16.5, 21.0, 38.0};
+        logic [15:0] addresses [2] = '{TRN_CONFIG_ADDR, 16'h1008};
+
+        tap_memory[0][1] = 64'h0bad_f00d_1234_5678;
+        foreach (addresses[target]) begin
+            foreach (fall_delays[point]) begin
+                write_ok(TRN_CONFIG_ADDR, 32'h0102_0003);
+                write_ok(TRN_STEP_ADDR, 32'h0000_0201);
+
+                // the read is taken at a clk_ctrl edge, the pin falls after it
+                step_ctrl();
+                axi_arvalid = 1'b1;
+                axi_araddr  = addresses[target];
+                do @(negedge clk_ctrl); while (!axi_arready);
+                @(posedge clk_ctrl);
+                #(fall_delays[point]);
+                rst_ctrl_pin = 1'b0;
+                axi_arvalid  = 1'b0;
+                repeat (30) @(negedge clk_ctrl);
+                step_ctrl();
+                rst_ctrl_pin = 1'b1;
+
+                // no late response, and the read port takes the next address
+                axi_rready = 1'b1;
+                for (int cycle = 0; cycle < 40; cycle++) begin
+                    @(negedge clk_ctrl);
+                    check(!axi_rvalid, $sformatf("read of %h answered %0d cycles after the control reset (fall %0.1f ns after its handshake)",
+                                                 addresses[target], cycle, fall_delays[point]));
+                    if (cycle >= 8) begin
+                        check(axi_arready, $sformatf("axi_arready low %0d cycles after the control reset (read of %h, fall %0.1f ns)",
+                                                     cycle, addresses[target], fall_delays[point]));
+                    end
+                end
+                step_ctrl();
+                axi_rready = 1'b0;
+                expect_read(TRN_STEP_ADDR, 32'h0000_0201);
+                expect_read(16'h100C, 32'h0bad_f00d);
+                expect_read(addresses[target], (target == 0) ? 32'h0102_0003 : 32'h1234_5678);
+            end
+        end
+    endtask
+
     // A converter reset clears every bit of the framing count's Gray code at one clk_adc edge. Each bit and
     // the reset state reach clk_ctrl apart, within one clk_ctrl period as the constraints bound them.
     function automatic realtime arrival(input int order, input int index, input int count);
@@ -1637,6 +1691,7 @@ module control_tb;
             "reset_timing":  test_reset_timing();
             "framing_reset": test_framing_reset();
             "write_at_reset": test_write_at_reset();
+            "read_at_reset": test_read_at_reset();
             default: check(1'b0, $sformatf("unknown test %s", test_name));
         endcase
         $display("%s: %0d checks, %0d errors", test_name, checks, errors);

@@ -2,7 +2,7 @@
 set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${BUILD:-$root/build/control/unit}
-tests=${*:-"registers transfers windows counters trainer trainer_error reset_timing framing_reset write_at_reset mac gating"}
+tests=${*:-"registers transfers windows counters trainer trainer_error reset_timing framing_reset write_at_reset read_at_reset mac gating"}
 cell=tb/unit/front/sg13g2_slgcp_1.sv
 gate=rtl/clock_gate.sv
 units="rtl/axi_slave.sv rtl/register_file.sv rtl/window_bridge.sv rtl/status_counters.sv rtl/trainer_mac.sv rtl/tap_trainer.sv"

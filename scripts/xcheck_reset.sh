@@ -46,3 +46,8 @@ yosys -q -l "$out/yosys.log" -p "read_slang $out/stubs.v $files --top unukalhai 
 iverilog -g2012 -DFUNCTIONAL -o "$out/sim" -s xcheck_reset_tb tb/xcheck_reset_tb.sv "$out/unukalhai_rtl.v" $models 2> "$out/iverilog.log" || { grep -v "sorry: ifnone" "$out/iverilog.log"; echo "XCHECK FAIL: iverilog"; exit 1; }
 timeout 600 vvp -n "$out/sim" | tee "$out/sim.log"
 grep -qx "XCHECK PASS" "$out/sim.log"
+
+# in test mode each reset pin reaches its domain's resets with no clock edge in between
+iverilog -g2012 -DFUNCTIONAL -o "$out/test_mode" -s test_mode_reset_tb tb/test_mode_reset_tb.sv "$out/unukalhai_rtl.v" $models 2> "$out/iverilog_test_mode.log" || { grep -v "sorry: ifnone" "$out/iverilog_test_mode.log"; echo "XCHECK FAIL: iverilog"; exit 1; }
+timeout 600 vvp -n "$out/test_mode" | tee "$out/test_mode.log"
+grep -qx "TEST MODE RESET PASS" "$out/test_mode.log"

@@ -666,6 +666,7 @@ A register in ``clk_core`` and a memory window answer after the crossing to the 
 
 The slave sees the core in reset from at most four ``clk_ctrl`` cycles after ``rst_core_n`` falls until at most four cycles after it rises.
 A control reset clears the request of a window or core register access two ``clk_ctrl`` cycles after ``rst_ctrl_n`` falls, and no response is given for it.
+A write to a ``clk_ctrl`` register whose handshakes came before the fall can still be executed in those two cycles, at a ``clk_ctrl`` edge, and the reset then returns the register to its reset value; it gets no response either.
 The core never takes a request after that, and an access that it has already taken completes in its unit with its result discarded.
 
 Interrupt

@@ -509,16 +509,62 @@ proc eco_hold_fix {report pins margin setup_floor} {
             odb::dbNet_destroy $branch
         }
         if {$done eq ""} {
+            # two cells in series, the longest first: in rel20-5 revision B's second round
+            # moved a port register to a nearer clock net, and its scan successor's SCD pin
+            # needed 0.43 ns, more than one sg13g2_dlygate4sd3_1 gives at the fast corner
+            set done [eco_hold_chain $block $pin $iterm $net $location $margin $setup_floor]
+        }
+        if {$done eq ""} {
             puts $report [format "eco: %s hold %.3f ns, no delay cell lifts it within setup, left" [get_full_name $pin] $before]
             continue
         }
+        if {[llength $done] > 1} {
+            # a chain: its description and its two cells
+            lassign $done done first delay
+            dict set ::moved_cells [$first getName] 1
+            set names "[$first getName] [$delay getName]"
+        } else {
+            set names [$delay getName]
+        }
         dict set ::moved_cells [$delay getName] 1
         puts $report [format "eco: %s hold %.3f to %.3f ns by %s %s" [get_full_name $pin] $before \
-            [get_property $pin slack_min] [$delay getName] $done]
+            [get_property $pin slack_min] $names $done]
         incr fixed
     }
     puts $report [format "eco: %d of %d endpoints under %.3f ns of hold given a delay cell" $fixed $missed $margin]
     return $fixed
+}
+
+# two delay cells in series before a pin, sg13g2_dlygate4sd3_1 first and the second as
+# short as lifts the hold slack to the margin within the setup floor; the net is left as it
+# was when none does. Returns "" or {masters first_cell second_cell}.
+proc eco_hold_chain {block pin iterm net location margin setup_floor} {
+    foreach second {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1} {
+        set first [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dlygate4sd3_1] [eco_unique inst eco_hold_buffer]]
+        set delay [odb::dbInst_create $block [[ord::get_db] findMaster $second] [eco_unique inst eco_hold_buffer]]
+        set middle [odb::dbNet_create $block [eco_unique net eco_hold_net]]
+        set branch [odb::dbNet_create $block [eco_unique net eco_hold_net]]
+        [$first findITerm A] connect $net
+        [$first findITerm X] connect $middle
+        [$delay findITerm A] connect $middle
+        [$delay findITerm X] connect $branch
+        $iterm disconnect
+        $iterm connect $branch
+        foreach cell [list $first $delay] {
+            $cell setLocation {*}$location
+            $cell setPlacementStatus PLACED
+        }
+        if {[get_property $pin slack_min] >= $margin && [get_property $pin slack_max] >= $setup_floor} {
+            return [list "sg13g2_dlygate4sd3_1 $second" $first $delay]
+        }
+        $iterm disconnect
+        $iterm connect $net
+        odb::dbInst_destroy $delay
+        odb::dbInst_destroy $first
+        odb::dbNet_destroy $branch
+        odb::dbNet_destroy $middle
+    }
+    return ""
 }
 
 # the centre of a pin's shapes, as an instance location

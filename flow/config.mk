@@ -93,8 +93,16 @@ export ROUTE_ECO_CLOCK_SLEW = 0.16
 # ROUTE_ECO_CLOCK_SLEW (eco_tree_sizing), 1 that and a buffer for the inputs still over
 # (eco_tree_split). With 1, in run rel20-4, revision B's first round went from a planned
 # -0.475 ns to a measured -0.928 ns with -0.460 ns of hold (slow), and revision A's routing
-# stopped on DRT-1231 at a memory pin.
+# stopped on DRT-1231 at a memory pin. In run rel20-5 revision A's first round without tree
+# edits planned -0.138 ns and measured -1.182 ns once routed, while with sizing the same
+# plan measured -0.044 ns and three rounds reached +0.106 ns; revision B's first round
+# without them measured +0.009 ns, and with sizing its route began at 12,082 violations
+# (7,526 without) and had not finished after 1 h 40 min.
+ifeq ($(FLOW_VARIANT),revb)
 export ROUTE_ECO_TREE ?= 0
+else
+export ROUTE_ECO_TREE ?= sizing
+endif
 # edge at the output of a gate on a failing path, without a larger size, above which the
 # closure ECO puts a buffer beside it (flow/route_eco.tcl, eco_weak_drivers)
 export ROUTE_ECO_WEAK_SLEW = 0.6

@@ -34,19 +34,19 @@ unukalhai-eco-revb,wire_length_um,6.26272e+06
 unukalhai-reva,bench_lane_cycles,529
 unukalhai-reva,bench_overruns,0
 unukalhai-reva,bench_tone_latency,6
-unukalhai-reva,cell_area_um2,1.55112e+06
+unukalhai-reva,cell_area_um2,1.56318e+06
 unukalhai-reva,core_area_um2,4.63952e+06
 unukalhai-reva,die_area_um2,4.73619e+06
-unukalhai-reva,excepted_endpoints,5096
+unukalhai-reva,excepted_endpoints,5232
 unukalhai-reva,exceptions,14
-unukalhai-reva,hold_slack_ns,0.04859
+unukalhai-reva,hold_slack_ns,0.049417
 unukalhai-reva,max_delays_ns,93.8379
 unukalhai-reva,period_ns,8.5106
-unukalhai-reva,power_mw,107.732
-unukalhai-reva,setup_slack_ns,0.111656
-unukalhai-reva,synth_cells,119883
-unukalhai-reva,timed_endpoints,49615
-unukalhai-reva,wire_length_um,6.33732e+06
+unukalhai-reva,power_mw,41.1787
+unukalhai-reva,setup_slack_ns,0.106094
+unukalhai-reva,synth_cells,113609
+unukalhai-reva,timed_endpoints,49589
+unukalhai-reva,wire_length_um,6.44258e+06
 unukalhai-revb,bench_lane_cycles,529
 unukalhai-revb,bench_overruns,0
 unukalhai-revb,bench_tone_latency,6

@@ -50,16 +50,16 @@ unukalhai-reva,wire_length_um,6.44258e+06
 unukalhai-revb,bench_lane_cycles,529
 unukalhai-revb,bench_overruns,0
 unukalhai-revb,bench_tone_latency,6
-unukalhai-revb,cell_area_um2,1.54294e+06
+unukalhai-revb,cell_area_um2,1.5577e+06
 unukalhai-revb,core_area_um2,4.40186e+06
 unukalhai-revb,die_area_um2,4.49678e+06
-unukalhai-revb,excepted_endpoints,5096
+unukalhai-revb,excepted_endpoints,5228
 unukalhai-revb,exceptions,14
-unukalhai-revb,hold_slack_ns,0.036854
+unukalhai-revb,hold_slack_ns,0.050504
 unukalhai-revb,max_delays_ns,93.8379
 unukalhai-revb,period_ns,8.5106
-unukalhai-revb,power_mw,107.651
-unukalhai-revb,setup_slack_ns,0.071697
-unukalhai-revb,synth_cells,119883
-unukalhai-revb,timed_endpoints,49615
-unukalhai-revb,wire_length_um,6.23211e+06
+unukalhai-revb,power_mw,40.2855
+unukalhai-revb,setup_slack_ns,0.104627
+unukalhai-revb,synth_cells,113609
+unukalhai-revb,timed_endpoints,49587
+unukalhai-revb,wire_length_um,6.57916e+06

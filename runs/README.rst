@@ -671,6 +671,18 @@ Runs up to place-pins-inside use the first netlist (8,062 flip-flops), reva-plac
      - 0 router violations on both; B: 0 DRC markers, LVS clean; A's ECO routing with tree edits stopped on DRT-1231
      - as rel20-2; power 41.22 mW on both
      - route 1 h 06 min (A), 1 h 44 min (B); B's ECO round 1 h 23 min; A's closure 46 min
+   * - rel20-5 (release 2.0)
+     - both revisions from a clean clone of 64760ad (ECO of a37184f), seven threads each; revision A's closure again with tree-driver sizing (four and seven threads), revision B's rounds 2 to 4 with the two-cell hold chain (6e7866e, four threads); signoff-rel20-reva-5 and signoff-rel20-revb-3 with ``--record`` (runs/rel20-5.rst)
+     - A: routed -0.738 ns, final +0.106 ns; B: routed -0.923 ns, final +0.105 ns
+     - met
+     - met
+     - A: +0.049 ns fast; B: +0.051 ns fast
+     - none
+     - 0 router violations, 0 DRC markers, LVS clean on both
+     - A 48.70%, B 53.63% at global placement; power 41.18 mW (A), 40.29 mW (B)
+     - route 1 h 07 min (A), 1 h 44 min (B); A's closure 1 h 18 min, B's 40 min and 1 h 08 min
+
 ``reva_placed.png`` and ``revb_placed.png`` show the placed revisions (macros blue with their pin edge red, cells green by density, soft blockages light blue, keep-out pink, signal pins black).
 ``scripts/floorplan_picture.py`` draws them from ``3_place.odb`` of reva-plan-2 and revb-place-4.
 ``eco_reva.png`` and ``eco_revb.png`` show release 1.1's patch on the final databases of eco-reva-6 and eco-revb-5 (its gates at D pins red, its other cells orange, the registers it reads or feeds blue, release 1.0's cells grey); ``make eco-picture VARIANT=reva`` (``scripts/eco_picture.py``) drew them at commit 338785e.
+``reva_routed_2.0.png`` and ``revb_routed_2.0.png`` show release 2.0's final GDS of run rel20-5, drawn by ``make picture-routed``.

@@ -9,7 +9,7 @@ The goal is at most 86.0 mW on either revision (``power_mw`` in the locked limit
 Status
 ------
 
-The sign-off command passes on both revisions of release 2.0 (SIGNOFF PASS with ``--record``), but the release is not released: two of the project's own checks miss, utilization on both revisions and the clock tree check on tree buffer inputs (Open, below).
+The sign-off command passes on both revisions of release 2.0 (SIGNOFF PASS with ``--record``, and with ``--release`` in release-rel20-reva-1 and release-rel20-revb-1), but the release is not released: two of the project's own checks miss, utilization on both revisions and the clock tree check on tree buffer inputs (Open, below).
 Its RTL, the lockstep comparison with release 1.1, the power analysis, the gating plan and its design review are complete, and the locked bench passes all 17 runs on it.
 Both revisions were laid out from the current RTL (commit 64760ad) in one clean clone, run rel20-5 (runs/rel20-5.rst).
 Revision A's closure ECO sizes the clock tree's drivers as well (``ROUTE_ECO_TREE=sizing``), and its sign-off run with ``--record`` on the final database, signoff-rel20-reva-5, is SIGNOFF PASS: setup +0.106 ns, hold +0.049 ns, power 41.18 mW against the goal of 86.0 mW, views rebuilt equal to those committed in views/reva-2.0.

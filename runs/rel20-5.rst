@@ -251,3 +251,9 @@ Other checks on the final databases
      - fails on the clock-to-output terms: 36, 30 and 32 terms over 0.5 ps at the slow, typical and fast corners, largest 1.0 ps; setup and hold terms equal to the block's; not run on revision B
 
 Lane 0's gated clock has about a hundred leaf buffers spread over about 830 by 620 um, and on revision A some of them stand 200 to 260 um from the registers they clock, which the tree stage did not move; the cause in the tree stage was not traced. The project's clock tree check stays in ``signoff/pending`` with these figures.
+
+Release runs (release-rel20-reva-1, release-rel20-revb-1)
+---------------------------------------------------------
+
+``signoff run signoff/unukalhai.toml -D variant=reva -j 4 --release`` and the same for ``revb``, side by side in the same clones with the sources of commit 4f1ea36 (about 50 min each): SIGNOFF PASS unukalhai-reva and SIGNOFF PASS unukalhai-revb, 31 checks each, record 18 of 18, ``lock`` not applicable for the reason above.
+The sign-off command judges neither the floorplan check's utilization nor the project's clock tree check, which stay in ``signoff/pending``.
